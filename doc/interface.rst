@@ -1,0 +1,394 @@
+Baseband converter interface
+============================
+
+The baseband converter (``bbc``) takes four 8-bit IF streams from the
+sampler interface, mixes each of its channels to baseband, decimates by 8,
+forms the upper and lower sidebands and hands 2-bit sideband samples to the
+VDIF formatter. Every channel leaves at one fixed latency after every core
+reset, and no output can be stalled. This note gives what is seen at the
+ports and in the registers, to the level that a testbench can check.
+
+The module has one parameter, ``CHANNELS`` (8, or 6 as the reduced option).
+H stands for CHANNELS/2 below.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock, 140 MHz (7.142 ns)
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``smp_data``
+     - in
+     - 32
+     - clk_core
+     - sampler word, bits 8k+7:8k carry IF k (two's complement)
+   * - ``smp_valid``
+     - in
+     - 1
+     - clk_core
+     - word strobe, one cycle in four
+   * - ``smp_tick``
+     - in
+     - 1
+     - clk_core
+     - one-second tick, qualified by ``smp_valid``
+   * - ``smp_diode``
+     - in
+     - 1
+     - clk_core
+     - noise-diode state, qualified by ``smp_valid``
+   * - ``sb_data``
+     - out
+     - 4*CHANNELS
+     - clk_core
+     - sideband word, channel c in bits 4c+3:4c
+   * - ``sb_valid``
+     - out
+     - 1
+     - clk_core
+     - output word strobe, one cycle in 32
+   * - ``sb_tick``
+     - out
+     - 1
+     - clk_core
+     - marks the word that carries the tick sample
+   * - ``clk_ring``
+     - in
+     - 1
+     -
+     - register ring clock, 25 MHz (40 ns), asynchronous to clk_core
+   * - ``rst_ring_n``
+     - in
+     - 1
+     - async
+     - ring reset, active low
+   * - ``ring_din``
+     - in
+     - 8
+     - clk_ring
+     - ring byte in
+   * - ``ring_din_start``
+     - in
+     - 1
+     - clk_ring
+     - first byte of a packet
+   * - ``ring_dout``
+     - out
+     - 8
+     - clk_ring
+     - ring byte out
+   * - ``ring_dout_start``
+     - out
+     - 1
+     - clk_ring
+     - first byte of a packet
+   * - ``scan_en``
+     - in
+     - 1
+     - shift
+     - scan shift enable, also the test enable of the clock gates
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - test mode, resets follow their pins
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8
+     - clk_core
+     - scan chains of clk_core
+   * - ``ring_scan_in``, ``ring_scan_out``
+     - in, out
+     - 1
+     - clk_ring
+     - scan chain of clk_ring
+
+``scan_en`` and ``test_mode`` are held low in functional operation. The scan
+outputs are driven low until the chains are stitched in the layout flow.
+
+Sampler input
+-------------
+
+A word is taken in every cycle where ``smp_valid`` is high and the input
+phase expects one. The first ``smp_valid`` after the core is ready sets the
+input phase: from then on a word is expected every fourth cycle. The first
+word after ready that carries ``smp_tick`` with ``smp_valid`` in phase sets
+the frame phase: it becomes word 0 of a frame, and the sample that it
+carries gets sample index 0. Each frame is 32 cycles and carries 8 words
+(sample indices 8f to 8f+7 in frame f).
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - effect on the data
+     - counted in
+   * - no ``smp_valid`` in an expected cycle (once the phase is set)
+     - the word enters as four zero samples, the frame keeps its length
+     - missing-word counter
+   * - ``smp_valid`` in a cycle where no word is expected
+     - the word is ignored
+     - misplaced-word counter
+   * - ``smp_tick`` with ``smp_valid`` before the core is ready
+     - ignored
+     - ignored-tick counter
+   * - ``smp_tick`` on an in-phase word other than word 0, once framed
+     - ignored, no ``sb_tick`` and no snapshot follow from it
+     - off-frame-tick counter
+
+``smp_tick`` and ``smp_diode`` are read only in cycles where a word is taken.
+``smp_tick`` without ``smp_valid`` is not a tick. A tick that lands on word
+0 once framed is an ordinary tick. In normal operation ticks come exactly
+35,000,000 words apart, so every tick lands on word 0.
+
+Sideband output
+---------------
+
+One word leaves per frame. ``sb_data`` changes only in the strobe cycle of
+each frame and holds its value for the 31 cycles after it. ``sb_valid`` is
+high in the strobe cycle of every frame whose word depends only on samples
+taken after the first accepted tick, and low otherwise. ``sb_tick`` is high
+in the strobe cycle of the word whose centre sample is a tick sample.
+
+Channel c occupies ``sb_data[4c+3:4c]``: bits 4c+1:4c carry the upper
+sideband and bits 4c+3:4c+2 the lower sideband, each in 2-bit offset binary
+(00 strongly negative, 01 weakly negative, 10 weakly positive, 11 strongly
+positive). A disabled channel's nibble is 0000.
+
+The word that carries the first ``sb_tick`` after framing goes out with
+``sb_valid`` low, because its response still reaches back before the tick.
+``sb_valid`` first rises 14 frames later and then stays high in every
+strobe cycle until the next core reset.
+
+The latency of a sample is the number of clk_core cycles from the cycle in
+which its word is presented at ``smp_data`` to the strobe cycle of the
+output word whose centre sample it is. It is the same for every channel and
+after every reset. The value, ``LATENCY_CYCLES``, is derived in the plan
+(section Latency). Every sample with an index that is a multiple of 8 is the
+centre sample of exactly one output word.
+
+Register ring
+-------------
+
+The ring runs on ``clk_ring``. Bytes and start flags pass from ``ring_din``
+to ``ring_dout`` with a delay of exactly 8 clk_ring cycles. A packet is 9
+bytes, with ``ring_din_start`` high on byte 0 only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte
+     - content
+   * - 0
+     - command: bits 7:6 operation (01 write, 10 read, 00 and 11 none), bits 5:0 hop count
+   * - 1
+     - register address
+   * - 2 to 7
+     - data, 48 bits, least significant byte first
+   * - 8
+     - status, sent as 00
+
+The node forwards byte 0 with the hop count decremented by one (modulo 64).
+The node acts on a packet whose hop count arrives as 0 and whose operation is
+a read or a write. It then replaces the status byte, and for a read the data
+bytes, as they pass. A packet with another hop count or operation passes
+unchanged but for the hop count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - status
+     - meaning
+   * - 01
+     - done: the write was carried out, or the read data is valid
+   * - 02
+     - not available: the core was in reset, the node was busy, or a
+       write or read did not complete in its slot; a write with this status
+       was not carried out, read data is 0
+   * - 03
+     - no such register: a write changes nothing, read data is 0
+
+Packets to the block must start at least 17 clk_ring cycles apart (start to
+start). A packet addressed to the node while it is still busy with the
+previous one gets status 02. A start flag in the middle of a packet ends the
+earlier packet: its remaining bytes are forwarded as they come, and no
+write of it is carried out.
+
+The registers live in the clk_core domain. A write is carried out in
+clk_core after byte 7 has been received, and is reported as done only when
+the core's acknowledge has returned before byte 8 leaves. A read copies the
+addressed register into a holding register in clk_core after byte 1 has been
+received; the node returns it from byte 2 onwards. The slot is sized for the
+longest round trip through both synchronizers (plan, section Register
+ring).
+
+Registers
+---------
+
+s = 2c + k names the sideband of channel c (k = 0 upper, 1 lower).
+Unused high bits read as 0. Addresses of channels at or above CHANNELS, and
+addresses not listed, answer with status 03.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - access
+     - reset
+     - function
+   * - 0x00 + c
+     - ``step``
+     - 32
+     - RW
+     - 0
+     - NCO phase step per input sample; a write takes effect at the next
+       tick word, together with a phase restart
+   * - 0x08 + c
+     - ``control``
+     - 3
+     - RW
+     - IF select c mod 4, enable 1
+     - bits 1:0 IF select, bit 2 channel enable; take effect at the next
+       word
+   * - 0x10 + s
+     - ``target``
+     - 8
+     - RW
+     - 82
+     - servo target: share of outer states in 1/256 (82 is 32%)
+   * - 0x20 + s
+     - ``threshold``
+     - 16
+     - RO
+     - 1024
+     - present quantizer threshold T
+   * - 0x40 + 2s + d
+     - ``power``
+     - 48
+     - RO
+     - 0
+     - snapshot of the power sum of sideband s with the diode off (d = 0)
+       or on (d = 1): bits 39:0 sum, bits 45:40 seconds count, bit 46
+       incomplete, bit 47 channel off
+   * - 0x60
+     - ``missing``
+     - 16
+     - RW
+     - 0
+     - missing-word counter, saturates; any write clears it
+   * - 0x61
+     - ``misplaced``
+     - 16
+     - RW
+     - 0
+     - misplaced-word counter, as above
+   * - 0x62
+     - ``ignored_ticks``
+     - 16
+     - RW
+     - 0
+     - ignored-tick counter, as above
+   * - 0x63
+     - ``offframe_ticks``
+     - 16
+     - RW
+     - 0
+     - off-frame-tick counter, as above
+   * - 0x64
+     - ``status``
+     - 8
+     - RO
+     -
+     - bit 0 ready, bit 1 framed, bits 7:4 CHANNELS
+
+Requests that meet on one register or resource:
+
+- A write of ``step`` is held as pending and loaded into the NCO at the next
+  tick word, where the channel's phase restarts at 0. A read returns the
+  last value written. Two writes before a tick: the later one is loaded.
+- A write of ``control`` or ``target`` takes effect from the next word or
+  sample after the write completes in clk_core. Which sample that is depends
+  on the crossing, so the order against the data is free within one frame.
+- A read of a ``power`` snapshot copies the whole 48-bit word in one
+  clk_core cycle, so it returns either the old or the new second, never a
+  mixture. The seconds count tells which. A host that reads a set of sums
+  discards and repeats the set if the counts differ.
+- A write of a counter in the cycle where it counts: the write wins, and the
+  count of that cycle is lost.
+- A packet while the core is in reset gets status 02. A write in flight
+  when the core reset is asserted is cancelled, reported with status 02, and
+  not carried out after the reset.
+
+Channel enable, NCO and servo
+-----------------------------
+
+The phase of channel c advances by ``step`` for every sample (every word
+slot, missing words included). The phase restarts at 0 on the tick word
+after the channel is enabled and on the tick word after a write of its
+step: that tick sample is mixed with phase 0. A disabled channel's phase,
+threshold and power sums hold their values, its ``sb_data`` nibble is 0000,
+and its snapshots are still taken and its sums cleared at every tick.
+
+The servos and power sums start at the first output word with ``sb_valid``
+high; before that the thresholds keep their reset value and the sums are 0.
+
+Power snapshots
+---------------
+
+A second is the interval from one ``sb_tick`` word to the next; the word
+with ``sb_tick`` is the first of its second. In the ``sb_tick`` strobe cycle
+every sum is copied to its snapshot and cleared, and the word's own sample
+goes into the new second. The seconds count is the number of ``sb_tick``
+words since the core reset, modulo 64. The incomplete bit is set when the
+sums did not run for every word of the second (the first second after the
+start, or a second that started before the sums ran). The channel-off bit is
+set when the channel was disabled at any word of the second.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through a synchronizer
+in their own domain. In ``test_mode`` each synchronized reset follows its
+pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it does alone
+   * - ``rst_core_n``
+     - 4 clk_ring cycles (160 ns)
+     - all clk_core state and the configuration registers return to their
+       reset values; ``sb_data``, ``sb_valid`` and ``sb_tick`` are 0; the
+       sampler input takes nothing. After release the SRAMs are cleared for
+       64 cycles, then the core is ready and waits for a new input phase
+       and tick. The ring keeps forwarding; packets to the node get status
+       02 until the core is out of reset
+   * - ``rst_ring_n``
+     - 4 clk_ring cycles (160 ns)
+     - the ring node returns to idle; ``ring_dout`` and ``ring_dout_start``
+       are 0 during the reset and for the 8 cycles of the forwarding delay
+       after it; a packet in progress is lost; the configuration and the
+       data path are not affected
+
+The minimum lengths cover the reset synchronizers of both domains and the
+core-ready synchronizer in clk_ring, so that the node always sees a core
+reset. No port accepts a transfer while the logic behind it is in reset.

@@ -1,0 +1,39 @@
+set top      $env(TOP)
+set out_dir  $env(SYNTH_DIR)
+set rtl      $env(RTL_FILES)
+set include  $env(RTL_INCLUDE)
+set sdc      $env(SYNTH_SDC)
+set sdc_dir  $env(SIGNOFF_SDC_DIR)
+
+# LIBRARIES
+read_lef -tech $env(TECH_LEF)
+foreach lib $env(SLOW_LIBS) {
+  read_liberty $lib
+}
+set_dont_use $env(DONT_USE_CELLS)
+set_thread_count $env(THREADS)
+
+# DESIGN
+foreach dir $include {
+  read_rtl -include $dir
+}
+read_rtl -top $top {*}$rtl
+
+# Keep every register of the RTL by name, so that the sign-off's RTL
+# comparison can pair them. This costs about 5% in cells.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+set_reset_inputs {rst_core_n rst_ring_n}
+link_design $top
+
+read_sdc -read_dir $sdc_dir $sdc
+
+# BUILD
+synthesize -stages $out_dir/stages
+
+# RESULTS
+write_netlist $out_dir/$top.v
+report_results
+report_cell_usage -flat
+report_design_area

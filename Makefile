@@ -1,0 +1,97 @@
+# Build of bbc: synthesis, layout through global placement, and the checks
+# that CI runs on every landing.
+
+TOP         := bbc
+FLOW        := build/flow
+PYTHON      ?= python3
+RTL_FILES   := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_INCLUDE := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["inc"]))')
+
+KIT         := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+TECH_LEF    := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+SRAM_MASTER := RM_IHPSG13_1P_64x64_c2_bm_bist
+SLOW_LIBS   := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+               $(KIT)/sg13g2_sram/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib
+DONT_USE    := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dlygate* \
+               sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
+FUNC_SDC    := constraints/bbc_func.sdc
+SHIFT_SDC   := constraints/bbc_shift.sdc
+
+include tools/tools.mk
+
+CI_TARGETS  += place eqcheck early check-floorplan
+
+.PHONY: all ci synth floorplan pdn place eqcheck early check-floorplan clean-flow FORCE
+all: place
+ci: $(CI_TARGETS)
+
+# CONTENT STAMPS
+# A stage runs again only when the content of one of its inputs changes.
+# Each stamp holds the inputs' checksums and is rewritten only on a change.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SYNTHESIS
+$(FLOW)/synth.stamp: $(RTL_FILES) design.json $(SYNTH_SCRIPT) tools/tools.mk $(FUNC_SDC) FORCE
+	$(stamp)
+
+$(FLOW)/synth/$(TOP).v: $(FLOW)/synth.stamp
+	@mkdir -p $(@D)
+	TOP=$(TOP) SYNTH_DIR=$(@D) RTL_FILES="$(RTL_FILES)" RTL_INCLUDE="$(RTL_INCLUDE)" \
+	SYNTH_SDC=$(FUNC_SDC) SIGNOFF_SDC_DIR=/opt/signoff TECH_LEF=$(TECH_LEF) \
+	SLOW_LIBS="$(SLOW_LIBS)" DONT_USE_CELLS="$(DONT_USE)" THREADS=$(THREADS) \
+	$(SYNTH_CMD) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	@grep -A3 -m1 "^cells " $(@D)/synth.log
+
+synth: $(FLOW)/synth/$(TOP).v
+
+# LAYOUT
+FLOW_ENV = FLOW_RESULTS=$(FLOW)/layout NETLIST=$(FLOW)/synth/$(TOP).v FLOW_SDC=$(FUNC_SDC)
+FLOW_COMMON := flow/config.tcl flow/setup.tcl $(FUNC_SDC)
+
+define layout_stage
+	@mkdir -p $(FLOW)/layout
+	$(FLOW_ENV) $(LAYOUT_CMD) flow/$(1).tcl > $(FLOW)/layout/$(1).log 2>&1 \
+	  || (tail -20 $(FLOW)/layout/$(1).log; exit 1)
+endef
+
+$(FLOW)/floorplan.stamp: $(FLOW)/synth/$(TOP).v $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl FORCE
+	$(stamp)
+$(FLOW)/layout/floorplan.odb: $(FLOW)/floorplan.stamp
+	$(call layout_stage,floorplan)
+
+$(FLOW)/pdn.stamp: $(FLOW)/layout/floorplan.odb $(FLOW_COMMON) flow/pdn.tcl FORCE
+	$(stamp)
+$(FLOW)/layout/pdn.odb: $(FLOW)/pdn.stamp
+	$(call layout_stage,pdn)
+
+$(FLOW)/place.stamp: $(FLOW)/layout/pdn.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl \
+                     flow/checks.tcl flow/report_timing.tcl FORCE
+	$(stamp)
+$(FLOW)/layout/place.odb: $(FLOW)/place.stamp
+	$(call layout_stage,place)
+	@cat $(FLOW)/layout/place_timing.rpt | head -3
+
+floorplan: $(FLOW)/layout/floorplan.odb
+pdn: $(FLOW)/layout/pdn.odb
+place: $(FLOW)/layout/place.odb
+
+# CHECKS
+$(FLOW)/eqcheck.stamp: $(FLOW)/layout/place.odb $(RTL_FILES) tools/tools.mk tools/remove_ports.py FORCE
+	$(stamp)
+$(FLOW)/eqcheck/passed: $(FLOW)/eqcheck.stamp
+	$(call equiv_run,$(FLOW)/eqcheck,$(FLOW)/layout/place.v,$(FLOW)/synth/stages)
+	touch $@
+eqcheck: $(FLOW)/eqcheck/passed
+
+early: $(FLOW)/layout/place.odb
+	signoff run signoff/$(TOP).toml --early $(FLOW)/layout/place.def --out $(FLOW)/early
+
+check-floorplan: $(FLOW)/layout/place.odb
+	DEF=$(FLOW)/layout/place.def openroad -no_splash -exit scripts/check_floorplan.tcl
+
+clean-flow:
+	rm -rf $(FLOW)

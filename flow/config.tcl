@@ -1,0 +1,60 @@
+# KIT
+set kit_root     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef     $kit_root/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef     $kit_root/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set sram_master  RM_IHPSG13_1P_64x64_c2_bm_bist
+set sram_lef     $kit_root/sg13g2_sram/lef/$sram_master.lef
+set corners {
+  slow {sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib}
+  fast {sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib}
+}
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
+
+# FLOORPLAN
+# Outline fixed from the first full synthesis (plan, section Floorplan).
+set site         CoreSite
+set core_rows    284
+set core_sites   3576
+set core_margin  {11.34 11.34 11.52 11.52}
+set sram_west_share 0.45
+set sram_channel 120.0
+set sram_gap     2.0
+set sram_halo    {4.8 1.89}
+set sram_name_regexp {g_group\[(\d+)\]\.u_group\.u_sram_([ab])}
+set pin_sides {
+  left   {smp_data[*] smp_valid smp_tick smp_diode clk_core rst_core_n}
+  right  {sb_data[*] sb_valid sb_tick}
+  top    {ring_din[*] ring_din_start ring_dout[*] ring_dout_start ring_scan_in ring_scan_out
+          scan_in[*] scan_out[*] scan_en test_mode clk_ring rst_ring_n}
+}
+set pin_layer_hor Metal3
+set pin_layer_ver Metal2
+
+# POWER GRID
+set rail_width    0.44
+set tm1_width     2.2
+set tm1_pitch     75.6
+set tm1_offset    13.6
+set m5_width      1.8
+set m5_pitch      9.0
+set m5_offset     2.0
+
+# ROUTING LAYERS
+set signal_layers Metal2-Metal5
+set clock_layers  Metal2-Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# SCAN
+set scan_swap {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+set scan_chains_core 8
+set sync_pattern {*u_sync*}
+set max_chain_spread 4
+
+# PLACEMENT
+set place_density 0.62
+set max_placed_utilization 70.0

@@ -1,0 +1,74 @@
+source flow/setup.tcl
+set block [ord::get_db_block]
+
+# OUTLINE
+initialize_floorplan -site $site -rows $core_rows -sites $core_sites -core_space $core_margin
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set core_llx [expr {[$core xMin] / double($dbu)}]
+set core_lly [expr {[$core yMin] / double($dbu)}]
+set core_width [expr {[$core dx] / double($dbu)}]
+set core_height [expr {[$core dy] / double($dbu)}]
+
+# TRACKS
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+
+# SRAM COLUMN
+# Group g has macro A above its channel (pins down) and macro B below it
+# (mirrored, pins up). Groups are stacked from group 0 at the bottom, and the
+# back-to-back edges of neighbouring groups keep a gap because the macros'
+# Metal2 lines end 0.025 um from that edge.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  set name [$inst getName]
+  if {![regexp $sram_name_regexp [string map {\\ {}} $name] -> group side]} {
+    error "SRAM $name matches no group and side"
+  }
+  dict set srams $group $side $name
+}
+if {[dict size $srams] != 4} {
+  error "expected 4 SRAM groups, found [dict size $srams]"
+}
+
+set master [[ord::get_db] findMaster $sram_master]
+set sram_width [expr {[$master getWidth] / double($dbu)}]
+set sram_height [expr {[$master getHeight] / double($dbu)}]
+set group_pitch [expr {2 * $sram_height + $sram_channel + $sram_gap}]
+set column_height [expr {4 * $group_pitch - $sram_gap}]
+if {$column_height > $core_height} {
+  error "SRAM column of $column_height um exceeds the core height $core_height um"
+}
+
+set column_x [expr {$core_llx + $sram_west_share * ($core_width - $sram_width)}]
+set column_x [expr {round($column_x / 0.48) * 0.48}]
+set column_y [expr {$core_lly + ($core_height - $column_height) / 2}]
+set column_y [expr {round($column_y / 0.42) * 0.42}]
+
+foreach group [lsort -integer [dict keys $srams]] {
+  set base [expr {$column_y + $group * $group_pitch}]
+  place_macro -macro_name [dict get $srams $group b] -location [list $column_x $base] -orientation MX -exact
+  set top [expr {$base + $sram_height + $sram_channel}]
+  place_macro -macro_name [dict get $srams $group a] -location [list $column_x $top] -orientation R0 -exact
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+cut_rows -halo_width_x [lindex $sram_halo 0] -halo_width_y [lindex $sram_halo 1]
+
+# PINS
+foreach {side patterns} $pin_sides {
+  set names [lmap port [get_ports $patterns] {get_full_name $port}]
+  set_io_pin_constraint -pin_names $names -region $side:*
+}
+place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver -corner_avoidance 20
+
+# SCAN FLOPS
+source flow/scan_swap.tcl
+
+write_db $results/floorplan.odb

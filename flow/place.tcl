@@ -1,0 +1,36 @@
+set stage_input $::env(FLOW_RESULTS)/pdn.odb
+source flow/setup.tcl
+source flow/checks.tcl
+
+# ROUTING LAYERS
+set_routing_layers -signal $signal_layers -clock $clock_layers
+dict for {layer share} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $share
+}
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density
+
+# SCAN CHAINS
+source flow/scan_stitch.tcl
+
+# PORT BUFFERS
+buffer_ports -inputs -outputs
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+# CHECKS
+check_macros
+check_supplies
+check_constraints $results/place_constraints.rpt
+
+write_db $results/place.odb
+write_def $results/place.def
+write_verilog $results/place.v
+
+# TIMING
+source flow/report_timing.tcl

@@ -1,0 +1,171 @@
+# Nine chains, stitched by location after global placement: scan_in[i] to
+# scan_out[i] through the clk_core flops, ring_scan_in to ring_scan_out
+# through the clk_ring flops. A synchronizer's stages stay together in the
+# order of its pipeline, so that a first stage feeds only its second stage.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# CLOCK DOMAINS
+proc clock_root {iterm} {
+  set seen 0
+  while {$seen < 64} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver $other }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    set iterm ""
+    foreach pin {CLK A} {
+      set candidate [$inst findITerm $pin]
+      if {$candidate ne "NULL"} { set iterm $candidate; break }
+    }
+    if {$iterm eq ""} { return "" }
+    incr seen
+  }
+  return ""
+}
+
+# UNITS
+# A unit is one flop, or all stages of one synchronizer in stage order.
+set units {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  set domain [clock_root [$inst findITerm CLK]]
+  if {$domain ni {clk_core clk_ring}} {
+    error "scan flop [$inst getName] has no clock from a port ($domain)"
+  }
+  set name [string map {\\ {}} [$inst getName]]
+  set key $name
+  if {[string match $sync_pattern $name]} {
+    regsub {\.[^.]*$} $name {} key
+  }
+  dict lappend units $domain $key $inst
+}
+
+proc unit_place {insts} {
+  set x 0.0
+  set y 0.0
+  foreach inst $insts {
+    lassign [$inst getLocation] ix iy
+    set x [expr {$x + $ix}]
+    set y [expr {$y + $iy}]
+  }
+  list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
+}
+
+proc stage_order {insts} {
+  lsort -command {apply {{a b} {string compare -dictionary [$a getName] [$b getName]}}} $insts
+}
+
+# ORDER
+# Core units are cut into vertical stripes of equal flop count, one stripe
+# a chain. Each chain runs down the west half of its stripe and back up the
+# east half, so both ends lie near the north edge with the scan ports.
+proc order_stripe {entries} {
+  set entries [lsort -real -index 1 $entries]
+  set half [expr {[llength $entries] / 2}]
+  set down [lsort -real -decreasing -index 2 [lrange $entries 0 [expr {$half - 1}]]]
+  set up [lsort -real -increasing -index 2 [lrange $entries $half end]]
+  concat $down $up
+}
+
+proc split_chains {entries count} {
+  set entries [lsort -real -index 1 $entries]
+  set total 0
+  foreach entry $entries { incr total [llength [lindex $entry 0]] }
+  set chains {}
+  set chain {}
+  set filled 0
+  set index 1
+  foreach entry $entries {
+    lappend chain $entry
+    incr filled [llength [lindex $entry 0]]
+    if {$index < $count && $filled >= $index * $total / double($count)} {
+      lappend chains [order_stripe $chain]
+      set chain {}
+      incr index
+    }
+  }
+  lappend chains [order_stripe $chain]
+  return $chains
+}
+
+proc unit_entries {units} {
+  set entries {}
+  dict for {key insts} $units {
+    set insts [stage_order $insts]
+    lassign [unit_place $insts] x y
+    lappend entries [list $insts $x $y]
+  }
+  return $entries
+}
+
+# STITCH
+proc q_net {inst} {
+  set q [$inst findITerm Q]
+  set net [$q getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "scan_q_[incr ::scan_nets]"]
+    $q connect $net
+  }
+  return $net
+}
+
+proc remove_dangling {net} {
+  if {[llength [$net getBTerms]] > 0} return
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} return
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  set inputs {}
+  if {$driver ne ""} {
+    set inst [$driver getInst]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} return
+    }
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+  foreach input $inputs { remove_dangling $input }
+}
+
+proc stitch {entries in_port out_port} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $in_port] getNet]
+  set count 0
+  foreach entry $entries {
+    foreach inst [lindex $entry 0] {
+      [$inst findITerm SCD] connect $net
+      set net [q_net $inst]
+      incr count
+    }
+  }
+
+  # The scan output was tied low in the RTL until now.
+  set port [$block findBTerm $out_port]
+  set tied [$port getNet]
+  $port disconnect
+  remove_dangling $tied
+  $port connect $net
+  return $count
+}
+
+set scan_nets 0
+set lengths {}
+set core_chains [split_chains [unit_entries [dict get $units clk_core]] $scan_chains_core]
+set index 0
+foreach chain $core_chains {
+  lappend lengths [stitch $chain "scan_in\[$index\]" "scan_out\[$index\]"]
+  incr index
+}
+set ring_chain [order_stripe [unit_entries [dict get $units clk_ring]]]
+lappend lengths [stitch $ring_chain ring_scan_in ring_scan_out]
+puts "scan: chain lengths $lengths"

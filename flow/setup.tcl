@@ -1,0 +1,49 @@
+source flow/config.tcl
+
+# LIBRARIES
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+define_corners {*}[dict keys $corners]
+dict for {corner libs} $corners {
+  foreach lib $libs {
+    read_liberty -corner $corner $kit_root/$lib
+  }
+}
+
+# DESIGN
+set results $::env(FLOW_RESULTS)
+if {[info exists stage_input] && [string match *.odb $stage_input]} {
+  read_db $stage_input
+} else {
+  read_verilog $::env(NETLIST)
+  link_design bbc
+}
+
+# CONSTRAINTS
+# A query that matches nothing stops the flow, so that a constraint can't
+# drop out silently after a rename in the RTL.
+foreach query {get_ports get_pins get_cells get_nets get_clocks} {
+  rename $query flow_$query
+  proc $query {args} [string map [list QUERY $query] {
+    set patterns [lindex $args end]
+    set options [lrange $args 0 end-1]
+    if {"-quiet" ni $options && "-of_objects" ni $options && ![string match -* $patterns]} {
+      foreach pattern $patterns {
+        if {![llength [flow_QUERY -quiet {*}$options [list $pattern]]]} {
+          error "QUERY $pattern matches nothing"
+        }
+      }
+    }
+    flow_QUERY {*}$args
+  }]
+}
+read_sdc $::env(FLOW_SDC)
+
+# Leave the scan enable free in the flow so that the shift paths get hold
+# repair. The sign-off modes hold it at 0 and 1.
+unset_case_analysis [get_ports scan_en]
+
+# PARASITICS
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_dont_use $dont_use

@@ -11,10 +11,11 @@ set corners {
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 
 # FLOORPLAN
-# Outline fixed from the first full synthesis (plan, section Floorplan).
 set site         CoreSite
-set core_rows    284
-set core_sites   3576
+set start_utilization 0.54
+set core_aspect  1.6
+set core_rows    ""
+set core_sites   ""
 set core_margin  {11.34 11.34 11.52 11.52}
 set sram_west_share 0.45
 set sram_channel 120.0

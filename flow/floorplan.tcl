@@ -2,7 +2,25 @@ source flow/setup.tcl
 set block [ord::get_db_block]
 
 # OUTLINE
+# Starting utilization counts the synthesized cells and the macros over the
+# core. Without fixed numbers in the settings the outline is derived here
+# from the target utilization and aspect ratio.
+set start_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set start_area [expr {$start_area + [$master getWidth] * [$master getHeight]}]
+}
+set start_area [expr {$start_area / pow([$block getDbUnitsPerMicron], 2)}]
+if {$core_rows eq "" || $core_sites eq ""} {
+  set core_area [expr {$start_area / $start_utilization}]
+  set core_sites [expr {round(sqrt($core_area * $core_aspect) / 0.48)}]
+  set core_rows [expr {round($core_area / ($core_sites * 0.48) / 3.78)}]
+  puts "outline: derived core_rows $core_rows core_sites $core_sites"
+}
 initialize_floorplan -site $site -rows $core_rows -sites $core_sites -core_space $core_margin
+puts [format "outline: core %.2f x %.2f um, starting utilization %.1f%% (%.0f um2)" \
+  [expr {$core_sites * 0.48}] [expr {$core_rows * 3.78}] \
+  [expr {100 * $start_area / ($core_sites * 0.48 * $core_rows * 3.78)}] $start_area]
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
 set core_llx [expr {[$core xMin] / double($dbu)}]

@@ -1,0 +1,46 @@
+#!/bin/bash
+# Builds and runs the unit tests of the mixer and sideband units in build/units.
+set -euo pipefail
+cd "$(dirname "$0")/../.."
+
+build=build/units
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+threads=${THREADS:-4}
+mkdir -p "$build"
+failed=0
+
+run() {
+  local name=$1
+  shift
+  local top=$1
+  shift
+  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Irtl -j "$threads" \
+      --Mdir "$build/$name" -o sim --top-module "$top" "$@" >"$build/$name.build.log" 2>&1; then
+    echo "UNIT FAIL $name: build, see $build/$name.build.log"
+    failed=1
+    return
+  fi
+  if ! "$build/$name/sim" >"$build/$name.log" 2>&1 || ! grep -q "^UNIT PASS" "$build/$name.log"; then
+    echo "UNIT FAIL $name: see $build/$name.log"
+    failed=1
+    return
+  fi
+  grep "^UNIT PASS" "$build/$name.log"
+}
+
+# MIXER
+for channels in 4 3; do
+  run "mixer$channels" bbc_mixer_tb -GCHANNELS=$channels \
+    tests/units/bbc_mixer_tb.sv rtl/bbc_mixer.sv
+done
+
+# SIDEBAND
+for channels in 4 3; do
+  for open in 0 1; do
+    run "sideband${channels}_gate$open" bbc_sideband_tb -GCHANNELS=$channels -GGATE_OPEN=$open \
+      tests/units/bbc_sideband_tb.sv rtl/bbc_sideband.sv rtl/bbc_clock_gate.sv \
+      "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v"
+  done
+done
+
+exit $failed

@@ -19,11 +19,12 @@ module bbc_mixer #(
   `include "bbc_sine_table.svh"
 
   // WORD REGISTER
-  logic [31:0] word_q;
-  logic        word_valid;    // word_q holds a framed word
-  logic        staged_valid;  // staging holds a whole word
-  logic        word_slot;
-  logic [1:0]  position;      // channel of the select stage
+  logic [31:0]           word_q;
+  logic [2*CHANNELS-1:0] select_q;
+  logic                  word_valid;    // word_q holds a framed word
+  logic                  staged_valid;  // staging holds a whole word
+  logic                  word_slot;
+  logic [1:0]            position;      // channel of the select stage
 
   assign word_slot = framed && (word_cycle == 2'd0);
   assign position = word_cycle - 2'd1;
@@ -31,11 +32,13 @@ module bbc_mixer #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_q <= '0;
+      select_q <= '0;
       word_valid <= 1'b0;
       staged_valid <= 1'b0;
     end else begin
       if (word_slot) begin
         word_q <= word_data;
+        select_q <= if_select;
         word_valid <= 1'b1;
         staged_valid <= word_valid;
       end
@@ -53,7 +56,7 @@ module bbc_mixer #(
   logic [7:0]  if_all;
 
   assign phase_all = 40'(phase_index);
-  assign if_all = 8'(if_select);
+  assign if_all = 8'(select_q);
   assign select_valid = word_valid && (32'(position) < CHANNELS);
   assign select_if = if_all[2*position +: 2];
 

@@ -15,24 +15,31 @@ module bbc_nco (
 );
 
   // RESTART REQUEST
+  // The enable seen at a word decides the advance after that word, so the
+  // enable and the IF select of the mixer change at the same sample.
   logic enable_q;
+  logic advance_enable;
   logic restart_pending;
   logic enable_rise;
   logic advance;
   logic restart;
 
   assign enable_rise = enable && !enable_q;
-  assign advance = word_slot && enable;
+  assign advance = word_slot && advance_enable;
   assign restart = frame_tick && (restart_pending || step_write || enable_rise);
-  assign clock_request = advance;
+  assign clock_request = advance || restart;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enable_q <= 1'b1;
+      advance_enable <= 1'b1;
       restart_pending <= 1'b0;
     end else begin
       enable_q <= enable;
-      if (advance && frame_tick) begin
+      if (word_slot) begin
+        advance_enable <= enable;
+      end
+      if (restart) begin
         restart_pending <= 1'b0;
       end else if (step_write || enable_rise) begin
         restart_pending <= 1'b1;
@@ -42,7 +49,8 @@ module bbc_nco (
 
   // ACCUMULATOR
   // These registers change on every edge of the gated clock, which the gate
-  // passes only in the cycles where advance is high.
+  // passes only in the cycles where clock_request is high. A restart at a
+  // tick word happens whether the channel is enabled or not.
   logic [31:0] phase;
   logic [31:0] step_active;
 

@@ -76,23 +76,22 @@ module bbc_mixer_tb;
     if (cycle + 1 >= start_cycle && ((cycle + 1 - start_cycle) % 4 == 0)) begin
       word_data <= {sample_value(4 * words_in + 3), sample_value(4 * words_in + 2),
                     sample_value(4 * words_in + 1), sample_value(4 * words_in)};
+      if_select <= $urandom;
     end else begin
       word_data <= $urandom;
     end
-    // Phases and IF selects change right after a slot, as the NCO does.
+    // IF selects are sampled with the word, phases change right after it as
+    // the NCO changes them.
     if (framed && word_cycle == 2'd0) begin
       word_t entry;
       logic [10*CHANNELS-1:0] phase;
-      logic [2*CHANNELS-1:0]  select;
       for (int j = 0; j < CHANNELS; j++) begin
         phase[10*j +: 10] = 10'(words_in * 5 + j * 301 + (words_in / 1024) * 3);
-        select[2*j +: 2] = 2'($urandom);
       end
       phase_index <= phase;
-      if_select <= select;
       entry.word = word_data;
       entry.phase = phase;
-      entry.select = select;
+      entry.select = if_select;
       entry.cycle = cycle;
       expected.push_back(entry);
       words_in <= words_in + 1;

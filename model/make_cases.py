@@ -1,0 +1,416 @@
+#!/usr/bin/env python3
+import math
+import pathlib
+import random
+import sys
+import time
+
+import bbc
+from bbc import FRAME_WORDS, TICK_WORD, FIRST_VALID_WORD
+from coefficients import HB1, HB2, HB3, HILBERT
+from tables import COS, NSIN
+
+CYCLES_PER_WORD = 4
+FRAME_CYCLES = 32
+LATENCY_MIN = 436                     # group delay, no output can come earlier
+LATENCY_MAX = 650                     # the specification's bound
+EVENT_WINDOW = 6                      # words in which an event write must complete
+EVENT_SAMPLES = (109, 211)            # mixer effect of an event, samples after the event word's centre
+READ_MARGIN = 16
+
+
+def step_of(frequency):
+    return round(frequency * (1 << 32)) & 0xFFFFFFFF
+
+
+# STREAM
+
+class Stream:
+    def __init__(self, seed, frames, tick_frames, lead=3, early_words=5):
+        self.rng = random.Random(seed)
+        self.frames = frames
+        self.tick_frames = tick_frames
+        self.lead = lead
+        self.early_words = early_words
+        self.tones = [[] for _ in range(4)]
+        self.noise = [0.0] * 4
+        self.bursts = []
+        self.diode_period = 40
+        self.missing = set()
+        self.misplaced = {}
+        self.offframe = set()
+        self.extra_ticks = set()
+        self.clipped = 0
+
+    def sample(self, lane, n, noise):
+        value = noise
+        for amplitude, frequency, phase in self.tones[lane]:
+            value += amplitude * math.cos(2 * math.pi * frequency * n + phase)
+        value = round(value)
+        if not -128 <= value <= 127:
+            self.clipped += 1
+        return max(-128, min(127, value))
+
+    def build(self):
+        words = self.early_words + self.frames * FRAME_WORDS
+        bursts = {}
+        for lane, start, values in self.bursts:
+            for offset, value in enumerate(values):
+                bursts[(lane, start + offset)] = value
+        cycles = self.lead + CYCLES_PER_WORD * words + 2
+        stream = [(0, 0, 0, 0)] * cycles
+        for w in range(words):
+            n = w - self.early_words
+            data = 0
+            for lane in range(4):
+                noise = self.rng.gauss(0.0, self.noise[lane])
+                value = bursts.get((lane, n), self.sample(lane, n, noise))
+                data |= (value & 0xFF) << (8 * lane)
+            tick = int(n >= 0 and n % (FRAME_WORDS * self.tick_frames) == 0)
+            tick |= int(n in self.offframe or n in self.extra_ticks)
+            diode = int(((n + 5) // self.diode_period) % 2)
+            cycle = self.lead + CYCLES_PER_WORD * w
+            if n in self.missing:
+                continue
+            stream[cycle] = (1, tick, diode, data)
+        for n, (offset, tick) in self.misplaced.items():
+            cycle = self.lead + CYCLES_PER_WORD * (n + self.early_words) + offset
+            stream[cycle] = (1, tick, 1, self.rng.getrandbits(32))
+        return stream
+
+
+def stream_line(entry):
+    valid, tick, diode, data = entry
+    return f"{valid << 34 | tick << 33 | diode << 32 | data:09x}"
+
+
+def saturating_burst(step, word, path):
+    """Full-scale samples that drive output word `word` of one channel as far as they can."""
+    weights3 = {}
+    if path == "hilbert":
+        for k, h in enumerate(HILBERT):
+            weights3[word - k] = h / 8192
+    else:
+        weights3[word - TICK_WORD] = 1.0
+    weights2 = {}
+    for j, weight in weights3.items():
+        for k, h in enumerate(HB3):
+            weights2[2 * j + 11 - k] = weights2.get(2 * j + 11 - k, 0.0) + weight * h / 8192
+    weights1 = {}
+    for p, weight in weights2.items():
+        for k, h in enumerate(HB2):
+            weights1[2 * p + 3 - k] = weights1.get(2 * p + 3 - k, 0.0) + weight * h / 8192
+    weights0 = {}
+    for m, weight in weights1.items():
+        for k, h in enumerate(HB1):
+            weights0[2 * m + 3 - k] = weights0.get(2 * m + 3 - k, 0.0) + weight * h / 8192
+    start = min(weights0)
+    values = []
+    for n in range(start, max(weights0) + 1):
+        table = NSIN if path == "hilbert" else COS
+        mixer = table[(step * n & 0xFFFFFFFF) >> 22]
+        product = weights0.get(n, 0.0) * mixer
+        values.append(127 if product > 0 else -128 if product < 0 else 0)
+    return start, values
+
+
+# EXPECTED REGISTERS AND MASK
+
+def event_words(events):
+    return [(line + TICK_WORD, address, data) for line, address, data in events]
+
+
+def certainty(result, events):
+    """Per channel and word: (mask of the nibble, sum certain)."""
+    channels = result.channels
+    words = len(result.words)
+    first = result.first_word
+    tick_samples = [n for n, (_, tick, _) in enumerate(result.input.samples) if tick]
+    nibble_mask = [[0xF] * words for _ in range(channels)]
+    sum_certain = [[True] * words for _ in range(channels)]
+    threshold_certain = [[True] * words for _ in range(2 * channels)]
+    for channel in range(channels):
+        enable = result.config.enable[channel]
+        timeline = []
+        for word, address, data in event_words(events):
+            if address == bbc.CONTROL + channel:
+                timeline.append((word, bool(data & 4)))
+            elif address in (bbc.TARGET + 2 * channel, bbc.TARGET + 2 * channel + 1):
+                s = address - bbc.TARGET
+                for q in range(word, first + words):
+                    threshold_certain[s][q - first] = False
+                    nibble_mask[channel][q - first] &= ~(1 << (2 * (s % 2)))
+        data_certain_from = first
+        servo_certain_until = first + words
+        windows = set()
+        state = {}
+        for word, value in timeline:
+            windows.update(range(word, word + EVENT_WINDOW + 1))
+            servo_certain_until = min(servo_certain_until, word)
+            low = FRAME_WORDS * (word - TICK_WORD) + EVENT_SAMPLES[0]
+            high = FRAME_WORDS * (word - TICK_WORD) + EVENT_SAMPLES[1]
+            if any(low <= n <= high for n in tick_samples):
+                raise ValueError(f"a tick falls in the mixer window of the event at word {word}")
+            later = [n for n in tick_samples if n > high]
+            restart = later[0] // FRAME_WORDS + TICK_WORD if later else math.inf
+            data_certain_from = restart + 14 if value else math.inf
+            state[word + EVENT_WINDOW + 1] = value
+        data_uncertain_from = timeline[0][0] if timeline else math.inf
+        for q in range(first, first + words):
+            enable = state.get(q, enable)
+            index = q - first
+            if q >= servo_certain_until:
+                for k in (0, 1):
+                    threshold_certain[2 * channel + k][index] = False
+            data_ok = q < data_uncertain_from or q >= data_certain_from
+            if q in windows:
+                nibble_mask[channel][index] = 0
+                sum_certain[channel][index] = False
+            elif not enable:
+                pass
+            elif not data_ok:
+                nibble_mask[channel][index] = 0
+                sum_certain[channel][index] = False
+            elif q >= servo_certain_until:
+                nibble_mask[channel][index] &= 0b1010
+    return nibble_mask, sum_certain, threshold_certain
+
+
+def expected_registers(result, events, framing_cycle, stream_cycles, reads):
+    """reads: list of (tick index, kind, indices) with kind power, threshold, counters or status."""
+    _, sum_certain, threshold_certain = certainty(result, events)
+    first = result.first_word
+    ticks = result.tick_words
+    entries = []
+    for index, kind, selection in reads:
+        word = ticks[index]
+        following = ticks[index + 1] if index + 1 < len(ticks) else None
+        if kind == "status":
+            entries.append((index, bbc.STATUS, 0x03 | result.channels << 4))
+        elif kind == "power":
+            previous = ticks[index - 1] if index else first
+            for s in selection:
+                channel = s // 2
+                if not all(sum_certain[channel][q - first] for q in range(previous, word)):
+                    raise ValueError(f"power of sideband {s} at tick {index} is left open by an event")
+                for d in (0, 1):
+                    address = bbc.POWER + 2 * s + d
+                    entries.append((index, address, result.snapshots[index][address]))
+        elif kind == "threshold":
+            if following is None or following + 2 >= first + len(result.words):
+                raise ValueError(f"no tick after tick {index} to bound the threshold read")
+            for s in selection:
+                span = range(word - 2 - first, following + 3 - first)
+                trace = {result.thresholds[s][i] for i in span}
+                if len(trace) == 1 and all(threshold_certain[s][i] for i in span):
+                    entries.append((index, bbc.THRESHOLD + s, trace.pop()))
+        elif kind == "counters":
+            if following is None:
+                raise ValueError(f"no tick after tick {index} to bound the counter read")
+            start = framing_cycle + FRAME_CYCLES * (word - TICK_WORD) + LATENCY_MIN - READ_MARGIN
+            end = framing_cycle + FRAME_CYCLES * (following - TICK_WORD) + LATENCY_MAX + READ_MARGIN
+            if end >= stream_cycles:
+                raise ValueError(f"the stream ends before the counter read after tick {index}")
+            for address in (bbc.MISSING, bbc.MISPLACED, bbc.IGNORED_TICKS, bbc.OFFFRAME_TICKS):
+                if any(start <= cycle < end for cycle in result.input.errors[address]):
+                    raise ValueError(f"counter {address:#04x} moves during the read after tick {index}")
+                entries.append((index, address, result.input.counter(address, start)))
+    return entries
+
+
+def word_mask(result, events):
+    nibble_mask, _, _ = certainty(result, events)
+    masks = []
+    for index in range(len(result.words)):
+        mask = 0
+        for channel in range(result.channels):
+            mask |= nibble_mask[channel][index] << (4 * channel)
+        masks.append(mask)
+    return masks
+
+
+def check_variants(channels, cfg, stream, events, nominal, masks, entries):
+    """Every compared bit and register must hold wherever in its window an event lands."""
+    for variant in ((1, EVENT_SAMPLES[0]), (1, EVENT_SAMPLES[1]),
+                    (EVENT_WINDOW, EVENT_SAMPLES[0]), (EVENT_WINDOW, EVENT_SAMPLES[1])):
+        other = bbc.run(channels, cfg, stream, events, variant)
+        for index, (a, b) in enumerate(zip(nominal.words, other.words)):
+            if a[:2] != b[:2] or (a[2] ^ b[2]) & masks[index]:
+                raise AssertionError(f"variant {variant}: line {index} differs in compared bits")
+        for tick, address, value in entries:
+            if bbc.POWER <= address < bbc.MISSING:
+                seen = {other.snapshots[tick][address]}
+            elif bbc.THRESHOLD <= address < bbc.POWER:
+                word = nominal.tick_words[tick] - nominal.first_word
+                following = nominal.tick_words[tick + 1] - nominal.first_word
+                seen = set(other.thresholds[address - bbc.THRESHOLD][word - 2:following + 3])
+            else:
+                continue
+            if seen != {value}:
+                raise AssertionError(f"variant {variant}: register {address:#04x} at tick {tick} differs")
+
+
+# CASE WRITER
+
+def write_case(root, name, description, channels, cfg, stream, events=(), reads=(), notes=()):
+    started = time.time()
+    result = bbc.run(channels, cfg, stream, events)
+    framing = result.input.framing_cycle
+    entries = expected_registers(result, events, framing, len(stream), reads)
+    masks = word_mask(result, events)
+    full = (1 << (4 * channels)) - 1
+    if events:
+        check_variants(channels, cfg, stream, events, result, masks, entries)
+
+    folder = root / name
+    folder.mkdir(parents=True, exist_ok=True)
+    (folder / "in.hex").write_text("".join(stream_line(entry) + "\n" for entry in stream))
+    (folder / "cfg.hex").write_text("".join(f"{address:02x} {data:012x}\n" for address, data in cfg))
+    (folder / "expect.hex").write_text("".join(bbc.word_line(word) + "\n" for word in result.words))
+    mask_path = folder / "mask.hex"
+    if any(mask != full for mask in masks):
+        mask_path.write_text("".join(f"{mask:08x}\n" for mask in masks))
+    elif mask_path.exists():
+        mask_path.unlink()
+    regs_path = folder / "regs.hex"
+    if entries:
+        regs_path.write_text("".join(f"{tick} {address:02x} {value:012x}\n" for tick, address, value in entries))
+    elif regs_path.exists():
+        regs_path.unlink()
+    meta = [
+        f"description = {description}",
+        f"channels = {channels}",
+        f"cycles = {len(stream)}",
+        f"words = {len(result.words)}",
+        f"framing_cycle = {framing}",
+        f"tick_lines = {' '.join(str(word - TICK_WORD) for word in result.tick_words)}",
+        f"first_valid_line = {FIRST_VALID_WORD - TICK_WORD}",
+    ]
+    for line, address, data in events:
+        meta.append(f"event = word {line} write {address:02x} {data:012x}")
+    if events:
+        meta.append(f"event_window = {EVENT_WINDOW}")
+    meta.extend(notes)
+    (folder / "meta.txt").write_text("\n".join(meta) + "\n")
+    seconds = time.time() - started
+    stage_figures = ", ".join(f"{stage} {count}" for stage, count in sorted(result.stage_figures.items())) or "none"
+    print(f"{name}: {len(stream)} cycles, {len(result.words)} words, {len(entries)} registers, "
+          f"stage peaks and saturations: {stage_figures}, {seconds:.1f} s")
+    return result
+
+
+# CASES
+
+WORKLOAD_LO = [0.0900, 0.3100, 0.0400, 0.3600, 0.1400, 0.2300, 0.4450, 0.2100]
+WORKLOAD_SELECT = [0, 0, 1, 1, 2, 3, 2, 3]
+
+
+def workload_signals(stream):
+    stream.tones[0] = [(40, 0.1013, 0.3), (25, 0.2970, 1.1)]
+    stream.tones[1] = [(45, 0.0521, 2.0), (30, 0.3517, 0.7)]
+    stream.tones[2] = [(50, 0.1500, 0.1), (20, 0.4400, 2.9)]
+    stream.tones[3] = [(30, 0.2219, 1.7), (20, 0.2040, 0.4)]
+    stream.noise = [18.0, 15.0, 20.0, 28.0]
+
+
+def workload_cfg(channels, lo, select):
+    cfg = []
+    for c in range(channels):
+        cfg.append((bbc.STEP + c, step_of(lo[c])))
+        cfg.append((bbc.CONTROL + c, 4 | select[c]))
+    return cfg
+
+
+def case_workload(root):
+    stream = Stream(seed=11, frames=560, tick_frames=64, lead=2)
+    workload_signals(stream)
+    cfg = workload_cfg(8, WORKLOAD_LO, WORKLOAD_SELECT)
+    cfg.append((bbc.TARGET + 15, 0))
+
+    # one full-scale burst on IF 3 drives the Hilbert output of channel 7 into saturation
+    start, values = saturating_burst(step_of(WORKLOAD_LO[7]), 300, "hilbert")
+    stream.bursts.append((3, start, values))
+    start, values = saturating_burst(step_of(WORKLOAD_LO[4]), 330, "centre")
+    stream.bursts.append((2, start, values))
+
+    reads = [(0, "status", ()), (0, "power", (0, 1)), (1, "power", (2, 3)),
+             (2, "power", (0, 1, 5, 10, 14, 15)), (4, "power", (2, 3, 7))]
+    write_case(root, "workload", "eight channels on four IFs with tones, noise, diode toggling, "
+               "ticks every 64 frames and two full-scale bursts", 8, cfg, stream.build(), reads=reads)
+
+
+def case_servo(root):
+    stream = Stream(seed=23, frames=1200, tick_frames=64, lead=1)
+    stream.tones[0] = [(10, 0.1100, 0.0)]
+    stream.tones[1] = [(8, 0.0600, 1.0)]
+    stream.tones[2] = [(6, 0.2500, 0.5)]
+    stream.noise = [0.0, 8.0, 10.0, 12.0]
+    lo = [0.1000, 0.1150, 0.0500, 0.0700, 0.2300, 0.2600, 0.3000, 0.3300]
+    select = [0, 0, 1, 1, 2, 2, 3, 3]
+    cfg = workload_cfg(8, lo, select)
+    targets = {0: 0, 1: 0, 2: 0, 3: 0, 4: 40, 5: 128, 6: 200, 7: 20, 8: 100, 9: 255, 10: 64, 12: 150}
+    for s, target in targets.items():
+        cfg.append((bbc.TARGET + s, target))
+    cfg.append((bbc.CONTROL + 7, 3))
+
+    reads = [(0, "status", ()), (0, "power", (14, 15)), (4, "threshold", range(16)),
+             (4, "power", (4, 5, 14, 15)), (10, "threshold", range(16)), (16, "threshold", range(16))]
+    write_case(root, "servo", "servo targets from 0 to 255 with tones and noise, channel 7 disabled "
+               "from the start", 8, cfg, stream.build(), reads=reads)
+
+
+def case_errors(root):
+    stream = Stream(seed=37, frames=320, tick_frames=32, lead=5, early_words=9)
+    workload_signals(stream)
+    stream.missing = {12, 40, 41, 136, 199, 300}           # 136 is word 0 of frame 17
+    stream.misplaced = {20: (1, 0), 55: (2, 0), 56: (3, 1), 401: (1, 0)}
+    stream.missing.add(402)
+    stream.misplaced[402] = (1, 0)                          # one word a cycle late
+    stream.offframe = {260, 515}
+
+    # a tick in every frame for a while, so that the seconds count wraps
+    stream.extra_ticks = {FRAME_WORDS * frame for frame in range(200, 271)}
+    cfg = workload_cfg(8, WORKLOAD_LO, WORKLOAD_SELECT)
+    reads = [(0, "status", ()), (3, "counters", ()), (4, "power", (0, 1, 6, 7)), (77, "power", (2, 3))]
+    write_case(root, "errors", "missing words, misplaced strobes (one with a tick), a word one cycle "
+               "late, two off-frame ticks, then a tick in every frame until the seconds count wraps",
+               8, cfg, stream.build(), reads=reads)
+
+
+def case_enable(root):
+    stream = Stream(seed=41, frames=265, tick_frames=32, lead=0)
+    workload_signals(stream)
+    cfg = workload_cfg(8, WORKLOAD_LO, WORKLOAD_SELECT)
+    events = [(33, bbc.CONTROL + 2, WORKLOAD_SELECT[2]), (123, bbc.CONTROL + 2, 4 | WORKLOAD_SELECT[2])]
+    reads = [(0, "status", ()), (3, "power", (4, 5, 12, 13)), (7, "power", (4, 5, 6, 7))]
+    notes = ["event_rule = the write starts in the strobe cycle of expect line N and must complete "
+             "within event_window words"]
+    write_case(root, "enable", "channel 2 disabled at word 33 and enabled again at word 123 by "
+               "control writes during the stream", 8, cfg, stream.build(), events, reads, notes)
+
+
+def case_ch6(root):
+    stream = Stream(seed=53, frames=260, tick_frames=32, lead=3)
+    workload_signals(stream)
+    lo = [0.0900, 0.3100, 0.0400, 0.1400, 0.2300, 0.2100]
+    select = [0, 0, 1, 2, 3, 3]
+    cfg = workload_cfg(6, lo, select)
+    cfg.append((bbc.TARGET + 11, 120))
+    reads = [(0, "status", ()), (2, "power", (0, 3, 6, 11)), (5, "power", (1, 2, 9, 10))]
+    write_case(root, "ch6", "six channels on four IFs with tones, noise and diode toggling, ticks "
+               "every 32 frames", 6, cfg, stream.build(), reads=reads)
+
+
+CASES = {"workload": case_workload, "servo": case_servo, "errors": case_errors,
+         "enable": case_enable, "ch6": case_ch6}
+
+
+def main():
+    root = pathlib.Path(sys.argv[1]) if len(sys.argv) > 1 else pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
+    names = sys.argv[2:] or list(CASES)
+    for name in names:
+        CASES[name](root)
+
+
+if __name__ == "__main__":
+    main()

@@ -26,11 +26,22 @@
   "more_resets": [{"port": "rst_ring_n", "active": "low", "sync": false}],
   "bench": {
     "top": "bbc_tb",
-    "files": ["tb/bbc_tb.sv"],
+    "files": ["tb/bbc_port_checks.sv", "tb/bbc_tb.sv"],
     "inc": ["tb"],
     "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=ring",
+      "+test=servo",
+      "+test=errors",
+      "+test=enable"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/bbc_model.py",

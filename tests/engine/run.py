@@ -104,15 +104,15 @@ def schedule_constants():
     return strobe, frames
 
 
-def simulate(folder, channels, frames, shift, simulator):
+def simulate(folder, channels, frames, shift, simulator, four_state):
     parameters = ["-GCHANNELS=%d" % channels, "-GFRAMES=%d" % frames, "-GMIX_SHIFT=%d" % shift]
     # the kit's SRAM model is behavioural only with FUNCTIONAL defined
     sources = ["+define+FUNCTIONAL", "-I" + os.path.join(ROOT, "rtl"),
                os.path.join(SRAM, "RM_IHPSG13_1P_64x64_c2_bm_bist.v"),
                os.path.join(SRAM, "RM_IHPSG13_1P_core_behavioral_bm_bist.v")]
     sources += [os.path.join(ROOT, path) for path in RTL + ["tests/engine/engine_tb.sv"]]
-    if simulator == "poppy":
-        command = ["poppy", "sim", "--top", "engine_tb", "+folder=" + folder]
+    if simulator == "four-state":
+        command = four_state.split() + ["--top", "engine_tb", "+folder=" + folder]
         subprocess.run(command + parameters + sources, check=True, stdout=subprocess.DEVNULL)
         return
     objects = os.path.join(folder, "obj")
@@ -174,10 +174,14 @@ def main():
     parser.add_argument("--frames", type=int, default=400)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--mix-shift", type=int, default=0, help="delay the mixer timing (a bad input)")
-    parser.add_argument("--simulator", default="verilator", choices=("verilator", "poppy"))
+    parser.add_argument("--simulator", default="verilator", choices=("verilator", "four-state"))
+    parser.add_argument("--four-state-command", default=os.environ.get("FOUR_STATE_COMMAND"),
+                        help="command that compiles and runs a four-state simulation (see tools/)")
     parser.add_argument("--build", default=os.path.join(ROOT, "build/engine"))
     args = parser.parse_args()
 
+    if args.simulator == "four-state" and not args.four_state_command:
+        parser.error("the four-state run needs --four-state-command or FOUR_STATE_COMMAND")
     folder = os.path.join(args.build, "%s_ch%d_seed%d_shift%d" % (args.simulator, args.channels, args.seed,
                                                                   args.mix_shift))
     os.makedirs(folder, exist_ok=True)
@@ -185,7 +189,7 @@ def main():
     write_stimulus(folder, columns_i, columns_q, ticks, diodes, args.channels)
     if os.path.exists(os.path.join(folder, "output.txt")):
         os.remove(os.path.join(folder, "output.txt"))
-    simulate(folder, args.channels, args.frames, args.mix_shift, args.simulator)
+    simulate(folder, args.channels, args.frames, args.mix_shift, args.simulator, args.four_state_command)
     words, errors, strobe_cycle, frame_offset, first_tick, ready = compare(
         folder, columns_i, columns_q, ticks, diodes, args.channels)
     for error in errors[:10]:

@@ -48,9 +48,9 @@ module bbc_nco (
   end
 
   // ACCUMULATOR
-  // These registers change on every edge of the gated clock, which the gate
-  // passes only in the cycles where clock_request is high. A restart at a
-  // tick word happens whether the channel is enabled or not.
+  // The channel gate also opens for the sideband unit, so these registers
+  // keep their own update conditions. A restart at a tick word happens
+  // whether the channel is enabled or not.
   logic [31:0] phase;
   logic [31:0] step_active;
 
@@ -62,7 +62,7 @@ module bbc_nco (
       if (restart) begin
         phase <= '0;
         step_active <= step;
-      end else begin
+      end else if (advance) begin
         phase <= phase + step_active;
       end
     end

@@ -164,7 +164,9 @@ module bbc_tb;
     bit [7:0] address;
     bit [47:0] data;
 
-    case_dir = {"tests/cases/", case_name};
+    if (!$value$plusargs("cases=%s", case_dir))
+      case_dir = "tests/cases";
+    case_dir = {case_dir, "/", case_name};
     for (int i = 0; i < MAX_LINES; i++)
       in_mem[i] = 36'h8_0000_0000;
     for (int i = 0; i < MAX_WORDS; i++) begin
@@ -378,6 +380,7 @@ module bbc_tb;
   int log_base;
   int log_count;
   int out_ticks;
+  int first_tick_log;
   int last_event_cycle;
   int last_valid_cycle;
   int valid_gap_min;
@@ -388,6 +391,7 @@ module bbc_tb;
     log_base = core_cycle;
     log_count = 0;
     out_ticks = 0;
+    first_tick_log = -1;
     valid_gap_min = 1 << 30;
     valid_gap_max = 0;
     log_on = 1'b1;
@@ -418,8 +422,11 @@ module bbc_tb;
     if (log_on && log_count < LOG_CYCLES) begin
       out_log[log_count] = {sb_tick, sb_valid, sb_data};
       log_count++;
-      if (sb_tick === 1'b1)
+      if (sb_tick === 1'b1) begin
+        if (out_ticks == 0)
+          first_tick_log = log_count - 1;
         out_ticks++;
+      end
     end
     core_cycle++;
   end
@@ -813,35 +820,48 @@ module bbc_tb;
   // REGISTER CHECKS DURING A STREAM
   bit stream_done;
 
-  function automatic bit close_enough(input bit [7:0] address, input bit [47:0] got, input bit [47:0] wanted);
-    int difference;
-    if (address >= 8'h20 && address < 8'h30) begin
-      difference = int'(got) - int'(wanted);
-      if (difference < 0)
-        difference = -difference;
-      return difference <= int'(wanted) / 8 + 8;
-    end
-    return got == wanted;
+  // Reads every regs.hex entry after its output tick and before the next one, and starts every event
+  // write in the strobe cycle of its expect line. A read is held back when an event is due before it
+  // would end.
+  localparam int PACKET_CORE_CYCLES = 100;
+
+  function automatic int event_cycle(input int index);
+    return log_base + first_tick_log + 32 * event_word[index];
   endfunction
 
-  // Reads every regs.hex entry after its output tick. Thresholds move with every word, so they are
-  // compared within an eighth of the expected value; every other register exactly.
   task automatic check_registers(input int ignored_extra);
     int entry;
+    int next_event;
     entry = 0;
-    while (entry < regs_count) begin
-      int tick;
-      tick = regs_tick(entry);
-      wait (out_ticks > tick || stream_done);
-      if (out_ticks <= tick) begin
-        fail($sformatf("regs: output tick %0d never came", tick));
+    next_event = 0;
+    while (entry < regs_count || next_event < event_count) begin
+      bit event_due;
+      bit event_near;
+      bit read_due;
+      wait (out_ticks > 0 || stream_done);
+      if (stream_done) begin
+        if (next_event < event_count)
+          fail($sformatf("the stream ended before the event at word %0d", event_word[next_event]));
+        if (entry < regs_count)
+          fail($sformatf("regs: output tick %0d never came", regs_tick(entry)));
         return;
       end
-      while (entry < regs_count && regs_tick(entry) == tick) begin
+      event_due = next_event < event_count && int'(core_cycle) > event_cycle(next_event);
+      event_near = next_event < event_count && int'(core_cycle) + PACKET_CORE_CYCLES > event_cycle(next_event);
+      read_due = entry < regs_count && out_ticks > regs_tick(entry);
+      if (event_due) begin
+        if (int'(core_cycle) > event_cycle(next_event) + 1)
+          fail($sformatf("event write for word %0d started %0d cycles late", event_word[next_event],
+                         int'(core_cycle) - event_cycle(next_event)));
+        write_expect(event_address[next_event], event_data[next_event], 8'h01);
+        next_event++;
+      end else if (read_due && !event_near) begin
         logic [7:0] status;
         logic [47:0] data;
         bit [47:0] wanted;
+        int tick;
         int ticks_before;
+        tick = regs_tick(entry);
         ticks_before = out_ticks;
         wanted = regs_value(entry);
         if (regs_address(entry) == 8'h62)
@@ -851,12 +871,14 @@ module bbc_tb;
           fail($sformatf("regs: read of %02h for tick %0d ran into the next tick", regs_address(entry), tick));
         else if (status !== 8'h01)
           fail($sformatf("regs: read of %02h after tick %0d returned status %02h", regs_address(entry), tick, status));
-        else if (!close_enough(regs_address(entry), data, wanted))
+        else if (data !== wanted)
           fail($sformatf("regs: %02h after tick %0d reads %012h, expected %012h", regs_address(entry), tick, data, wanted));
         entry++;
+      end else begin
+        @(negedge clk_core);
       end
     end
-    $display("regs: %0d register values checked", regs_count);
+    $display("regs: %0d register values checked, %0d event writes", regs_count, event_count);
   endtask
 
   // Reads a power snapshot again and again across an output tick: each read holds one whole second,
@@ -953,34 +975,43 @@ module bbc_tb;
     end
     if (counted < 100)
       fail($sformatf("servo: only %0d words to count the outer states in", counted));
+    // The share of a servo that runs on a tone or a small signal moves in steps, so a window of a few hundred
+    // words is held to 0.08 of the target.
     for (int sideband = 0; sideband < SIDEBANDS; sideband++) begin
       real share;
       real wanted;
+      if (shadow[8'h08 + sideband / 2][2] == 1'b0)
+        continue;
       share = real'(outer[sideband]) / real'(counted);
       wanted = real'(shadow[8'h10 + sideband]) / 256.0;
       $display("servo: sideband %0d outer share %0.3f, target %0.3f", sideband, share, wanted);
-      if (share < wanted - 0.05 || share > wanted + 0.05)
+      if (share < wanted - 0.08 || share > wanted + 0.08)
         fail($sformatf("servo: sideband %0d outer share %0.3f, target %0.3f", sideband, share, wanted));
     end
   endtask
 
   // A tick with a valid word in the first cycle after the core reset ends comes before ready and must be
   // ignored and counted.
-  task automatic start_up_with_early_tick();
-    rst_core_n = 1'b0;
-    rst_ring_n = 1'b0;
-    shadow_reset();
-    #(reset_minimum_ns + 100.0 * random_fraction());
-    rst_ring_n = 1'b1;
+  task automatic release_core_with_tick();
     @(posedge clk_core);
     #(core_period_ns * (0.1 + 0.3 * random_fraction()));
     rst_core_n = 1'b1;
     @(negedge clk_core);
     smp_valid = 1'b1;
     smp_tick = 1'b1;
+    smp_diode = 1'b0;
     smp_data = random32();
     @(negedge clk_core);
     drive_idle();
+  endtask
+
+  task automatic start_up_with_early_tick();
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
+    shadow_reset();
+    #(reset_minimum_ns + 100.0 * random_fraction());
+    rst_ring_n = 1'b1;
+    release_core_with_tick();
     ring_idle(RING_SYNC_SLACK + 9);
     wait_ready();
   endtask
@@ -992,33 +1023,13 @@ module bbc_tb;
     run_case_stream(1, 1'b0, case_name);
   endtask
 
-  // Applies the case's writes at their output words while the stream runs.
   task automatic run_enable();
     load_case();
     start_up();
     apply_configuration();
-    stream_done = 1'b0;
-    log_start();
-    fork
-      begin
-        drive_lines(0, lines);
-        repeat (800) @(negedge clk_core);
-        stream_done = 1'b1;
-      end
-      begin
-        for (int i = 0; i < event_count; i++) begin
-          wait (out_ticks > 0 || stream_done);
-          while (!stream_done && out_ticks > 0 && (int'(core_cycle) - log_base) < event_word[i] * 32)
-            @(negedge clk_core);
-          write_expect(event_address[i], event_data[i], 8'h01);
-        end
-        check_registers(0);
-      end
-    join
-    log_on = 1'b0;
-    compare_words(0, log_count, words, case_name);
     if (event_count == 0)
       fail("enable: the case lists no events");
+    run_case_stream(0, 1'b0, case_name);
   endtask
 
   task automatic run_core_reset();
@@ -1050,15 +1061,9 @@ module bbc_tb;
         write_expect(8'h10, 48'd100, 8'h02);
         read_expect(8'h00, 48'd0, 8'h02);
         ring_pass(2'b01, 6'd7, 8'h10, 48'd100);
-        @(negedge clk_core);
         stream_stop = 1'b1;
-        rst_core_n = 1'b1;
-        @(negedge clk_core);
-        smp_valid = 1'b1;
-        smp_tick = 1'b1;
-        smp_data = random32();
-        @(negedge clk_core);
-        drive_idle();
+        repeat (3) @(negedge clk_core);
+        release_core_with_tick();
       end
     join
     log_on = 1'b0;
@@ -1074,7 +1079,7 @@ module bbc_tb;
     read_expect(8'h64, reset_value(8'h64), 8'h01);
     apply_configuration();
     stream_stop = 1'b0;
-    run_case_stream(0, 1'b1, "after the core reset");
+    run_case_stream(1, 1'b1, "after the core reset");
     if (latency_max != latency_first)
       fail($sformatf("latency %0d cycles after the core reset, %0d before", latency_max, latency_first));
     print_figures();

@@ -149,7 +149,43 @@ module bbc_filter_group (
   end
 
   // LANES 0 AND 1 AT THE CHANNEL MOUTHS
+  // Every lane registers its operation controls next to it, so the broadcast wires across the
+  // die end in a flop and not in the select and multiply logic.
   for (genvar lane = 0; lane < 2; lane++) begin : g_mouth
+    logic        op;
+    logic        first;
+    logic        last;
+    logic        sub;
+    logic        comp;
+    logic [2:0]  x_select;
+    logic        y_select;
+    logic [1:0]  c_select;
+    logic [13:0] coef;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        op <= 1'b0;
+        first <= 1'b0;
+        last <= 1'b0;
+        sub <= 1'b0;
+        comp <= 1'b0;
+        x_select <= '0;
+        y_select <= 1'b0;
+        c_select <= '0;
+        coef <= '0;
+      end else begin
+        op <= lane01_op;
+        first <= lane01_first;
+        last <= lane01_last;
+        sub <= lane01_sub;
+        comp <= lane01_comp;
+        x_select <= lane01_x;
+        y_select <= lane01_y;
+        c_select <= lane01_c;
+        coef <= lane01_coef;
+      end
+    end
+
     logic [31:0] mouth_a;
     logic [31:0] mouth_b;
     logic [31:0] mouth_mix;
@@ -190,18 +226,18 @@ module bbc_filter_group (
     assign lane2_q = result2[32*lane+16 +: 16];
 
     always_comb begin
-      case (lane01_x)
-        3'd0: x_operand = mouth_a[16*lane01_comp +: 16];
-        3'd1: x_operand = mouth_b[16*lane01_comp +: 16];
-        3'd2: x_operand = mouth_mix[16*lane01_comp +: 16];
-        3'd3: x_operand = result[16*lane01_comp +: 16];
+      case (x_select)
+        3'd0: x_operand = mouth_a[16*comp +: 16];
+        3'd1: x_operand = mouth_b[16*comp +: 16];
+        3'd2: x_operand = mouth_mix[16*comp +: 16];
+        3'd3: x_operand = result[16*comp +: 16];
         default: x_operand = lane2_q;
       endcase
-      y_operand = lane01_y ? mouth_b[16*lane01_comp +: 16] : mouth_a[16*lane01_comp +: 16];
-      case (lane01_c)
-        2'd1: c_operand = mouth_a[16*lane01_comp +: 16];
-        2'd2: c_operand = mouth_b[16*lane01_comp +: 16];
-        2'd3: c_operand = centre_old[16*lane01_comp +: 16];
+      y_operand = y_select ? mouth_b[16*comp +: 16] : mouth_a[16*comp +: 16];
+      case (c_select)
+        2'd1: c_operand = mouth_a[16*comp +: 16];
+        2'd2: c_operand = mouth_b[16*comp +: 16];
+        2'd3: c_operand = centre_old[16*comp +: 16];
         default: c_operand = '0;
       endcase
     end
@@ -211,12 +247,12 @@ module bbc_filter_group (
     ) u_lane (
       .clk       (clk),
       .rst_n     (rst_n),
-      .op        (lane01_op),
-      .first     (lane01_first),
-      .last      (lane01_last),
-      .sub       (lane01_sub),
-      .comp      (lane01_comp),
-      .coef      (lane01_coef),
+      .op        (op),
+      .first     (first),
+      .last      (last),
+      .sub       (sub),
+      .comp      (comp),
+      .coef      (coef),
       .x_operand (x_operand),
       .y_operand (y_operand),
       .c_operand (c_operand),
@@ -231,20 +267,51 @@ module bbc_filter_group (
   assign eng_h_b = g_mouth[1].hilbert;
 
   // LANE 2 IN THE CHANNEL
+  logic        op2;
+  logic        first2;
+  logic        last2;
+  logic [1:0]  comp2;
+  logic [1:0]  x2_select;
+  logic        y2_select;
+  logic [1:0]  c2_select;
+  logic [13:0] coef2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      op2 <= 1'b0;
+      first2 <= 1'b0;
+      last2 <= 1'b0;
+      comp2 <= '0;
+      x2_select <= '0;
+      y2_select <= 1'b0;
+      c2_select <= '0;
+      coef2 <= '0;
+    end else begin
+      op2 <= lane2_op;
+      first2 <= lane2_first;
+      last2 <= lane2_last;
+      comp2 <= lane2_comp;
+      x2_select <= lane2_x;
+      y2_select <= lane2_y;
+      c2_select <= lane2_c;
+      coef2 <= lane2_coef;
+    end
+  end
+
   logic [15:0] x2_operand;
   logic [15:0] y2_operand;
   logic [15:0] c2_operand;
 
   always_comb begin
-    case (lane2_x)
-      2'd0: x2_operand = pin2_a[16*lane2_comp +: 16];
-      2'd1: x2_operand = pin2_b[16*lane2_comp +: 16];
-      default: x2_operand = lane01_word[16*lane2_comp +: 16];
+    case (x2_select)
+      2'd0: x2_operand = pin2_a[16*comp2 +: 16];
+      2'd1: x2_operand = pin2_b[16*comp2 +: 16];
+      default: x2_operand = lane01_word[16*comp2 +: 16];
     endcase
-    y2_operand = lane2_y ? pin2_b[16*lane2_comp +: 16] : pin2_a[16*lane2_comp +: 16];
-    case (lane2_c)
-      2'd1: c2_operand = pin2_a[16*lane2_comp +: 16];
-      2'd2: c2_operand = pin2_b[16*lane2_comp +: 16];
+    y2_operand = y2_select ? pin2_b[16*comp2 +: 16] : pin2_a[16*comp2 +: 16];
+    case (c2_select)
+      2'd1: c2_operand = pin2_a[16*comp2 +: 16];
+      2'd2: c2_operand = pin2_b[16*comp2 +: 16];
       default: c2_operand = '0;
     endcase
   end
@@ -255,12 +322,12 @@ module bbc_filter_group (
   ) u_lane2 (
     .clk       (clk),
     .rst_n     (rst_n),
-    .op        (lane2_op),
-    .first     (lane2_first),
-    .last      (lane2_last),
+    .op        (op2),
+    .first     (first2),
+    .last      (last2),
     .sub       (1'b0),
-    .comp      (lane2_comp),
-    .coef      (lane2_coef),
+    .comp      (comp2),
+    .coef      (coef2),
     .x_operand (x2_operand),
     .y_operand (y2_operand),
     .c_operand (c2_operand),

@@ -635,11 +635,14 @@ def table_rows(events):
                 row[prefix + "_write"] = 1
                 rows[(event["row"] - 1) % FRAME][prefix + "_data_select"] = SOURCE_CODES[event["source"]]
         elif kind == "op" and event["unit"] == "L01":
+            # each lane registers its operation controls, so they leave the broadcast one row early
+            row = rows[(event["row"] - 1) % FRAME]
             row.update(lane01_op=1, lane01_first=int(event["first"]), lane01_last=int(event["last"]),
                        lane01_sub=int(event["sub"]), lane01_comp="IQ".index(event["comp"]),
                        lane01_x=LANE01_X[event["x"]], lane01_y=MACRO_CODE[event["y"]],
                        lane01_c=CENTRE_CODES[event["c"]], lane01_coef=event["coef"] & 0x3FFF)
         elif kind == "op":
+            row = rows[(event["row"] - 1) % FRAME]
             row.update(lane2_op=1, lane2_first=int(event["first"]), lane2_last=int(event["last"]),
                        lane2_comp=FIELDS.index(event["comp"]), lane2_x=LANE2_X[event["x"]],
                        lane2_y=MACRO_CODE[event["y"]], lane2_c=CENTRE_CODES[event["c"]],

@@ -1,4 +1,4 @@
-// Unit test of one mixer lane against the mixing formula of the plan.
+// Unit test of one mixer lane against a direct computation of the mixing formula.
 module bbc_mixer_tb;
 
   parameter int CHANNELS = 4;

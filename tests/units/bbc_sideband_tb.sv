@@ -1,4 +1,4 @@
-// Unit test of one sideband unit against the quantizer, servo and power rules of the plan.
+// Unit test of one sideband unit against a direct model of its quantizers, servos and power sums.
 module bbc_sideband_tb;
 
   parameter int CHANNELS = 4;

@@ -1,5 +1,4 @@
 #!/bin/bash
-# Builds and runs the unit tests of the mixer and sideband units in build/units.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 

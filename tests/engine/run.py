@@ -9,7 +9,7 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 SRAM = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref/sg13g2_sram/verilog")
 RTL = ["rtl/bbc_sram_64x64.sv", "rtl/bbc_mac_lane.sv", "rtl/bbc_filter_group.sv",
-       "rtl/bbc_schedule.sv", "rtl/bbc_engine.sv"]
+       "rtl/bbc_schedule.sv"]
 
 # FILTER CHAIN
 HALFBAND = (-256, 0, 2304, 4096, 2304, 0, -256)

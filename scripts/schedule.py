@@ -669,14 +669,17 @@ def rtl_body(events, strobe, word_frames):
     out.append("  schedule_row_t value;")
     out.append("  value = '0;")
     out.append("  case (row)")
+    listed = 0
     for number, row in enumerate(table_rows(events)):
         settings = ["value.%s = %d'd%d;" % (name, width, row[name])
                     for name, width in ROW_FIELDS if row[name]]
         if settings:
+            listed += 1
             out.append("    5'd%d: begin" % number)
             out.extend("      " + setting for setting in settings)
             out.append("    end")
-    out.append("    default: value = '0;")
+    if listed < FRAME:
+        out.append("    default: value = '0;")
     out.append("  endcase")
     out.append("  return value;")
     out.append("endfunction")

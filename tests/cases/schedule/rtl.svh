@@ -729,7 +729,6 @@ function automatic schedule_row_t schedule_row(input logic [4:0] row);
       value.lane01_y = 1'd1;
       value.lane01_coef = 14'd2304;
     end
-    default: value = '0;
   endcase
   return value;
 endfunction

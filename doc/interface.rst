@@ -219,7 +219,8 @@ unchanged but for the hop count.
    * - 02
      - not available: the core was in reset, the node was busy, or a
        write or read did not complete in its slot; a write with this status
-       was not carried out, read data is 0
+       was not carried out, and read data is 0 (data bytes that had already
+       left when the node saw a core reset carry no valid value)
    * - 03
      - no such register: a write changes nothing, read data is 0
 
@@ -227,7 +228,11 @@ Packets to the block must start at least 17 clk_ring cycles apart (start to
 start). A packet addressed to the node while it is still busy with the
 previous one gets status 02. A start flag in the middle of a packet ends the
 earlier packet: its remaining bytes are forwarded as they come, and no
-write of it is carried out.
+write of it is carried out. The write is requested once byte 7 has arrived,
+so a start flag on byte 8 comes too late to stop it. Between starts closer
+than 17 cycles, the bytes of the earlier packet that are still in the node
+leave unchanged, its status byte included. Where both 02 and 03 apply, the
+status is 02.
 
 The registers live in the clk_core domain. A write is carried out in
 clk_core after byte 7 has been received, and is reported as done only when
@@ -241,8 +246,10 @@ Registers
 ---------
 
 s = 2c + k names the sideband of channel c (k = 0 upper, 1 lower).
-Unused high bits read as 0. Addresses of channels at or above CHANNELS, and
-addresses not listed, answer with status 03.
+Unused high bits read as 0 and are ignored on a write, and bytes 6 and 7
+of a write are ignored. Addresses of channels at or above CHANNELS, and
+addresses not listed, answer with status 03. A write to a read-only
+register also answers 03 and changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -392,3 +399,7 @@ pin.
 The minimum lengths cover the reset synchronizers of both domains and the
 core-ready synchronizer in clk_ring, so that the node always sees a core
 reset. No port accepts a transfer while the logic behind it is in reset.
+Both clocks must run during either reset, because the synchronizers between
+the domains have no reset and must keep sampling. A write that has already
+been requested when the ring reset is asserted is carried out whole, with
+its own data, or not at all.

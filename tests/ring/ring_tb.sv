@@ -347,10 +347,16 @@ module ring_tb;
   end
 
   // CAPTURE TIME
-  // The ring edge that takes the acknowledge, with the read word or as a
-  // finished write. A packet whose core reset began before it must not get 01.
+  // A read must not get 01 when the core reset began before the ring edge
+  // that took its word, nor a write when it began before the core's
+  // acknowledge.
   realtime reset_asserted_at = 0;
   realtime capture_at        = 0;
+  realtime acknowledge_at    = 0;
+
+  always @(posedge acknowledge) begin
+    acknowledge_at = $realtime;
+  end
 
   always @(negedge rst_core_pin_n) begin
     reset_asserted_at = $realtime;
@@ -658,8 +664,8 @@ module ring_tb;
         fail_check($sformatf("write under core reset: status %02h", status));
       end
       count_outcome("core reset in a write:", status);
-      if (status == 8'h01 && reset_asserted_at <= capture_at) begin
-        fail_check("write done although the core reset began before its acknowledge was taken");
+      if (status == 8'h01 && reset_asserted_at <= acknowledge_at) begin
+        fail_check("write done although the core reset began before the core acknowledged it");
       end
       repeat (80) @(posedge clk_core);
       check_configuration();

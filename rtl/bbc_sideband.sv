@@ -66,12 +66,18 @@ module bbc_sideband #(
   assign out_valid = s2_valid;
 
   // SECONDS
-  logic       snapshot;
+  logic       snapshot;       // sb_tick word in the update cycle
   logic [5:0] seconds;
   logic       second_full;    // the sums ran for every word of this second so far
   logic       incomplete;
 
-  assign snapshot = s2_strobe && s2_tick;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snapshot <= 1'b0;
+    end else begin
+      snapshot <= s1_strobe && s1_tick;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -92,24 +98,28 @@ module bbc_sideband #(
   // CHANNELS
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
     logic        s2_on;
+    logic        run;           // the servos and sums take this word
+    logic        settle;        // the servos finish their update
     logic        second_off;    // the channel was off at some word of this second
     logic        channel_off;
-    logic        run;
     logic [15:0] eng_i_c;
     logic [15:0] eng_h_c;
     logic [1:0]  code [2];
 
     assign eng_i_c = eng_i[16*c +: 16];
     assign eng_h_c = eng_h[16*c +: 16];
-    assign run = s2_strobe && s2_valid && s2_on;
-    assign clock_request[c] = run || snapshot;
+    assign clock_request[c] = run || settle || snapshot;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         s2_on <= 1'b1;
+        run <= 1'b0;
+        settle <= 1'b0;
         second_off <= 1'b0;
         channel_off <= 1'b0;
       end else begin
+        run <= s1_strobe && s1_valid && enable[c];
+        settle <= run;
         if (s1_strobe) begin
           s2_on <= enable[c];
         end
@@ -188,21 +198,36 @@ module bbc_sideband #(
       assign threshold[16*S +: 16] = level;
 
       // SERVO
-      logic signed [23:0] servo_sum;
+      // The update is split over two cycles. The first adds the low ten bits
+      // of the step, the second carries into the high bits and saturates.
+      logic [10:0]        low_sum;
+      logic [9:0]         servo_low;
+      logic               servo_carry;
+      logic               servo_down;
+      logic signed [13:0] high_sum;
 
-      assign servo_sum = $signed({2'b00, servo}) + 24'(s2_delta);
+      assign low_sum = {1'b0, servo[9:0]} + {1'b0, s2_delta[9:0]};
+      assign high_sum = $signed({2'b00, servo[21:10]}) + $signed({13'd0, servo_carry}) - $signed({13'd0, servo_down});
 
       always_ff @(posedge clk_gated[c] or negedge rst_n) begin
         if (!rst_n) begin
           servo <= 22'd65536;
+          servo_low <= '0;
+          servo_carry <= 1'b0;
+          servo_down <= 1'b0;
         end else begin
           if (run) begin
-            if (servo_sum[23]) begin
+            servo_low <= low_sum[9:0];
+            servo_carry <= low_sum[10];
+            servo_down <= s2_delta[9];
+          end
+          if (settle) begin
+            if (high_sum[13]) begin
               servo <= 22'd0;
-            end else if (servo_sum[22]) begin
+            end else if (high_sum[12]) begin
               servo <= 22'h3FFFFF;
             end else begin
-              servo <= servo_sum[21:0];
+              servo <= {high_sum[11:0], servo_low};
             end
           end
         end

@@ -36,6 +36,8 @@ define equiv_run
 	  "clock: [clk_core, clk_ring]" \
 	  "control_rule: off" \
 	  "constants: {scan_en: 0, test_mode: 0}" \
+	  "reset: {rst_core_n: 0, rst_ring_n: 0}" \
+	  "reset_cycles: 4" \
 	  "hints: ['in/stages']" \
 	  "threads: $(THREADS)" \
 	  "budget_wall_s: 1800" \

@@ -21,6 +21,8 @@ include tools/tools.mk
 
 CI_TARGETS  += place eqcheck early check-floorplan
 
+.DELETE_ON_ERROR:
+
 .PHONY: all ci synth floorplan pdn place eqcheck early check-floorplan clean-flow FORCE
 all: place
 ci: $(CI_TARGETS)
@@ -30,8 +32,8 @@ ci: $(CI_TARGETS)
 # Each stamp holds the inputs' checksums and is rewritten only on a change.
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.$$$$ && \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 endef
 
 # SYNTHESIS
@@ -69,10 +71,11 @@ $(FLOW)/layout/pdn.odb: $(FLOW)/pdn.stamp
 	$(call layout_stage,pdn)
 
 $(FLOW)/place.stamp: $(FLOW)/layout/pdn.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl \
-                     flow/checks.tcl flow/report_timing.tcl FORCE
+                     flow/checks.tcl flow/check_place.tcl flow/report_timing.tcl FORCE
 	$(stamp)
 $(FLOW)/layout/place.odb: $(FLOW)/place.stamp
 	$(call layout_stage,place)
+	$(call layout_stage,check_place)
 	@cat $(FLOW)/layout/place_timing.rpt | head -3
 
 floorplan: $(FLOW)/layout/floorplan.odb

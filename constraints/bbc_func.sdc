@@ -60,3 +60,21 @@ set_input_delay {*}$core_edge -min 0.0 [get_ports {scan_en test_mode}]
 # core period instead and leave its hold unchecked.
 set_max_delay 7.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
+
+# RING TO CORE CROSSINGS
+# The request passes a two-flop synchronizer into clk_core. Address, write
+# flag and data are held in clk_ring while the request is high and are taken
+# in clk_core only on the accept that follows the synchronizer. Each path is
+# bounded to one core period, with no hold check, instead of being timed
+# against the unrelated ring clock.
+set ring_to_core [get_pins {u_regs.u_request_sync.stage*/D u_regs.address*/D u_regs.write$*/D u_regs.data*/D}]
+set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk_ring] -to $ring_to_core
+set_false_path -hold -from [get_clocks clk_ring] -to $ring_to_core
+
+# CORE TO RING CROSSINGS
+# Acknowledge and core-running pass two-flop synchronizers into clk_ring.
+# The read word is held in clk_core from the acknowledge on and is taken in
+# clk_ring only after the acknowledge's synchronizer. Bounded as above.
+set core_to_ring [get_pins {u_ring.u_acknowledge_sync.stage*/D u_ring.u_running_sync.stage*/D u_ring.read_word*/D}]
+set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk_core] -to $core_to_ring
+set_false_path -hold -from [get_clocks clk_core] -to $core_to_ring

@@ -14,8 +14,8 @@ set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g
 set site         CoreSite
 set start_utilization 0.54
 set core_aspect  1.6
-set core_rows    ""
-set core_sites   ""
+set core_rows    359
+set core_sites   4518
 set core_margin  {11.34 11.34 11.52 11.52}
 set sram_west_share 0.45
 set sram_channel 120.0
@@ -53,8 +53,18 @@ set scan_swap {
   sg13g2_dfrbp_2  sg13g2_sdfrbp_2
 }
 set scan_chains_core 8
-set sync_pattern {*u_sync*}
+# Synchronizer stages by instance name: the wrapper and the stage index.
+set sync_regexp {^(.*_(?:sync|reset))\.stage\[(\d+)\]}
 set max_chain_spread 4
+
+# CLOCK TREE
+set cts_root_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_max_skew 0.25
+set setup_margin 0.0
+set hold_margin 0.1
 
 # PLACEMENT
 set place_density 0.62

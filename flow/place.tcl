@@ -1,6 +1,6 @@
+set stage place
 set stage_input $::env(FLOW_RESULTS)/pdn.odb
 source flow/setup.tcl
-source flow/checks.tcl
 
 # ROUTING LAYERS
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -22,11 +22,6 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement
-
-# CHECKS
-check_macros
-check_supplies
-check_constraints $results/place_constraints.rpt
 
 write_db $results/place.odb
 write_def $results/place.def

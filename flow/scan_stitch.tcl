@@ -42,10 +42,12 @@ foreach inst [$block getInsts] {
   }
   set name [string map {\\ {}} [$inst getName]]
   set key $name
-  if {[string match $sync_pattern $name]} {
-    regsub {\.[^.]*$} $name {} key
+  regexp $sync_regexp $name -> key
+  set members {}
+  if {[dict exists $units $domain $key]} {
+    set members [dict get $units $domain $key]
   }
-  dict lappend units $domain $key $inst
+  dict set units $domain $key [linsert $members end $inst]
 }
 
 proc unit_place {insts} {
@@ -60,7 +62,8 @@ proc unit_place {insts} {
 }
 
 proc stage_order {insts} {
-  lsort -command {apply {{a b} {string compare -dictionary [$a getName] [$b getName]}}} $insts
+  set named [lmap inst $insts {list [$inst getName] $inst}]
+  lmap pair [lsort -dictionary -index 0 $named] {lindex $pair 1}
 }
 
 # ORDER

@@ -38,11 +38,16 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks} {
     flow_QUERY {*}$args
   }]
 }
-read_sdc $::env(FLOW_SDC)
 
 # Leave the scan enable free in the flow so that the shift paths get hold
-# repair. The sign-off modes hold it at 0 and 1.
-unset_case_analysis [get_ports scan_en]
+# repair. The sign-off modes hold it at 0 and 1, so it never switches in a
+# timed cycle, and its own setup into the clk_ring flops is not checked.
+proc read_constraints {} {
+  read_sdc $::env(FLOW_SDC)
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+}
+read_constraints
 
 # PARASITICS
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl

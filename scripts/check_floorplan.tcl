@@ -294,8 +294,15 @@ foreach {in out domain} $chains {
       fail "chain $in forks at [$net getName]"
       break
     }
+    set previous $last
     set last [lindex $next 0]
     incr length
+    if {$previous ne "" && [regexp $sync_regexp [string map {\\ {}} [$previous getName]] -> unit stage] && $stage == 0} {
+      set name [string map {\\ {}} [$last getName]]
+      if {![regexp $sync_regexp $name -> next_unit next_stage] || $next_unit ne $unit || $next_stage != 1} {
+        fail "chain $in passes from the first stage of $unit to $name"
+      }
+    }
     if {[clock_port [$last findITerm CLK]] ne $domain} {
       fail "chain $in reaches [$last getName] outside $domain"
     }
@@ -309,7 +316,7 @@ foreach {in out domain} $chains {
   if {$out ni [reached_ports $net]} {
     fail "chain $in does not end at $out"
   }
-  if {$last ne "" && [string match $sync_pattern [string map {\\ {}} [$last getName]]]} {
+  if {$last ne "" && [regexp $sync_regexp [string map {\\ {}} [$last getName]] -> unit stage] && $stage == 0} {
     fail "chain $in ends on synchronizer stage [$last getName]"
   }
   lappend lengths $length

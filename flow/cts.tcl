@@ -1,0 +1,33 @@
+set stage cts
+set stage_input $::env(FLOW_RESULTS)/place.odb
+source flow/setup.tcl
+source flow/checks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# CLOCK TREES
+# Liberty limits every net, clock nets too, to a fanout of 8. The SRAM
+# clock pins are sinks of the clk_core tree like the flops.
+set_wire_rc -clock -layer Metal4
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+  -max_skew $cts_max_skew
+set_propagated_clock [all_clocks]
+
+# Port budgets follow the mean arrival of the built tree, so the
+# constraints are read again.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+check_supplies
+
+write_db $results/cts.odb
+write_def $results/cts.def
+source flow/report_timing.tcl

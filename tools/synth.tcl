@@ -24,6 +24,12 @@ read_rtl -top $top {*}$rtl
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+
+# A counting run keeps the unit borders, with logic still optimised across
+# them, so that cells can be counted by unit.
+if {[info exists env(UNIT_COUNTS)]} {
+  set_keep_hierarchy -all -across
+}
 set_reset_inputs {rst_core_n rst_ring_n}
 link_design $top
 
@@ -35,5 +41,9 @@ synthesize -stages $out_dir/stages
 # RESULTS
 write_netlist $out_dir/$top.v
 report_results
-report_cell_usage -flat
+if {[info exists env(UNIT_COUNTS)]} {
+  report_cell_usage
+} else {
+  report_cell_usage -flat
+}
 report_design_area

@@ -2,6 +2,7 @@
 module bbc_port_checks (
   input logic clk_core,
   input logic rst_core_n,
+  input logic core_check,           // bench: the core reset has acted
   input logic sb_valid,
   input logic sb_tick,
   input logic clk_ring,
@@ -28,23 +29,23 @@ module bbc_port_checks (
     end
   end
 
-  valid_once_per_frame: assert property (@(posedge clk_core) disable iff (!rst_core_n)
+  valid_once_per_frame: assert property (@(posedge clk_core) disable iff (!rst_core_n || !core_check)
     sb_valid |-> valid_history[30:0] == '0)
     else $error("sb_valid again within 32 cycles");
 
-  tick_once_per_frame: assert property (@(posedge clk_core) disable iff (!rst_core_n)
+  tick_once_per_frame: assert property (@(posedge clk_core) disable iff (!rst_core_n || !core_check)
     sb_tick |-> tick_history[30:0] == '0)
     else $error("sb_tick again within 32 cycles");
 
-  valid_keeps_going: assert property (@(posedge clk_core) disable iff (!rst_core_n)
+  valid_keeps_going: assert property (@(posedge clk_core) disable iff (!rst_core_n || !core_check)
     valid_history[31] |-> sb_valid)
     else $error("sb_valid missing 32 cycles after the previous one");
 
-  strobe_spacing: assert property (@(posedge clk_core) disable iff (!rst_core_n)
+  strobe_spacing: assert property (@(posedge clk_core) disable iff (!rst_core_n || !core_check)
     (sb_valid || sb_tick) |-> event_history[30:0] == '0)
     else $error("sb_valid or sb_tick off the strobe spacing");
 
-  tick_on_strobe: assert property (@(posedge clk_core) disable iff (!rst_core_n)
+  tick_on_strobe: assert property (@(posedge clk_core) disable iff (!rst_core_n || !core_check)
     sb_tick && valid_history[31] |-> sb_valid)
     else $error("sb_tick outside a strobe cycle");
 

@@ -50,10 +50,12 @@ module bbc_tb;
 `endif
 
   logic ring_check;
+  logic core_check;
 
   bbc_port_checks port_checks (
     .clk_core(clk_core),
     .rst_core_n(rst_core_n),
+    .core_check(core_check),
     .sb_valid(sb_valid),
     .sb_tick(sb_tick),
     .clk_ring(clk_ring),
@@ -397,13 +399,18 @@ module bbc_tb;
     log_on = 1'b1;
   endtask
 
+  // Outputs are judged only once the core reset has acted, and during a reset only from the time step
+  // after its assertion.
+  realtime core_reset_time;
+
   always @(posedge clk_core) begin
     if (rst_core_n === 1'b0) begin
-      if (sb_valid !== 1'b0 || sb_tick !== 1'b0 || sb_data !== '0)
-        fail("sideband outputs not 0 during the core reset");
+      if ($realtime > core_reset_time && (sb_valid !== 1'b0 || sb_tick !== 1'b0 || sb_data !== '0))
+        fail($sformatf("sideband outputs not 0 during the core reset asserted at %0.3f ns: valid %b tick %b data %h", core_reset_time, sb_valid, sb_tick, sb_data));
       last_event_cycle = -1;
       last_valid_cycle = -1;
-    end else if (clocks_go) begin
+      core_check = 1'b1;
+    end else if (core_check) begin
       if (last_event_cycle >= 0 && sb_data !== last_data && (int'(core_cycle) - last_event_cycle) % 32 != 0)
         fail("sb_data changed outside a strobe cycle");
       if (sb_valid === 1'b1 || sb_tick === 1'b1)
@@ -603,6 +610,7 @@ module bbc_tb;
   real reset_minimum_ns;
 
   task automatic core_reset_assert();
+    core_reset_time = $realtime;
     rst_core_n = 1'b0;
     shadow_reset();
   endtask
@@ -645,9 +653,8 @@ module bbc_tb;
   endtask
 
   task automatic start_up();
-    rst_core_n = 1'b0;
+    core_reset_assert();
     rst_ring_n = 1'b0;
-    shadow_reset();
     #(reset_minimum_ns + 100.0 * random_fraction());
     rst_ring_n = 1'b1;
     #(20.0 * random_fraction());
@@ -829,7 +836,7 @@ module bbc_tb;
     return log_base + first_tick_log + 32 * event_word[index];
   endfunction
 
-  task automatic check_registers(input int ignored_extra);
+  task automatic check_registers(input bit early_ticks);
     int entry;
     int next_event;
     entry = 0;
@@ -864,9 +871,10 @@ module bbc_tb;
         tick = regs_tick(entry);
         ticks_before = out_ticks;
         wanted = regs_value(entry);
-        if (regs_address(entry) == 8'h62)
-          wanted = wanted + 48'(ignored_extra);
         ring_read(regs_address(entry), status, data);
+        if (early_ticks && regs_address(entry) == 8'h62 && data >= wanted + EARLY_TICKS_COUNTED
+            && data <= wanted + EARLY_TICKS)
+          wanted = data;
         if (ticks_before != tick + 1 || out_ticks != tick + 1)
           fail($sformatf("regs: read of %02h for tick %0d ran into the next tick", regs_address(entry), tick));
         else if (status !== 8'h01)
@@ -893,7 +901,7 @@ module bbc_tb;
       start_ticks = out_ticks;
       have_old_value = 1'b0;
       changes = 0;
-      while (out_ticks <= start_ticks + 1 && !stream_done) begin
+      for (int extra = 0; extra < 2 && !stream_done; extra += out_ticks > start_ticks ? 1 : 0) begin
         logic [7:0] status;
         logic [47:0] data;
         int ticks_before;
@@ -920,7 +928,7 @@ module bbc_tb;
   endtask
 
   // RUNS
-  task automatic run_case_stream(input int ignored_extra, input bit required_latency, input string label);
+  task automatic run_case_stream(input bit early_ticks, input bit required_latency, input string label);
     stream_done = 1'b0;
     log_start();
     fork
@@ -930,7 +938,7 @@ module bbc_tb;
         stream_done = 1'b1;
       end
       begin
-        check_registers(ignored_extra);
+        check_registers(early_ticks);
         if (test_name == "workload")
           check_snapshot_order(3);
         while (!stream_done)
@@ -946,7 +954,7 @@ module bbc_tb;
     load_case();
     start_up();
     apply_configuration();
-    run_case_stream(0, 1'b1, case_name);
+    run_case_stream(1'b0, 1'b1, case_name);
     print_figures();
   endtask
 
@@ -956,7 +964,7 @@ module bbc_tb;
     load_case();
     start_up();
     apply_configuration();
-    run_case_stream(0, 1'b0, case_name);
+    run_case_stream(1'b0, 1'b0, case_name);
     counted = 0;
     for (int sideband = 0; sideband < SIDEBANDS; sideband++)
       outer[sideband] = 0;
@@ -990,25 +998,32 @@ module bbc_tb;
     end
   endtask
 
-  // A tick with a valid word in the first cycle after the core reset ends comes before ready and must be
-  // ignored and counted.
+  // Ticks with valid words before ready are ignored and counted. The first comes in the first cycle after
+  // the core reset pin is released, while the reset synchronizer still holds the core, so it may or may not
+  // be counted; the two later ones fall between the synchronizer's release and ready.
+  localparam int EARLY_TICKS = 3;
+  localparam int EARLY_TICKS_COUNTED = 2;
+
   task automatic release_core_with_tick();
     @(posedge clk_core);
     #(core_period_ns * (0.1 + 0.3 * random_fraction()));
     rst_core_n = 1'b1;
-    @(negedge clk_core);
-    smp_valid = 1'b1;
-    smp_tick = 1'b1;
-    smp_diode = 1'b0;
-    smp_data = random32();
+    for (int cycle = 0; cycle < 41; cycle++) begin
+      @(negedge clk_core);
+      drive_idle();
+      if (cycle == 0 || cycle == 12 || cycle == 40) begin
+        smp_valid = 1'b1;
+        smp_tick = 1'b1;
+        smp_data = random32();
+      end
+    end
     @(negedge clk_core);
     drive_idle();
   endtask
 
   task automatic start_up_with_early_tick();
-    rst_core_n = 1'b0;
+    core_reset_assert();
     rst_ring_n = 1'b0;
-    shadow_reset();
     #(reset_minimum_ns + 100.0 * random_fraction());
     rst_ring_n = 1'b1;
     release_core_with_tick();
@@ -1020,7 +1035,7 @@ module bbc_tb;
     load_case();
     start_up_with_early_tick();
     apply_configuration();
-    run_case_stream(1, 1'b0, case_name);
+    run_case_stream(1'b1, 1'b0, case_name);
   endtask
 
   task automatic run_enable();
@@ -1029,7 +1044,7 @@ module bbc_tb;
     apply_configuration();
     if (event_count == 0)
       fail("enable: the case lists no events");
-    run_case_stream(0, 1'b0, case_name);
+    run_case_stream(1'b0, 1'b0, case_name);
   endtask
 
   task automatic run_core_reset();
@@ -1075,11 +1090,17 @@ module bbc_tb;
     // after the reset
     wait_ready();
     check_configuration();
-    read_expect(8'h62, 48'd1, 8'h01);
+    begin
+      logic [7:0] status;
+      logic [47:0] data;
+      ring_read(8'h62, status, data);
+      if (status !== 8'h01 || data < EARLY_TICKS_COUNTED || data > EARLY_TICKS)
+        fail($sformatf("ignored ticks read %012h with status %02h after %0d early ticks", data, status, EARLY_TICKS));
+    end
     read_expect(8'h64, reset_value(8'h64), 8'h01);
     apply_configuration();
     stream_stop = 1'b0;
-    run_case_stream(1, 1'b1, "after the core reset");
+    run_case_stream(1'b1, 1'b1, "after the core reset");
     if (latency_max != latency_first)
       fail($sformatf("latency %0d cycles after the core reset, %0d before", latency_max, latency_first));
     print_figures();
@@ -1348,6 +1369,8 @@ module bbc_tb;
     packet_read = 1'b0;
     packet_trusted = 1'b0;
     ring_check = 1'b0;
+    core_check = 1'b0;
+    core_reset_time = 0.0;
     last_event_cycle = -1;
     last_valid_cycle = -1;
     last_data = '0;

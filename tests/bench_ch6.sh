@@ -1,5 +1,5 @@
 #!/bin/bash
-# Builds the design with CHANNELS = 6 and runs the testbench's workload on the ch6 case.
+# Builds the design with CHANNELS = 6 and runs the testbench's workload on the ch6 case (or the case given).
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -21,15 +21,21 @@ for path in design["inc"] + design["bench"]["inc"]:
     print("-I" + path)
 ')
 
+# kit models of the SRAM macro and the clock-gate cell
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+kit=(-DFUNCTIONAL "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+     "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v")
+
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   -j "${JOBS:-4}" -DBBC_CHANNELS=6 --top-module bbc_tb -Mdir "$build/obj" -o bench \
-  "${includes[@]}" "${sources[@]}" > "$build/build.log" 2>&1 || {
+  "${includes[@]}" "${kit[@]}" "${sources[@]}" > "$build/build.log" 2>&1 || {
   tail -20 "$build/build.log"
   echo "bench_ch6: build failed"
   exit 1
 }
 
-"$build/obj/bench" +test=workload +case=ch6 +period_ns=7.142 | tee "$build/run.log"
+"$build/obj/bench" +test=workload +case="${1:-ch6}" +period_ns=7.142 | tee "$build/run.log" || true
 last=$(grep -v '^- ' "$build/run.log" | grep -v '^$' | tail -1)
 if [ "$last" != "BENCH PASS" ]; then
   echo "bench_ch6: failed"

@@ -37,3 +37,23 @@ scheme = "other"
 from = ["rst_core_n", "rst_ring_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so the resets follow their pins during scan"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request"]
+reason = "ring request of a register write or read, two flops in clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.acknowledge", "u_regs.core_running"]
+reason = "core acknowledge and core-running flag, two flops each in clk_ring"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.request_address", "u_ring.request_write", "u_ring.request_data"]
+reason = "held in clk_ring while the request is high, taken in clk_core on the accept that follows the request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_data"]
+reason = "held in clk_core from the acknowledge on, taken in clk_ring only after the acknowledge synchronizer"

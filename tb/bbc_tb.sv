@@ -8,7 +8,7 @@ module bbc_tb;
 `endif
   localparam int WIDTH = 4 * CHANNELS;
   localparam int SIDEBANDS = 2 * CHANNELS;
-  localparam int LATENCY_CYCLES = -1;       // not yet given by the plan
+  localparam int LATENCY_CYCLES = 525;
   localparam int LATENCY_LIMIT = 650;
   localparam int MAX_LINES = 1 << 17;
   localparam int MAX_WORDS = 1 << 13;
@@ -807,7 +807,7 @@ module bbc_tb;
       fail($sformatf("%s: latency %0d cycles over the limit of %0d", label, latency_max, LATENCY_LIMIT));
     if (latency_max != latency_min)
       fail($sformatf("%s: latency differs between channels, %0d to %0d", label, latency_min, latency_max));
-    if (LATENCY_CYCLES >= 0 && (latency_max != LATENCY_CYCLES || latency_min != LATENCY_CYCLES))
+    if (latency_max != LATENCY_CYCLES || latency_min != LATENCY_CYCLES)
       fail($sformatf("%s: latency %0d to %0d cycles, specified %0d", label, latency_min, latency_max, LATENCY_CYCLES));
   endtask
 
@@ -1096,6 +1096,8 @@ module bbc_tb;
       ring_read(8'h62, status, data);
       if (status !== 8'h01 || data < EARLY_TICKS_COUNTED || data > EARLY_TICKS)
         fail($sformatf("ignored ticks read %012h with status %02h after %0d early ticks", data, status, EARLY_TICKS));
+      else
+        note($sformatf("%0d of %0d early ticks counted", data, EARLY_TICKS));
     end
     read_expect(8'h64, reset_value(8'h64), 8'h01);
     apply_configuration();

@@ -1213,22 +1213,18 @@ module bbc_tb;
       read_expect(8'(channel), 48'(32'h0101_0101 * channel), 8'h01);
   endtask
 
-  // Data bytes that left before the node saw the core reset cannot be taken back, so a read that ends with
-  // status 02 may carry the register's true bytes up to some byte, and zeros from there on.
-  function automatic bit zero_from_some_byte(input logic [47:0] data, input logic [47:0] held);
-    bit zeros;
-    zeros = 1'b0;
-    for (int position = 0; position < 6; position++) begin
-      if (data[8 * position +: 8] !== held[8 * position +: 8] || zeros) begin
-        if (data[8 * position +: 8] !== 8'd0)
-          return 1'b0;
-        zeros = 1'b1;
-      end
-    end
+  // Data bytes that left before the node could see the core reset carry no valid value; every later one
+  // of a read with status 02 is 0.
+  function automatic bit late_bytes_zero(input logic [47:0] data, input int offset);
+    for (int position = 0; position < 6; position++)
+      if (position + 2 + 8 > offset + RING_SYNC_SLACK + 1 && data[8 * position +: 8] !== 8'd0)
+        return 1'b0;
     return 1'b1;
   endfunction
 
   // Resets at their minimum length from a random start, and swept over every cycle of a transfer.
+  int sweep_status [5][3];
+
   task automatic sweep_transfer(input int kind, input int offset);
     logic [7:0] packet [9];
     logic [8:0] returned [9];
@@ -1276,12 +1272,14 @@ module bbc_tb;
       data[8 * position +: 8] = returned[2 + position][7:0];
 
     // a status seen from a node that was not reset must be honest
+    if (!ring_hit)
+      sweep_status[kind][status === 8'h01 ? 0 : status === 8'h02 ? 1 : 2]++;
     if (!ring_hit && returned[8][8] === 1'b0) begin
       if (status !== 8'h01 && status !== 8'h02)
         fail($sformatf("sweep %0d at %0d: status %02h", kind, offset, status));
       if (!is_write && status === 8'h01 && data !== old_value[47:0] && data !== 48'd0)
         fail($sformatf("sweep %0d at %0d: read returned %012h with status 01, register held %012h", kind, offset, data, old_value));
-      if (!is_write && status === 8'h02 && !zero_from_some_byte(data, old_value))
+      if (!is_write && status === 8'h02 && !late_bytes_zero(data, offset))
         fail($sformatf("sweep %0d at %0d: read returned %012h with status 02, register held %012h", kind, offset, data, old_value));
     end
 
@@ -1342,9 +1340,13 @@ module bbc_tb;
     check_configuration();
 
     // swept over the cycles of a write and of a read
-    for (int kind = 0; kind < 5; kind++)
+    for (int kind = 0; kind < 5; kind++) begin
       for (int offset = 0; offset <= 16; offset++)
         sweep_transfer(kind, offset);
+      if (kind < 2)
+        note($sformatf("core reset over a %0s: %0d times status 01, %0d times 02, %0d other",
+                       kind == 0 ? "write" : "read", sweep_status[kind][0], sweep_status[kind][1], sweep_status[kind][2]));
+    end
     random_traffic = 1'b0;
     check_configuration();
   endtask
@@ -1377,6 +1379,8 @@ module bbc_tb;
     last_valid_cycle = -1;
     last_data = '0;
     latency_channels = 0;
+    foreach (sweep_status[kind, outcome])
+      sweep_status[kind][outcome] = 0;
     for (int slot = 0; slot < RING_HISTORY; slot++) begin
       din_history[slot] = '0;
       dout_history[slot] = '0;

@@ -150,7 +150,8 @@ module bbc_filter_group (
 
   // LANES 0 AND 1 AT THE CHANNEL MOUTHS
   // Every lane registers its operation controls next to it, so the broadcast wires across the
-  // die end in a flop and not in the select and multiply logic.
+  // die end in a flop and not in the select and multiply logic. The lane 2 result crosses the
+  // channel into a register here for the same reason, and the schedule takes it one cycle later.
   for (genvar lane = 0; lane < 2; lane++) begin : g_mouth
     logic        op;
     logic        first;
@@ -196,7 +197,7 @@ module bbc_filter_group (
     logic [15:0] x_operand;
     logic [15:0] y_operand;
     logic [15:0] c_operand;
-    logic [15:0] lane2_q;
+    logic [15:0] lane2_q;                     // lane 2 result, registered at this mouth
     logic [15:0] eng_i;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -206,10 +207,12 @@ module bbc_filter_group (
         mouth_mix <= '0;
         centre_new <= '0;
         centre_old <= '0;
+        lane2_q <= '0;
         eng_i <= '0;
       end else begin
         mouth_a <= pin01_a[lane];
         mouth_b <= pin01_b[lane];
+        lane2_q <= result2[32*lane+16 +: 16];
         if (mix_strobe) begin
           mouth_mix <= mixed[32*lane +: 32];
         end
@@ -222,8 +225,6 @@ module bbc_filter_group (
         end
       end
     end
-
-    assign lane2_q = result2[32*lane+16 +: 16];
 
     always_comb begin
       case (x_select)
@@ -298,6 +299,17 @@ module bbc_filter_group (
     end
   end
 
+  // Results of lanes 0 and 1 cross the channel into this register before the operand select.
+  logic [63:0] lane01_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane01_q <= '0;
+    end else begin
+      lane01_q <= lane01_word;
+    end
+  end
+
   logic [15:0] x2_operand;
   logic [15:0] y2_operand;
   logic [15:0] c2_operand;
@@ -306,7 +318,7 @@ module bbc_filter_group (
     case (x2_select)
       2'd0: x2_operand = pin2_a[16*comp2 +: 16];
       2'd1: x2_operand = pin2_b[16*comp2 +: 16];
-      default: x2_operand = lane01_word[16*comp2 +: 16];
+      default: x2_operand = lane01_q[16*comp2 +: 16];
     endcase
     y2_operand = y2_select ? pin2_b[16*comp2 +: 16] : pin2_a[16*comp2 +: 16];
     case (c2_select)

@@ -7,6 +7,7 @@
 //|  0  A    read  y3 -13 l01
 //|  0  B    read  y3 -19 l01
 //|  0  L01  op    HB1 -3 k=2 Q x=A y=B c=none coef=2304 last
+//|  0  L2   op    HB3 -8 k=6 Qb x=A y=B c=none coef=321
 //|  0  C    shift
 //|  1  A    read  y3 -15 l01
 //|  1  B    read  y3 -17 l01
@@ -50,71 +51,70 @@
 //| 12  B    read  x -3 l01
 //| 12  L01  op    HB2 -3 k=2 Q x=A y=B c=none coef=2304 last
 //| 12  L2   op    HB3 -8 k=10 Ib x=A y=B c=none coef=2560 last
-//| 13  A    read  y2 -25 l2
-//| 13  B    read  y2 -14 l2
+//| 13  B    write y1 -2 res01
 //| 13  L01  op    HB1 -1 k=0 I x=mix y=A c=delay coef=-256 first
 //| 13  L2   op    HB3 -8 k=10 Qa x=A y=B c=none coef=2560 last
-//| 14  B    write y1 -2 res01
+//| 14  A    read  y2 -25 l2
+//| 14  B    read  y2 -14 l2
 //| 14  L01  op    HB1 -1 k=0 Q x=mix y=A c=delay coef=-256 first
 //| 14  L2   op    HB3 -8 k=10 Qb x=A y=B c=none coef=2560 last
 //| 15  B    write x 1 mix
 //| 15  L01  op    HB1 -1 k=2 I x=A y=B c=none coef=2304 last
-//| 15  L2   op    HB3 -7 k=0 Ia x=res01 y=A c=B coef=-9 first
 //| 16  L01  op    HB1 -1 k=2 Q x=A y=B c=none coef=2304 last
-//| 16  L2   op    HB3 -7 k=0 Ib x=res01 y=A c=B coef=-9 first
+//| 16  L2   op    HB3 -7 k=0 Ia x=res01 y=A c=B coef=-9 first
 //| 16  C    shift
-//| 17  A    read  y2 -5 l2
-//| 17  B    read  y2 -23 l2
-//| 17  L2   op    HB3 -7 k=0 Qa x=res01 y=A c=B coef=-9 first
+//| 17  A    write y2 -3 res01
+//| 17  B    write y2 -3 res01
+//| 17  L2   op    HB3 -7 k=0 Ib x=res01 y=A c=B coef=-9 first
 //| 18  B    read  x -3 l01
-//| 18  L2   op    HB3 -7 k=0 Qb x=res01 y=A c=B coef=-9 first
-//| 19  A    write y2 -3 res01
-//| 19  B    write y2 -3 res01
-//| 19  L2   op    HB3 -7 k=2 Ia x=A y=B c=none coef=47
+//| 18  L2   op    HB3 -7 k=0 Qa x=res01 y=A c=B coef=-9 first
+//| 19  A    read  y2 -5 l2
+//| 19  B    read  y2 -23 l2
+//| 19  L2   op    HB3 -7 k=0 Qb x=res01 y=A c=B coef=-9 first
 //| 20  A    read  x -1 l01
 //| 20  B    read  x 1 l01
-//| 20  L2   op    HB3 -7 k=2 Ib x=A y=B c=none coef=47
-//| 21  A    read  y2 -7 l2
-//| 21  B    read  y2 -21 l2
+//| 21  A    write x 3 mix
 //| 21  L01  op    HB1 0 k=0 I x=mix y=B c=delay coef=-256 first
-//| 21  L2   op    HB3 -7 k=2 Qa x=A y=B c=none coef=47
+//| 21  L2   op    HB3 -7 k=2 Ia x=A y=B c=none coef=47
 //| 22  A    read  y1 -4 l01
 //| 22  B    read  y1 -7 l01
 //| 22  L01  op    HB1 0 k=0 Q x=mix y=B c=delay coef=-256 first
-//| 22  L2   op    HB3 -7 k=2 Qb x=A y=B c=none coef=47
-//| 23  A    write x 3 mix
+//| 22  L2   op    HB3 -7 k=2 Ib x=A y=B c=none coef=47
+//| 23  A    read  y2 -7 l2
+//| 23  B    read  y2 -21 l2
 //| 23  L01  op    HB1 0 k=2 I x=B y=A c=none coef=2304 last
-//| 23  L2   op    HB3 -7 k=4 Ia x=A y=B c=none coef=-137
+//| 23  L2   op    HB3 -7 k=2 Qa x=A y=B c=none coef=47
 //| 24  A    read  y1 -5 l01
 //| 24  B    read  y1 -3 l01
 //| 24  L01  op    HB1 0 k=2 Q x=B y=A c=none coef=2304 last
-//| 24  L2   op    HB3 -7 k=4 Ib x=A y=B c=none coef=-137
+//| 24  L2   op    HB3 -7 k=2 Qb x=A y=B c=none coef=47
 //| 24  C    shift
-//| 25  A    read  y2 -9 l2
-//| 25  B    read  y2 -19 l2
+//| 25  A    write y1 -1 res01
 //| 25  L01  op    HB2 -2 k=0 I x=res y=B c=A coef=-256 first
-//| 25  L2   op    HB3 -7 k=4 Qa x=A y=B c=none coef=-137
+//| 25  L2   op    HB3 -7 k=4 Ia x=A y=B c=none coef=-137
 //| 26  A    read  x -1 l01
 //| 26  L01  op    HB2 -2 k=0 Q x=res y=B c=A coef=-256 first
-//| 26  L2   op    HB3 -7 k=4 Qb x=A y=B c=none coef=-137
-//| 27  A    write y1 -1 res01
+//| 26  L2   op    HB3 -7 k=4 Ib x=A y=B c=none coef=-137
+//| 27  A    read  y2 -9 l2
+//| 27  B    read  y2 -19 l2
 //| 27  L01  op    HB2 -2 k=2 I x=B y=A c=none coef=2304 last
-//| 27  L2   op    HB3 -7 k=6 Ia x=A y=B c=none coef=321
+//| 27  L2   op    HB3 -7 k=4 Qa x=A y=B c=none coef=-137
 //| 28  A    read  x 3 l01
 //| 28  B    read  x 1 l01
 //| 28  L01  op    HB2 -2 k=2 Q x=B y=A c=none coef=2304 last
-//| 28  L2   op    HB3 -7 k=6 Ib x=A y=B c=none coef=321
+//| 28  L2   op    HB3 -7 k=4 Qb x=A y=B c=none coef=-137
 //| 29  A    write y1 0 res01
 //| 29  B    write x 5 mix
 //| 29  L01  op    HB1 1 k=0 I x=mix y=A c=delay coef=-256 first
-//| 29  L2   op    HB3 -7 k=6 Qa x=A y=B c=none coef=321
+//| 29  L2   op    HB3 -7 k=6 Ia x=A y=B c=none coef=321
 //| 30  A    read  y3 -22 l01
 //| 30  B    read  y3 -15 l01
 //| 30  L01  op    HB1 1 k=0 Q x=mix y=A c=delay coef=-256 first
-//| 30  L2   op    HB3 -7 k=6 Qb x=A y=B c=none coef=321
+//| 30  L2   op    HB3 -7 k=6 Ib x=A y=B c=none coef=321
 //| 31  A    read  y3 -10 l01
 //| 31  B    read  y3 -20 l01
 //| 31  L01  op    HB1 1 k=2 I x=A y=B c=none coef=2304 last
+//| 31  L2   op    HB3 -7 k=6 Qa x=A y=B c=none coef=321
 
 localparam int SCHEDULE_STROBE_ROW = 8;
 localparam int SCHEDULE_WORD_FRAMES = 9;
@@ -387,6 +387,7 @@ function automatic schedule_row_t schedule_row(input logic [4:0] row);
       value.b_enable = 1'd1;
       value.b_read = 1'd1;
       value.b_address = 6'd2;
+      value.b_data_select = 2'd2;
       value.a_lane01 = 1'd1;
       value.b_lane01 = 1'd1;
       value.lane01_op = 1'd1;
@@ -401,17 +402,10 @@ function automatic schedule_row_t schedule_row(input logic [4:0] row);
       value.lane2_coef = 14'd2560;
     end
     5'd13: begin
-      value.a_enable = 1'd1;
-      value.a_read = 1'd1;
-      value.a_line = 2'd3;
-      value.a_address = 6'd39;
       value.b_enable = 1'd1;
-      value.b_read = 1'd1;
-      value.b_line = 2'd3;
-      value.b_address = 6'd50;
-      value.b_data_select = 2'd2;
-      value.a_lane2 = 1'd1;
-      value.b_lane2 = 1'd1;
+      value.b_write = 1'd1;
+      value.b_line = 2'd1;
+      value.b_address = 6'd7;
       value.lane01_op = 1'd1;
       value.lane01_first = 1'd1;
       value.lane01_comp = 1'd1;
@@ -425,20 +419,21 @@ function automatic schedule_row_t schedule_row(input logic [4:0] row);
       value.lane2_coef = 14'd2560;
     end
     5'd14: begin
+      value.a_enable = 1'd1;
+      value.a_read = 1'd1;
+      value.a_line = 2'd3;
+      value.a_address = 6'd39;
       value.b_enable = 1'd1;
-      value.b_write = 1'd1;
-      value.b_line = 2'd1;
-      value.b_address = 6'd7;
+      value.b_read = 1'd1;
+      value.b_line = 2'd3;
+      value.b_address = 6'd50;
       value.b_data_select = 2'd1;
+      value.a_lane2 = 1'd1;
+      value.b_lane2 = 1'd1;
       value.lane01_op = 1'd1;
       value.lane01_last = 1'd1;
       value.lane01_y = 1'd1;
       value.lane01_coef = 14'd2304;
-      value.lane2_op = 1'd1;
-      value.lane2_first = 1'd1;
-      value.lane2_x = 2'd2;
-      value.lane2_c = 2'd2;
-      value.lane2_coef = 14'd16375;
     end
     5'd15: begin
       value.b_enable = 1'd1;
@@ -450,21 +445,50 @@ function automatic schedule_row_t schedule_row(input logic [4:0] row);
       value.lane01_coef = 14'd2304;
       value.lane2_op = 1'd1;
       value.lane2_first = 1'd1;
-      value.lane2_comp = 2'd2;
       value.lane2_x = 2'd2;
       value.lane2_c = 2'd2;
       value.lane2_coef = 14'd16375;
     end
     5'd16: begin
+      value.a_data_select = 2'd2;
+      value.b_data_select = 2'd2;
       value.lane2_op = 1'd1;
       value.lane2_first = 1'd1;
-      value.lane2_comp = 2'd1;
+      value.lane2_comp = 2'd2;
       value.lane2_x = 2'd2;
       value.lane2_c = 2'd2;
       value.lane2_coef = 14'd16375;
       value.centre_shift = 1'd1;
     end
     5'd17: begin
+      value.a_enable = 1'd1;
+      value.a_write = 1'd1;
+      value.a_line = 2'd3;
+      value.a_address = 6'd61;
+      value.b_enable = 1'd1;
+      value.b_write = 1'd1;
+      value.b_line = 2'd3;
+      value.b_address = 6'd61;
+      value.lane2_op = 1'd1;
+      value.lane2_first = 1'd1;
+      value.lane2_comp = 2'd1;
+      value.lane2_x = 2'd2;
+      value.lane2_c = 2'd2;
+      value.lane2_coef = 14'd16375;
+    end
+    5'd18: begin
+      value.b_enable = 1'd1;
+      value.b_read = 1'd1;
+      value.b_address = 6'd2;
+      value.b_lane01 = 1'd1;
+      value.lane2_op = 1'd1;
+      value.lane2_first = 1'd1;
+      value.lane2_comp = 2'd3;
+      value.lane2_x = 2'd2;
+      value.lane2_c = 2'd2;
+      value.lane2_coef = 14'd16375;
+    end
+    5'd19: begin
       value.a_enable = 1'd1;
       value.a_read = 1'd1;
       value.a_line = 2'd3;
@@ -475,41 +499,11 @@ function automatic schedule_row_t schedule_row(input logic [4:0] row);
       value.b_address = 6'd41;
       value.a_lane2 = 1'd1;
       value.b_lane2 = 1'd1;
-      value.lane2_op = 1'd1;
-      value.lane2_first = 1'd1;
-      value.lane2_comp = 2'd3;
-      value.lane2_x = 2'd2;
-      value.lane2_c = 2'd2;
-      value.lane2_coef = 14'd16375;
-    end
-    5'd18: begin
-      value.a_data_select = 2'd2;
-      value.b_enable = 1'd1;
-      value.b_read = 1'd1;
-      value.b_address = 6'd2;
-      value.b_data_select = 2'd2;
-      value.b_lane01 = 1'd1;
-      value.lane2_op = 1'd1;
-      value.lane2_y = 1'd1;
-      value.lane2_coef = 14'd47;
-    end
-    5'd19: begin
-      value.a_enable = 1'd1;
-      value.a_write = 1'd1;
-      value.a_line = 2'd3;
-      value.a_address = 6'd61;
-      value.b_enable = 1'd1;
-      value.b_write = 1'd1;
-      value.b_line = 2'd3;
-      value.b_address = 6'd61;
-      value.lane2_op = 1'd1;
-      value.lane2_comp = 2'd2;
-      value.lane2_y = 1'd1;
-      value.lane2_coef = 14'd47;
     end
     5'd20: begin
       value.a_enable = 1'd1;
       value.a_read = 1'd1;
+      value.a_data_select = 2'd1;
       value.b_enable = 1'd1;
       value.b_read = 1'd1;
       value.a_lane01 = 1'd1;
@@ -521,21 +515,13 @@ function automatic schedule_row_t schedule_row(input logic [4:0] row);
       value.lane01_c = 2'd3;
       value.lane01_coef = 14'd16128;
       value.lane2_op = 1'd1;
-      value.lane2_comp = 2'd1;
       value.lane2_y = 1'd1;
       value.lane2_coef = 14'd47;
     end
     5'd21: begin
       value.a_enable = 1'd1;
-      value.a_read = 1'd1;
-      value.a_line = 2'd3;
-      value.a_address = 6'd57;
-      value.b_enable = 1'd1;
-      value.b_read = 1'd1;
-      value.b_line = 2'd3;
-      value.b_address = 6'd43;
-      value.a_lane2 = 1'd1;
-      value.b_lane2 = 1'd1;
+      value.a_write = 1'd1;
+      value.a_address = 6'd2;
       value.lane01_op = 1'd1;
       value.lane01_first = 1'd1;
       value.lane01_comp = 1'd1;
@@ -544,7 +530,7 @@ function automatic schedule_row_t schedule_row(input logic [4:0] row);
       value.lane01_c = 2'd3;
       value.lane01_coef = 14'd16128;
       value.lane2_op = 1'd1;
-      value.lane2_comp = 2'd3;
+      value.lane2_comp = 2'd2;
       value.lane2_y = 1'd1;
       value.lane2_coef = 14'd47;
     end
@@ -553,7 +539,6 @@ function automatic schedule_row_t schedule_row(input logic [4:0] row);
       value.a_read = 1'd1;
       value.a_line = 2'd1;
       value.a_address = 6'd7;
-      value.a_data_select = 2'd1;
       value.b_enable = 1'd1;
       value.b_read = 1'd1;
       value.b_line = 2'd1;
@@ -565,28 +550,37 @@ function automatic schedule_row_t schedule_row(input logic [4:0] row);
       value.lane01_x = 3'd1;
       value.lane01_coef = 14'd2304;
       value.lane2_op = 1'd1;
+      value.lane2_comp = 2'd1;
       value.lane2_y = 1'd1;
-      value.lane2_coef = 14'd16247;
+      value.lane2_coef = 14'd47;
     end
     5'd23: begin
       value.a_enable = 1'd1;
-      value.a_write = 1'd1;
-      value.a_address = 6'd2;
+      value.a_read = 1'd1;
+      value.a_line = 2'd3;
+      value.a_address = 6'd57;
+      value.b_enable = 1'd1;
+      value.b_read = 1'd1;
+      value.b_line = 2'd3;
+      value.b_address = 6'd43;
+      value.a_lane2 = 1'd1;
+      value.b_lane2 = 1'd1;
       value.lane01_op = 1'd1;
       value.lane01_last = 1'd1;
       value.lane01_comp = 1'd1;
       value.lane01_x = 3'd1;
       value.lane01_coef = 14'd2304;
       value.lane2_op = 1'd1;
-      value.lane2_comp = 2'd2;
+      value.lane2_comp = 2'd3;
       value.lane2_y = 1'd1;
-      value.lane2_coef = 14'd16247;
+      value.lane2_coef = 14'd47;
     end
     5'd24: begin
       value.a_enable = 1'd1;
       value.a_read = 1'd1;
       value.a_line = 2'd1;
       value.a_address = 6'd6;
+      value.a_data_select = 2'd2;
       value.b_enable = 1'd1;
       value.b_read = 1'd1;
       value.b_line = 2'd1;
@@ -600,12 +594,41 @@ function automatic schedule_row_t schedule_row(input logic [4:0] row);
       value.lane01_c = 2'd1;
       value.lane01_coef = 14'd16128;
       value.lane2_op = 1'd1;
-      value.lane2_comp = 2'd1;
       value.lane2_y = 1'd1;
       value.lane2_coef = 14'd16247;
       value.centre_shift = 1'd1;
     end
     5'd25: begin
+      value.a_enable = 1'd1;
+      value.a_write = 1'd1;
+      value.a_line = 2'd1;
+      value.a_address = 6'd4;
+      value.lane01_op = 1'd1;
+      value.lane01_first = 1'd1;
+      value.lane01_comp = 1'd1;
+      value.lane01_x = 3'd3;
+      value.lane01_y = 1'd1;
+      value.lane01_c = 2'd1;
+      value.lane01_coef = 14'd16128;
+      value.lane2_op = 1'd1;
+      value.lane2_comp = 2'd2;
+      value.lane2_y = 1'd1;
+      value.lane2_coef = 14'd16247;
+    end
+    5'd26: begin
+      value.a_enable = 1'd1;
+      value.a_read = 1'd1;
+      value.a_lane01 = 1'd1;
+      value.lane01_op = 1'd1;
+      value.lane01_last = 1'd1;
+      value.lane01_x = 3'd1;
+      value.lane01_coef = 14'd2304;
+      value.lane2_op = 1'd1;
+      value.lane2_comp = 2'd1;
+      value.lane2_y = 1'd1;
+      value.lane2_coef = 14'd16247;
+    end
+    5'd27: begin
       value.a_enable = 1'd1;
       value.a_read = 1'd1;
       value.a_line = 2'd3;
@@ -617,44 +640,14 @@ function automatic schedule_row_t schedule_row(input logic [4:0] row);
       value.a_lane2 = 1'd1;
       value.b_lane2 = 1'd1;
       value.lane01_op = 1'd1;
-      value.lane01_first = 1'd1;
+      value.lane01_last = 1'd1;
       value.lane01_comp = 1'd1;
-      value.lane01_x = 3'd3;
-      value.lane01_y = 1'd1;
-      value.lane01_c = 2'd1;
-      value.lane01_coef = 14'd16128;
+      value.lane01_x = 3'd1;
+      value.lane01_coef = 14'd2304;
       value.lane2_op = 1'd1;
       value.lane2_comp = 2'd3;
       value.lane2_y = 1'd1;
       value.lane2_coef = 14'd16247;
-    end
-    5'd26: begin
-      value.a_enable = 1'd1;
-      value.a_read = 1'd1;
-      value.a_data_select = 2'd2;
-      value.a_lane01 = 1'd1;
-      value.lane01_op = 1'd1;
-      value.lane01_last = 1'd1;
-      value.lane01_x = 3'd1;
-      value.lane01_coef = 14'd2304;
-      value.lane2_op = 1'd1;
-      value.lane2_y = 1'd1;
-      value.lane2_coef = 14'd321;
-    end
-    5'd27: begin
-      value.a_enable = 1'd1;
-      value.a_write = 1'd1;
-      value.a_line = 2'd1;
-      value.a_address = 6'd4;
-      value.lane01_op = 1'd1;
-      value.lane01_last = 1'd1;
-      value.lane01_comp = 1'd1;
-      value.lane01_x = 3'd1;
-      value.lane01_coef = 14'd2304;
-      value.lane2_op = 1'd1;
-      value.lane2_comp = 2'd2;
-      value.lane2_y = 1'd1;
-      value.lane2_coef = 14'd321;
     end
     5'd28: begin
       value.a_enable = 1'd1;
@@ -672,7 +665,6 @@ function automatic schedule_row_t schedule_row(input logic [4:0] row);
       value.lane01_c = 2'd3;
       value.lane01_coef = 14'd16128;
       value.lane2_op = 1'd1;
-      value.lane2_comp = 2'd1;
       value.lane2_y = 1'd1;
       value.lane2_coef = 14'd321;
     end
@@ -691,7 +683,7 @@ function automatic schedule_row_t schedule_row(input logic [4:0] row);
       value.lane01_c = 2'd3;
       value.lane01_coef = 14'd16128;
       value.lane2_op = 1'd1;
-      value.lane2_comp = 2'd3;
+      value.lane2_comp = 2'd2;
       value.lane2_y = 1'd1;
       value.lane2_coef = 14'd321;
     end
@@ -710,6 +702,10 @@ function automatic schedule_row_t schedule_row(input logic [4:0] row);
       value.lane01_last = 1'd1;
       value.lane01_y = 1'd1;
       value.lane01_coef = 14'd2304;
+      value.lane2_op = 1'd1;
+      value.lane2_comp = 2'd1;
+      value.lane2_y = 1'd1;
+      value.lane2_coef = 14'd321;
     end
     5'd31: begin
       value.a_enable = 1'd1;
@@ -727,6 +723,10 @@ function automatic schedule_row_t schedule_row(input logic [4:0] row);
       value.lane01_comp = 1'd1;
       value.lane01_y = 1'd1;
       value.lane01_coef = 14'd2304;
+      value.lane2_op = 1'd1;
+      value.lane2_comp = 2'd3;
+      value.lane2_y = 1'd1;
+      value.lane2_coef = 14'd321;
     end
   endcase
   return value;

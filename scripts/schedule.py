@@ -201,6 +201,8 @@ class Checker:
         distribution = {lane: {"A": (None, None), "B": (None, None)} for lane in (0, 1)}
         result = {0: {"I": None, "Q": None}, 1: {"I": None, "Q": None},
                   2: {field: None for field in FIELDS}}
+        # copies of the results across the channel, one edge behind the result registers
+        far = {lane: dict(values) for lane, values in result.items()}
         hilbert = {0: None, 1: None}
         eng_i = {0: None, 1: None}
         centre = {0: [None, None], 1: [None, None]}
@@ -259,7 +261,7 @@ class Checker:
                         word = distribution[lane][event["macro"]][0]
                         later.append(("engi", lane, word[LANE_FIELDS[lane]["I"]] if word else None))
                 elif kind == "op":
-                    self.operation(event, time, operand, distribution, history, result, centre,
+                    self.operation(event, time, operand, distribution, history, result, far, centre,
                                    accumulator, pending)
 
             if row == self.strobe:
@@ -269,6 +271,7 @@ class Checker:
             for lane in (0, 1):
                 for macro in "AB":
                     distribution[lane][macro] = operand[lane][macro]
+            far = {lane: dict(values) for lane, values in result.items()}
             for action in later + pending.pop(time + 1, []):
                 tag = action[0]
                 if tag == "memory":
@@ -292,7 +295,7 @@ class Checker:
             more = len(self.violations) - 1
             raise RuleError(first[2] + (" (%d more)" % more if more else ""))
 
-    def operation(self, event, time, operand, distribution, history, result, centre,
+    def operation(self, event, time, operand, distribution, history, result, far, centre,
                   accumulator, pending):
         frame, row = divmod(time, FRAME)
         stage = event["stage"]
@@ -320,9 +323,9 @@ class Checker:
                 if source == "res":
                     return result[lane][comp], None, "producer"
                 if source == "l2":
-                    return result[2]["Qa" if lane == 0 else "Qb"], None, "producer"
+                    return far[2]["Qa" if lane == 0 else "Qb"], None, "producer"
                 if source == "res01":
-                    return result[0 if field[1] == "a" else 1][field[0]], None, "producer"
+                    return far[0 if field[1] == "a" else 1][field[0]], None, "producer"
                 if source == "delay":
                     word = centre[lane][1]
                     return (word[field] if word else None), None, "producer"
@@ -517,8 +520,9 @@ def lane2_plan(builder, reads):
 
 
 def hilbert_plan(builder, start, q, loaded):
+    # the first operation takes the copy of the lane 2 result, one edge after the result
     t = start + 7
-    while t < max(loaded["Qa"], loaded["Qb"]):
+    while t <= max(loaded["Qa"], loaded["Qb"]):
         t += FRAME
     for step, (a, b) in enumerate(((q - 14, q - 7), (q - 2, q - 12), (q - 4, q - 10), (q - 6, q - 8))):
         builder.read(t - 3 + step, "A", "y3", a, "l01")
@@ -561,7 +565,7 @@ def generate():
         taken = {(event["row"], event["unit"]) for event in base.events if event["kind"] == "read"}
         free = [row for row in range(FRAME)
                 if (row, "A") not in taken and (row, "B") not in taken and row not in hilbert_reads]
-        for first in (starts[2] + 11, starts[2] + 12):
+        for first in (starts[2] + 11, starts[2] + 12, starts[2] + 13):
             if first % FRAME not in free:
                 continue
             candidates = [first + step for step in range(4, 29) if (first + step) % FRAME in free]

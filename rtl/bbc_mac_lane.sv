@@ -1,4 +1,4 @@
-// Pre-add, two-stage multiply, accumulate, round and saturate of one filter lane.
+// Pre-add, multiply, accumulate, round and saturate of one filter lane.
 module bbc_mac_lane #(
   parameter int COMPONENT_BITS = 1,
   parameter bit HILBERT = 1'b1
@@ -22,17 +22,10 @@ module bbc_mac_lane #(
 
   localparam int COMPONENTS = 1 << COMPONENT_BITS;
 
-  // PRE-ADD AND PARTIAL PRODUCTS
-  logic signed [16:0] sum;
-  logic signed [24:0] low_product;
-  logic signed [23:0] high_product;
-
-  assign sum = sub ? $signed(x_operand) - $signed(y_operand) : $signed(x_operand) + $signed(y_operand);
-  assign low_product = sum * $signed({1'b0, coef[6:0]});
-  assign high_product = sum * $signed(coef[13:7]);
-
-  logic signed [24:0]        low_q;
-  logic signed [23:0]        high_q;
+  // PRE-ADD
+  logic signed [16:0]        sum;
+  logic signed [16:0]        sum_1;
+  logic signed [13:0]        coef_1;
   logic [15:0]               centre_1;
   logic                      op_1;
   logic                      first_1;
@@ -40,9 +33,11 @@ module bbc_mac_lane #(
   logic                      sub_1;
   logic [COMPONENT_BITS-1:0] comp_1;
 
+  assign sum = sub ? $signed(x_operand) - $signed(y_operand) : $signed(x_operand) + $signed(y_operand);
+
   always_ff @(posedge clk) begin
-    low_q <= low_product;
-    high_q <= high_product;
+    sum_1 <= sum;
+    coef_1 <= $signed(coef);
     centre_1 <= c_operand;
     first_1 <= first;
     last_1 <= last;
@@ -59,21 +54,26 @@ module bbc_mac_lane #(
   end
 
   // PRODUCT
+  // The accumulate stage takes its operand selects one-hot, so that no decode sits in its loop.
   logic signed [30:0]        product;
   logic [15:0]               centre_2;
   logic                      op_2;
-  logic                      first_2;
   logic                      last_2;
   logic                      sub_2;
-  logic [COMPONENT_BITS-1:0] comp_2;
+  logic                      centre_select_2;
+  logic [COMPONENTS-1:0]     read_select_2;
+  logic [COMPONENTS-1:0]     write_select_2;
 
   always_ff @(posedge clk) begin
-    product <= 31'(low_q) + (31'(high_q) <<< 7);
+    product <= sum_1 * coef_1;
     centre_2 <= centre_1;
-    first_2 <= first_1;
     last_2 <= last_1;
     sub_2 <= sub_1;
-    comp_2 <= comp_1;
+    centre_select_2 <= first_1;
+    for (int index = 0; index < COMPONENTS; index++) begin
+      read_select_2[index] <= !first_1 && comp_1 == index;
+      write_select_2[index] <= comp_1 == index;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -90,9 +90,14 @@ module bbc_mac_lane #(
   logic signed [35:0]        base;
   logic                      round_3;
   logic                      sub_3;
-  logic [COMPONENT_BITS-1:0] comp_3;
+  logic [COMPONENTS-1:0]     select_3;
 
-  assign base = first_2 ? (36'($signed(centre_2)) <<< 12) : accumulator[comp_2];
+  always_comb begin
+    base = centre_select_2 ? (36'($signed(centre_2)) <<< 12) : '0;
+    for (int index = 0; index < COMPONENTS; index++) begin
+      base = base | (read_select_2[index] ? accumulator[index] : '0);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -101,14 +106,16 @@ module bbc_mac_lane #(
       end
       round_3 <= 1'b0;
       sub_3 <= 1'b0;
-      comp_3 <= '0;
+      select_3 <= '0;
     end else begin
-      if (op_2) begin
-        accumulator[comp_2] <= base + 36'(product);
+      for (int index = 0; index < COMPONENTS; index++) begin
+        if (op_2 && write_select_2[index]) begin
+          accumulator[index] <= base + 36'(product);
+        end
       end
       round_3 <= op_2 && last_2;
       sub_3 <= sub_2;
-      comp_3 <= comp_2;
+      select_3 <= write_select_2;
     end
   end
 
@@ -118,7 +125,12 @@ module bbc_mac_lane #(
   logic signed [23:0] rounded;
   logic [15:0]        saturated;
 
-  assign total = accumulator[comp_3];
+  always_comb begin
+    total = '0;
+    for (int index = 0; index < COMPONENTS; index++) begin
+      total = total | (select_3[index] ? accumulator[index] : '0);
+    end
+  end
   assign rounded = 24'($signed(total[35:13])) + $signed({23'd0, total[12]});
 
   always_comb begin
@@ -134,8 +146,12 @@ module bbc_mac_lane #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       result <= '0;
-    end else if (round_3 && !(HILBERT && sub_3)) begin
-      result[16*comp_3 +: 16] <= saturated;
+    end else begin
+      for (int index = 0; index < COMPONENTS; index++) begin
+        if (round_3 && !(HILBERT && sub_3) && select_3[index]) begin
+          result[16*index +: 16] <= saturated;
+        end
+      end
     end
   end
 

@@ -44,7 +44,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "model/bbc_model.py",
+  "model": "model/bbc.py",
   "macros": ["RM_IHPSG13_1P_64x64_c2_bm_bist"],
   "platform": "ihp-sg13g2",
   "flow": {"config": "flow/setup.tcl", "sdc": ["constraints/bbc_func.sdc"]},

@@ -73,7 +73,7 @@ module bbc_tb;
   real core_period_ns;
   real ring_period_ns;
   real ring_offset_ns;
-  bit clocks_go;
+  bit clocks_go = 1'b0;
   int errors;
   int prints;
   int unsigned core_cycle;
@@ -399,13 +399,15 @@ module bbc_tb;
     log_on = 1'b1;
   endtask
 
-  // Outputs are judged only once the core reset has acted, and during a reset only from the time step
-  // after its assertion.
+  // Outputs are judged only once the core reset has acted. During a reset they are judged from its second
+  // clock edge on: a simulation that starts from random state may hold the internal reset low from time 0,
+  // so the asynchronous reset of the output registers first acts at a clock edge.
   realtime core_reset_time;
+  bit core_reset_low;
 
   always @(posedge clk_core) begin
     if (rst_core_n === 1'b0) begin
-      if ($realtime > core_reset_time && (sb_valid !== 1'b0 || sb_tick !== 1'b0 || sb_data !== '0))
+      if (core_reset_low && $realtime > core_reset_time && (sb_valid !== 1'b0 || sb_tick !== 1'b0 || sb_data !== '0))
         fail($sformatf("sideband outputs not 0 during the core reset asserted at %0.3f ns: valid %b tick %b data %h", core_reset_time, sb_valid, sb_tick, sb_data));
       last_event_cycle = -1;
       last_valid_cycle = -1;
@@ -426,6 +428,7 @@ module bbc_tb;
       end
     end
     last_data = sb_data;
+    core_reset_low = rst_core_n === 1'b0;
     if (log_on && log_count < LOG_CYCLES) begin
       out_log[log_count] = {sb_tick, sb_valid, sb_data};
       log_count++;
@@ -456,6 +459,7 @@ module bbc_tb;
   int ring_release_cycle;
   bit ring_seen_reset;
   bit ring_was_low;
+  bit ring_low_before;
   int ring_resets;
 
   always @(posedge clk_ring) begin
@@ -465,6 +469,7 @@ module bbc_tb;
     logic [8:0] expected;
 
     slot = int'(ring_cycle % RING_HISTORY);
+    ring_low_before = ring_was_low || (ring_seen_reset && int'(ring_cycle) > ring_release_cycle);
     if (rst_ring_n === 1'b0) begin
       ring_was_low = 1'b1;
       ring_seen_reset = 1'b1;
@@ -493,7 +498,7 @@ module bbc_tb;
 
     ring_check = 1'b0;
     if (rst_ring_n === 1'b0 || (ring_seen_reset && int'(ring_cycle) < ring_release_cycle + 8)) begin
-      if (ring_seen_reset && {ring_dout_start, ring_dout} !== 9'd0)
+      if (ring_seen_reset && ring_low_before && {ring_dout_start, ring_dout} !== 9'd0)
         fail("ring_dout not 0 during the ring reset or the 8 cycles after it");
     end else if (ring_seen_reset && int'(ring_cycle) >= ring_release_cycle + 8 + RING_SYNC_SLACK) begin
       back = int'((ring_cycle - 8) % RING_HISTORY);
@@ -652,7 +657,9 @@ module bbc_tb;
     fail("core not ready after 40 status reads");
   endtask
 
+  // The pins start high and fall 1 ns later, so that the asynchronous resets see an edge.
   task automatic start_up();
+    #1.0;
     core_reset_assert();
     rst_ring_n = 1'b0;
     #(reset_minimum_ns + 100.0 * random_fraction());
@@ -1022,6 +1029,7 @@ module bbc_tb;
   endtask
 
   task automatic start_up_with_early_tick();
+    #1.0;
     core_reset_assert();
     rst_ring_n = 1'b0;
     #(reset_minimum_ns + 100.0 * random_fraction());
@@ -1375,6 +1383,8 @@ module bbc_tb;
     ring_check = 1'b0;
     core_check = 1'b0;
     core_reset_time = 0.0;
+    core_reset_low = 1'b0;
+    ring_low_before = 1'b0;
     last_event_cycle = -1;
     last_valid_cycle = -1;
     last_data = '0;
@@ -1389,8 +1399,8 @@ module bbc_tb;
       din_read[slot] = 1'b0;
       din_trusted[slot] = 1'b0;
     end
-    rst_core_n = 1'b0;
-    rst_ring_n = 1'b0;
+    rst_core_n = 1'b1;
+    rst_ring_n = 1'b1;
     drive_idle();
     ring_din = '0;
     ring_din_start = 1'b0;

@@ -399,9 +399,9 @@ module bbc_tb;
     log_on = 1'b1;
   endtask
 
-  // Outputs are judged only once the core reset has acted. During a reset they are judged from its second
-  // clock edge on: a simulation that starts from random state may hold the internal reset low from time 0,
-  // so the asynchronous reset of the output registers first acts at a clock edge.
+  // Outputs are judged only once the core reset has acted, and during a reset from its second clock edge
+  // on. A simulation that starts from random state may hold the internal reset low from time 0, and the
+  // asynchronous reset of the output registers then first acts at a clock edge.
   realtime core_reset_time;
   bit core_reset_low;
 
@@ -638,8 +638,8 @@ module bbc_tb;
   endtask
 
   // Polls the status register until the core is ready. The first read starts in the first ring cycle
-  // after the call, so it may meet a core that is still in reset: status 02 with data 0 is then correct,
-  // and status 01 must come with the status register's true value.
+  // after the call and may meet a core that is still in reset. Status 02 with data 0 is then correct, and
+  // status 01 must come with the status register's true value.
   task automatic wait_ready();
     logic [7:0] status;
     logic [47:0] data;
@@ -896,8 +896,8 @@ module bbc_tb;
     $display("regs: %0d register values checked, %0d event writes", regs_count, event_count);
   endtask
 
-  // Reads a power snapshot again and again across an output tick: each read holds one whole second,
-  // whose seconds count is the number of sb_tick words so far, and the value changes only at the tick.
+  // Reads a power snapshot again and again across an output tick. Each read must hold one whole second,
+  // whose seconds count is the number of sb_tick words so far, and the value may change only at the tick.
   task automatic check_snapshot_order(input int ticks);
     for (int round = 0; round < ticks && !stream_done; round++) begin
       logic [47:0] old_value;
@@ -1221,8 +1221,8 @@ module bbc_tb;
       read_expect(8'(channel), 48'(32'h0101_0101 * channel), 8'h01);
   endtask
 
-  // Data bytes that left before the node could see the core reset carry no valid value; every later one
-  // of a read with status 02 is 0.
+  // Data bytes that left before the node could see the core reset carry no valid value. Every later data
+  // byte of a read with status 02 must be 0.
   function automatic bit late_bytes_zero(input logic [47:0] data, input int offset);
     for (int position = 0; position < 6; position++)
       if (position + 2 + 8 > offset + RING_SYNC_SLACK + 1 && data[8 * position +: 8] !== 8'd0)

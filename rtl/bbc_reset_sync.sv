@@ -16,7 +16,12 @@ module bbc_reset_sync (
     end
   end
 
-  // Scan test drives the reset straight from its pin
-  assign rst_n = test_mode ? rst_pin_n : stage[1];
+  // TEST BYPASS
+  // An AND-OR with test_mode static, not a multiplexer, so that no output
+  // glitch can come from the select and an arm turning together. The pin
+  // clears both stages, so in test_mode the output follows the pin, and in
+  // functional mode test_mode = 0 keeps the raw pin off every register but
+  // the two stages.
+  assign rst_n = stage[1] | (rst_pin_n & test_mode);
 
 endmodule

@@ -53,6 +53,22 @@ module bbc_nco (
   // whether the channel is enabled or not.
   logic [31:0] phase;
   logic [31:0] step_active;
+  logic [16:0] low_sum;
+  logic        carry_ahead;    // carry out of the low half, taken a cycle early
+
+  assign low_sum = {1'b0, phase[15:0]} + {1'b0, step_active[15:0]};
+
+  // The high half adds the carry registered at the edge before the advance.
+  // phase and step_active change only at the end of a word slot (frame cycle
+  // 4k, restarts included), never at the end of cycle 4k-1, so that carry
+  // belongs to the same operands. This keeps each add to 16 bits.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carry_ahead <= 1'b0;
+    end else begin
+      carry_ahead <= low_sum[16];
+    end
+  end
 
   always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
@@ -63,10 +79,20 @@ module bbc_nco (
         phase <= '0;
         step_active <= step;
       end else if (advance) begin
-        phase <= phase + step_active;
+        phase[15:0] <= low_sum[15:0];
+        phase[31:16] <= phase[31:16] + step_active[31:16] + 16'(carry_ahead);
       end
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n && advance && !restart) begin
+      carry_settled : assert (carry_ahead == low_sum[16])
+        else $error("bbc_nco: phase advance with a carry from other operands");
+    end
+  end
+`endif
 
   assign phase_index = phase[31:22];
 

@@ -21,28 +21,47 @@ module bbc_mixer #(
   localparam int LAST = CHANNELS - 1;
 
   // WORD REGISTER
-  logic [31:0]           word_q;
-  logic [2*CHANNELS-1:0] select_q;
-  logic                  word_valid;    // word_q holds a framed word
+  // Each channel's sample is picked from the word as it is taken, so the
+  // select stage below only chooses among CHANNELS registers.
+  logic [8*CHANNELS-1:0] sample;
+  logic                  word_valid;    // sample holds a framed word
   logic                  word_slot;
-  logic [1:0]            position;      // channel in the select stage
 
-  // The select stage starts late enough that the last channel leaves the
-  // multiplier in frame cycle 4k+7, straight into the producer registers.
   assign word_slot = framed && (word_cycle == 2'd0);
-  assign position = word_cycle - 2'(5 - CHANNELS);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      word_q <= '0;
-      select_q <= '0;
+      sample <= '0;
       word_valid <= 1'b0;
     end else begin
       if (word_slot) begin
-        word_q <= word_data;
-        select_q <= if_select;
+        for (int j = 0; j < CHANNELS; j++) begin
+          case (if_select[2*j +: 2])
+            2'd0: sample[8*j +: 8] <= word_data[7:0];
+            2'd1: sample[8*j +: 8] <= word_data[15:8];
+            2'd2: sample[8*j +: 8] <= word_data[23:16];
+            default: sample[8*j +: 8] <= word_data[31:24];
+          endcase
+        end
         word_valid <= 1'b1;
       end
+    end
+  end
+
+  // CHANNEL POSITION
+  // The select stage starts late enough that the last channel leaves the
+  // multiplier in frame cycle 4k+7, straight into the producer registers.
+  // The position is registered from the frame cycle before, which runs
+  // freely once framed; before that word_valid is low.
+  localparam logic [1:0] FIRST = 2'(CHANNELS - 5);
+
+  logic [1:0] position;         // channel in the select stage
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      position <= FIRST + 2'd1;
+    end else begin
+      position <= word_cycle + FIRST + 2'd1;
     end
   end
 
@@ -50,38 +69,20 @@ module bbc_mixer #(
   // Pad the channel fields to four, so a lane of three channels has no
   // select out of range.
   logic [39:0]       phase_all;
-  logic [7:0]        if_all;
+  logic [31:0]       sample_all;
   logic              select_valid;
-  logic [1:0]        select_if;
   logic [9:0]        select_index;
-  logic signed [7:0] select_x;
-  logic              cos_negative;
-  logic              nsin_negative;
 
   assign phase_all = 40'(phase_index);
-  assign if_all = 8'(select_q);
+  assign sample_all = 32'(sample);
   assign select_valid = word_valid && (32'(position) < CHANNELS);
-  assign select_if = if_all[2*position +: 2];
   assign select_index = phase_all[10*position +: 10];
-
-  always_comb begin
-    case (select_if)
-      2'd0: select_x = word_q[7:0];
-      2'd1: select_x = word_q[15:8];
-      2'd2: select_x = word_q[23:16];
-      default: select_x = word_q[31:24];
-    endcase
-  end
-
-  // The quadrant sets the sign of each table value, which is moved onto the
-  // sample here so that the table stage only looks up magnitudes.
-  assign cos_negative = select_index[9] ^ select_index[8];
-  assign nsin_negative = !select_index[9];
 
   logic              s1_valid;
   logic [1:0]        s1_channel;
-  logic signed [8:0] s1_x_cos;
-  logic signed [8:0] s1_x_nsin;
+  logic signed [7:0] s1_x;
+  logic              s1_cos_negative;
+  logic              s1_nsin_negative;
   logic [7:0]        s1_index;
   logic              s1_swap;
 
@@ -89,15 +90,17 @@ module bbc_mixer #(
     if (!rst_n) begin
       s1_valid <= 1'b0;
       s1_channel <= 2'd0;
-      s1_x_cos <= '0;
-      s1_x_nsin <= '0;
+      s1_x <= '0;
+      s1_cos_negative <= 1'b0;
+      s1_nsin_negative <= 1'b0;
       s1_index <= '0;
       s1_swap <= 1'b0;
     end else begin
       s1_valid <= select_valid;
       s1_channel <= position;
-      s1_x_cos <= cos_negative ? -9'(select_x) : 9'(select_x);
-      s1_x_nsin <= nsin_negative ? -9'(select_x) : 9'(select_x);
+      s1_x <= sample_all[8*position +: 8];
+      s1_cos_negative <= select_index[9] ^ select_index[8];
+      s1_nsin_negative <= !select_index[9];
       s1_index <= select_index[7:0];
       s1_swap <= select_index[8];
     end
@@ -105,6 +108,8 @@ module bbc_mixer #(
 
   // TABLE
   // The quarter table gives sin(j) and sin(256 - j); odd quadrants swap them.
+  // The quadrant sets the sign of each table value, which is moved onto the
+  // sample here so that the table stage only looks up magnitudes.
   logic [17:0] entry;
   logic [8:0]  near;
   logic [8:0]  far;
@@ -131,8 +136,8 @@ module bbc_mixer #(
     end else begin
       s2_valid <= s1_valid;
       s2_channel <= s1_channel;
-      s2_x_cos <= s1_x_cos;
-      s2_x_nsin <= s1_x_nsin;
+      s2_x_cos <= s1_cos_negative ? -9'(s1_x) : 9'(s1_x);
+      s2_x_nsin <= s1_nsin_negative ? -9'(s1_x) : 9'(s1_x);
       s2_cos <= s1_swap ? near : far;
       s2_sin <= s1_swap ? far : near;
     end

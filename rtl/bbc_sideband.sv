@@ -34,6 +34,9 @@ module bbc_sideband #(
   logic s2_tick;
   logic s2_valid;
   logic s2_diode;
+  logic s3_strobe;
+  logic s3_tick;
+  logic s3_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -45,9 +48,13 @@ module bbc_sideband #(
       s2_tick <= 1'b0;
       s2_valid <= 1'b0;
       s2_diode <= 1'b0;
+      s3_strobe <= 1'b0;
+      s3_tick <= 1'b0;
+      s3_valid <= 1'b0;
     end else begin
       s1_strobe <= eng_strobe;
       s2_strobe <= s1_strobe;
+      s3_strobe <= s2_strobe;
       if (eng_strobe) begin
         s1_tick <= eng_tick;
         s1_valid <= eng_valid;
@@ -58,12 +65,16 @@ module bbc_sideband #(
         s2_valid <= s1_valid;
         s2_diode <= s1_diode;
       end
+      if (s2_strobe) begin
+        s3_tick <= s2_tick;
+        s3_valid <= s2_valid;
+      end
     end
   end
 
-  assign out_strobe = s2_strobe;
-  assign out_tick = s2_tick;
-  assign out_valid = s2_valid;
+  assign out_strobe = s3_strobe;
+  assign out_tick = s3_tick;
+  assign out_valid = s3_valid;
 
   // SECONDS
   logic       snapshot;       // sb_tick word in the update cycle
@@ -75,7 +86,7 @@ module bbc_sideband #(
     if (!rst_n) begin
       snapshot <= 1'b0;
     end else begin
-      snapshot <= s1_strobe && s1_tick;
+      snapshot <= s2_strobe && s2_tick;
     end
   end
 
@@ -88,8 +99,8 @@ module bbc_sideband #(
       if (snapshot) begin
         seconds <= seconds + 6'd1;
         incomplete <= !second_full;
-        second_full <= s2_valid;
-      end else if (s2_strobe && !s2_valid) begin
+        second_full <= s3_valid;
+      end else if (s3_strobe && !s3_valid) begin
         second_full <= 1'b0;
       end
     end
@@ -97,40 +108,65 @@ module bbc_sideband #(
 
   // CHANNELS
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
-    logic        s2_on;
+    logic        s3_on;
     logic        run;           // the servos and sums take this word
-    logic        settle;        // the servos finish their update
+    logic        settle;        // the servos and the high halves of the sums finish their update
     logic        second_off;    // the channel was off at some word of this second
     logic        channel_off;
-    logic [15:0] eng_i_c;
-    logic [15:0] eng_h_c;
+    logic [15:0] engine_i;      // engine outputs, taken at the unit's edge
+    logic [15:0] engine_h;
     logic [1:0]  code [2];
 
-    assign eng_i_c = eng_i[16*c +: 16];
-    assign eng_h_c = eng_h[16*c +: 16];
     assign clock_request[c] = run || settle || snapshot;
+
+    // ENGINE INPUT REGISTERS
+    // The engine's result registers sit in the filter groups in the middle
+    // of the die. They are taken here first, so the wire has the whole cycle
+    // and the sum and difference start from a local register.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        engine_i <= '0;
+        engine_h <= '0;
+      end else begin
+        if (eng_strobe) begin
+          engine_i <= eng_i[16*c +: 16];
+          engine_h <= eng_h[16*c +: 16];
+        end
+      end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        s2_on <= 1'b1;
+        s3_on <= 1'b1;
         run <= 1'b0;
         settle <= 1'b0;
         second_off <= 1'b0;
         channel_off <= 1'b0;
       end else begin
-        run <= s1_strobe && s1_valid && enable[c];
+        run <= s2_strobe && s2_valid && enable[c];
         settle <= run;
-        if (s1_strobe) begin
-          s2_on <= enable[c];
+        if (s2_strobe) begin
+          s3_on <= enable[c];
         end
         if (snapshot) begin
           channel_off <= second_off;
-          second_off <= !s2_on;
-        end else if (s2_strobe && !s2_on) begin
+          second_off <= !s3_on;
+        end else if (s3_strobe && !s3_on) begin
           second_off <= 1'b1;
         end
       end
     end
+
+`ifndef SYNTHESIS
+    // The sums' high halves take a carry in the settle cycle. No snapshot
+    // and no other word may fall on that cycle.
+    always_ff @(posedge clk) begin
+      if (rst_n && settle) begin
+        carry_settled : assert (!run && !snapshot)
+          else $error("bbc_sideband: channel %0d has a word or a snapshot in its settle cycle", c);
+      end
+    end
+`endif
 
     // Sideband k = 0 is the upper, k = 1 the lower.
     for (genvar k = 0; k < 2; k++) begin : g_sideband
@@ -141,16 +177,16 @@ module bbc_sideband #(
       logic signed [16:0] value;
 
       if (k == 0) begin : g_upper
-        assign combined = $signed({eng_i_c[15], eng_i_c}) - $signed({eng_h_c[15], eng_h_c});
+        assign combined = $signed({engine_i[15], engine_i}) - $signed({engine_h[15], engine_h});
       end else begin : g_lower
-        assign combined = $signed({eng_i_c[15], eng_i_c}) + $signed({eng_h_c[15], eng_h_c});
+        assign combined = $signed({engine_i[15], engine_i}) + $signed({engine_h[15], engine_h});
       end
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           value <= '0;
         end else begin
-          if (eng_strobe) begin
+          if (s1_strobe) begin
             value <= combined;
           end
         end
@@ -172,29 +208,35 @@ module bbc_sideband #(
       assign reduced = value[16:9];
       assign square = reduced * reduced;
 
-      logic [1:0]        s2_code;
-      logic signed [9:0] s2_delta;
-      logic [14:0]       s2_square;
+      logic [1:0]        s3_code;
+      logic signed [9:0] s3_delta;
+      logic [14:0]       s3_square;
+      logic              s3_diode;     // own copy for each sideband, to keep the select local
+      logic              restart;      // own copy of snapshot, as above
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          s2_code <= 2'd0;
-          s2_delta <= '0;
-          s2_square <= '0;
+          s3_code <= 2'd0;
+          s3_delta <= '0;
+          s3_square <= '0;
+          s3_diode <= 1'b0;
+          restart <= 1'b0;
         end else begin
-          if (s1_strobe) begin
-            s2_code <= {!value[16], outer ^ value[16]};
-            s2_square <= square;
+          restart <= s2_strobe && s2_tick;
+          if (s2_strobe) begin
+            s3_code <= {!value[16], outer ^ value[16]};
+            s3_square <= square;
+            s3_diode <= s2_diode;
             if (outer) begin
-              s2_delta <= 10'sd256 - $signed({2'b00, share});
+              s3_delta <= 10'sd256 - $signed({2'b00, share});
             end else begin
-              s2_delta <= -$signed({2'b00, share});
+              s3_delta <= -$signed({2'b00, share});
             end
           end
         end
       end
 
-      assign code[k] = s2_code;
+      assign code[k] = s3_code;
       assign threshold[16*S +: 16] = level;
 
       // SERVO
@@ -206,7 +248,7 @@ module bbc_sideband #(
       logic               servo_down;
       logic signed [13:0] high_sum;
 
-      assign low_sum = {1'b0, servo[9:0]} + {1'b0, s2_delta[9:0]};
+      assign low_sum = {1'b0, servo[9:0]} + {1'b0, s3_delta[9:0]};
       assign high_sum = $signed({2'b00, servo[21:10]}) + $signed({13'd0, servo_carry}) - $signed({13'd0, servo_down});
 
       always_ff @(posedge clk_gated[c] or negedge rst_n) begin
@@ -219,7 +261,7 @@ module bbc_sideband #(
           if (run) begin
             servo_low <= low_sum[9:0];
             servo_carry <= low_sum[10];
-            servo_down <= s2_delta[9];
+            servo_down <= s3_delta[9];
           end
           if (settle) begin
             if (high_sum[13]) begin
@@ -236,29 +278,49 @@ module bbc_sideband #(
       // POWER SUMS
       // One adder serves both sums of the sideband, because each word goes
       // to exactly one of them. At a tick the sums restart from the word's
-      // own sample.
-      logic [39:0] sum_off;
-      logic [39:0] sum_on;
-      logic [39:0] sum_base;
-      logic [39:0] sum_next;
+      // own sample. The run cycle adds the square into the low half and
+      // keeps the carry, and the settle cycle adds it into the high half.
+      // Only the settle cycle and the snapshot read a high half, and words
+      // and snapshots come 32 cycles apart, so neither sees a pending carry.
+      logic [19:0] off_low;
+      logic [19:0] off_high;
+      logic [19:0] on_low;
+      logic [19:0] on_high;
+      logic [19:0] low_base;
+      logic [20:0] low_next;
+      logic        sum_carry;
 
-      assign sum_base = snapshot ? 40'd0 : (s2_diode ? sum_on : sum_off);
-      assign sum_next = sum_base + 40'(s2_square);
+      assign low_base = restart ? 20'd0 : (s3_diode ? on_low : off_low);
+      assign low_next = {1'b0, low_base} + 21'(s3_square);
 
       always_ff @(posedge clk_gated[c] or negedge rst_n) begin
         if (!rst_n) begin
-          sum_off <= '0;
-          sum_on <= '0;
+          off_low <= '0;
+          off_high <= '0;
+          on_low <= '0;
+          on_high <= '0;
+          sum_carry <= 1'b0;
         end else begin
-          if (run && !s2_diode) begin
-            sum_off <= sum_next;
-          end else if (snapshot) begin
-            sum_off <= '0;
+          if (run) begin
+            sum_carry <= low_next[20];
           end
-          if (run && s2_diode) begin
-            sum_on <= sum_next;
-          end else if (snapshot) begin
-            sum_on <= '0;
+          if (run && !s3_diode) begin
+            off_low <= low_next[19:0];
+          end else if (restart) begin
+            off_low <= '0;
+          end
+          if (run && s3_diode) begin
+            on_low <= low_next[19:0];
+          end else if (restart) begin
+            on_low <= '0;
+          end
+          if (restart) begin
+            off_high <= '0;
+            on_high <= '0;
+          end else if (settle && !s3_diode) begin
+            off_high <= off_high + 20'(sum_carry);
+          end else if (settle && s3_diode) begin
+            on_high <= on_high + 20'(sum_carry);
           end
         end
       end
@@ -273,8 +335,8 @@ module bbc_sideband #(
           snapshot_on <= '0;
         end else begin
           if (snapshot) begin
-            snapshot_off <= sum_off;
-            snapshot_on <= sum_on;
+            snapshot_off <= {off_high, off_low};
+            snapshot_on <= {on_high, on_low};
           end
         end
       end
@@ -283,7 +345,7 @@ module bbc_sideband #(
       assign power[48*(2*S+1) +: 48] = {channel_off, incomplete, seconds, snapshot_on};
     end
 
-    assign nibbles[4*c +: 4] = s2_on ? {code[1], code[0]} : 4'd0;
+    assign nibbles[4*c +: 4] = s3_on ? {code[1], code[0]} : 4'd0;
   end
 
 endmodule

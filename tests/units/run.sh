@@ -2,7 +2,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-build=build/units
+build=${UNITS_BUILD:-build/units}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 threads=${THREADS:-4}
 mkdir -p "$build"

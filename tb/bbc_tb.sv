@@ -383,6 +383,7 @@ module bbc_tb;
   int log_count;
   int out_ticks;
   int first_tick_log;
+  int out_tick_cycle [256];
   int last_event_cycle;
   int last_valid_cycle;
   int valid_gap_min;
@@ -392,6 +393,8 @@ module bbc_tb;
   task automatic log_start();
     log_base = core_cycle;
     log_count = 0;
+    foreach (out_tick_cycle[tick])
+      out_tick_cycle[tick] = 0;
     out_ticks = 0;
     first_tick_log = -1;
     valid_gap_min = 1 << 30;
@@ -435,6 +438,8 @@ module bbc_tb;
       if (sb_tick === 1'b1) begin
         if (out_ticks == 0)
           first_tick_log = log_count - 1;
+        if (out_ticks < 256)
+          out_tick_cycle[out_ticks] = core_cycle;
         out_ticks++;
       end
     end
@@ -934,6 +939,36 @@ module bbc_tb;
     end
   endtask
 
+  // Reads every power snapshot once while every channel runs. Each holds the second that ended at the
+  // last sb_tick word, so its seconds count is the number of sb_tick words so far, its sum is at most
+  // 128 * 128 for every word of that second, and from the third second on it is complete and on.
+  task automatic check_all_snapshots();
+    for (int snapshot = 0; snapshot < 2 * SIDEBANDS && !stream_done; snapshot++) begin
+      logic [7:0] status;
+      logic [47:0] data;
+      int ticks_before;
+      int seconds;
+      longint bound;
+      ticks_before = out_ticks;
+      ring_read(8'h40 + 8'(snapshot), status, data);
+      if (status !== 8'h01) begin
+        fail($sformatf("snapshot %02h returned status %02h", 8'h40 + snapshot, status));
+        continue;
+      end
+      seconds = ticks_before == out_ticks ? ticks_before : data[45:40];
+      if (data[45:40] != 6'(ticks_before) && data[45:40] != 6'(out_ticks))
+        fail($sformatf("snapshot %02h seconds count %0d between output ticks %0d and %0d", 8'h40 + snapshot, data[45:40],
+                       ticks_before, out_ticks));
+      if (seconds < 2 || seconds > 255)
+        continue;
+      bound = 64'd16384 * longint'((out_tick_cycle[seconds - 1] - out_tick_cycle[seconds - 2]) / 32);
+      if (longint'(data[39:0]) > bound)
+        fail($sformatf("snapshot %02h sum %0d over %0d for its second", 8'h40 + snapshot, data[39:0], bound));
+      if (seconds >= 3 && data[47:46] != 2'b00)
+        fail($sformatf("snapshot %02h of second %0d has flags %b", 8'h40 + snapshot, seconds, data[47:46]));
+    end
+  endtask
+
   // RUNS
   task automatic run_case_stream(input bit early_ticks, input bit required_latency, input string label);
     stream_done = 1'b0;
@@ -946,8 +981,10 @@ module bbc_tb;
       end
       begin
         check_registers(early_ticks);
-        if (test_name == "workload")
-          check_snapshot_order(3);
+        if (test_name == "workload") begin
+          check_all_snapshots();
+          check_snapshot_order(1);
+        end
         while (!stream_done)
           ring_pass(2'(random_range(0, 3)), 6'(random_range(1, 63)), 8'(random32()), {random32(), random32()});
       end
@@ -1039,11 +1076,46 @@ module bbc_tb;
     wait_ready();
   endtask
 
+  // After the stream the input phase stays set, so the missing-word counter goes on counting, once every
+  // four cycles, while the other counters hold.
+  localparam int MISSING_PAST = 17000;
+
   task automatic run_errors();
+    logic [47:0] count [4];
+    logic [7:0] status;
+    logic [47:0] data;
     load_case();
     start_up_with_early_tick();
     apply_configuration();
     run_case_stream(1'b1, 1'b0, case_name);
+
+    // a write clears its own counter only
+    for (int counter = 0; counter < 4; counter++)
+      ring_read(8'h60 + 8'(counter), status, count[counter]);
+    if (count[1] == 0 || count[2] == 0 || count[3] == 0)
+      fail($sformatf("errors: counters %0d %0d %0d %0d leave the clear test blind", count[0], count[1], count[2], count[3]));
+    for (int cleared = 1; cleared <= 4; cleared++) begin
+      write_expect(8'h60 + 8'(cleared % 4), {random32(), random32()}, 8'h01);
+      for (int counter = 0; counter < 4; counter++) begin
+        ring_read(8'h60 + 8'(counter), status, data);
+        if (status !== 8'h01)
+          fail($sformatf("errors: counter %0d read with status %02h", counter, status));
+        else if (counter == 0 && cleared < 4 && data < count[0])
+          fail($sformatf("errors: missing-word counter fell from %0d to %0d on a write of %02h", count[0], data, 8'h60 + cleared));
+        else if (counter != 0 && counter <= cleared && data != 0)
+          fail($sformatf("errors: counter %0d reads %0d after its write", counter, data));
+        else if (counter > cleared && data != count[counter])
+          fail($sformatf("errors: counter %0d moved from %0d to %0d on a write of %02h", counter, count[counter], data, 8'h60 + cleared));
+        else if (counter == 0 && cleared == 4 && data > 64)
+          fail($sformatf("errors: missing-word counter reads %0d just after its write", data));
+      end
+    end
+
+    // the missing-word counter passes 2^14
+    repeat (4 * MISSING_PAST) @(negedge clk_core);
+    ring_read(8'h60, status, data);
+    if (status !== 8'h01 || data < MISSING_PAST || data > MISSING_PAST + 200)
+      fail($sformatf("errors: missing-word counter reads %0d with status %02h after %0d idle slots", data, status, MISSING_PAST));
   endtask
 
   task automatic run_enable();

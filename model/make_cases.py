@@ -303,6 +303,7 @@ def write_case(root, name, description, channels, cfg, stream, events=(), reads=
 
 WORKLOAD_LO = [0.0900, 0.3100, 0.0400, 0.3600, 0.1400, 0.2300, 0.4450, 0.2100]
 WORKLOAD_SELECT = [0, 0, 1, 1, 2, 3, 2, 3]
+CHANNELS = 6
 
 
 def workload_signals(stream):
@@ -324,19 +325,19 @@ def workload_cfg(channels, lo, select):
 def case_workload(root):
     stream = Stream(seed=11, frames=560, tick_frames=64, lead=2)
     workload_signals(stream)
-    cfg = workload_cfg(8, WORKLOAD_LO, WORKLOAD_SELECT)
-    cfg.append((bbc.TARGET + 15, 0))
+    cfg = workload_cfg(CHANNELS, WORKLOAD_LO, WORKLOAD_SELECT)
+    cfg.append((bbc.TARGET + 11, 0))
 
-    # one full-scale burst on IF 3 drives the Hilbert output of channel 7 into saturation
-    start, values = saturating_burst(step_of(WORKLOAD_LO[7]), 300, "hilbert")
+    # one full-scale burst on IF 3 drives the Hilbert output of channel 5 into saturation
+    start, values = saturating_burst(step_of(WORKLOAD_LO[5]), 300, "hilbert")
     stream.bursts.append((3, start, values))
     start, values = saturating_burst(step_of(WORKLOAD_LO[4]), 330, "centre")
     stream.bursts.append((2, start, values))
 
     reads = [(0, "status", ()), (0, "power", (0, 1)), (1, "power", (2, 3)),
-             (2, "power", (0, 1, 5, 10, 14, 15)), (4, "power", (2, 3, 7))]
-    write_case(root, "workload", "eight channels on four IFs with tones, noise, diode toggling, "
-               "ticks every 64 frames and two full-scale bursts", 8, cfg, stream.build(), reads=reads)
+             (2, "power", (0, 1, 5, 8, 10, 11)), (4, "power", (2, 3, 7))]
+    write_case(root, "workload", "six channels on four IFs with tones, noise, diode toggling, "
+               "ticks every 64 frames and two full-scale bursts", CHANNELS, cfg, stream.build(), reads=reads)
 
 
 def case_servo(root):
@@ -345,18 +346,19 @@ def case_servo(root):
     stream.tones[1] = [(8, 0.0600, 1.0)]
     stream.tones[2] = [(6, 0.2500, 0.5)]
     stream.noise = [0.0, 8.0, 10.0, 12.0]
-    lo = [0.1000, 0.1150, 0.0500, 0.0700, 0.2300, 0.2600, 0.3000, 0.3300]
-    select = [0, 0, 1, 1, 2, 2, 3, 3]
-    cfg = workload_cfg(8, lo, select)
-    targets = {0: 0, 1: 0, 2: 0, 3: 0, 4: 40, 5: 128, 6: 200, 7: 20, 8: 100, 9: 255, 10: 64, 12: 150}
+    lo = [0.1000, 0.1150, 0.0500, 0.2300, 0.3000, 0.3300]
+    select = [0, 0, 1, 2, 3, 3]
+    cfg = workload_cfg(CHANNELS, lo, select)
+    targets = {0: 0, 1: 0, 2: 0, 3: 0, 4: 40, 5: 128, 6: 200, 7: 20, 8: 255}
     for s, target in targets.items():
         cfg.append((bbc.TARGET + s, target))
-    cfg.append((bbc.CONTROL + 7, 3))
+    cfg.append((bbc.CONTROL + 5, 3))
 
-    reads = [(0, "status", ()), (0, "power", (14, 15)), (4, "threshold", range(16)),
-             (4, "power", (4, 5, 14, 15)), (10, "threshold", range(16)), (16, "threshold", range(16))]
-    write_case(root, "servo", "servo targets from 0 to 255 with tones and noise, channel 7 disabled "
-               "from the start", 8, cfg, stream.build(), reads=reads)
+    sidebands = range(2 * CHANNELS)
+    reads = [(0, "status", ()), (0, "power", (10, 11)), (4, "threshold", sidebands),
+             (4, "power", (4, 5, 10, 11)), (10, "threshold", sidebands), (16, "threshold", sidebands)]
+    write_case(root, "servo", "servo targets from 0 to 255 with tones and noise, sideband 9 at the "
+               "reset target, channel 5 disabled from the start", CHANNELS, cfg, stream.build(), reads=reads)
 
 
 def case_errors(root):
@@ -370,39 +372,37 @@ def case_errors(root):
 
     # a tick in every frame for a while, so that the seconds count wraps
     stream.extra_ticks = {FRAME_WORDS * frame for frame in range(200, 271)}
-    cfg = workload_cfg(8, WORKLOAD_LO, WORKLOAD_SELECT)
+    cfg = workload_cfg(CHANNELS, WORKLOAD_LO, WORKLOAD_SELECT)
     reads = [(0, "status", ()), (3, "counters", ()), (4, "power", (0, 1, 6, 7)), (77, "power", (2, 3))]
     write_case(root, "errors", "missing words, misplaced strobes (one with a tick), a word one cycle "
                "late, two off-frame ticks, then a tick in every frame until the seconds count wraps",
-               8, cfg, stream.build(), reads=reads)
+               CHANNELS, cfg, stream.build(), reads=reads)
 
 
 def case_enable(root):
     stream = Stream(seed=41, frames=265, tick_frames=32, lead=0)
     workload_signals(stream)
-    cfg = workload_cfg(8, WORKLOAD_LO, WORKLOAD_SELECT)
+    cfg = workload_cfg(CHANNELS, WORKLOAD_LO, WORKLOAD_SELECT)
     events = [(33, bbc.CONTROL + 2, WORKLOAD_SELECT[2]), (123, bbc.CONTROL + 2, 4 | WORKLOAD_SELECT[2])]
-    reads = [(0, "status", ()), (3, "power", (4, 5, 12, 13)), (7, "power", (4, 5, 6, 7))]
+    reads = [(0, "status", ()), (3, "power", (4, 5, 8, 9)), (7, "power", (4, 5, 6, 7))]
     notes = ["event_rule = the write starts in the strobe cycle of expect line N and must complete "
              "within event_window words"]
     write_case(root, "enable", "channel 2 disabled at word 33 and enabled again at word 123 by "
-               "control writes during the stream", 8, cfg, stream.build(), events, reads, notes)
+               "control writes during the stream", CHANNELS, cfg, stream.build(), events, reads, notes)
 
 
-def case_ch6(root):
+def case_ch8(root):
     stream = Stream(seed=53, frames=260, tick_frames=32, lead=3)
     workload_signals(stream)
-    lo = [0.0900, 0.3100, 0.0400, 0.1400, 0.2300, 0.2100]
-    select = [0, 0, 1, 2, 3, 3]
-    cfg = workload_cfg(6, lo, select)
-    cfg.append((bbc.TARGET + 11, 120))
-    reads = [(0, "status", ()), (2, "power", (0, 3, 6, 11)), (5, "power", (1, 2, 9, 10))]
-    write_case(root, "ch6", "six channels on four IFs with tones, noise and diode toggling, ticks "
-               "every 32 frames", 6, cfg, stream.build(), reads=reads)
+    cfg = workload_cfg(8, WORKLOAD_LO, WORKLOAD_SELECT)
+    cfg.append((bbc.TARGET + 15, 120))
+    reads = [(0, "status", ()), (2, "power", (0, 3, 12, 15)), (5, "power", (1, 2, 13, 14))]
+    write_case(root, "ch8", "eight channels on four IFs with tones, noise and diode toggling, ticks "
+               "every 32 frames", 8, cfg, stream.build(), reads=reads)
 
 
 CASES = {"workload": case_workload, "servo": case_servo, "errors": case_errors,
-         "enable": case_enable, "ch6": case_ch6}
+         "enable": case_enable, "ch8": case_ch8}
 
 
 def main():

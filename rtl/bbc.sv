@@ -1,6 +1,6 @@
 // Baseband converter: eight-channel digital down-converter with 2-bit sideband output.
 module bbc #(
-  parameter int CHANNELS = 8
+  parameter int CHANNELS = 6
 ) (
   input  logic                   clk_core,
   input  logic                   rst_core_n,

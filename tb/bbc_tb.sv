@@ -4,11 +4,11 @@ module bbc_tb;
 `ifdef BBC_CHANNELS
   localparam int CHANNELS = `BBC_CHANNELS;
 `else
-  localparam int CHANNELS = 8;
+  localparam int CHANNELS = 6;
 `endif
   localparam int WIDTH = 4 * CHANNELS;
   localparam int SIDEBANDS = 2 * CHANNELS;
-  localparam int LATENCY_CYCLES = 525;
+  localparam int LATENCY_CYCLES = 526;
   localparam int LATENCY_LIMIT = 650;
   localparam int MAX_LINES = 1 << 17;
   localparam int MAX_WORDS = 1 << 13;

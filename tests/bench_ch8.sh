@@ -1,10 +1,10 @@
 #!/bin/bash
-# Builds the design with CHANNELS = 6 and runs the testbench's workload on the ch6 case (or the case given).
+# Builds the design with CHANNELS = 8 and runs the testbench's workload on the ch8 case (or the case given).
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-build=build/tb/ch6
+build=build/tb/ch8
 mkdir -p "$build"
 
 # design and bench sources as design.json lists them
@@ -28,17 +28,17 @@ kit=(-DFUNCTIONAL "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_
      "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v")
 
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  -j "${JOBS:-4}" -DBBC_CHANNELS=6 --top-module bbc_tb -Mdir "$build/obj" -o bench \
+  -j "${JOBS:-4}" -DBBC_CHANNELS=8 --top-module bbc_tb -Mdir "$build/obj" -o bench \
   "${includes[@]}" "${kit[@]}" "${sources[@]}" > "$build/build.log" 2>&1 || {
   tail -20 "$build/build.log"
-  echo "bench_ch6: build failed"
+  echo "bench_ch8: build failed"
   exit 1
 }
 
-"$build/obj/bench" +test=workload +case="${1:-ch6}" +period_ns=7.142 | tee "$build/run.log" || true
+"$build/obj/bench" +test=workload +case="${1:-ch8}" +period_ns=7.142 | tee "$build/run.log" || true
 last=$(grep -v '^- ' "$build/run.log" | grep -v '^$' | tail -1)
 if [ "$last" != "BENCH PASS" ]; then
-  echo "bench_ch6: failed"
+  echo "bench_ch8: failed"
   exit 1
 fi
-echo "bench_ch6: passed"
+echo "bench_ch8: passed"

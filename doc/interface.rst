@@ -8,8 +8,9 @@ VDIF formatter. Every channel leaves at one fixed latency after every core
 reset, and no output can be stalled. This note gives what is seen at the
 ports and in the registers, to the level that a testbench can check.
 
-The module has one parameter, ``CHANNELS`` (8, or 6 as the reduced option).
-H stands for CHANNELS/2 below.
+The module has one parameter, ``CHANNELS``, which may be 6 or 8. The block
+is built with CHANNELS = 6, and only a separate testbench run builds it
+with CHANNELS = 8. H stands for CHANNELS/2 below.
 
 Ports
 -----

@@ -1,4 +1,4 @@
-// Baseband converter: eight-channel digital down-converter with 2-bit sideband output.
+// Digital baseband converter: mixers, decimating filters and sideband quantizers for CHANNELS channels.
 module bbc #(
   parameter int CHANNELS = 6
 ) (

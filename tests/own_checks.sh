@@ -1,0 +1,99 @@
+#!/bin/bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+layout=build/flow/layout
+netlist=$layout/final.v
+def=$layout/final.def
+gds=$layout/final.gds
+routed=""
+spef=""
+own=${OWN:-build/own}
+
+while [ $# -gt 0 ]; do
+  case $1 in
+    --netlist) netlist=$2; shift 2 ;;
+    --def) def=$2; shift 2 ;;
+    --gds) gds=$2; shift 2 ;;
+    --routed) routed=$2; shift 2 ;;
+    --spef) spef=$2; shift 2 ;;
+    *) echo "own_checks: unknown argument $1"; exit 2 ;;
+  esac
+done
+
+# The clock report needs a routed layout. Without an explicit one it takes
+# the final DEF if the flow has reached it.
+if [ -z "$routed" ] && [ -f "$layout/final.def" ]; then
+  routed=$layout/final.def
+  [ -f "$layout/final.spef" ] && spef=$layout/final.spef
+fi
+
+failed=()
+mkdir -p "$own"
+
+run() {
+  local name=$1
+  shift
+  echo "== $name"
+  local started=$SECONDS
+  if "$@"; then
+    echo "== $name passed ($((SECONDS - started)) s)"
+  else
+    echo "== $name FAILED ($((SECONDS - started)) s)"
+    failed+=("$name")
+  fi
+}
+
+need() {
+  for path in "$@"; do
+    if [ ! -f "$path" ]; then
+      echo "missing input $path"
+      return 1
+    fi
+  done
+}
+
+scan_shift() {
+  need "$netlist" && make -s -f tools/own_checks.mk scan-shift NETLIST="$netlist" OWN="$own"
+}
+
+xcheck_rtl() {
+  make -s -f tools/own_checks.mk xcheck-rtl OWN="$own"
+}
+
+xcheck_netlist() {
+  need "$netlist" && make -s -f tools/own_checks.mk xcheck-netlist NETLIST="$netlist" OWN="$own"
+}
+
+topmetal2() {
+  need "$def" "$gds" &&
+    python3 scripts/check_topmetal2.py --def "$def" --gds "$gds" \
+      --lef "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef"
+}
+
+clocks() {
+  need "$routed" $spef || return 1
+  local corner
+  for corner in slow fast; do
+    CORNER=$corner LAYOUT=$routed SPEF=$spef SDC=constraints/bbc_func.sdc \
+      taskset -c 0-3 openroad -no_splash -exit scripts/report_clocks.tcl > "$own/clocks_$corner.log" 2>&1
+    grep -E "^(clocks:|  )" "$own/clocks_$corner.log"
+    grep -q "^CLOCKS PASS$" "$own/clocks_$corner.log" || return 1
+  done
+}
+
+run scan_shift scan_shift
+run xcheck_rtl xcheck_rtl
+run xcheck_netlist xcheck_netlist
+run topmetal2 topmetal2
+if [ -n "$routed" ]; then
+  run clocks clocks
+else
+  echo "== clocks not run: no routed layout given and none at $layout/final.def"
+fi
+
+if [ ${#failed[@]} -gt 0 ]; then
+  echo "OWN CHECKS FAIL: ${failed[*]}"
+  exit 1
+fi
+echo "OWN CHECKS PASS"

@@ -86,8 +86,12 @@ module bbc_nco (
   end
 
 `ifndef SYNTHESIS
+  // A random start state means nothing until a reset has acted.
+  logic reset_seen = 1'b0;
+  always @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
+
   always_ff @(posedge clk) begin
-    if (rst_n && advance && !restart) begin
+    if (rst_n && reset_seen && advance && !restart) begin
       carry_settled : assert (carry_ahead == low_sum[16])
         else $error("bbc_nco: phase advance with a carry from other operands");
     end

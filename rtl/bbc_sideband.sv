@@ -158,10 +158,14 @@ module bbc_sideband #(
     end
 
 `ifndef SYNTHESIS
+    // A random start state means nothing until a reset has acted.
+    logic reset_seen = 1'b0;
+    always @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
+
     // The sums' high halves take a carry in the settle cycle. No snapshot
     // and no other word may fall on that cycle.
     always_ff @(posedge clk) begin
-      if (rst_n && settle) begin
+      if (rst_n && reset_seen && settle) begin
         carry_settled : assert (!run && !snapshot)
           else $error("bbc_sideband: channel %0d has a word or a snapshot in its settle cycle", c);
       end

@@ -20,6 +20,7 @@ SHIFT_SDC   := constraints/bbc_shift.sdc
 include tools/tools.mk
 
 CI_TARGETS  += place eqcheck early check-floorplan
+include tests/tests.mk
 
 .DELETE_ON_ERROR:
 

@@ -4,6 +4,7 @@
 TOP         := bbc
 FLOW        := build/flow
 PYTHON      ?= python3
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 RTL_FILES   := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RTL_INCLUDE := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["inc"]))')
 
@@ -16,6 +17,7 @@ DONT_USE    := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl
                sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
 FUNC_SDC    := constraints/bbc_func.sdc
 SHIFT_SDC   := constraints/bbc_shift.sdc
+SYNTH_SDC   := constraints/bbc_synth.sdc
 
 include tools/tools.mk
 
@@ -24,7 +26,8 @@ include tests/tests.mk
 
 .DELETE_ON_ERROR:
 
-.PHONY: all ci synth floorplan pdn place eqcheck early check-floorplan clean-flow FORCE
+.PHONY: all ci synth floorplan pdn place repair clone cts route final gds views picture eqcheck eqcheck-clone \
+        early check-floorplan clean-flow FORCE
 all: place
 ci: $(CI_TARGETS)
 
@@ -38,13 +41,13 @@ define stamp
 endef
 
 # SYNTHESIS
-$(FLOW)/synth.stamp: $(RTL_FILES) design.json $(SYNTH_SCRIPT) tools/tools.mk $(FUNC_SDC) FORCE
+$(FLOW)/synth.stamp: $(RTL_FILES) design.json $(SYNTH_SCRIPT) tools/tools.mk $(FUNC_SDC) $(SYNTH_SDC) FORCE
 	$(stamp)
 
 $(FLOW)/synth/$(TOP).v: $(FLOW)/synth.stamp
 	@mkdir -p $(@D)
 	TOP=$(TOP) SYNTH_DIR=$(@D) RTL_FILES="$(RTL_FILES)" RTL_INCLUDE="$(RTL_INCLUDE)" \
-	SYNTH_SDC=$(FUNC_SDC) SIGNOFF_SDC_DIR=/opt/signoff TECH_LEF=$(TECH_LEF) \
+	SYNTH_SDC=$(SYNTH_SDC) SIGNOFF_SDC_DIR=/opt/signoff TECH_LEF=$(TECH_LEF) \
 	SLOW_LIBS="$(SLOW_LIBS)" DONT_USE_CELLS="$(DONT_USE)" THREADS=$(THREADS) \
 	$(SYNTH_CMD) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	@grep -A3 -m1 "^cells " $(@D)/synth.log
@@ -79,9 +82,79 @@ $(FLOW)/layout/place.odb: $(FLOW)/place.stamp
 	$(call layout_stage,check_place)
 	@cat $(FLOW)/layout/place_timing.rpt | head -3
 
+$(FLOW)/repair.stamp: $(FLOW)/layout/place.odb $(FLOW_COMMON) flow/repair.tcl flow/report_timing.tcl FORCE
+	$(stamp)
+$(FLOW)/layout/repair.odb: $(FLOW)/repair.stamp
+	$(call layout_stage,repair)
+
+$(FLOW)/clone.stamp: $(FLOW)/layout/repair.odb $(FLOW_COMMON) flow/clone.tcl flow/checks.tcl FORCE
+	$(stamp)
+$(FLOW)/layout/clone.odb: $(FLOW)/clone.stamp
+	$(call layout_stage,clone)
+	@grep "^clone:" $(FLOW)/layout/clone.log
+
+$(FLOW)/cts.stamp: $(FLOW)/layout/clone.odb $(FLOW_COMMON) flow/cts.tcl flow/checks.tcl flow/report_clocks.tcl FORCE
+	$(stamp)
+$(FLOW)/layout/cts.odb: $(FLOW)/cts.stamp
+	$(call layout_stage,cts)
+	@head -4 $(FLOW)/layout/cts_timing.rpt
+
+$(FLOW)/route.stamp: $(FLOW)/layout/cts.odb $(FLOW_COMMON) flow/route.tcl flow/checks.tcl FORCE
+	$(stamp)
+$(FLOW)/layout/route.odb: $(FLOW)/route.stamp
+	$(call layout_stage,route)
+
+$(FLOW)/final.stamp: $(FLOW)/layout/route.odb $(FLOW_COMMON) flow/eco.tcl flow/checks.tcl flow/report_timing.tcl \
+                     flow/report_clocks.tcl FORCE
+	$(stamp)
+$(FLOW)/layout/final.odb: $(FLOW)/final.stamp
+	$(call layout_stage,eco)
+	@head -4 $(FLOW)/layout/final_timing.rpt
+
+# GDS AND PICTURE
+$(FLOW)/layout/final.gds: $(FLOW)/layout/final.odb scripts/merge_gds.py
+	$(KLAYOUT_PYTHON) scripts/merge_gds.py $(FLOW)/layout/final.def $@
+
+$(FLOW)/layout/final.png: $(FLOW)/layout/final.gds scripts/layout_picture.py
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py $< $@
+
+# VIEWS
+# Each view is written in a session of its own, the timing models one
+# corner at a time.
+VIEWS := $(FLOW)/views
+define view
+	@mkdir -p $(VIEWS)
+	VIEW=$(1) VIEW_FILE=$@ $(2) $(FLOW_ENV) $(LAYOUT_CMD) flow/views.tcl > $(@:%=%.log) 2>&1 \
+	  || (tail -20 $(@:%=%.log); exit 1)
+endef
+$(VIEWS)/$(TOP).lef: $(FLOW)/layout/final.odb flow/views.tcl
+	$(call view,lef)
+$(VIEWS)/$(TOP)_slow.lib: $(FLOW)/layout/final.odb flow/views.tcl
+	$(call view,lib,CORNER=slow)
+$(VIEWS)/$(TOP)_fast.lib: $(FLOW)/layout/final.odb flow/views.tcl
+	$(call view,lib,CORNER=fast)
+$(VIEWS)/$(TOP).spef: $(FLOW)/layout/final.odb flow/views.tcl
+	$(call view,spef)
+$(VIEWS)/$(TOP).v: $(FLOW)/layout/final.odb flow/views.tcl
+	$(call view,verilog)
+$(VIEWS)/$(TOP)_func.sdc: $(FLOW)/layout/final.odb flow/views.tcl $(FUNC_SDC)
+	$(call view,sdc,MODE_SDC=$(FUNC_SDC))
+$(VIEWS)/$(TOP)_shift.sdc: $(FLOW)/layout/final.odb flow/views.tcl $(SHIFT_SDC)
+	$(call view,sdc,MODE_SDC=$(SHIFT_SDC))
+
+VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.lef _slow.lib _fast.lib .spef .v _func.sdc _shift.sdc)
+views: $(VIEW_FILES) $(FLOW)/layout/final.gds
+gds: $(FLOW)/layout/final.gds
+picture: $(FLOW)/layout/final.png
+
 floorplan: $(FLOW)/layout/floorplan.odb
 pdn: $(FLOW)/layout/pdn.odb
 place: $(FLOW)/layout/place.odb
+repair: $(FLOW)/layout/repair.odb
+clone: $(FLOW)/layout/clone.odb
+cts: $(FLOW)/layout/cts.odb
+route: $(FLOW)/layout/route.odb
+final: $(FLOW)/layout/final.odb
 
 # CHECKS
 $(FLOW)/eqcheck.stamp: $(FLOW)/layout/place.odb $(RTL_FILES) tools/tools.mk tools/remove_ports.py FORCE
@@ -90,6 +163,15 @@ $(FLOW)/eqcheck/passed: $(FLOW)/eqcheck.stamp
 	$(call equiv_run,$(FLOW)/eqcheck,$(FLOW)/layout/place.v,$(FLOW)/synth/stages)
 	touch $@
 eqcheck: $(FLOW)/eqcheck/passed
+
+# The copies of the clone stage keep their original's name as a prefix, so
+# that the checker pairs them with the RTL register.
+$(FLOW)/eqcheck_clone.stamp: $(FLOW)/layout/clone.odb $(RTL_FILES) tools/tools.mk tools/remove_ports.py FORCE
+	$(stamp)
+$(FLOW)/eqcheck_clone/passed: $(FLOW)/eqcheck_clone.stamp
+	$(call equiv_run,$(FLOW)/eqcheck_clone,$(FLOW)/layout/clone.v,$(FLOW)/synth/stages)
+	touch $@
+eqcheck-clone: $(FLOW)/eqcheck_clone/passed
 
 early: $(FLOW)/layout/place.odb
 	signoff run signoff/$(TOP).toml --early $(FLOW)/layout/place.def --out $(FLOW)/early

@@ -14,13 +14,14 @@ set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g
 set site         CoreSite
 set start_utilization 0.54
 set core_aspect  1.6
-set core_rows    359
-set core_sites   4518
+set core_rows    317
+set core_sites   3988
 set core_margin  {11.34 11.34 11.52 11.52}
+set sram_groups  3
 set sram_west_share 0.45
-set sram_channel 120.0
+set sram_channel 150.0
 set sram_gap     2.0
-set sram_halo    {4.8 1.89}
+set sram_halo    {10.08 1.89}
 set sram_name_regexp {g_group\[(\d+)\]\.u_group\.u_sram_([ab])}
 set pin_sides {
   left   {smp_data[*] smp_valid smp_tick smp_diode clk_core rst_core_n}
@@ -43,7 +44,14 @@ set m5_offset     2.0
 # ROUTING LAYERS
 set signal_layers Metal2-Metal5
 set clock_layers  Metal2-Metal5
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set layer_adjustments {Metal2 0.3 Metal3 0.25 Metal4 0.1 Metal5 0.1}
+
+# ROUTING AND FILL
+set rcx_rules    $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+# Plain fill only: the kit's decap cells break Metal1 spacing (M1.b).
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
 
 # SCAN
 set scan_swap {
@@ -57,6 +65,16 @@ set scan_chains_core 8
 set sync_regexp {^(.*_(?:sync|reset))\.stage\[(\d+)\]}
 set max_chain_spread 4
 
+# REGISTER CLONING
+# Broadcast registers of the schedule whose loads spread wider than
+# clone_reach, and lane control registers with clone_min_fanout loads or
+# more, get one copy for each cluster of their loads.
+set clone_broadcast_pattern {u_schedule.*}
+set clone_local_pattern {g_group*}
+set clone_reach      250.0
+set clone_min_fanout 24
+set clone_max_fanout 12
+
 # CLOCK TREE
 set cts_root_buffer sg13g2_buf_16
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
@@ -65,6 +83,7 @@ set cts_cluster_diameter 60
 set cts_max_skew 0.25
 set setup_margin 0.0
 set hold_margin 0.1
+set eco_hold_margin 0.05
 
 # PLACEMENT
 set place_density 0.62

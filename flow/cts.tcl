@@ -1,12 +1,13 @@
 set stage cts
-set stage_input $::env(FLOW_RESULTS)/place.odb
+set stage_input $::env(FLOW_RESULTS)/clone.odb
 source flow/setup.tcl
 source flow/checks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # CLOCK TREES
 # Liberty limits every net, clock nets too, to a fanout of 8. The SRAM
-# clock pins are sinks of the clk_core tree like the flops.
+# clock pins are sinks of the clk_core tree like the flops, and the
+# branches behind the channel clock gates are balanced with the rest.
 set_wire_rc -clock -layer Metal4
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
@@ -20,6 +21,10 @@ read_constraints
 set_propagated_clock [all_clocks]
 
 # REPAIR
+# Both corners are loaded, so setup is repaired at slow and hold at both.
+# Hold into the SRAM inputs binds at the slow corner, where the macro asks
+# for about 1 ns, and the margin covers the difference between the
+# placement estimate and the routed wires.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
@@ -31,3 +36,4 @@ check_supplies
 write_db $results/cts.odb
 write_def $results/cts.def
 source flow/report_timing.tcl
+source flow/report_clocks.tcl

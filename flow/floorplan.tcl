@@ -48,15 +48,15 @@ foreach inst [$block getInsts] {
   }
   dict set srams $group $side $name
 }
-if {[dict size $srams] != 4} {
-  error "expected 4 SRAM groups, found [dict size $srams]"
+if {[dict size $srams] != $sram_groups} {
+  error "expected $sram_groups SRAM groups, found [dict size $srams]"
 }
 
 set master [[ord::get_db] findMaster $sram_master]
 set sram_width [expr {[$master getWidth] / double($dbu)}]
 set sram_height [expr {[$master getHeight] / double($dbu)}]
 set group_pitch [expr {2 * $sram_height + $sram_channel + $sram_gap}]
-set column_height [expr {4 * $group_pitch - $sram_gap}]
+set column_height [expr {$sram_groups * $group_pitch - $sram_gap}]
 if {$column_height > $core_height} {
   error "SRAM column of $column_height um exceeds the core height $core_height um"
 }

@@ -1,4 +1,7 @@
 source flow/config.tcl
+if {[info exists only_corner]} {
+  set corners [dict filter $corners key $only_corner]
+}
 
 # LIBRARIES
 read_lef $tech_lef

@@ -71,8 +71,8 @@ foreach inst $macros {
   }
   dict set groups $group $side $inst
 }
-if {[dict size $groups] != 4 || [llength $macros] != 8} {
-  fail "expected 8 SRAMs in 4 groups, found [llength $macros] in [dict size $groups]"
+if {[dict size $groups] != $sram_groups || [llength $macros] != 2 * $sram_groups} {
+  fail "expected [expr {2 * $sram_groups}] SRAMs in $sram_groups groups, found [llength $macros] in [dict size $groups]"
 }
 set west_edge ""
 foreach group [lsort -integer [dict keys $groups]] {

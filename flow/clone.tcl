@@ -1,0 +1,299 @@
+set stage clone
+set stage_input $::env(FLOW_RESULTS)/repair.odb
+source flow/setup.tcl
+source flow/checks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# LOAD TREES
+# Repair has put buffers and inverter pairs behind the registers. A tree
+# is walked down to the loads that see the register's own polarity, so that
+# it can be taken out and built again for each copy. A tree cell below
+# which some load sees the inverted value stays in place as a load.
+proc tree_cell {inst} {
+  regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]
+}
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+# Returns the tree cells and the loads below a net that carries the
+# register's value, inverted or not, or an empty list where that fails.
+proc walk_tree {net inverted} {
+  if {[llength [$net getBTerms]]} { return "" }
+  set cells {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set below ""
+    if {[tree_cell $inst]} {
+      set out [[output_iterm $inst] getNet]
+      if {$out ne "NULL"} {
+        set odd [string match sg13g2_inv_* [[$inst getMaster] getName]]
+        set below [walk_tree $out [expr {$inverted ^ $odd}]]
+      }
+    }
+    if {$below ne ""} {
+      lappend cells $inst {*}[lindex $below 0]
+      lappend loads {*}[lindex $below 1]
+    } elseif {!$inverted} {
+      lappend loads $iterm
+    } else {
+      return ""
+    }
+  }
+  list $cells $loads
+}
+
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]
+}
+
+proc spread {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+       [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# CLUSTERS
+# k-means on the load pins, started from equal shares along the longer
+# side of their spread.
+proc clusters {points count} {
+  lassign [spread $points] dx dy
+  set axis [expr {$dx >= $dy ? 0 : 1}]
+  set order [lsort -real -index $axis $points]
+  set centres {}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend centres [lindex $order [expr {int(($index + 0.5) * [llength $order] / $count)}]]
+  }
+  for {set round 0} {$round < 20} {incr round} {
+    set members [lrepeat $count {}]
+    set position 0
+    foreach point $points {
+      set best 0
+      set best_distance Inf
+      set index 0
+      foreach centre $centres {
+        set distance [expr {abs([lindex $point 0] - [lindex $centre 0]) + abs([lindex $point 1] - [lindex $centre 1])}]
+        if {$distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      lset members $best [linsert [lindex $members $best] end $position]
+      incr position
+    }
+    set centres {}
+    foreach group $members {
+      if {![llength $group]} continue
+      set x 0.0
+      set y 0.0
+      foreach position $group {
+        set x [expr {$x + [lindex $points $position 0]}]
+        set y [expr {$y + [lindex $points $position 1]}]
+      }
+      lappend centres [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+    }
+    set count [llength $centres]
+  }
+  lmap group $members {if {[llength $group]} {set group} continue}
+}
+
+# SLACK
+# Worst setup slack of the paths that end at the register's D pin or start
+# at its Q pin.
+proc pin_slack {inst pin} {
+  set value [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "name==$pin"] slack_max]
+  if {$value eq "" || $value > 1e10} { return "-" }
+  format %.3f $value
+}
+
+proc load_count {inst} {
+  set count 0
+  foreach load [lindex [walk_tree [[$inst findITerm Q] getNet] 0] 1] {
+    if {[[$load getMTerm] getName] ne "SCD"} { incr count }
+  }
+  return $count
+}
+
+# CANDIDATES
+set candidates {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  set name [string map {\\ {}} [$inst getName]]
+  set broadcast [string match $clone_broadcast_pattern $name]
+  if {!$broadcast && ![string match $clone_local_pattern $name]} continue
+  set q [[$inst findITerm Q] getNet]
+  if {$q eq "NULL"} continue
+  set tree [walk_tree $q 0]
+  if {$tree eq ""} continue
+  lassign $tree cells loads
+  set chain {}
+  set moved {}
+  foreach load $loads {
+    if {[[$load getMTerm] getName] eq "SCD"} {
+      lappend chain $load
+    } else {
+      lappend moved $load
+    }
+  }
+  if {[llength $moved] < 2} continue
+  set points [lmap load $moved {pin_xy $load}]
+  lassign [spread $points] dx dy
+  set reach [expr {max($dx, $dy)}]
+  if {!($broadcast && $reach > $clone_reach) && [llength $moved] < $clone_min_fanout} continue
+  set count [expr {max(int(ceil([llength $moved] / double($clone_max_fanout))), int(ceil($reach / $clone_reach)))}]
+  lappend candidates [list $inst $cells $chain $moved $points $count [pin_slack $inst Q]]
+}
+puts "clone: [llength $candidates] registers to copy"
+
+# COPIES
+# A copy takes the original's D, clock, reset and scan pins, so it holds
+# the same value in every mode, and keeps the original's name as a prefix.
+# The original keeps its scan successor and the cluster nearest to it.
+# Every tree is taken out before the first copy is made, because a scan
+# input that a copy shares may hang on another register's tree.
+foreach candidate $candidates {
+  lassign $candidate inst cells chain moved
+  set q [[$inst findITerm Q] getNet]
+  foreach load [concat $chain $moved] {
+    $load disconnect
+  }
+  foreach cell $cells {
+    set out [[output_iterm $cell] getNet]
+    odb::dbInst_destroy $cell
+    if {$out ne "NULL"} { odb::dbNet_destroy $out }
+  }
+  foreach load $chain {
+    $load connect $q
+  }
+}
+
+set records {}
+foreach candidate $candidates {
+  lassign $candidate inst cells chain moved points count slack_before
+  set name [$inst getName]
+  set q [[$inst findITerm Q] getNet]
+
+  set groups [clusters $points $count]
+  lassign [$inst getLocation] home_x home_y
+  set home_x [expr {$home_x / double($dbu)}]
+  set home_y [expr {$home_y / double($dbu)}]
+  set nearest 0
+  set nearest_distance Inf
+  set centres {}
+  set index 0
+  foreach group $groups {
+    set x 0.0
+    set y 0.0
+    foreach position $group {
+      set x [expr {$x + [lindex $points $position 0]}]
+      set y [expr {$y + [lindex $points $position 1]}]
+    }
+    set x [expr {$x / [llength $group]}]
+    set y [expr {$y / [llength $group]}]
+    lappend centres [list $x $y]
+    set distance [expr {abs($x - $home_x) + abs($y - $home_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $index
+      set nearest_distance $distance
+    }
+    incr index
+  }
+
+  # Copies are named as synthesis names its own: q[3]_copy1 for q[3],
+  # ahead of the cell's tag.
+  set base $name
+  set tag ""
+  regexp {^(.*)(\$_[A-Z0-9_]+_)$} $name -> base tag
+  set serial 0
+  set copies {}
+  set index 0
+  foreach group $groups centre $centres {
+    if {$index == $nearest} {
+      set driver $inst
+      set net $q
+    } else {
+      incr serial
+      set driver [odb::dbInst_create $block [$inst getMaster] "${base}_copy${serial}$tag"]
+      set net [odb::dbNet_create $block "${base}_copy${serial}"]
+      [$driver findITerm Q] connect $net
+      lassign $centre x y
+      $driver setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $driver setPlacementStatus PLACED
+      lappend copies $driver
+    }
+    foreach position $group {
+      [lindex $moved $position] connect $net
+    }
+    incr index
+  }
+  lappend records [list $inst [llength $moved] $slack_before $copies]
+}
+
+# The inputs of the copies are joined last, once every load has its net:
+# the D pin of one register can be a load of another one's tree.
+foreach record $records {
+  lassign $record inst loads slack_before copies
+  foreach copy $copies {
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "Q" || [$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+      [$copy findITerm $pin] connect [$iterm getNet]
+    }
+  }
+}
+global_connect
+
+# REPAIR
+# The copies' nets are buffered again from scratch, and the copies'
+# longer D wires are timed with the rest.
+detailed_placement
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement
+check_supplies
+
+# RECORD
+# Loads and slack from Q are given for the original first, then for each
+# copy. The D column is the worst slack into the copies, whose D wires grew.
+set report [open $results/clones.rpt w]
+puts $report "register|loads before|Q slack before (ns)|copies|loads after|Q slack after (ns)|D slack after (ns)"
+set copy_count 0
+foreach record $records {
+  lassign $record inst loads slack_before copies
+  set after_loads [list [load_count $inst]]
+  set after_slack [list [pin_slack $inst Q]]
+  set d_slack [pin_slack $inst D]
+  foreach copy $copies {
+    lappend after_loads [load_count $copy]
+    lappend after_slack [pin_slack $copy Q]
+    set value [pin_slack $copy D]
+    if {$value ne "-" && ($d_slack eq "-" || $value < $d_slack)} { set d_slack $value }
+  }
+  incr copy_count [llength $copies]
+  puts $report [join [list [string map {\\ {}} [$inst getName]] $loads $slack_before \
+    [llength $copies] [join $after_loads " "] [join $after_slack " "] $d_slack] |]
+}
+close $report
+puts "clone: [llength $records] registers copied, $copy_count copies"
+
+write_db $results/clone.odb
+write_verilog $results/clone.v
+source flow/report_timing.tcl

@@ -17,7 +17,12 @@ set_thread_count $env(THREADS)
 foreach dir $include {
   read_rtl -include $dir
 }
-read_rtl -top $top {*}$rtl
+# A counting run may set the channel count of the top.
+set parameters {}
+if {[info exists env(CHANNELS)]} {
+  set parameters [list -parameter CHANNELS=$env(CHANNELS)]
+}
+read_rtl -top $top {*}$parameters {*}$rtl
 
 # Keep every register of the RTL by name, so that the sign-off's RTL
 # comparison can pair them. This costs about 5% in cells.

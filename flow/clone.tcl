@@ -271,10 +271,14 @@ check_placement
 check_supplies
 
 # RECORD
-# Loads and slack from Q are given for the original first, then for each
-# copy. The D column is the worst slack into the copies, whose D wires grew.
-set report [open $results/clones.rpt w]
-puts $report "register|loads before|Q slack before (ns)|copies|loads after|Q slack after (ns)|D slack after (ns)"
+# An RST table for the run record: loads and worst setup slack from Q of
+# the original and then of each copy, and the worst slack into the copies'
+# D pins, whose wires grew.
+set report [open $results/clones.rst w]
+puts $report ".. list-table::\n   :header-rows: 1\n"
+foreach heading {register {loads before} {Q slack before (ns)} copies {loads after} {Q slack after (ns)} {D slack after (ns)}} {
+  puts $report [expr {$heading eq "register" ? "   * - $heading" : "     - $heading"}]
+}
 set copy_count 0
 foreach record $records {
   lassign $record inst loads slack_before copies
@@ -288,8 +292,11 @@ foreach record $records {
     if {$value ne "-" && ($d_slack eq "-" || $value < $d_slack)} { set d_slack $value }
   }
   incr copy_count [llength $copies]
-  puts $report [join [list [string map {\\ {}} [$inst getName]] $loads $slack_before \
-    [llength $copies] [join $after_loads " "] [join $after_slack " "] $d_slack] |]
+  set name [regsub {\$_[A-Z0-9_]+_$} [string map {\\ {}} [$inst getName]] {}]
+  puts $report "   * - ``$name``"
+  foreach value [list $loads $slack_before [llength $copies] [join $after_loads ", "] [join $after_slack ", "] $d_slack] {
+    puts $report "     - $value"
+  }
 }
 close $report
 puts "clone: [llength $records] registers copied, $copy_count copies"

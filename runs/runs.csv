@@ -1,2 +1,7 @@
 run,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,utilization_pct,note
 place-1,828d2fb,global placement,-0.636,-8.963,-0.724,,,1464633,63.5,first placement of the full RTL; ideal clocks; hold before repair
+place-2,e7268a9,global placement,0.100,0.000,-0.702,,,1467944,64.8,eight channels after the RTL timing round; synthesis at the sign-off period; ideal clocks; 0.728 after setup repair
+place-3,e7268a9,global placement,0.153,0.000,-0.702,,,1473106,65.0,as place-2 with the synthesis clock 10% tighter; 0.701 after setup repair
+route-1,2a63fe0,detailed route,-0.088,0.000,0.001,3002,0,,,six channels; 120 um channels; flow scripts before 2c40521; slack at global route; area not kept
+route-2,2a63fe0,global route,,,,5,,,,150 um channels and lower routing reserves; 4.8 um side keep-outs; flow scripts before 2c40521
+route-3,def1e50,sign-off,0.050,0.000,0.029,0,0,1189109,65.0,150 um channels and 10.08 um side keep-outs; slack from the sign-off run (worst setup in shift mode; 0.629 in func); router violations 0

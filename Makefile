@@ -164,12 +164,15 @@ $(FLOW)/eqcheck/passed: $(FLOW)/eqcheck.stamp
 	touch $@
 eqcheck: $(FLOW)/eqcheck/passed
 
-# The copies of the clone stage keep their original's name as a prefix, so
-# that the checker pairs them with the RTL register.
-$(FLOW)/eqcheck_clone.stamp: $(FLOW)/layout/clone.odb $(RTL_FILES) tools/tools.mk tools/remove_ports.py FORCE
+# The checker does not pair register copies with the RTL. Each copy is
+# held to its original pin by pin and folded into it, and the folded
+# netlist is proved against the RTL.
+$(FLOW)/eqcheck_clone.stamp: $(FLOW)/layout/clone.odb $(RTL_FILES) tools/tools.mk tools/remove_ports.py \
+                             scripts/fold_copies.py FORCE
 	$(stamp)
 $(FLOW)/eqcheck_clone/passed: $(FLOW)/eqcheck_clone.stamp
-	$(call equiv_run,$(FLOW)/eqcheck_clone,$(FLOW)/layout/clone.v,$(FLOW)/synth/stages)
+	$(PYTHON) scripts/fold_copies.py $(FLOW)/layout/clone.v > $(FLOW)/layout/clone_folded.v
+	$(call equiv_run,$(FLOW)/eqcheck_clone,$(FLOW)/layout/clone_folded.v,$(FLOW)/synth/stages)
 	touch $@
 eqcheck-clone: $(FLOW)/eqcheck_clone/passed
 

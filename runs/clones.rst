@@ -49,12 +49,18 @@ target needs. Every register and copy kept at least 1.165 ns.
 The copies' D wires grew, which left the schedule copies with at least
 1.135 ns.
 
-The equivalence checker did not prove the copied netlist. It listed the
-copies as registers without a partner and ended with no answer (exit 2),
+The equivalence checker does not pair the copies with the RTL. It listed
+them as registers without a partner and ended with no answer (exit 2),
 against the RTL in mode ``replace`` (30 minutes) and against the netlist
 before copying in modes ``reset`` and ``settled``. ``make eqcheck-clone``
-therefore fails, and the copies rest on the stage's construction (same
-cell, every input pin on the original's net) without a proof.
+therefore proves the copied netlist in two parts. ``scripts/fold_copies.py``
+holds every copy to its original (the same cell in any drive strength, and
+every input pin on the same signal through buffers and inverter pairs),
+then removes the copy and moves its loads to the original. The folded
+netlist is then proved equal to the RTL. In this run 261 copies were folded
+and the check passed (exit 0, 20 seconds). The fold script stopped with
+``pin D differs`` on a copy of the netlist in which one copy's D pin had
+been moved to ``clk_core``.
 
 The table below is written by the clone stage itself
 (``clones.rst`` in the layout build folder) and copied here unchanged.

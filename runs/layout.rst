@@ -19,6 +19,10 @@ the layout and timing checks alone:
    PASS  routing      6 of 6 items passed
    SIGNOFF PARTIAL bbc (not signed off): 8 passed
 
+The layout picture beside this record (``layout.png``) was drawn by
+``make picture`` from the merged GDS of this run, with Metal2 to Metal5,
+TopMetal1 and the SRAMs shown.
+
 Figures
 -------
 
@@ -89,6 +93,8 @@ Not run
 -------
 
 The sign-off checks for DRC, LVS, power, IR drop, equivalence and the RTL
-and netlist benches were not run on this layout. The equivalence check of
-the netlist with the register copies fails (section on register copies in
-its run record), and the GDS was not checked against the kit's decks.
+and netlist benches were not run on this layout, and the GDS was not
+checked against the kit's decks. Our own equivalence checks passed on the
+placed netlist (``make eqcheck``) and on the netlist with the register
+copies (``make eqcheck-clone``). The netlists after the clock tree, the
+routing and the ECO were not checked for equivalence.

@@ -1,0 +1,83 @@
+"""Fold the register copies of a flat netlist back into their originals.
+
+A copy (q[3]_copy1 of q[3]) must be the same cell as its original, in any
+drive strength, with
+every input pin on the same signal, through buffers and inverter pairs.
+Its loads are then moved to the original and the copy is removed, which
+gives a netlist that the equivalence checker can pair with the RTL.
+Exits 1 when a copy has no original or differs from it.
+"""
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+instance = re.compile(r"^\s*(sg13g2_\w+|RM_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);\s*$", re.S | re.M)
+pin = re.compile(r"\.(\w+)\(\s*(\\\S+|[\w\[\]']+)\s*\)")
+
+cells = {}
+drivers = {}
+for match in instance.finditer(text):
+    master, name, body = match.groups()
+    pins = dict(pin.findall(body))
+    cells[name] = (master, pins, match.span())
+    if re.match(r"sg13g2_(buf|inv)_\d+$", master) and "A" in pins:
+        output = pins.get("X") or pins.get("Y")
+        drivers[output] = (pins["A"], master.startswith("sg13g2_inv"))
+
+
+def source(net):
+    inverted = False
+    for _ in range(1000):
+        if net not in drivers:
+            return net, inverted
+        net, odd = drivers[net]
+        inverted ^= odd
+    sys.exit(f"fold_copies: buffer loop at {net}")
+
+
+def split(name):
+    match = re.match(r"^(\\?.*?)_copy\d+((?:\$_[A-Z0-9_]+_)?)$", name)
+    return (match.group(1) + match.group(2)) if match else None
+
+
+renames = {}
+removed = []
+failures = 0
+for name, (master, pins, span) in cells.items():
+    original = split(name)
+    if original is None:
+        continue
+    if original not in cells:
+        print(f"fold_copies: {name} has no original {original}", file=sys.stderr)
+        failures += 1
+        continue
+    original_master, original_pins, _ = cells[original]
+    if re.sub(r"_\d+$", "", master) != re.sub(r"_\d+$", "", original_master):
+        print(f"fold_copies: {name} is {master}, its original {original_master}", file=sys.stderr)
+        failures += 1
+        continue
+    for pin_name in set(pins) | set(original_pins):
+        if pin_name in ("Q", "Q_N"):
+            continue
+        if source(pins.get(pin_name, "")) != source(original_pins.get(pin_name, "")):
+            print(f"fold_copies: {name} pin {pin_name} differs from {original}", file=sys.stderr)
+            failures += 1
+    renames[pins["Q"]] = original_pins["Q"]
+    removed.append(span)
+
+if failures:
+    sys.exit(f"fold_copies: {failures} differences")
+
+# Remove the copies and their nets' declarations, then move their loads to
+# the originals' nets. An escaped name ends at the first blank, so it is
+# replaced as a token, in pin lists and buses alike.
+for start, end in sorted(removed, reverse=True):
+    text = text[:start] + "\n" + text[end:]
+for net, original in renames.items():
+    text = re.sub(rf"^\s*wire\s+{re.escape(net)}\s*;\n", "", text, flags=re.M)
+    if net.startswith("\\"):
+        text = text.replace(net + " ", original + " ")
+    else:
+        text = re.sub(rf"(?<![\w\\]){re.escape(net)}(?![\w\[])", original, text)
+sys.stdout.write(text)
+print(f"fold_copies: {len(removed)} copies folded", file=sys.stderr)

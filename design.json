@@ -40,7 +40,8 @@
       "+test=ring",
       "+test=servo",
       "+test=errors",
-      "+test=enable"
+      "+test=enable",
+      "+test=lowlevel"
     ]
   },
   "spec": "doc/plan.rst",

@@ -34,6 +34,7 @@ class Stream:
         self.early_words = early_words
         self.tones = [[] for _ in range(4)]
         self.noise = [0.0] * 4
+        self.tones_end = [None] * 4
         self.bursts = []
         self.diode_period = 40
         self.missing = set()
@@ -44,6 +45,8 @@ class Stream:
 
     def sample(self, lane, n, noise):
         value = noise
+        if self.tones_end[lane] is not None and n >= self.tones_end[lane]:
+            return round(value)
         for amplitude, frequency, phase in self.tones[lane]:
             value += amplitude * math.cos(2 * math.pi * frequency * n + phase)
         value = round(value)
@@ -401,8 +404,33 @@ def case_ch8(root):
                "every 32 frames", 8, cfg, stream.build(), reads=reads)
 
 
+def case_lowlevel(root):
+    stream = Stream(seed=61, frames=1600, tick_frames=64, lead=1)
+    stream.tones[0] = [(30, 0.3050, 0.4), (90, 0.3240, 1.3)]
+    stream.tones_end[0] = 300 * FRAME_WORDS
+    stream.noise = [0.35] * 4
+    lo = [0.1000, 0.3100, 0.1150, 0.2300, 0.3300, 0.2200]
+    select = [1, 0, 1, 2, 3, 2]
+    cfg = workload_cfg(CHANNELS, lo, select)
+
+    # Target 255 drives the threshold to 0 or 1, so that a sideband value a step
+    # from 0 changes its code.
+    for s in range(2 * CHANNELS):
+        cfg.append((bbc.TARGET + s, 255))
+
+    reads = [(0, "status", ())]
+    for tick in (2, 20):
+        reads.append((tick, "power", range(0, CHANNELS)))
+        reads.append((tick + 1, "power", range(CHANNELS, 2 * CHANNELS)))
+    write_case(root, "lowlevel", "every IF on noise of a third of an LSB at target 255, so that sideband "
+               "values sit a few LSB from 0, with two loud tones on IF 0 for channel 1 in the first 300 "
+               "frames, and every power snapshot read exactly at ticks 2 and 3 and at ticks 20 and 21",
+               CHANNELS, cfg, stream.build(), reads=reads)
+
+
 CASES = {"workload": case_workload, "servo": case_servo, "errors": case_errors,
-         "enable": case_enable, "ch8": case_ch8}
+         "enable": case_enable, "ch8": case_ch8,
+         "lowlevel": case_lowlevel}
 
 
 def main():

@@ -1127,6 +1127,35 @@ module bbc_tb;
     run_case_stream(1'b0, 1'b0, case_name);
   endtask
 
+  // The core reset comes while channel 5 is off and in the cycle after an off-frame tick has been taken,
+  // and must leave nothing of either behind.
+  task automatic run_lowlevel();
+    load_case();
+    start_up();
+    write_expect(8'h0d, 48'h1, 8'h01);
+    for (int word = 0; word < 14; word++) begin
+      if (word > 0)
+        repeat (2) @(negedge clk_core);
+      @(negedge clk_core);
+      smp_valid = 1'b1;
+      smp_tick = 1'b1;
+      smp_diode = word % 2 == 1;
+      smp_data = random32();
+      @(negedge clk_core);
+      drive_idle();
+    end
+    @(negedge clk_core);
+    core_reset_pulse(reset_minimum_ns);
+    ring_idle(RING_SYNC_SLACK + 9);
+    wait_ready();
+    check_configuration();
+    for (int counter = 0; counter < 4; counter++)
+      read_expect(8'h60 + 8'(counter), 48'd0, 8'h01);
+    apply_configuration();
+    run_case_stream(1'b0, 1'b1, case_name);
+    print_figures();
+  endtask
+
   task automatic run_core_reset();
     int reset_log;
     int words_first;
@@ -1291,6 +1320,58 @@ module bbc_tb;
       write_expect(8'(channel), 48'(32'h0101_0101 * channel), 8'h01);
     for (int channel = 0; channel < CHANNELS; channel++)
       read_expect(8'(channel), 48'(32'h0101_0101 * channel), 8'h01);
+
+    // a status read right behind a write
+    // Only a write to a known address keeps the node busy, so the read gets 02 behind a write of a target
+    // and 01 behind a write to an unknown or read-only address.
+    close_read(8'h10, 9, 8'h02);
+    for (int gap = 9; gap <= 12; gap++) begin
+      close_read(8'h30, gap, 8'h01);
+      close_read(8'h64, gap, 8'h01);
+    end
+  endtask
+
+  // Sends a write of address, then a status read that starts gap ring cycles after it.
+  task automatic close_read(input bit [7:0] address, input int gap, input bit [7:0] expected_status);
+    logic [7:0] first [9];
+    logic [7:0] second [9];
+    logic [8:0] returned [9];
+    logic [47:0] data;
+    int start;
+
+    first[0] = 8'h40;
+    first[1] = address;
+    for (int position = 2; position < 9; position++)
+      first[position] = 8'h00;
+    first[2] = 8'(shadow[address]);
+    second[0] = 8'h80;
+    second[1] = 8'h64;
+    for (int position = 2; position < 9; position++)
+      second[position] = 8'h00;
+    for (int position = 0; position < gap + 9; position++) begin
+      @(negedge clk_ring);
+      if (position == gap)
+        start = ring_cycle;
+      ring_din_start = position == 0 || position == gap;
+      if (position >= gap)
+        ring_din = second[position - gap];
+      else if (position < 9)
+        ring_din = first[position];
+      else
+        ring_din = '0;
+    end
+    @(negedge clk_ring);
+    ring_din = '0;
+    ring_din_start = 1'b0;
+    ring_collect(start, returned);
+    for (int position = 0; position < 6; position++)
+      data[8 * position +: 8] = returned[2 + position][7:0];
+    if (returned[8] !== {1'b0, expected_status})
+      fail($sformatf("ring: status read %0d cycles behind a write of %02h returned status %0h, expected %02h",
+                     gap, address, returned[8], expected_status));
+    else if (expected_status == 8'h01 && data !== reset_value(8'h64))
+      fail($sformatf("ring: status read %0d cycles behind a write of %02h returned %012h", gap, address, data));
+    wait (int'(ring_cycle) >= start + 17);
   endtask
 
   // Data bytes that left before the node could see the core reset carry no valid value. Every later data
@@ -1503,6 +1584,7 @@ module bbc_tb;
       "servo": run_servo();
       "errors": run_errors();
       "enable": run_enable();
+      "lowlevel": run_lowlevel();
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
       "ring": run_ring();

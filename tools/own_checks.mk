@@ -14,7 +14,7 @@ KIT_MODELS := +define+FUNCTIONAL \
               $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
               $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
               $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-OWN_SIM    := taskset -c 0-3 $(SIM_CMD) sim --threads 4 --seed 1
+OWN_SIM    := $(PINNED) $(SIM_CMD) sim --threads 4 --seed 1
 
 # The netlist's channel count follows from the width of sb_data.
 NETLIST_CHANNELS = $(shell sed -n 's/^ *output \[\([0-9]*\):0\] sb_data;.*/\1/p' $(NETLIST) | awk '{print ($$1 + 1) / 4}')

@@ -27,7 +27,7 @@ include tests/tests.mk
 .DELETE_ON_ERROR:
 
 .PHONY: all ci synth floorplan pdn place repair clone cts route final gds views picture eqcheck eqcheck-clone \
-        early check-floorplan clean-flow FORCE
+        early check-floorplan signoff clean-flow FORCE
 all: place
 ci: $(CI_TARGETS)
 
@@ -87,7 +87,7 @@ $(FLOW)/repair.stamp: $(FLOW)/layout/place.odb $(FLOW_COMMON) flow/repair.tcl fl
 $(FLOW)/layout/repair.odb: $(FLOW)/repair.stamp
 	$(call layout_stage,repair)
 
-$(FLOW)/clone.stamp: $(FLOW)/layout/repair.odb $(FLOW_COMMON) flow/clone.tcl flow/checks.tcl FORCE
+$(FLOW)/clone.stamp: $(FLOW)/layout/repair.odb $(FLOW_COMMON) flow/clone.tcl flow/scan_stitch.tcl flow/checks.tcl FORCE
 	$(stamp)
 $(FLOW)/layout/clone.odb: $(FLOW)/clone.stamp
 	$(call layout_stage,clone)
@@ -181,6 +181,23 @@ early: $(FLOW)/layout/place.odb
 
 check-floorplan: $(FLOW)/layout/place.odb
 	DEF=$(FLOW)/layout/place.def openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# SIGN-OFF
+# Every result is brought up to date from the checkout first. Both the
+# sign-off command and the own checks run even when one fails, and the
+# target passes only on SIGNOFF PASS and OWN CHECKS PASS. The sign-off
+# configuration reads the files of build/flow.
+signoff: views picture
+	@test "$(FLOW)" = build/flow || { echo "signoff: the sign-off configuration reads build/flow, not $(FLOW)"; exit 1; }
+	@status=0; \
+	signoff run signoff/$(TOP).toml > $(FLOW)/signoff.log 2>&1 || status=1; \
+	grep -E "^(PASS|FAIL|N/A|OPEN) |^SIGNOFF" $(FLOW)/signoff.log; \
+	grep -q "^SIGNOFF PASS" $(FLOW)/signoff.log || { echo "signoff: no SIGNOFF PASS, see $(FLOW)/signoff.log"; status=1; }; \
+	OWN=$(FLOW)/own bash tests/own_checks.sh --netlist $(FLOW)/layout/final.v --def $(FLOW)/layout/final.def \
+	  --gds $(FLOW)/layout/final.gds --routed $(FLOW)/layout/final.def --spef $(VIEWS)/$(TOP).spef \
+	  > $(FLOW)/own_checks.log 2>&1 || status=1; \
+	grep -E "^== |OWN CHECKS" $(FLOW)/own_checks.log; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(FLOW)

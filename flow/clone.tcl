@@ -162,11 +162,11 @@ foreach inst [$block getInsts] {
 puts "clone: [llength $candidates] registers to copy"
 
 # COPIES
-# A copy takes the original's D, clock, reset and scan pins, so it holds
-# the same value in every mode, and keeps the original's name as a prefix.
-# The original keeps its scan successor and the cluster nearest to it.
-# Every tree is taken out before the first copy is made, because a scan
-# input that a copy shares may hang on another register's tree.
+# A copy takes the original's D, clock, reset and scan enable, so it holds
+# the same value in functional mode, and keeps the original's name as a
+# prefix. The original keeps the cluster nearest to it. Every tree is taken
+# out before the first copy is made, because an input that a copy shares
+# may hang on another register's tree.
 foreach candidate $candidates {
   lassign $candidate inst cells chain moved
   set q [[$inst findITerm Q] getNet]
@@ -258,6 +258,12 @@ foreach record $records {
   }
 }
 global_connect
+
+# SCAN CHAINS
+# The chains are stitched again from the placement, with every copy right
+# after its original, so that each copy is in a chain and the chains keep
+# equal lengths.
+source flow/scan_stitch.tcl
 
 # REPAIR
 # The copies' nets are buffered again from scratch, and the copies'

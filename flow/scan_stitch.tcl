@@ -2,6 +2,8 @@
 # scan_out[i] through the clk_core flops, ring_scan_in to ring_scan_out
 # through the clk_ring flops. A synchronizer's stages stay together in the
 # order of its pipeline, so that a first stage feeds only its second stage.
+# The clone stage stitches the chains again, with every register copy right
+# after its original, so that the chains stay balanced.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -32,7 +34,8 @@ proc clock_root {iterm} {
 }
 
 # UNITS
-# A unit is one flop, or all stages of one synchronizer in stage order.
+# A unit is one flop, all stages of one synchronizer in stage order, or a
+# register followed by its copies.
 set units {}
 foreach inst [$block getInsts] {
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
@@ -43,6 +46,9 @@ foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
   set key $name
   regexp $sync_regexp $name -> key
+  if {[regexp {^(.*)_copy\d+(\$_[A-Z0-9_]+_)?$} $name -> base tag]} {
+    set key $base$tag
+  }
   set members {}
   if {[dict exists $units $domain $key]} {
     set members [dict get $units $domain $key]
@@ -61,8 +67,9 @@ proc unit_place {insts} {
   list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
 }
 
+# The original sorts ahead of its copies, since "$" comes before "_".
 proc stage_order {insts} {
-  set named [lmap inst $insts {list [$inst getName] $inst}]
+  set named [lmap inst $insts {list [string map {\\ {}} [$inst getName]] $inst}]
   lmap pair [lsort -dictionary -index 0 $named] {lindex $pair 1}
 }
 
@@ -140,35 +147,108 @@ proc remove_dangling {net} {
   foreach input $inputs { remove_dangling $input }
 }
 
-proc stitch {entries in_port out_port} {
-  set block [ord::get_db_block]
-  set net [[$block findBTerm $in_port] getNet]
+proc buffer_cell {inst} {
+  regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+# Buffers and inverters left without loads by a new stitch are removed,
+# back to the first cell that still drives something.
+proc remove_unloaded {net} {
+  if {[llength [$net getBTerms]] > 0} return
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} return
+  }
+  set driver [net_driver $net]
+  if {$driver eq "" || ![buffer_cell [$driver getInst]]} return
+  set input [[[$driver getInst] findITerm A] getNet]
+  odb::dbInst_destroy [$driver getInst]
+  odb::dbNet_destroy $net
+  if {$input ne "NULL"} { remove_unloaded $input }
+}
+
+# A stitched chain starts on the net at its first flop's SCD, behind the
+# port buffers, or on the port net itself before the first stitch.
+proc chain_head {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[[$iterm getMTerm] getName] eq "SCD"} { return $net }
+      if {[buffer_cell [$iterm getInst]]} {
+        foreach pin [[$iterm getInst] getITerms] {
+          if {[$pin isOutputSignal]} { set next [$pin getNet] }
+        }
+      }
+    }
+    if {$next eq "" || $next eq "NULL"} break
+    set net $next
+  }
+  return [[[ord::get_db_block] findBTerm $port] getNet]
+}
+
+proc stitch {entries head} {
+  set net $head
   set count 0
   foreach entry $entries {
     foreach inst [lindex $entry 0] {
-      [$inst findITerm SCD] connect $net
+      set scan_input [$inst findITerm SCD]
+      set old [$scan_input getNet]
+      if {$old ne "NULL" && $old ne $net} { lappend ::scan_old_nets [$old getName] }
+      $scan_input connect $net
       set net [q_net $inst]
       incr count
     }
   }
+  return [list $count $net]
+}
 
-  # The scan output was tied low in the RTL until now.
-  set port [$block findBTerm $out_port]
+# The scan output was tied low in the RTL until the first stitch. Later the
+# port keeps the buffer in front of it, which takes the new last flop.
+proc chain_tail {port net} {
+  set port [[ord::get_db_block] findBTerm $port]
   set tied [$port getNet]
+  set driver [net_driver $tied]
+  if {$driver ne "" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    set input [[$driver getInst] findITerm A]
+    set old [$input getNet]
+    $input connect $net
+    if {$old ne "NULL" && $old ne $net} { lappend ::scan_old_nets [$old getName] }
+    return
+  }
   $port disconnect
   remove_dangling $tied
   $port connect $net
-  return $count
 }
 
 set scan_nets 0
-set lengths {}
-set core_chains [split_chains [unit_entries [dict get $units clk_core]] $scan_chains_core]
+set scan_old_nets {}
+set chains {}
 set index 0
-foreach chain $core_chains {
-  lappend lengths [stitch $chain "scan_in\[$index\]" "scan_out\[$index\]"]
+foreach chain [split_chains [unit_entries [dict get $units clk_core]] $scan_chains_core] {
+  lappend chains $chain "scan_in\[$index\]" "scan_out\[$index\]"
   incr index
 }
-set ring_chain [order_stripe [unit_entries [dict get $units clk_ring]]]
-lappend lengths [stitch $ring_chain ring_scan_in ring_scan_out]
+lappend chains [order_stripe [unit_entries [dict get $units clk_ring]]] ring_scan_in ring_scan_out
+
+# Every head is found before the first chain is stitched again, since the
+# net at an old head's SCD is freed once that flop moves.
+set heads [lmap {chain in out} $chains {chain_head $in}]
+set lengths {}
+foreach {chain in out} $chains head $heads {
+  lassign [stitch $chain $head] length tail
+  chain_tail $out $tail
+  lappend lengths $length
+}
+foreach name [lsort -unique $scan_old_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} { remove_unloaded $net }
+}
 puts "scan: chain lengths $lengths"

@@ -1,11 +1,14 @@
 """Fold the register copies of a flat netlist back into their originals.
 
 A copy (q[3]_copy1 of q[3]) must be the same cell as its original, in any
-drive strength, with
-every input pin on the same signal, through buffers and inverter pairs.
-Its loads are then moved to the original and the copy is removed, which
-gives a netlist that the equivalence checker can pair with the RTL.
-Exits 1 when a copy has no original or differs from it.
+drive strength, with every input pin on the same signal, through buffers
+and inverter pairs. The scan input is the exception: a copy stands in the
+chain right after its original or another copy of it, so its SCD must come
+from the Q of one of these. The proof holds scan_en at 0, which keeps SCD
+out of every register's next state. Its loads are then moved to the
+original and the copy is removed, which gives a netlist that the
+equivalence checker can pair with the RTL. Exits 1 when a copy has no
+original or differs from it.
 """
 import re
 import sys
@@ -40,6 +43,15 @@ def split(name):
     return (match.group(1) + match.group(2)) if match else None
 
 
+family = {}
+for name, (master, pins, span) in cells.items():
+    original = split(name)
+    if original is not None and "Q" in pins:
+        family.setdefault(original, set()).add(pins["Q"])
+for original, outputs in family.items():
+    if original in cells and "Q" in cells[original][1]:
+        outputs.add(cells[original][1]["Q"])
+
 renames = {}
 removed = []
 failures = 0
@@ -58,6 +70,13 @@ for name, (master, pins, span) in cells.items():
         continue
     for pin_name in set(pins) | set(original_pins):
         if pin_name in ("Q", "Q_N"):
+            continue
+        if pin_name == "SCD":
+            scan_source, inverted = source(pins.get("SCD", ""))
+            if inverted or scan_source not in family.get(original, ()):
+                print(f"fold_copies: {name} pin SCD comes from {scan_source}, not from {original} or its copies",
+                      file=sys.stderr)
+                failures += 1
             continue
         if source(pins.get(pin_name, "")) != source(original_pins.get(pin_name, "")):
             print(f"fold_copies: {name} pin {pin_name} differs from {original}", file=sys.stderr)

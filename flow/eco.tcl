@@ -9,8 +9,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 dict for {layer share} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $share
 }
+# The extraction reaches the timer only through a SPEF. Without the
+# write and read every net is timed with its pin loads alone, which put
+# hold at the SRAM data pins 1.1 ns too low at the slow corner.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
+write_spef $results/route.spef
+read_spef $results/route.spef
 set report [open $results/eco_before.rpt w]
 puts $report "worst slack max [format %.3f [sta::worst_slack -max]]"
 puts $report "tns max [format %.3f [sta::total_negative_slack -max]]"
@@ -74,5 +79,7 @@ write_verilog $results/final.v
 # TIMING
 set stage final
 extract_parasitics -ext_model_file $rcx_rules
+write_spef $results/final.spef
+read_spef $results/final.spef
 source flow/report_timing.tcl
 source flow/report_clocks.tcl

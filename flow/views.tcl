@@ -34,6 +34,8 @@ switch $view {
   }
   lib {
     extract_parasitics -ext_model_file $rcx_rules
+    write_spef $results/views_${only_corner}.spef
+    read_spef $results/views_${only_corner}.spef
     write_timing_model -corner $only_corner -library_name bbc_$only_corner -cell_name bbc $::env(VIEW_FILE)
   }
   spef {

@@ -8,10 +8,11 @@ each register's buffer and inverter tree down to the loads that see its
 own value, takes the tree out, cuts the loads into clusters by place
 (k-means, at most 12 loads and 250 um of spread a cluster), and gives every
 cluster but the one nearest the original a copy at its centre. A copy takes
-the original's D, clock, reset and scan pins, so it holds the same value in
-every mode, and it is named like a copy of synthesis (``q[3]_copy1`` for
-``q[3]``). The original keeps its scan successor. The design-rule and setup
-repairs then build the trees again.
+the original's D, clock, reset and scan enable, so it holds the same value
+in functional mode, and it is named like a copy of synthesis
+(``q[3]_copy1`` for ``q[3]``). The stage then stitches the scan chains
+again with every copy right after its original, and the design-rule and
+setup repairs build the trees again.
 
 In the final run (route-3 in the table of runs) the stage copied 122
 registers with 261 copies: 72 broadcast registers of ``u_schedule`` (159
@@ -55,12 +56,16 @@ against the RTL in mode ``replace`` (30 minutes) and against the netlist
 before copying in modes ``reset`` and ``settled``. ``make eqcheck-clone``
 therefore proves the copied netlist in two parts. ``scripts/fold_copies.py``
 holds every copy to its original (the same cell in any drive strength, and
-every input pin on the same signal through buffers and inverter pairs),
-then removes the copy and moves its loads to the original. The folded
-netlist is then proved equal to the RTL. In this run 261 copies were folded
-and the check passed (exit 0, 20 seconds). The fold script stopped with
-``pin D differs`` on a copy of the netlist in which one copy's D pin had
-been moved to ``clk_core``.
+every input pin on the same signal through buffers and inverter pairs, but
+SCD, which must come from the Q of the original or of another of its
+copies), then removes the copy and moves its loads to the original. The
+proof holds ``scan_en`` at 0, so SCD never reaches a register's state.
+The folded netlist is then proved equal to the RTL. In this run 261 copies
+were folded and the check passed (exit 0, 20 seconds). The fold script
+stopped with ``pin D differs`` on a copy of the netlist in which one copy's
+D pin had been moved to ``clk_core``, and with 261 differences of the form
+``pin SCD comes from ...`` on this run's own netlist, whose copies still
+shared their original's scan input.
 
 The table below is written by the clone stage itself
 (``clones.rst`` in the layout build folder) and copied here unchanged.

@@ -82,12 +82,12 @@ timing repair.
 Its first extraction reported hold at -0.568 ns on the SRAM write data
 (``g_group[0].u_group.write_b[36]`` to ``u_sram_b`` pin ``A_DIN[36]``,
 slow), and the same report on the final database in a fresh session shows
-the same path. The data path there is timed with delays near those of the
-fast corner against the slow SRAM's hold time of 1.031 ns, while the
-sign-off run, one corner a session, gives this path +0.78 ns at slow. We
-take the sign-off figure, but the flow's own hold figures on extracted
-wires with both corners loaded are not to be trusted until the cause is
-found.
+the same path, while the sign-off run gives this path +0.78 ns at slow.
+The sign-off figure is the right one. The router's extraction had not
+reached its timer, so every net was timed with its pin loads alone, and
+the flow's final timing report of this run gave placement estimates. The
+record "Scan chains with the register copies, and extracted timing" gives
+the cause and the fix.
 
 Not run
 -------

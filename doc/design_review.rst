@@ -152,3 +152,103 @@ Second round
      - Each snapshot carries a 6-bit seconds count, returned with every
        read
      - Bench run ``ring`` (snapshot read across a tick)
+
+Surviving mutants
+-----------------
+
+The mutant check of the sign-off command (``--only design,bench,mutants``)
+first left seven mutants alive. We answered each with a test where one can
+reach it:
+
+- The ``lowlevel`` case runs every IF on noise of a third of an LSB with
+  every servo target at 255, so the thresholds settle at 0 or 1 and the
+  sideband values sit a few LSB from 0. Its words are compared bit-exactly,
+  and a change of a few LSB in one Hilbert input then flips codes. Channel 1
+  takes two loud tones in the first 300 frames, and all 24 power snapshots
+  are read exactly at two pairs of ticks.
+- The ``lowlevel`` run turns channel 5 off and feeds an off-frame tick in
+  the cycle before a minimum-length core reset, then checks the control
+  registers and the event counters before it runs the case.
+- The ``ring`` run sends a status read 9 to 12 ring cycles behind a write
+  to an unknown or read-only address and expects status 01. Behind a write
+  to a target it expects 02, because that write keeps the node busy.
+
+With the same draw, the sign-off run ``signoff run signoff/bbc.toml --only
+design,bench,mutants`` gave these counts before and after the new tests.
+The ten bench runs take about 9.5 s together on the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - caught before
+     - caught after
+     - bar
+   * - all modules
+     - 26 of 30
+     - 28 of 30
+     - 26
+   * - control logic
+     - 17 of 20
+     - 18 of 20
+     - 14
+
+The four that remain are listed below with the reason that no short test
+reaches them. We checked the sequence of the reset test by leaving the
+reset out once, and the run then failed on the control register of
+channel 5 and on the missing-word and off-frame counters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 34 30
+
+   * - mutant
+     - change
+     - reason
+     - result
+   * - 24
+     - ``g_group[1].u_group.g_mouth[0].lane2_q[2]`` inverted (newest Q
+       sample of the Hilbert filter of channel 1)
+     - Large signals hide a change of a few LSB in the 2-bit codes, and the
+       power sums drop the 9 low bits
+     - caught by ``lowlevel``
+   * - 28
+     - ``on_low[11]`` stuck at 0 where channel 1 upper picks its diode-on
+       sum
+     - The earlier cases read that snapshot exactly only while it stayed
+       below 2048
+     - caught by ``lowlevel`` (exact snapshot read)
+   * - 110
+     - ``known_now`` stuck at 1 in the node's decision to act
+     - A packet to an unknown address then starts a handshake. Its status
+       stays 03 and its data 0, so the change shows only in the next packet
+     - caught by ``ring``
+   * - 23
+     - bit 37 of a diode-on power sum (bit 17 of the high half) stuck at 0
+     - Reaching bit 37 takes 2^23 full-scale words of one diode state in
+       one second, about 268 million clk_core cycles. That is far beyond
+       the 40 seconds that all bench runs may take together
+     - survives, no short test reaches it
+   * - 31
+     - bit 14 of the ignored-tick counter (0x62) stuck at 0
+     - Ticks are ignored only in the 64 clear cycles after a core reset,
+       and the same reset clears the counter, so it never counts past
+       about 66
+     - survives, unreachable
+   * - 100
+     - ``u_input.ev_tick_offframe`` without reset
+     - The flag's input contains ``framed_q``, which the reset clears at
+       once, so the first clk_core edge inside any reset loads 0 while the
+       counters are still held. The internal reset spans at least one edge
+       in functional mode. Only a test-mode pulse shorter than one clock
+       cycle, far below the specified minimum reset length, could keep
+       the flag
+     - survives ``lowlevel``, which resets in the cycle after an off-frame
+       tick
+   * - 102
+     - ``g_channel[5].u_nco.advance_enable`` without reset
+     - The reset clears ``step_active``, and only a restart loads a new
+       step. A restart comes at a tick word, which is also a word slot and
+       reloads ``advance_enable`` there. So the stale value meets a zero
+       step or a restart, and the phase never changes
+     - survives ``lowlevel``, which resets with channel 5 off

@@ -250,7 +250,9 @@ s = 2c + k names the sideband of channel c (k = 0 upper, 1 lower).
 Unused high bits read as 0 and are ignored on a write, and bytes 6 and 7
 of a write are ignored. Addresses of channels at or above CHANNELS, and
 addresses not listed, answer with status 03. A write to a read-only
-register also answers 03 and changes nothing.
+register also answers 03 and changes nothing. The node decides on 03 from
+the address alone and starts no crossing, so it is free for the next packet
+as soon as the status byte has passed.
 
 .. list-table::
    :header-rows: 1

@@ -57,3 +57,9 @@ reason = "held in clk_ring while the request is high, taken in clk_core on the a
 scheme = "qualified"
 from = ["u_regs.read_data"]
 reason = "held in clk_core from the acknowledge on, taken in clk_ring only after the acknowledge synchronizer"
+
+# The release bar leaves the kit's extra rules out above 10,000 cells; the
+# main deck runs in tiles on every core, the extra decks on one core each,
+# which took over 45 minutes a deck on this die.
+[decks]
+extra_rules = false

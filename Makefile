@@ -21,12 +21,12 @@ SYNTH_SDC   := constraints/bbc_synth.sdc
 
 include tools/tools.mk
 
-CI_TARGETS  += place eqcheck early check-floorplan
+CI_TARGETS  += place equiv early check-floorplan
 include tests/tests.mk
 
 .DELETE_ON_ERROR:
 
-.PHONY: all ci synth floorplan pdn place repair clone cts route final gds views picture eqcheck eqcheck-clone \
+.PHONY: all ci synth floorplan pdn place repair clone cts route final gds views picture equiv equiv-clone \
         early check-floorplan signoff clean-flow FORCE
 all: place
 ci: $(CI_TARGETS)
@@ -157,24 +157,24 @@ route: $(FLOW)/layout/route.odb
 final: $(FLOW)/layout/final.odb
 
 # CHECKS
-$(FLOW)/eqcheck.stamp: $(FLOW)/layout/place.odb $(RTL_FILES) tools/tools.mk tools/remove_ports.py FORCE
+$(FLOW)/equiv.stamp: $(FLOW)/layout/place.odb $(RTL_FILES) tools/tools.mk tools/remove_ports.py FORCE
 	$(stamp)
-$(FLOW)/eqcheck/passed: $(FLOW)/eqcheck.stamp
-	$(call equiv_run,$(FLOW)/eqcheck,$(FLOW)/layout/place.v,$(FLOW)/synth/stages)
+$(FLOW)/equiv/passed: $(FLOW)/equiv.stamp
+	$(call equiv_run,$(FLOW)/equiv,$(FLOW)/layout/place.v,$(FLOW)/synth/stages)
 	touch $@
-eqcheck: $(FLOW)/eqcheck/passed
+equiv: $(FLOW)/equiv/passed
 
 # The checker does not pair register copies with the RTL. Each copy is
 # held to its original pin by pin and folded into it, and the folded
 # netlist is proved against the RTL.
-$(FLOW)/eqcheck_clone.stamp: $(FLOW)/layout/clone.odb $(RTL_FILES) tools/tools.mk tools/remove_ports.py \
+$(FLOW)/equiv_clone.stamp: $(FLOW)/layout/clone.odb $(RTL_FILES) tools/tools.mk tools/remove_ports.py \
                              scripts/fold_copies.py FORCE
 	$(stamp)
-$(FLOW)/eqcheck_clone/passed: $(FLOW)/eqcheck_clone.stamp
+$(FLOW)/equiv_clone/passed: $(FLOW)/equiv_clone.stamp
 	$(PYTHON) scripts/fold_copies.py $(FLOW)/layout/clone.v > $(FLOW)/layout/clone_folded.v
-	$(call equiv_run,$(FLOW)/eqcheck_clone,$(FLOW)/layout/clone_folded.v,$(FLOW)/synth/stages)
+	$(call equiv_run,$(FLOW)/equiv_clone,$(FLOW)/layout/clone_folded.v,$(FLOW)/synth/stages)
 	touch $@
-eqcheck-clone: $(FLOW)/eqcheck_clone/passed
+equiv-clone: $(FLOW)/equiv_clone/passed
 
 early: $(FLOW)/layout/place.odb
 	signoff run signoff/$(TOP).toml --early $(FLOW)/layout/place.def --out $(FLOW)/early

@@ -53,7 +53,7 @@ The copies' D wires grew, which left the schedule copies with at least
 The equivalence checker does not pair the copies with the RTL. It listed
 them as registers without a partner and ended with no answer (exit 2),
 against the RTL in mode ``replace`` (30 minutes) and against the netlist
-before copying in modes ``reset`` and ``settled``. ``make eqcheck-clone``
+before copying in modes ``reset`` and ``settled``. ``make equiv-clone``
 therefore proves the copied netlist in two parts. ``scripts/fold_copies.py``
 holds every copy to its original (the same cell in any drive strength, and
 every input pin on the same signal through buffers and inverter pairs, but

@@ -95,6 +95,6 @@ Not run
 The sign-off checks for DRC, LVS, power, IR drop, equivalence and the RTL
 and netlist benches were not run on this layout, and the GDS was not
 checked against the kit's decks. The flow's equivalence checks passed on the
-placed netlist (``make eqcheck``) and on the netlist with the register
-copies (``make eqcheck-clone``). The netlists after the clock tree, the
+placed netlist (``make equiv``) and on the netlist with the register
+copies (``make equiv-clone``). The netlists after the clock tree, the
 routing and the ECO were not checked for equivalence.

@@ -48,7 +48,7 @@ inverters that only carried the old scan nets are removed.
 The ring chain holds 178 flops in both runs. The fold before the equivalence
 proof now requires each copy's SCD to come from the Q of its original or of
 another copy of it. It reported 261 differences on the route-3 netlist and
-passed on route-4, and ``make eqcheck-clone`` passed (exit 0, 77 s with the
+passed on route-4, and ``make equiv-clone`` passed (exit 0, 77 s with the
 fold). ``tests/own_checks.sh`` passed on the route-4 final netlist, DEF, GDS
 and SPEF (scan shift, four-state outputs on RTL and netlist, TopMetal2,
 clock report at both corners, 2 min 8 s).

@@ -7,3 +7,4 @@ route-2,2a63fe0,global route,,,,5,,,,150 um channels and lower routing reserves;
 route-3,def1e50,sign-off,0.050,0.000,0.029,0,0,1189109,65.0,150 um channels and 10.08 um side keep-outs; slack from the sign-off run (worst setup in shift mode; 0.629 in func); router violations 0
 route-4,5c4bac0,sign-off,0.181,0.000,0.052,2,0,1181178,64.7,chains stitched again with the register copies; ECO and final report on extracted wires; worst setup in shift mode (0.200 in func); sign-off subset of ten checks in build/flow_scan
 signoff-2,6825032,sign-off,0.181,0.000,0.052,2,0,1181178,64.7,full sign-off run: SIGNOFF PASS; worst setup in shift mode (0.200 in func); DRC main deck only; IR drop 0.14%
+signoff-3,19aaadc,sign-off,0.181,0.000,0.052,2,0,1181178,64.7,make signoff from a clean clone: SIGNOFF PASS with the record check; own checks pass

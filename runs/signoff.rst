@@ -67,3 +67,14 @@ What the run left out or estimated, from its notes:
 - Equivalence is judged with scan_en at 0, and the scan outputs are not
   compared. The project's own scan shift check covers shift mode.
 - Four mutants survive; the design review lists them with their reasons.
+
+Rebuilt from a clean checkout
+-----------------------------
+
+``make signoff`` in a fresh clone of commit 19aaadc rebuilt synthesis,
+layout and views, and gave the same verdict with the same figures. Its
+record check compared them with ``runs/signoff.csv`` and passed::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS bbc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    OWN CHECKS PASS

@@ -58,8 +58,12 @@ What the run left out or estimated, from its notes:
   false, as at a release above 10,000 cells. On the earlier layout
   ``route-3`` the run ``signoff-1`` reached four of the six extra decks
   (maximum, latch-up, slot and fill rule sets) with 0 errors before it was
-  stopped; the other two had run for 48 minutes on one core each. Density
-  was not checked.
+  stopped; the other two had run for 48 minutes on one core each. On the
+  final layout a separate DRC run with the extra rules switched on (a copy of
+  the configuration under build/, not committed) again gave 0 errors in the
+  same four decks; we stopped it when the other two had run for 50 minutes,
+  so the base-rule extra deck (extra0) and the extra4 deck remain unchecked.
+  Density was not checked.
 - The drop is static, with every TopMetal1 pin shape of VDD and VSS taken
   as an ideal source. The chip's own share of the 3% comes on top.
 - The RTL comparison rests on 20,000 random cycles for 435 of 33,247

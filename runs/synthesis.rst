@@ -6,11 +6,14 @@ and 1,587,014 um2 with every register kept. After the RTL's timing round
 (registered lane crossings, split NCO and power-sum adds, registered engine
 outputs) the flat synthesis at eight channels gave 74,174 cells and
 1,615,899 um2, and 73,486 cells with the tighter synthesis clock described
-below. Either count is over the 66,000-cell ceiling of the specification's
-limits, which is twice the planned 33,000 cells. The same RTL at six
-channels gives 56,270 cells, 10,236 of them registers, and 1,236,585 um2 of
-which 302,935 um2 are the six SRAMs. We therefore build six channels: three
-filter groups, six SRAMs and six channel clock gates. The outline in the
+below. The specification plans eight channels and about 33,000 cells, and
+accepts six to eight channels once trial synthesis gives the area. The same
+RTL at six channels gives 56,270 cells, 10,236 of them registers, and
+1,236,585 um2 of which 302,935 um2 are the six SRAMs. Six is the count in
+the accepted range that comes nearest the planned size. The limits' size
+check allows 1.5 times their 66,000 cells, so it would have passed either
+count. We therefore build six channels: three filter groups, six SRAMs and
+six channel clock gates. The outline in the
 plan (section Floorplan) was fixed from this six-channel synthesis.
 
 Count by unit

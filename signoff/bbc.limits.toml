@@ -1,7 +1,7 @@
 # Baseband converter, flat hard macro in IHP SG13G2.
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 66000                       # ceiling: twice the planned 33,000
+cells = 66000                       # twice the planned 33,000; the size check allows 1.5 times this
 
 [limits]
 ir_drop_pct = 3.0                   # per rail
@@ -79,3 +79,9 @@ max = 650
 [[goal]]
 figure = "bench_max_latency_spread_cycles"  # latency difference between channels
 max = 0
+
+# Outline fixed at RTL freeze: die 1,937.28 x 1,220.94 um (1.6:1 at 54% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+min = 2365000
+max = 2365600

@@ -26,8 +26,8 @@ include tests/tests.mk
 
 .DELETE_ON_ERROR:
 
-.PHONY: all ci synth floorplan pdn place repair clone cts route final gds views picture equiv equiv-clone \
-        early check-floorplan signoff clean-flow FORCE
+.PHONY: all ci synth floorplan pdn place repair clone cts route final gds views picture equiv equiv-clone equiv-final \
+        early check-floorplan signoff release drc-extra clean-flow FORCE
 all: place
 ci: $(CI_TARGETS)
 
@@ -176,6 +176,18 @@ $(FLOW)/equiv_clone/passed: $(FLOW)/equiv_clone.stamp
 	touch $@
 equiv-clone: $(FLOW)/equiv_clone/passed
 
+# The routed netlist against the RTL: fill cells, which have no pins, are
+# left out, and the register copies folded into their originals as above.
+$(FLOW)/equiv_final.stamp: $(FLOW)/layout/final.odb $(RTL_FILES) tools/tools.mk tools/remove_ports.py \
+                             scripts/fold_copies.py FORCE
+	$(stamp)
+$(FLOW)/equiv_final/passed: $(FLOW)/equiv_final.stamp
+	grep -v -E '^ *sg13g2_fill_[0-9]+ [A-Za-z0-9_]+ \(\);$$' $(FLOW)/layout/final.v > $(FLOW)/layout/final_nofill.v
+	$(PYTHON) scripts/fold_copies.py $(FLOW)/layout/final_nofill.v > $(FLOW)/layout/final_folded.v
+	$(call equiv_run,$(FLOW)/equiv_final,$(FLOW)/layout/final_folded.v,$(FLOW)/synth/stages)
+	touch $@
+equiv-final: $(FLOW)/equiv_final/passed
+
 early: $(FLOW)/layout/place.odb
 	signoff run signoff/$(TOP).toml --early $(FLOW)/layout/place.def --out $(FLOW)/early
 
@@ -186,18 +198,40 @@ check-floorplan: $(FLOW)/layout/place.odb
 # Every result is brought up to date from the checkout first. Both the
 # sign-off command and the own checks run even when one fails, and the
 # target passes only on SIGNOFF PASS and OWN CHECKS PASS. The sign-off
-# configuration reads the files of build/flow.
-signoff: views picture
-	@test "$(FLOW)" = build/flow || { echo "signoff: the sign-off configuration reads build/flow, not $(FLOW)"; exit 1; }
+# configuration reads the files of build/flow. A release adds the release
+# bars and the proof of the routed netlist against the RTL.
+define signoff_run
+	@test "$(FLOW)" = build/flow || { echo "$@: the sign-off configuration reads build/flow, not $(FLOW)"; exit 1; }
 	@status=0; \
-	signoff run signoff/$(TOP).toml > $(FLOW)/signoff.log 2>&1 || status=1; \
-	grep -E "^(PASS|FAIL|N/A|OPEN) |^SIGNOFF" $(FLOW)/signoff.log; \
-	grep -q "^SIGNOFF PASS" $(FLOW)/signoff.log || { echo "signoff: no SIGNOFF PASS, see $(FLOW)/signoff.log"; status=1; }; \
+	signoff run signoff/$(TOP).toml $(1) > $(FLOW)/$@.log 2>&1 || status=1; \
+	grep -E "^(PASS|FAIL|N/A|OPEN) |^SIGNOFF" $(FLOW)/$@.log; \
+	grep -q "^SIGNOFF PASS" $(FLOW)/$@.log || { echo "$@: no SIGNOFF PASS, see $(FLOW)/$@.log"; status=1; }; \
 	OWN=$(FLOW)/own bash tests/own_checks.sh --netlist $(FLOW)/layout/final.v --def $(FLOW)/layout/final.def \
 	  --gds $(FLOW)/layout/final.gds --routed $(FLOW)/layout/final.def --spef $(VIEWS)/$(TOP).spef \
 	  > $(FLOW)/own_checks.log 2>&1 || status=1; \
 	grep -E "^== |OWN CHECKS" $(FLOW)/own_checks.log; \
 	exit $$status
+endef
+
+signoff: views picture
+	$(call signoff_run,)
+
+release: views picture equiv-final
+	$(call signoff_run,--release)
 
 clean-flow:
 	rm -rf $(FLOW)
+
+# THE KIT'S EXTRA DRC DECKS
+# The sign-off configuration leaves the kit's extra rules out, as a release
+# above 10,000 cells does. This runs the DRC group alone on the final layout
+# with them in, from a copy of the configuration with extra_rules switched on
+# and every time-out tripled: two of the decks run for hours on one core.
+DRC_EXTRA := build/drc_extra
+drc-extra: $(FLOW)/layout/final.gds
+	@test "$(FLOW)" = build/flow || { echo "drc-extra: the sign-off configuration reads build/flow, not $(FLOW)"; exit 1; }
+	@mkdir -p $(DRC_EXTRA)
+	{ echo "patience = 3"; sed -e 's/^extra_rules = false/extra_rules = true/' signoff/$(TOP).toml; } > build/$(TOP)_extra.toml
+	grep -q "^extra_rules = true" build/$(TOP)_extra.toml
+	signoff run build/$(TOP)_extra.toml --only drc --out $(DRC_EXTRA) > $(DRC_EXTRA).log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|N/A|OPEN) |^SIGNOFF" $(DRC_EXTRA).log; exit $$status

@@ -1,0 +1,335 @@
+Baseband converter integration notes
+====================================
+
+``bbc`` is delivered as one flat hard macro of 1,937.28 x 1,220.94 um with
+six channels. It needs two clocks, two resets and one supply pair, and it
+has no analog pins. These notes give what the chip needs to place, feed,
+clock, test and time it. The ports, ring packets and registers are in the
+interface note, and the reasons behind the numbers are in the plan.
+
+Unless another run is named, the figures come from the release run
+``release-1`` (runs/release.rst) and from the project's own checks of that
+run, on the layout that ``make release`` rebuilt from the release commit.
+
+Abstract
+--------
+
+The LEF (``bbc.lef``) has the die as its outline, every signal pin on the
+die edge and one obstruction over the whole die on Metal1 to TopMetal1, so
+the chip can route over the block only on TopMetal2. The block has no shape
+on TopVia2, TopMetal2 or above (own TopMetal2 check).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer
+     - span along the edge
+   * - west
+     - ``smp_data[31:0]``, ``smp_valid``, ``smp_tick``, ``smp_diode``,
+       ``clk_core``, ``rst_core_n``
+     - Metal3
+     - y = 615 to 1,087 um
+   * - east
+     - ``sb_data[23:0]``, ``sb_valid``, ``sb_tick``
+     - Metal3
+     - y = 334 to 863 um
+   * - north
+     - ``scan_in[7:0]``, ``scan_out[7:0]``, ``ring_scan_out``
+     - Metal2
+     - x = 20 to 940 um
+   * - north
+     - ``scan_en``, ``test_mode``, ``ring_din[7:0]``, ``ring_din_start``,
+       ``rst_ring_n``, ``clk_ring``, ``ring_dout[7:0]``,
+       ``ring_dout_start``, ``ring_scan_in``
+     - Metal2
+     - x = 1,506 to 1,903 um
+   * - south
+     - none
+     -
+     -
+
+Each pin is 0.2 um wide and reaches 0.72 um into the die. The LEF carries
+the antenna areas of every pin, so the chip's router can check the nets
+that it brings to them.
+
+Inside the die, the rows stop 11.34 um from the north and south edges and
+11.52 um from the east and west edges, so no cell of the block lies near
+the boundary. We recommend that the chip keeps its own cells 10 um clear of
+the west, east and north edges, to leave its router room to reach the pins
+on Metal2 and Metal3. The south edge has no pin and needs no more than the
+kit's spacing rules.
+
+Supply
+------
+
+VDD and VSS are pins on TopMetal1 straps that run north to south over the
+full core height (y = 10.7 to 1,210.2 um). They are joined by via stacks to
+the Metal1 rails of every row and, over the SRAMs, to Metal5 straps that
+cross the macros' Metal4 supply pins. The block has no core ring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - strap width
+     - 2.2 um
+   * - pitch of one net
+     - 75.6 um
+   * - VSS straps
+     - 26, the first at x = 24.02 um
+   * - VDD straps
+     - 25, the first at x = 61.82 um (37.8 um east of each VSS strap)
+
+The chip must connect every strap, by TopMetal2 straps running east to
+west that cross them with TopVia2 arrays. Where two of its TopMetal2 lines
+are wider than 5 um and run side by side for more than 50 um, they must be
+5 um apart (the kit's TM2.bR).
+
+The block's static drop on the workload is 0.14% (1.7 mV) at most on either
+rail, with every TopMetal1 pin shape taken as an ideal source. The
+specification allows 3% per rail, so 2.86% is left to the chip's grid from
+its pads to the straps. A chip grid that joins only some straps, or crosses
+them far apart, raises the block's own share.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - period
+     - runs
+   * - ``clk_core``
+     - west, y = 615.2 um
+     - 7.142 ns (140 MHz), 40 ns in scan shift
+     - the data path, the registers and the core side of the ring crossings
+   * - ``clk_ring``
+     - north, x = 1,692.86 um
+     - 40 ns (25 MHz)
+     - the ring node and its scan chain
+
+The two clocks are asynchronous, and the chip needs no phase relation
+between them. Every path between them passes a two-flop synchronizer or is
+qualified by one, and is bounded to 7 ns inside the block (plan, section
+Crossings). The ring slots are sized for a core period of 7.142 ns against
+a ring period of 40 ns (plan, section Slots), so a slower core clock or a
+faster ring clock needs that sizing redone. Both clocks must run during
+either reset.
+
+The insertion delay from the pin to the clock pins, on the extracted
+layout, for the chip's tree balancing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, sinks
+     - slow (1.08 V, 125 C)
+     - fast (1.32 V, -40 C)
+   * - ``clk_core``, 10,319 registers
+     - 1.574 to 1.851 ns, skew 0.278 ns
+     - 0.693 to 0.804 ns, skew 0.111 ns
+   * - ``clk_core``, 6 SRAMs
+     - 1.578 to 1.705 ns
+     - 0.687 to 0.751 ns
+   * - ``clk_ring``, 178 registers
+     - 0.511 to 0.525 ns, skew 0.014 ns
+     - 0.218 to 0.226 ns, skew 0.008 ns
+
+The sign-off run gives the mean arrival at the ``clk_core`` registers as
+1.735 ns at slow and 0.739 ns at fast. The port budgets below count from
+that mean arrival, so the chip should balance its sampler and formatter
+registers to it.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a
+two-flop synchronizer in their own domain. The minimum length of either is
+160 ns (4 clk_ring cycles), with both clocks running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - alone it clears
+     - first access after the release
+   * - ``rst_core_n``
+     - every clk_core register, the configuration included; ``sb_data``,
+       ``sb_valid`` and ``sb_tick`` are 0 and the sampler input takes
+       nothing
+     - the SRAMs are cleared for 64 core cycles, then the core is ready; the
+       first ``smp_valid`` sets the input phase and the first tick after it
+       frames the data; ring packets to the block get status 02 until the
+       core is ready
+   * - ``rst_ring_n``
+     - the ring node, which forwards nothing during the reset and for the 8
+       cycles of its delay after it; a packet in progress is lost
+     - the node leaves reset two clk_ring edges after the pin rises, so a
+       packet should start no earlier than the third cycle after the
+       release (the testbench starts its first one 12 cycles after it); the
+       configuration and the data path are not affected
+
+The interface note (section Resets) gives the outcome of a reset that meets
+a ring write.
+
+Scan and test
+-------------
+
+The scan flops are stitched into eight chains in ``clk_core`` and one in
+``clk_ring``, so no chain crosses a domain. Shift runs both clocks at 40 ns
+(25 MHz).
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - input, output
+     - flops
+   * - 0 to 6
+     - ``scan_in[k]``, ``scan_out[k]``
+     - 1,290 each
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - 1,289
+   * - ring
+     - ``ring_scan_in``, ``ring_scan_out``
+     - 178
+
+``scan_en`` and ``test_mode`` are static in each mode. In functional
+operation both are held low. For shift both are held high: ``scan_en``
+selects the scan input of every flop and opens every channel clock gate,
+and ``test_mode`` makes each synchronized reset follow its pin, so the
+tester holds both resets high. The own scan check shifted a single one and
+a random pattern through every chain of the final netlist.
+
+Not checked: capture, and test patterns of any kind (no ATPG was run). The
+SRAMs are not in any chain, and their BIST port is tied off inside the
+block, so the chip has no direct test access to them.
+
+Register ring
+-------------
+
+The block is one node of the chip's 8-bit ring. ``ring_din`` and
+``ring_din_start`` come from the previous node and ``ring_dout`` and
+``ring_dout_start`` go to the next one. The node delays every byte by 8
+clk_ring cycles and acts on a packet whose hop count arrives as 0, so the
+hop count of a packet for the block is the number of nodes before it. Packets
+addressed to it must start at least 17 clk_ring cycles apart.
+
+Port budgets
+------------
+
+The budgets are set in ``constraints/bbc_func.sdc`` and count from the mean
+clock arrival at the block's registers. The chip's side of each port gets
+the rest of the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - delay outside the block
+   * - ``smp_data``, ``smp_valid``, ``smp_tick``, ``smp_diode``
+     - clk_core
+     - input 3.2 ns max, 0 min
+   * - ``sb_data``, ``sb_valid``, ``sb_tick``
+     - clk_core
+     - output 2.9 ns max, 0 min
+   * - ``ring_din``, ``ring_din_start``, ``ring_dout``, ``ring_dout_start``,
+       ``ring_scan_in``, ``ring_scan_out``
+     - clk_ring
+     - 18 ns max in and out, 0 min
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - clk_core
+     - as the sampler and sideband ports
+
+Inputs are driven by a ``sg13g2_buf_4`` and outputs see 20 fF in these
+budgets. Every signal port has its own buffer next to the pin. The
+sign-off run measured 0.137 ns of skew between the port registers. The
+resets are not timed against a clock, and their assertion is bounded to
+7 ns from the pin.
+
+SRAMs
+-----
+
+The six SRAMs are driven only by the block. Inside the wrapper their delay
+select (``A_DLY``) is tied to 1 as the datasheet asks, the bit mask
+(``A_BM``) to all ones, and every BIST input to 0. No SRAM pin reaches the
+block's ports.
+
+Latency
+-------
+
+Every channel leaves 526 clk_core cycles after its sample's word is
+presented at ``smp_data``, after every core reset (runs/latency.rst). The
+formatter and the delay model can take this as a constant. One output word
+leaves every 32 cycles.
+
+Power
+-----
+
+The sign-off run gives 117.7 mW on the testbench's workload at the typical
+corner (1.20 V, 25 C), of which 21.0 mW is the clock network, 21.5 mW the
+SRAMs and 0.015 mW leakage. This is an estimate: it rests on the typical
+models and on the activity of one workload run, and the SRAMs' share comes
+from their Liberty model.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - make target
+     - file
+   * - GDS
+     - ``make gds``
+     - ``build/flow/layout/final.gds``
+   * - LEF abstract
+     - ``make views``
+     - ``build/flow/views/bbc.lef``
+   * - Liberty, slow (1.08 V, 125 C)
+     - ``make views``
+     - ``build/flow/views/bbc_slow.lib``
+   * - Liberty, fast (1.32 V, -40 C)
+     - ``make views``
+     - ``build/flow/views/bbc_fast.lib``
+   * - netlist
+     - ``make views``
+     - ``build/flow/views/bbc.v``
+   * - SPEF
+     - ``make views``
+     - ``build/flow/views/bbc.spef``
+   * - SDC, functional and shift
+     - ``make views``
+     - ``build/flow/views/bbc_func.sdc``, ``bbc_shift.sdc``
+   * - latency and clone records
+     - committed
+     - ``runs/latency.rst``, ``runs/clones.rst``
+
+The chip should time setup with the slow model and hold with the fast one.
+Each model was written in a session of its own, with only its corner's
+libraries and the block's extracted parasitics loaded, and from the
+functional constraints without the driving cells, so that no driver of the
+slow library is counted into its arcs. Both carry setup and hold arcs on
+the inputs, clock-to-output arcs on the outputs and the insertion delay of
+both clocks. The SPEF is one
+extraction with the kit's rules, which are nominal only, for a flat chip
+timing run.
+
+Open for the chip
+-----------------
+
+- The kit's extra DRC decks are not part of the sign-off run. The record of
+  the extra decks (runs/drc_extra.rst) gives the outcome of each on the
+  release layout.
+- The block has fill cells in every free site, but no metal fill. Density
+  and fill were not checked in the block and are left to the chip.
+- The chip's ring, sampler and formatter logic must meet the port budgets
+  above, and its clock tree the insertion delays.

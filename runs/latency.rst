@@ -8,31 +8,34 @@ word was presented at ``smp_data`` to that word's strobe cycle. The
 specification's constant (plan, section Latency) is 526 cycles, and the
 limit is 650.
 
-We took the figures below from the logs of the full sign-off run
-``signoff-1``, on the layout of run ``route-3`` (commit def1e50, whose RTL is that of commit 3ecf4b4): the bench
-on the RTL, and the gate-level runs on the synthesized and on the final
-netlist, each from three random start states and from all ones.
+We took the figures below from the logs of the release run ``release-1``
+(``make release`` in a clean clone of commit 0d6730e, whose RTL is that of
+commit 3ecf4b4), on the release layout: the bench on the RTL, and the
+gate-level runs on the synthesized and on the final netlist, each from
+three random start states and from all ones. The runs ``resets`` (two
+seeds) and ``ring`` exercise resets and the ring and measure no latency.
 
 .. list-table::
    :header-rows: 1
 
    * - netlist
-     - runs
+     - runs that measure latency
      - channels 0 to 5 (cycles)
      - spread
      - frame (cycles)
    * - RTL
-     - workload, core_reset (before and after the reset), enable
+     - workload, core_reset (before and after the reset), enable, errors,
+       lowlevel, ring_reset, servo
      - 526 each
      - 0
      - 32
    * - synthesized
-     - the same, four starts each
+     - the same, four starts each (28 runs)
      - 526 each
      - 0
      - 32
    * - final (routed)
-     - the same, four starts each
+     - the same, four starts each (28 runs)
      - 526 each
      - 0
      - 32

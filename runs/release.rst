@@ -1,0 +1,116 @@
+Release run release-1
+=====================
+
+Release 1.0 is commit 0d6730e. We cloned it into a fresh folder beside the
+working copy, with no build folder and an empty HOME, and ran
+``make release``. The target rebuilt synthesis, the layout and the views,
+proved the routed netlist equal to the RTL, ran
+``signoff run signoff/bbc.toml --release`` and then the project's own
+checks. It took 1,148 s on 8 threads (CPUs 6 to 14).
+
+The verdict, as the command printed it (groups abridged)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  bench        14 of 14 items passed, 73 s
+    PASS  slack        42 of 42 items passed, 247 s
+    PASS  equiv        6 of 6 items passed, 442 s
+    PASS  gatesim      20 of 20 items passed, 550 s
+    PASS  ir           2 of 2 items passed, 668 s
+    PASS  lvs          10 of 10 items passed, 802 s
+    PASS  drc          3 of 3 items passed, 886 s
+    PASS  mutants      2 of 2 items passed, 890 s
+    PASS  rtl          7 of 7 items passed, 898 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS bbc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    OWN CHECKS PASS
+
+Every figure was within the record check's bounds of ``runs/signoff.csv``,
+so the record was not renewed. The rebuilt DEF and netlists are byte for
+byte those of the layout that passed ``signoff-2``, and KLayout's layout
+comparison found the two GDS files equal in every cell and shape.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, func, slow / typical / fast
+     - 0.200 / 2.633 / 3.071 ns
+   * - setup slack, shift, slow
+     - 0.181 ns
+   * - hold slack, func, fast / typical / slow
+     - 0.052 / 0.092 / 0.126 ns
+   * - clk_core mean arrival and skew at the registers (slow)
+     - 1.735 ns, 0.308 ns
+   * - port skew, clock-pin slew
+     - 0.137 ns, 57 ps
+   * - power on the workload (typical, estimate)
+     - 117.7 mW (21.0 mW clock, 21.5 mW SRAMs)
+   * - static IR drop
+     - 0.14% (1.7 mV)
+   * - DRC (main deck), router violations, LVS
+     - 0 markers, 0 violations, every pin on its net
+   * - cells (synthesized, placed), utilization
+     - 56,264, 65,978, 64.7%
+   * - die area (goal 2,365,000 to 2,365,600 um2)
+     - 2,365,303 um2
+   * - lines and branches covered
+     - 99.4%, 98.2%
+   * - mutants caught (all, control)
+     - 28 of 30, 18 of 20
+   * - latency, spread, frame
+     - 526 cycles, 0, 32 cycles
+
+Equivalence of the routed netlist
+---------------------------------
+
+``make equiv-final`` takes the final netlist of the layout, leaves out the
+fill cells (which have no pins), folds the 261 register copies into their
+originals and proves the result equal to the RTL with the equivalence
+checker, in the same set-up as the placed netlist (``scan_en`` and
+``test_mode`` at 0, scan outputs removed from both sides, SRAMs compared at
+their pins, both resets asserted at the start). Its report::
+
+    fold_copies: 261 copies folded
+    "verdict": "EQUIVALENT", "exit_code": 0
+    "claim": "the Lean checker accepted the certificate of mode replace, ..."
+    "comparison": {"compare_points_comparable": 1721, "compare_points_compared": 1721,
+                   "sat_result": "UNSAT", "differences_found": 0}
+    "hints": "data only. With them: ladder: budget-exhausted: 215 compare points
+              are not decided: _4850_[10]@1, ..."
+
+Every compare point was decided, and none rests on simulation. The lane
+multipliers are proved in full: their products are not compare points of
+their own in this mode, but they lie in the cones of the outputs and SRAM
+inputs that the certificate covers. The checker reads the synthesis stages
+only as hints and believes nothing in them. Its step-by-step use of them
+stopped at its budget on 215 bits of the lane product registers (``_4850_``
+is ``g_group[0].u_group.g_mouth[0].u_lane.product`` in the reference), and
+the proof was then completed without them, in 38 s.
+
+The sign-off command's own RTL comparison (check ``rtl``) still reports "not
+a full proof: 435 of 33247 compare points rest on 20000 random cycles" on
+the same products. Its verdict is unchanged by this proof, which stands
+beside it.
+
+Left out or estimated
+---------------------
+
+From the run's notes, and what it does not cover:
+
+- The kit's extra DRC rules, as at every release of over 10,000 cells, and
+  density. ``runs/drc_extra.rst`` records the separate run of the extra
+  decks on this layout.
+- The drop is static, with every TopMetal1 pin shape of VDD (25) and VSS
+  (26) taken as an ideal source.
+- Power is at the typical corner, from activity without cell delays, so
+  glitch power is left out. The SRAMs' share comes from their Liberty
+  model. It is an estimate.
+- The parasitic rules are nominal only; the command takes max and min RC
+  as their capacitance times 1.12 and 0.88.
+- The command compares logic with ``scan_en`` at 0 and leaves the scan
+  outputs out; the project's scan shift check covers shift.
+- The resets are timed by ``set_max_delay`` alone, with no port budget.
+- Four mutants survive (survivors 23, 31, 100 and 102), as in the design
+  review.

@@ -58,7 +58,7 @@ def clock_domain(cells, drivers, aliases, net):
 
 
 def trace_chain(cells, aliases, scan_input, scan_output):
-    """Follows SCD to Q, through buffers, from the scan input to the output."""
+    """Follows SCD to Q, through buffers and inverters, from the scan input to the output."""
     loads = {}
     for name, (master, pins) in cells.items():
         for pin, net in pins.items():
@@ -82,9 +82,11 @@ def trace_chain(cells, aliases, scan_input, scan_output):
                     master, pins = cells[name]
                     if SCAN_FLOP.fullmatch(master) and pin == "SCD":
                         flops.append(name)
-                    if not re.match(r"sg13g2_(buf|dlygate)", master) or "X" not in pins:
+                    if not re.match(r"sg13g2_(buf_|dlygate|inv_)", master):
                         continue
-                    following = pins["X"]
+                    following = pins.get("X", pins.get("Y"))
+                    if following is None:
+                        continue
                 if following not in reached:
                     reached.add(following)
                     frontier.append(following)

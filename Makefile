@@ -226,7 +226,8 @@ clean-flow:
 # The sign-off configuration leaves the kit's extra rules out, as a release
 # above 10,000 cells does. This runs the DRC group alone on the final layout
 # with them in, from a copy of the configuration with extra_rules switched on
-# and every time-out tripled: two of the decks run for hours on one core.
+# and every time-out tripled: two of the decks run for about an hour on one
+# core.
 DRC_EXTRA := build/drc_extra
 drc-extra: $(FLOW)/layout/final.gds
 	@test "$(FLOW)" = build/flow || { echo "drc-extra: the sign-off configuration reads build/flow, not $(FLOW)"; exit 1; }

@@ -326,9 +326,9 @@ timing run.
 Open for the chip
 -----------------
 
-- The kit's extra DRC decks are not part of the sign-off run. The record of
-  the extra decks (runs/drc_extra.rst) gives the outcome of each on the
-  release layout.
+- The kit's extra DRC decks are not part of the release run. A separate run
+  of all six on the release layout found no marker (runs/drc_extra.rst,
+  run of 19:06 to 20:10).
 - The block has fill cells in every free site, but no metal fill. Density
   and fill were not checked in the block and are left to the chip.
 - The chip's ring, sampler and formatter logic must meet the port budgets

@@ -7,7 +7,7 @@ drc-extra`` runs the command's DRC group alone on the final layout, from a
 copy of the configuration with ``extra_rules`` switched on and every
 time-out tripled (``patience = 3``, so 9 hours for a deck). The command
 cuts the kit's extra deck into six parts that each run on one core, beside
-the main deck. We started it at 19:06 on the layout of build/flow, whose
+the main deck. We started it at 19:06 on the layout of build/flow, and it ended at 20:10, whose
 DEF is byte for byte that of the release run ``release-1`` and whose GDS
 KLayout's comparison found equal to it in every cell and shape.
 
@@ -41,25 +41,37 @@ KLayout's comparison found equal to it in every cell and shape.
    * - extra0
      - front-end rules: wells, active, gate, implants, contacts, devices,
        pads, seal ring and their fill (179)
-     - not finished
-     -
+     - 3,675 s
+     - 0
    * - extra4
      - LU.c, LU.c1 (extension of an abutted tie beyond its contact)
-     - not finished
-     -
+     - 3,110 s
+     - 0
 
-Each finished extra deck ended with "Number of DRC errors for maximum rule
-set: 0" and an empty report. The main deck's well tables wrote 1,032
-NW.b1 markers (NWell regions of different nets closer than 1.8 um), every
-one of them inside the footprint of one of the SRAMs. The command reads the
-kit's SRAM as a black box and does not count markers inside it, and the
-release run's DRC check passed with 0 violations.
+Every extra deck ended with "Number of DRC errors for maximum rule set: 0"
+and a report without items. The command's verdict on the DRC group::
 
-The two open decks run the kit's rules flat on one core. extra4 spends its
-time in the latch-up rules' step-by-step enlargement of the tie regions
-(``ext_enlarge_inside``), and the earlier, stopped run of it had not
-reached its first rule after 45 minutes. Neither deck writes its log or
-report before it ends, so no partial result exists.
+    PASS  drc          3 of 3 items passed, 3857 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+            note: density was not checked
+    SIGNOFF PARTIAL bbc_extra (not signed off): 1 passed; not run: lock, design, ...
 
-Status at the last update of this record: both decks still running after
-54 minutes, with no result.
+The verdict is PARTIAL only because ``--only`` left the other checks out,
+which the release run passed. Its note "the kit's extra rules were not
+run", which every release run prints, is absent here.
+
+The main deck's well tables wrote 1,032 NW.b1 markers (NWell regions of
+different nets closer than 1.8 um), every one of them inside the footprint
+of one of the SRAMs. The command reads the kit's SRAM as a black box and
+does not count markers inside it, and both this run and the release run
+passed with 0 violations.
+
+The two long decks ran the kit's rules flat on one core: extra0 holds most
+of the front-end rules, and extra4 spends its time in the latch-up rules'
+step-by-step enlargement of the tie regions (``ext_enlarge_inside``). The
+earlier runs were stopped after 48 and 50 minutes, before these decks
+would have ended (52 and 61 minutes here). The whole run took 64 minutes of wall time, with
+four extra decks at a time beside the main deck on six cores.
+
+No marker was found, so the layout scripts and the release layout stay as
+they are. Density was not checked.

@@ -100,8 +100,8 @@ Left out or estimated
 From the run's notes, and what it does not cover:
 
 - The kit's extra DRC rules, as at every release of over 10,000 cells, and
-  density. ``runs/drc_extra.rst`` records the separate run of the extra
-  decks on this layout.
+  density. A separate run of the six extra decks on this layout found no
+  marker (``runs/drc_extra.rst``).
 - The drop is static, with every TopMetal1 pin shape of VDD (25) and VSS
   (26) taken as an ideal source.
 - Power is at the typical corner, from activity without cell delays, so

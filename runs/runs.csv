@@ -9,3 +9,4 @@ route-4,5c4bac0,sign-off,0.181,0.000,0.052,2,0,1181178,64.7,chains stitched agai
 signoff-2,6825032,sign-off,0.181,0.000,0.052,2,0,1181178,64.7,full sign-off run: SIGNOFF PASS; worst setup in shift mode (0.200 in func); DRC main deck only; IR drop 0.14%
 signoff-3,19aaadc,sign-off,0.181,0.000,0.052,2,0,1181178,64.7,make signoff from a clean clone: SIGNOFF PASS with the record check; own checks pass
 release-1,0d6730e,sign-off,0.181,0.000,0.052,2,0,1181178,64.7,make release from a clean clone: SIGNOFF PASS under the release bars with the lock compared; own checks pass; routed netlist proved equal to the RTL; layout identical to signoff-2
+drc-extra-1,0d6730e,DRC (extra decks),,,,,0,,,the kit's six extra DRC decks and the main deck on the release layout by make drc-extra: 0 markers in 64 min

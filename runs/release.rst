@@ -62,6 +62,21 @@ comparison found the two GDS files equal in every cell and shape.
    * - latency, spread, frame
      - 526 cycles, 0, 32 cycles
 
+Repeated on the last commit
+---------------------------
+
+After commit 0d6730e only records, documents and the chain trace that the
+own scan check prints beside its verdict were changed (commit ab96c84, the
+trace now follows inverter pairs). ``make release`` in a clean clone of
+commit 98436c9, with the changed script, gave the same verdict (run
+``release-2``, 936 s)::
+
+    SIGNOFF PASS bbc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    scan_shift: traced lengths 1290 1290 1290 1290 1290 1290 1290 1289 178
+    OWN CHECKS PASS
+
+Its DEF was again byte for byte that of release-1, and its figures equal.
+
 Equivalence of the routed netlist
 ---------------------------------
 

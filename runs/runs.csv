@@ -10,3 +10,4 @@ signoff-2,6825032,sign-off,0.181,0.000,0.052,2,0,1181178,64.7,full sign-off run:
 signoff-3,19aaadc,sign-off,0.181,0.000,0.052,2,0,1181178,64.7,make signoff from a clean clone: SIGNOFF PASS with the record check; own checks pass
 release-1,0d6730e,sign-off,0.181,0.000,0.052,2,0,1181178,64.7,make release from a clean clone: SIGNOFF PASS under the release bars with the lock compared; own checks pass; routed netlist proved equal to the RTL; layout identical to signoff-2
 drc-extra-1,0d6730e,DRC (extra decks),,,,,0,,,the kit's six extra DRC decks and the main deck on the release layout by make drc-extra: 0 markers in 64 min
+release-2,98436c9,sign-off,0.181,0.000,0.052,2,0,1181178,64.7,make release from a clean clone of the last commit with content: SIGNOFF PASS and own checks pass; DEF identical to release-1

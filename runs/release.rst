@@ -106,8 +106,9 @@ the proof was then completed without them, in 38 s.
 
 The sign-off command's own RTL comparison (check ``rtl``) still reports "not
 a full proof: 435 of 33247 compare points rest on 20000 random cycles" on
-the same products. Its verdict is unchanged by this proof, which stands
-beside it.
+the same products (232 in release-2, so the split between proof and random
+cycles varies from run to run). Its verdict is unchanged by this proof,
+which stands beside it.
 
 Left out or estimated
 ---------------------

@@ -1,5 +1,9 @@
 `timescale 1ns/1ps
 
+`ifndef BBC_TOP
+`define BBC_TOP bbc
+`endif
+
 module xcheck_tb #(
   parameter int CHANNELS = 6
 );
@@ -27,7 +31,7 @@ module xcheck_tb #(
   wire [7:0] ring_dout;
   wire ring_dout_start;
 
-  bbc dut (
+  `BBC_TOP dut (
     .clk_core        (clk_core),
     .clk_ring        (clk_ring),
     .rst_core_n      (rst_core_n),

@@ -5,8 +5,14 @@ include tools/tools.mk
 
 OWN     ?= build/own
 NETLIST ?= build/flow/layout/final.v
-RTL     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_JSON ?= design.json
+RTL     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 RTL_DIR ?= rtl
+TOP     ?= bbc
+
+# The level's top name and channel count, for the RTL and the benches.
+LEVEL_DEFINES = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join("+define+%s=%s" % item for item in (d.get("defines") or {}).items()))')
+RTL_CHANNELS = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print((d.get("defines") or {}).get("BBC_CHANNELS", 6))')
 
 KIT        := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_MODELS := +define+FUNCTIONAL \
@@ -29,19 +35,19 @@ endef
 scan-shift:
 	@mkdir -p $(OWN)/scan
 	python3 scripts/scan_shift.py $(NETLIST) --plusargs $(OWN)/scan/counts.f
-	$(OWN_SIM) -nospecify $(KIT_MODELS) $(NETLIST) tests/scan/scan_tb.sv -f $(OWN)/scan/counts.f \
+	$(OWN_SIM) -nospecify $(KIT_MODELS) +define+BBC_TOP=$(TOP) $(NETLIST) tests/scan/scan_tb.sv -f $(OWN)/scan/counts.f \
 	  --top scan_tb > $(OWN)/scan/sim.log 2>&1 || true
 	$(call judge,$(OWN)/scan/sim.log,SCAN)
 
 xcheck-rtl:
 	@mkdir -p $(OWN)/xcheck
-	$(OWN_SIM) $(KIT_MODELS) -I$(RTL_DIR) $(RTL) tests/xcheck/xcheck_tb.sv \
-	  --top xcheck_tb > $(OWN)/xcheck/rtl.log 2>&1 || true
+	$(OWN_SIM) $(KIT_MODELS) $(LEVEL_DEFINES) -I$(RTL_DIR) $(RTL) tests/xcheck/xcheck_tb.sv \
+	  --top xcheck_tb -G CHANNELS=$(RTL_CHANNELS) > $(OWN)/xcheck/rtl.log 2>&1 || true
 	$(call judge,$(OWN)/xcheck/rtl.log,XCHECK)
 
 xcheck-netlist:
 	@mkdir -p $(OWN)/xcheck
 	@test -n "$(NETLIST_CHANNELS)" || { echo "XCHECK FAIL: no sb_data port in $(NETLIST)"; exit 1; }
-	$(OWN_SIM) -nospecify $(KIT_MODELS) $(NETLIST) tests/xcheck/xcheck_tb.sv \
+	$(OWN_SIM) -nospecify $(KIT_MODELS) +define+BBC_TOP=$(TOP) $(NETLIST) tests/xcheck/xcheck_tb.sv \
 	  --top xcheck_tb -G CHANNELS=$(NETLIST_CHANNELS) > $(OWN)/xcheck/netlist.log 2>&1 || true
 	$(call judge,$(OWN)/xcheck/netlist.log,XCHECK)

@@ -22,7 +22,14 @@ set parameters {}
 if {[info exists env(CHANNELS)]} {
   set parameters [list -parameter CHANNELS=$env(CHANNELS)]
 }
-read_rtl -top $top {*}$parameters {*}$rtl
+# A level other than bbc names its top and channel count by defines.
+set defines {}
+if {[info exists env(RTL_DEFINES)]} {
+  foreach define $env(RTL_DEFINES) {
+    lappend defines -define $define
+  }
+}
+read_rtl -top $top {*}$parameters {*}$defines {*}$rtl
 
 # Keep every register of the RTL by name, so that the sign-off's RTL
 # comparison can pair them. This costs about 5% in cells.

@@ -21,7 +21,7 @@ define equiv_run
 	python3 tools/remove_ports.py $(SCAN_OUTPUTS) < $(1)/in/netlist_full.v > $(1)/in/netlist.v
 	cp -r $(3) $(1)/in/stages
 	$(PINNED) gatesyn ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --blackbox $(SRAM_MASTER) \
-	  $(addprefix -I ,$(RTL_INCLUDE)) $(addprefix --remove-port ,$(SCAN_OUTPUTS)) \
+	  $(addprefix -I ,$(RTL_INCLUDE)) $(addprefix -D ,$(RTL_DEFINES)) $(addprefix --remove-port ,$(SCAN_OUTPUTS)) \
 	  --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(RTL_FILES)
 	printf '%s\n' \
 	  "input_paths:" \

@@ -1,12 +1,31 @@
-# Build of bbc: synthesis, layout through global placement, and the checks
-# that CI runs on every landing.
+# Build of the baseband converter: synthesis, layout through global
+# placement, and the checks that CI runs on every landing.
 
+# LEVELS
+# bbc is the six-channel macro, bbc8 the eight-channel derivative, built from
+# the same sources and scripts with LEVEL=bbc8. Each level has its own build
+# folder, design description and sign-off configuration.
+LEVEL       ?= bbc
+ifeq ($(LEVEL),bbc)
 TOP         := bbc
 FLOW        := build/flow
+DESIGN_JSON := design.json
+LEVEL_TCL   :=
+else ifeq ($(LEVEL),bbc8)
+TOP         := bbc8
+FLOW        := build/bbc8
+DESIGN_JSON := designs/bbc8.json
+LEVEL_TCL   := flow/bbc8.tcl
+else
+$(error LEVEL is bbc or bbc8, not $(LEVEL))
+endif
+
 PYTHON      ?= python3
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
-RTL_FILES   := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-RTL_INCLUDE := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["inc"]))')
+design_list = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join($(1)))')
+RTL_FILES   := $(call design_list,d["files"])
+RTL_INCLUDE := $(call design_list,d["inc"])
+RTL_DEFINES := $(shell $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join("%s=%s" % item for item in (d.get("defines") or {}).items()))')
 
 KIT         := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 TECH_LEF    := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
@@ -21,15 +40,25 @@ SYNTH_SDC   := constraints/bbc_synth.sdc
 
 include tools/tools.mk
 
-CI_TARGETS  += place equiv early check-floorplan
+LEVEL_CI    := place equiv early check-floorplan bench-signoff
 include tests/tests.mk
 
 .DELETE_ON_ERROR:
 
-.PHONY: all ci synth floorplan pdn place repair clone cts route final gds views picture equiv equiv-clone equiv-final \
-        early check-floorplan signoff release drc-extra clean-flow FORCE
+.PHONY: all ci ci-bbc ci-bbc8 synth floorplan pdn place repair clone cts route final gds views picture equiv equiv-clone equiv-final \
+        early check-floorplan reset-slack signoff release drc-extra clean-flow FORCE
 all: place
-ci: $(CI_TARGETS)
+
+# CI
+# Both levels side by side on their own cores: each through placement with
+# the placed netlist proved, and the sign-off command's checks of the
+# sources. The checks of the model and the schedule run once.
+ci:
+	$(MAKE) -j2 ci-bbc ci-bbc8
+ci-bbc:
+	$(MAKE) LEVEL=bbc $(LEVEL_CI) $(CI_TARGETS)
+ci-bbc8:
+	$(MAKE) LEVEL=bbc8 CPUS=0-6 THREADS=7 $(LEVEL_CI)
 
 # CONTENT STAMPS
 # A stage runs again only when the content of one of its inputs changes.
@@ -41,12 +70,12 @@ define stamp
 endef
 
 # SYNTHESIS
-$(FLOW)/synth.stamp: $(RTL_FILES) design.json $(SYNTH_SCRIPT) tools/tools.mk $(FUNC_SDC) $(SYNTH_SDC) FORCE
+$(FLOW)/synth.stamp: $(RTL_FILES) $(DESIGN_JSON) $(SYNTH_SCRIPT) tools/tools.mk $(FUNC_SDC) $(SYNTH_SDC) FORCE
 	$(stamp)
 
 $(FLOW)/synth/$(TOP).v: $(FLOW)/synth.stamp
 	@mkdir -p $(@D)
-	TOP=$(TOP) SYNTH_DIR=$(@D) RTL_FILES="$(RTL_FILES)" RTL_INCLUDE="$(RTL_INCLUDE)" \
+	TOP=$(TOP) SYNTH_DIR=$(@D) RTL_FILES="$(RTL_FILES)" RTL_INCLUDE="$(RTL_INCLUDE)" RTL_DEFINES="$(RTL_DEFINES)" \
 	SYNTH_SDC=$(SYNTH_SDC) SIGNOFF_SDC_DIR=/opt/signoff TECH_LEF=$(TECH_LEF) \
 	SLOW_LIBS="$(SLOW_LIBS)" DONT_USE_CELLS="$(DONT_USE)" THREADS=$(THREADS) \
 	$(SYNTH_CMD) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
@@ -55,8 +84,8 @@ $(FLOW)/synth/$(TOP).v: $(FLOW)/synth.stamp
 synth: $(FLOW)/synth/$(TOP).v
 
 # LAYOUT
-FLOW_ENV = FLOW_RESULTS=$(FLOW)/layout NETLIST=$(FLOW)/synth/$(TOP).v FLOW_SDC=$(FUNC_SDC)
-FLOW_COMMON := flow/config.tcl flow/setup.tcl $(FUNC_SDC)
+FLOW_ENV = LEVEL=$(LEVEL) FLOW_RESULTS=$(FLOW)/layout NETLIST=$(FLOW)/synth/$(TOP).v FLOW_SDC=$(FUNC_SDC)
+FLOW_COMMON := flow/config.tcl $(LEVEL_TCL) flow/setup.tcl $(FUNC_SDC)
 
 define layout_stage
 	@mkdir -p $(FLOW)/layout
@@ -74,7 +103,7 @@ $(FLOW)/pdn.stamp: $(FLOW)/layout/floorplan.odb $(FLOW_COMMON) flow/pdn.tcl FORC
 $(FLOW)/layout/pdn.odb: $(FLOW)/pdn.stamp
 	$(call layout_stage,pdn)
 
-$(FLOW)/place.stamp: $(FLOW)/layout/pdn.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl \
+$(FLOW)/place.stamp: $(FLOW)/layout/pdn.odb $(FLOW_COMMON) flow/place.tcl flow/reset_tree.tcl flow/scan_stitch.tcl \
                      flow/checks.tcl flow/check_place.tcl flow/report_timing.tcl FORCE
 	$(stamp)
 $(FLOW)/layout/place.odb: $(FLOW)/place.stamp
@@ -191,22 +220,35 @@ equiv-final: $(FLOW)/equiv_final/passed
 early: $(FLOW)/layout/place.odb
 	signoff run signoff/$(TOP).toml --early $(FLOW)/layout/place.def --out $(FLOW)/early
 
+# The core reset's worst slack in both modes at placement, after the clock
+# tree and after routing, for the run record.
+reset-slack: $(FLOW)/layout/final.odb $(VIEWS)/$(TOP).spef
+	@for stage in place cts final; do \
+	  for mode in func shift; do \
+	    spef=; [ $$stage = final ] && spef=$(VIEWS)/$(TOP).spef; \
+	    LEVEL=$(LEVEL) STAGE=$$stage LAYOUT=$(FLOW)/layout/$$stage.def SDC=constraints/bbc_$$mode.sdc SPEF=$$spef \
+	      $(PINNED) openroad -no_splash -exit scripts/report_reset.tcl > $(FLOW)/layout/reset_$${stage}_$$mode.log 2>&1; \
+	    grep "^reset:" $(FLOW)/layout/reset_$${stage}_$$mode.log || { tail -5 $(FLOW)/layout/reset_$${stage}_$$mode.log; exit 1; }; \
+	  done; \
+	done
+
 check-floorplan: $(FLOW)/layout/place.odb
-	DEF=$(FLOW)/layout/place.def openroad -no_splash -exit scripts/check_floorplan.tcl
+	LEVEL=$(LEVEL) DEF=$(FLOW)/layout/place.def openroad -no_splash -exit scripts/check_floorplan.tcl
 
 # SIGN-OFF
 # Every result is brought up to date from the checkout first. Both the
 # sign-off command and the own checks run even when one fails, and the
-# target passes only on SIGNOFF PASS and OWN CHECKS PASS. The sign-off
-# configuration reads the files of build/flow. A release adds the release
+# target passes only on SIGNOFF PASS and OWN CHECKS PASS. Each level's
+# sign-off configuration reads its own build folder. A release adds the release
 # bars and the proof of the routed netlist against the RTL.
 define signoff_run
-	@test "$(FLOW)" = build/flow || { echo "$@: the sign-off configuration reads build/flow, not $(FLOW)"; exit 1; }
+	@grep -q '^def = "$(FLOW)/layout/final.def"$$' signoff/$(TOP).toml || \
+	  { echo "$@: signoff/$(TOP).toml does not read $(FLOW)"; exit 1; }
 	@status=0; \
 	signoff run signoff/$(TOP).toml $(1) > $(FLOW)/$@.log 2>&1 || status=1; \
 	grep -E "^(PASS|FAIL|N/A|OPEN) |^SIGNOFF" $(FLOW)/$@.log; \
 	grep -q "^SIGNOFF PASS" $(FLOW)/$@.log || { echo "$@: no SIGNOFF PASS, see $(FLOW)/$@.log"; status=1; }; \
-	OWN=$(FLOW)/own bash tests/own_checks.sh --netlist $(FLOW)/layout/final.v --def $(FLOW)/layout/final.def \
+	LEVEL=$(LEVEL) TOP=$(TOP) DESIGN_JSON=$(DESIGN_JSON) OWN=$(FLOW)/own bash tests/own_checks.sh --netlist $(FLOW)/layout/final.v --def $(FLOW)/layout/final.def \
 	  --gds $(FLOW)/layout/final.gds --routed $(FLOW)/layout/final.def --spef $(VIEWS)/$(TOP).spef \
 	  > $(FLOW)/own_checks.log 2>&1 || status=1; \
 	grep -E "^== |OWN CHECKS" $(FLOW)/own_checks.log; \
@@ -228,9 +270,10 @@ clean-flow:
 # with them in, from a copy of the configuration with extra_rules switched on
 # and every time-out tripled: two of the decks run for about an hour on one
 # core.
-DRC_EXTRA := build/drc_extra
+DRC_EXTRA := $(if $(filter bbc,$(LEVEL)),build/drc_extra,$(FLOW)/drc_extra)
 drc-extra: $(FLOW)/layout/final.gds
-	@test "$(FLOW)" = build/flow || { echo "drc-extra: the sign-off configuration reads build/flow, not $(FLOW)"; exit 1; }
+	@grep -q '^def = "$(FLOW)/layout/final.def"$$' signoff/$(TOP).toml || \
+	  { echo "drc-extra: signoff/$(TOP).toml does not read $(FLOW)"; exit 1; }
 	@mkdir -p $(DRC_EXTRA)
 	{ echo "patience = 3"; sed -e 's/^extra_rules = false/extra_rules = true/' signoff/$(TOP).toml; } > build/$(TOP)_extra.toml
 	grep -q "^extra_rules = true" build/$(TOP)_extra.toml

@@ -257,6 +257,39 @@ foreach record $records {
     }
   }
 }
+
+# A copy's reset pin joins the leaf of the planned reset tree nearest to
+# the copy, not its original's leaf, which can be far away.
+if {$reset_tree ne ""} {
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[string match reset_tree_buf_0_* [$inst getName]]} {
+      lassign [$inst getLocation] x y
+      lappend leaves [list $x $y [[$inst findITerm X] getNet]]
+    }
+  }
+  set moved 0
+  foreach record $records {
+    foreach copy [lindex $record 3] {
+      set reset [$copy findITerm RESET_B]
+      if {$reset eq "NULL" || [$reset getNet] eq "NULL" || ![string match reset_tree_0_* [[$reset getNet] getName]]} continue
+      lassign [$copy getLocation] copy_x copy_y
+      set best ""
+      set best_distance Inf
+      foreach leaf $leaves {
+        set distance [expr {abs([lindex $leaf 0] - $copy_x) + abs([lindex $leaf 1] - $copy_y)}]
+        if {$distance < $best_distance} {
+          set best [lindex $leaf 2]
+          set best_distance $distance
+        }
+      }
+      $reset disconnect
+      $reset connect $best
+      incr moved
+    }
+  }
+  puts "clone: $moved copies on their nearest reset leaf"
+}
 global_connect
 
 # SCAN CHAINS

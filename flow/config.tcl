@@ -87,4 +87,14 @@ set eco_hold_margin 0.05
 
 # PLACEMENT
 set place_density 0.62
+set place_options {}
+set reset_tree {}
 set max_placed_utilization 70.0
+
+# LEVEL
+# The eight-channel derivative takes its own outline, macro column and
+# limits from its level file.
+set top bbc
+if {[info exists ::env(LEVEL)] && $::env(LEVEL) ne "bbc"} {
+  source flow/$::env(LEVEL).tcl
+}

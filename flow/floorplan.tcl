@@ -21,6 +21,10 @@ initialize_floorplan -site $site -rows $core_rows -sites $core_sites -core_space
 puts [format "outline: core %.2f x %.2f um, starting utilization %.1f%% (%.0f um2)" \
   [expr {$core_sites * 0.48}] [expr {$core_rows * 3.78}] \
   [expr {100 * $start_area / ($core_sites * 0.48 * $core_rows * 3.78)}] $start_area]
+set start_share [expr {$start_area / ($core_sites * 0.48 * $core_rows * 3.78)}]
+if {abs($start_share - $start_utilization) > 0.005} {
+  error "outline: starting utilization [format %.1f [expr {100 * $start_share}]]% is more than half a point from [expr {100 * $start_utilization}]%"
+}
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
 set core_llx [expr {[$core xMin] / double($dbu)}]

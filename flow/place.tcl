@@ -9,7 +9,12 @@ dict for {layer share} $layer_adjustments {
 }
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven {*}$place_options -density $place_density
+
+# RESET TREE
+if {$reset_tree ne ""} {
+  source flow/reset_tree.tcl
+}
 
 # SCAN CHAINS
 source flow/scan_stitch.tcl

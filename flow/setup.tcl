@@ -20,7 +20,7 @@ if {[info exists stage_input] && [string match *.odb $stage_input]} {
   read_db $stage_input
 } else {
   read_verilog $::env(NETLIST)
-  link_design bbc
+  link_design $top
 }
 
 # CONSTRAINTS
@@ -51,6 +51,23 @@ proc read_constraints {} {
   set_false_path -setup -from [get_ports scan_en]
 }
 read_constraints
+
+# RESET TREE
+# The planned reset tree (flow/reset_tree.tcl) is held through every
+# later repair. Its leaf nets stay free.
+if {$reset_tree ne "" && [info exists stage] && $stage in {repair clone cts route eco}} {
+  set held_cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match reset_* [$inst getName]]} { lappend held_cells [$inst getName] }
+  }
+  set held_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[regexp {^reset_(tree_[1-9]|tree_top|complement|pin)} [$net getName]]} { lappend held_nets [$net getName] }
+  }
+  set_dont_touch [get_cells $held_cells]
+  set_dont_touch [get_nets $held_nets]
+  puts "reset tree: [llength $held_cells] cells and [llength $held_nets] nets held"
+}
 
 # PARASITICS
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl

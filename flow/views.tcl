@@ -36,7 +36,7 @@ switch $view {
     extract_parasitics -ext_model_file $rcx_rules
     write_spef $results/views_${only_corner}.spef
     read_spef $results/views_${only_corner}.spef
-    write_timing_model -corner $only_corner -library_name bbc_$only_corner -cell_name bbc $::env(VIEW_FILE)
+    write_timing_model -corner $only_corner -library_name ${top}_$only_corner -cell_name $top $::env(VIEW_FILE)
   }
   spef {
     extract_parasitics -ext_model_file $rcx_rules

@@ -3,7 +3,7 @@
 SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: model-check schedule-check bench-signoff bench-ch8 unit-tests
-CI_TARGETS += model-check schedule-check bench-signoff bench-ch8
+CI_TARGETS += model-check schedule-check bench-ch8
 
 model-check:
 	bash tests/model_check.sh
@@ -12,7 +12,7 @@ schedule-check:
 	sh tests/schedule_check.sh
 
 bench-signoff:
-	signoff run signoff/bbc.toml --only $(SIGNOFF_CI_CHECKS) --out build/ci/signoff
+	$(PINNED) signoff run signoff/$(TOP).toml --only $(SIGNOFF_CI_CHECKS) --out build/ci/signoff_$(TOP)
 
 bench-ch8:
 	bash tests/bench_ch8.sh

@@ -115,7 +115,7 @@ proc reset_build {source loads top_master prefix} {
     incr level
   }
   lassign [reset_centre $points] x y
-  set net [odb::dbNet_create [ord::get_db_block] "${prefix}_top"]
+  set net [odb::dbNet_create [ord::get_db_block] "${prefix}_trunk"]
   set top [reset_cell $top_master "${prefix}_top" $x $y]
   lappend ::reset_held $top $net
   [$top findITerm [expr {[string match *_inv_* $top_master] ? "Y" : "X"}]] connect $net

@@ -62,7 +62,7 @@ if {$reset_tree ne "" && [info exists stage] && $stage in {repair clone cts rout
   }
   set held_nets {}
   foreach net [[ord::get_db_block] getNets] {
-    if {[regexp {^reset_(tree_[1-9]|tree_top|complement|pin)} [$net getName]]} { lappend held_nets [$net getName] }
+    if {[regexp {^reset_(tree_[1-9]|tree_trunk|complement|pin)} [$net getName]]} { lappend held_nets [$net getName] }
   }
   set_dont_touch [get_cells $held_cells]
   set_dont_touch [get_nets $held_nets]

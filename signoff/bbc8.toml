@@ -9,6 +9,12 @@ gds = "build/bbc8/layout/final.gds"
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 
+# The floorplan fixes the outline: die 2,215.20 x 1,394.82 um.
+[[goal]]
+figure = "die_area_um2"
+min = 3089500
+max = 3090100
+
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 

@@ -12,7 +12,8 @@ TOP     ?= bbc
 
 # The level's top name and channel count, for the RTL and the benches.
 LEVEL_DEFINES = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join("+define+%s=%s" % item for item in (d.get("defines") or {}).items()))')
-RTL_CHANNELS = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print((d.get("defines") or {}).get("BBC_CHANNELS", 6))')
+RTL_CHANNELS = $(if $(findstring BBC8,$(LEVEL_DEFINES)),8,6)
+TOP_DEFINE = $(if $(filter bbc8,$(TOP)),+define+BBC8)
 
 KIT        := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_MODELS := +define+FUNCTIONAL \
@@ -35,7 +36,7 @@ endef
 scan-shift:
 	@mkdir -p $(OWN)/scan
 	python3 scripts/scan_shift.py $(NETLIST) --plusargs $(OWN)/scan/counts.f
-	$(OWN_SIM) -nospecify $(KIT_MODELS) +define+BBC_TOP=$(TOP) $(NETLIST) tests/scan/scan_tb.sv -f $(OWN)/scan/counts.f \
+	$(OWN_SIM) -nospecify $(KIT_MODELS) $(TOP_DEFINE) $(NETLIST) tests/scan/scan_tb.sv -f $(OWN)/scan/counts.f \
 	  --top scan_tb > $(OWN)/scan/sim.log 2>&1 || true
 	$(call judge,$(OWN)/scan/sim.log,SCAN)
 
@@ -48,6 +49,6 @@ xcheck-rtl:
 xcheck-netlist:
 	@mkdir -p $(OWN)/xcheck
 	@test -n "$(NETLIST_CHANNELS)" || { echo "XCHECK FAIL: no sb_data port in $(NETLIST)"; exit 1; }
-	$(OWN_SIM) -nospecify $(KIT_MODELS) +define+BBC_TOP=$(TOP) $(NETLIST) tests/xcheck/xcheck_tb.sv \
+	$(OWN_SIM) -nospecify $(KIT_MODELS) $(TOP_DEFINE) $(NETLIST) tests/xcheck/xcheck_tb.sv \
 	  --top xcheck_tb -G CHANNELS=$(NETLIST_CHANNELS) > $(OWN)/xcheck/netlist.log 2>&1 || true
 	$(call judge,$(OWN)/xcheck/netlist.log,XCHECK)

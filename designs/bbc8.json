@@ -92,7 +92,6 @@
     "documents": []
   },
   "defines": {
-    "BBC_TOP": "bbc8",
-    "BBC_CHANNELS": "8"
+    "BBC8": "1"
   }
 }

@@ -5,7 +5,8 @@ The plan was reviewed against the statement of work before the RTL was
 written, by working concrete cases through it: area and pin counts against
 the floorplan, timing budgets across boundaries and corners, the clock and
 power plans, and the design's own hazards. A second round later worked
-further cases through the ring, reset and power-sum behaviour. Each finding
+further cases through the ring, reset and power-sum behaviour, and a third
+what breaks between six and eight channels in the derivative ``bbc8``. Each finding
 below changed the plan or the specification, and each has a test or a run
 that covers it.
 
@@ -68,8 +69,8 @@ First round
      - medium
      - Group g pairs channels g and g + CHANNELS/2; mixers and sideband
        units take CHANNELS/2 channels each
-     - Engine test at both sizes; the project's reduced-size bench test at
-       the other size
+     - Engine test at both sizes; every bench run of both levels, ``bbc``
+       at six channels and ``bbc8`` at eight
    * - 7
      - A ring reset alone would retune every channel if the configuration
        lived in clk_ring
@@ -152,6 +153,84 @@ Second round
      - Each snapshot carries a 6-bit seconds count, returned with every
        read
      - Bench run ``ring`` (snapshot read across a tick)
+
+Eight-channel derivative
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 11
+     - The reset's assertion path misses its 7.0 ns bound at eight channels:
+       at six it was the block's worst path in shift (+0.181 ns), through a
+       buffer chain across the die, and scaled to the larger die it comes
+       to about -0.7 ns
+     - high
+     - A planned reset tree: synchronizer and bypass at the centroid of
+       the 11,687 reset pins, five cells deep, built after global placement
+       and before the copies, held through every repair (plan, section
+       Reset tree)
+     - Run record of ``bbc8`` (section Reset): +2.26, +1.80 and +2.12 ns in
+       shift at placement, clock tree and route; sign-off +1.579 ns in shift
+       and +2.125 ns in func
+   * - 12
+     - One SRAM column leaves thin bands at eight channels
+     - high
+     - The crossings were counted on a first placement (55 nets across the
+       column against 553 Metal5 tracks, at most 353 nets into a 714-track
+       channel mouth), so one column stayed; global routing then overflowed
+       inside the channels, which were widened from 150 to 160 um in the
+       same outline
+     - Run record of ``bbc8`` (runs, crossing count); global route overflow
+       0 and a clean router on the final layout
+   * - 13
+     - No die-area bound for ``bbc8``, so the outline could be stretched
+     - medium
+     - The limits bound the die area to 3,010,000 to 3,140,000 um2, and
+       ``signoff/bbc8.toml`` narrows it to the fixed die of 3,089,805 um2;
+       the floorplan stops when the starting utilization is more than half
+       a point from 54%
+     - Sign-off goals of ``bbc8``; ``make LEVEL=bbc8 check-floorplan``
+       (aspect 1.598)
+   * - 14
+     - A wrapper's hierarchy prefix would break every name-based query
+     - medium
+     - No wrapper: ``rtl/bbc.sv`` names the top ``bbc8`` when the build
+       defines BBC8, so every instance path is that of ``bbc``; each level
+       has its own build folder, design description and sign-off guard
+     - Sign-off of ``bbc8``: sdc, crossings and equiv pass; the
+       six-channel rebuild after the change gave the DEF, netlists and views
+       of release 1.0 byte for byte
+   * - 15
+     - Eight channels rested on one workload run: 20 ring addresses that
+       answer 03 at six channels are registers at eight, the status field
+       reads 8, the snapshot select reaches all 32 snapshots and the mixer
+       lanes are fully busy, and none of it was run
+     - medium
+     - Every bench run of ``bbc8`` runs at eight channels on its own case
+       from the model (``workload_ch8``, ``servo_ch8``, ``errors_ch8``,
+       ``enable_ch8``, ``lowlevel_ch8``); the bench's register map, reset
+       values and status follow CHANNELS; the interface note gives the
+       addresses of both macros
+     - ``signoff run signoff/bbc8.toml``: bench (ten runs), coverage,
+       mutants and gatesim. The ``ring`` run reads all 85 registers at
+       eight channels and the 20 added addresses as 03 at six, and
+       ``lowlevel_ch8`` reads all 32 snapshots exactly
+
+The review counted 28 addresses for finding 15. The register map has 20
+addresses that are registers at eight channels and answer 03 at six; the
+28 counts the eight writable ones among them once more, for their writes.
+
+The mutant check first caught none of the mutants on either level after the
+top's name became a macro, because the sign-off command finds the top
+module by its literal name in the source. The top now names both modules
+literally in two branches of one define, and both levels pass again.
 
 Surviving mutants
 -----------------
@@ -252,3 +331,30 @@ channel 5 and on the missing-word and off-frame counters.
        reloads ``advance_enable`` there. So the stale value meets a zero
        step or a restart, and the phase never changes
      - survives ``lowlevel``, which resets with channel 5 off
+
+At eight channels the same draw rule gives other mutants. The first run of
+``signoff run signoff/bbc8.toml --only design,bench,mutants`` left mutant
+106 alive, a missing restart when channel 6 is enabled again, and the
+``enable_ch8`` case now turns channel 6 off and on, which catches it. The
+run ``mut8_fix`` then caught 27 of 30 in all modules (bar 26) and 18 of 20
+in control logic (bar 14). Mutants 27, 31, 99 and 107 are the six-channel
+survivors 23, 31, 100 and 102 above, for the same reasons. One is new:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why no test reaches it
+     - runs
+   * - 1
+     - ``g_channel[7].u_nco.enable`` stuck at 1 in
+       ``advance_enable <= enable``, so the phase of channel 7 keeps
+       running while the channel is off
+     - A disabled channel's nibble is 0000, and what it mixes is left open.
+       When the channel is enabled again its phase restarts at the next
+       accepted tick, and the specification leaves open at which sample
+       within that span the enable takes effect, so the model masks those
+       words. A stalled or running phase is not visible in any checked
+       word
+     - survives ``enable_ch8``, which turns channels 6 and 7 off and on

@@ -8,9 +8,12 @@ VDIF formatter. Every channel leaves at one fixed latency after every core
 reset, and no output can be stalled. This note gives what is seen at the
 ports and in the registers, to the level that a testbench can check.
 
-The module has one parameter, ``CHANNELS``, which may be 6 or 8. The block
-is built with CHANNELS = 6, and only a separate testbench run builds it
-with CHANNELS = 8. H stands for CHANNELS/2 below.
+The RTL has one parameter, ``CHANNELS``, which may be 6 or 8. Two hard
+macros are built from it: ``bbc`` with CHANNELS = 6 and ``bbc8`` with
+CHANNELS = 8. They have the same ports, clocks, resets, packet format and
+latency. Only the width of ``sb_data``, the channel and sideband addresses
+of the register map and the channel count in the status register differ.
+H stands for CHANNELS/2 below.
 
 Ports
 -----
@@ -57,7 +60,8 @@ Ports
      - out
      - 4*CHANNELS
      - clk_core
-     - sideband word, channel c in bits 4c+3:4c
+     - sideband word, channel c in bits 4c+3:4c (24 bits in ``bbc``, 32
+       in ``bbc8``)
    * - ``sb_valid``
      - out
      - 1
@@ -179,9 +183,10 @@ strobe cycle until the next core reset.
 The latency of a sample is the number of clk_core cycles from the cycle in
 which its word is presented at ``smp_data`` to the strobe cycle of the
 output word whose centre sample it is. It is the same for every channel and
-after every reset. The value, ``LATENCY_CYCLES``, is derived in the plan
-(section Latency). Every sample with an index that is a multiple of 8 is the
-centre sample of exactly one output word.
+after every reset, and the same in ``bbc`` and ``bbc8``. The value,
+``LATENCY_CYCLES``, is derived in the plan (section Latency). Every sample
+with an index that is a multiple of 8 is the centre sample of exactly one
+output word.
 
 Register ring
 -------------
@@ -253,6 +258,35 @@ addresses not listed, answer with status 03. A write to a read-only
 register also answers 03 and changes nothing. The node decides on 03 from
 the address alone and starts no crossing, so it is free for the next packet
 as soon as the status byte has passed.
+
+The channel and sideband registers take these addresses in the two macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - ``bbc`` (CHANNELS = 6)
+     - ``bbc8`` (CHANNELS = 8)
+   * - ``step``
+     - 0x00 to 0x05
+     - 0x00 to 0x07
+   * - ``control``
+     - 0x08 to 0x0D
+     - 0x08 to 0x0F
+   * - ``target``
+     - 0x10 to 0x1B
+     - 0x10 to 0x1F
+   * - ``threshold``
+     - 0x20 to 0x2B
+     - 0x20 to 0x2F
+   * - ``power``
+     - 0x40 to 0x57 (24 snapshots)
+     - 0x40 to 0x5F (32 snapshots)
+
+So the 20 addresses 0x06, 0x07, 0x0E, 0x0F, 0x1C to 0x1F, 0x2C to 0x2F and
+0x58 to 0x5F are registers in ``bbc8`` and answer 03 in ``bbc``, for a read
+and, where the register is writable in ``bbc8``, for a write. The counters
+and the status register have the same addresses in both.
 
 .. list-table::
    :header-rows: 1
@@ -326,7 +360,8 @@ as soon as the status byte has passed.
      - 8
      - RO
      -
-     - bit 0 ready, bit 1 framed, bits 7:4 CHANNELS
+     - bit 0 ready, bit 1 framed, bits 7:4 CHANNELS (6 in ``bbc``, 8 in
+       ``bbc8``)
 
 Requests that meet on one register or resource:
 

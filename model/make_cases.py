@@ -257,6 +257,7 @@ def check_variants(channels, cfg, stream, events, nominal, masks, entries):
 
 def write_case(root, name, description, channels, cfg, stream, events=(), reads=(), notes=()):
     started = time.time()
+    reads = sorted(reads, key=lambda read: read[0])
     result = bbc.run(channels, cfg, stream, events)
     framing = result.input.framing_cycle
     entries = expected_registers(result, events, framing, len(stream), reads)
@@ -307,6 +308,12 @@ def write_case(root, name, description, channels, cfg, stream, events=(), reads=
 WORKLOAD_LO = [0.0900, 0.3100, 0.0400, 0.3600, 0.1400, 0.2300, 0.4450, 0.2100]
 WORKLOAD_SELECT = [0, 0, 1, 1, 2, 3, 2, 3]
 CHANNELS = 6
+CHANNEL_COUNTS = (6, 8)
+COUNT_WORDS = {6: "six", 8: "eight"}
+
+
+def case_name(base, channels):
+    return base if channels == CHANNELS else f"{base}_ch{channels}"
 
 
 def workload_signals(stream):
@@ -325,11 +332,13 @@ def workload_cfg(channels, lo, select):
     return cfg
 
 
-def case_workload(root):
+def case_workload(root, channels):
     stream = Stream(seed=11, frames=560, tick_frames=64, lead=2)
     workload_signals(stream)
-    cfg = workload_cfg(CHANNELS, WORKLOAD_LO, WORKLOAD_SELECT)
+    cfg = workload_cfg(channels, WORKLOAD_LO, WORKLOAD_SELECT)
     cfg.append((bbc.TARGET + 11, 0))
+    if channels == 8:
+        cfg.append((bbc.TARGET + 15, 120))
 
     # one full-scale burst on IF 3 drives the Hilbert output of channel 5 into saturation
     start, values = saturating_burst(step_of(WORKLOAD_LO[5]), 300, "hilbert")
@@ -339,32 +348,40 @@ def case_workload(root):
 
     reads = [(0, "status", ()), (0, "power", (0, 1)), (1, "power", (2, 3)),
              (2, "power", (0, 1, 5, 8, 10, 11)), (4, "power", (2, 3, 7))]
-    write_case(root, "workload", "six channels on four IFs with tones, noise, diode toggling, "
-               "ticks every 64 frames and two full-scale bursts", CHANNELS, cfg, stream.build(), reads=reads)
+    if channels == 8:
+        reads += [(1, "power", (12, 15)), (3, "power", (13, 14))]
+    write_case(root, case_name("workload", channels), f"{COUNT_WORDS[channels]} channels on four IFs with "
+               "tones, noise, diode toggling, ticks every 64 frames and two full-scale bursts",
+               channels, cfg, stream.build(), reads=reads)
 
 
-def case_servo(root):
+def case_servo(root, channels):
     stream = Stream(seed=23, frames=1200, tick_frames=64, lead=1)
     stream.tones[0] = [(10, 0.1100, 0.0)]
     stream.tones[1] = [(8, 0.0600, 1.0)]
     stream.tones[2] = [(6, 0.2500, 0.5)]
     stream.noise = [0.0, 8.0, 10.0, 12.0]
-    lo = [0.1000, 0.1150, 0.0500, 0.2300, 0.3000, 0.3300]
-    select = [0, 0, 1, 2, 3, 3]
-    cfg = workload_cfg(CHANNELS, lo, select)
+    lo = [0.1000, 0.1150, 0.0500, 0.2300, 0.3000, 0.3300, 0.1900, 0.4100]
+    select = [0, 0, 1, 2, 3, 3, 3, 1]
+    cfg = workload_cfg(channels, lo, select)
     targets = {0: 0, 1: 0, 2: 0, 3: 0, 4: 40, 5: 128, 6: 200, 7: 20, 8: 255}
+    if channels == 8:
+        targets.update({12: 60, 13: 150, 14: 230})
     for s, target in targets.items():
         cfg.append((bbc.TARGET + s, target))
     cfg.append((bbc.CONTROL + 5, 3))
 
-    sidebands = range(2 * CHANNELS)
+    sidebands = range(2 * channels)
     reads = [(0, "status", ()), (0, "power", (10, 11)), (4, "threshold", sidebands),
              (4, "power", (4, 5, 10, 11)), (10, "threshold", sidebands), (16, "threshold", sidebands)]
-    write_case(root, "servo", "servo targets from 0 to 255 with tones and noise, sideband 9 at the "
-               "reset target, channel 5 disabled from the start", CHANNELS, cfg, stream.build(), reads=reads)
+    if channels == 8:
+        reads += [(6, "power", (12, 13, 14, 15))]
+    write_case(root, case_name("servo", channels), "servo targets from 0 to 255 with tones and noise, "
+               "sideband 9 at the reset target, channel 5 disabled from the start",
+               channels, cfg, stream.build(), reads=reads)
 
 
-def case_errors(root):
+def case_errors(root, channels):
     stream = Stream(seed=37, frames=320, tick_frames=32, lead=5, early_words=9)
     workload_signals(stream)
     stream.missing = {12, 40, 41, 136, 199, 300}           # 136 is word 0 of frame 17
@@ -375,62 +392,65 @@ def case_errors(root):
 
     # a tick in every frame for a while, so that the seconds count wraps
     stream.extra_ticks = {FRAME_WORDS * frame for frame in range(200, 271)}
-    cfg = workload_cfg(CHANNELS, WORKLOAD_LO, WORKLOAD_SELECT)
+    cfg = workload_cfg(channels, WORKLOAD_LO, WORKLOAD_SELECT)
     reads = [(0, "status", ()), (3, "counters", ()), (4, "power", (0, 1, 6, 7)), (77, "power", (2, 3))]
-    write_case(root, "errors", "missing words, misplaced strobes (one with a tick), a word one cycle "
-               "late, two off-frame ticks, then a tick in every frame until the seconds count wraps",
-               CHANNELS, cfg, stream.build(), reads=reads)
+    if channels == 8:
+        reads += [(5, "power", (14, 15)), (78, "power", (12, 13))]
+    write_case(root, case_name("errors", channels), "missing words, misplaced strobes (one with a tick), "
+               "a word one cycle late, two off-frame ticks, then a tick in every frame until the seconds "
+               "count wraps", channels, cfg, stream.build(), reads=reads)
 
 
-def case_enable(root):
+def case_enable(root, channels):
     stream = Stream(seed=41, frames=265, tick_frames=32, lead=0)
     workload_signals(stream)
-    cfg = workload_cfg(CHANNELS, WORKLOAD_LO, WORKLOAD_SELECT)
+    cfg = workload_cfg(channels, WORKLOAD_LO, WORKLOAD_SELECT)
     events = [(33, bbc.CONTROL + 2, WORKLOAD_SELECT[2]), (123, bbc.CONTROL + 2, 4 | WORKLOAD_SELECT[2])]
     reads = [(0, "status", ()), (3, "power", (4, 5, 8, 9)), (7, "power", (4, 5, 6, 7))]
+    description = "channel 2 disabled at word 33 and enabled again at word 123"
+    if channels == 8:
+        events = [events[0], (56, bbc.CONTROL + 6, WORKLOAD_SELECT[6]), (65, bbc.CONTROL + 7, WORKLOAD_SELECT[7]),
+                  (88, bbc.CONTROL + 6, 4 | WORKLOAD_SELECT[6]), events[1],
+                  (130, bbc.CONTROL + 7, 4 | WORKLOAD_SELECT[7])]
+        reads += [(1, "power", (12, 13)), (2, "power", (14, 15)), (4, "power", (14, 15)), (6, "power", (12, 13))]
+        description += ", channel 6 at words 56 and 88, channel 7 at words 65 and 130,"
     notes = ["event_rule = the write starts in the strobe cycle of expect line N and must complete "
              "within event_window words"]
-    write_case(root, "enable", "channel 2 disabled at word 33 and enabled again at word 123 by "
-               "control writes during the stream", CHANNELS, cfg, stream.build(), events, reads, notes)
+    write_case(root, case_name("enable", channels), f"{description} by control writes during the stream",
+               channels, cfg, stream.build(), events, reads, notes)
 
 
-def case_ch8(root):
-    stream = Stream(seed=53, frames=260, tick_frames=32, lead=3)
-    workload_signals(stream)
-    cfg = workload_cfg(8, WORKLOAD_LO, WORKLOAD_SELECT)
-    cfg.append((bbc.TARGET + 15, 120))
-    reads = [(0, "status", ()), (2, "power", (0, 3, 12, 15)), (5, "power", (1, 2, 13, 14))]
-    write_case(root, "ch8", "eight channels on four IFs with tones, noise and diode toggling, ticks "
-               "every 32 frames", 8, cfg, stream.build(), reads=reads)
-
-
-def case_lowlevel(root):
+def case_lowlevel(root, channels):
     stream = Stream(seed=61, frames=1600, tick_frames=64, lead=1)
     stream.tones[0] = [(30, 0.3050, 0.4), (90, 0.3240, 1.3)]
     stream.tones_end[0] = 300 * FRAME_WORDS
     stream.noise = [0.35] * 4
-    lo = [0.1000, 0.3100, 0.1150, 0.2300, 0.3300, 0.2200]
-    select = [1, 0, 1, 2, 3, 2]
-    cfg = workload_cfg(CHANNELS, lo, select)
+    lo = [0.1000, 0.3100, 0.1150, 0.2300, 0.3300, 0.2200, 0.2700, 0.0600]
+    select = [1, 0, 1, 2, 3, 2, 2, 3]
+    cfg = workload_cfg(channels, lo, select)
 
     # Target 255 drives the threshold to 0 or 1, so that a sideband value a step
     # from 0 changes its code.
-    for s in range(2 * CHANNELS):
+    for s in range(2 * channels):
         cfg.append((bbc.TARGET + s, 255))
 
     reads = [(0, "status", ())]
     for tick in (2, 20):
-        reads.append((tick, "power", range(0, CHANNELS)))
-        reads.append((tick + 1, "power", range(CHANNELS, 2 * CHANNELS)))
-    write_case(root, "lowlevel", "every IF on noise of a third of an LSB at target 255, so that sideband "
-               "values sit a few LSB from 0, with two loud tones on IF 0 for channel 1 in the first 300 "
-               "frames, and every power snapshot read exactly at ticks 2 and 3 and at ticks 20 and 21",
-               CHANNELS, cfg, stream.build(), reads=reads)
+        reads.append((tick, "power", range(0, channels)))
+        reads.append((tick + 1, "power", range(channels, 2 * channels)))
+    write_case(root, case_name("lowlevel", channels), "every IF on noise of a third of an LSB at target 255, "
+               "so that sideband values sit a few LSB from 0, with two loud tones on IF 0 for channel 1 in "
+               "the first 300 frames, and every power snapshot read exactly at ticks 2 and 3 and at ticks 20 "
+               "and 21", channels, cfg, stream.build(), reads=reads)
 
 
-CASES = {"workload": case_workload, "servo": case_servo, "errors": case_errors,
-         "enable": case_enable, "ch8": case_ch8,
-         "lowlevel": case_lowlevel}
+def channel_cases(function):
+    return {case_name(function.__name__[len("case_"):], channels):
+            (lambda root, channels=channels: function(root, channels)) for channels in CHANNEL_COUNTS}
+
+
+CASES = {**channel_cases(case_workload), **channel_cases(case_servo), **channel_cases(case_errors),
+         **channel_cases(case_enable), **channel_cases(case_lowlevel)}
 
 
 def main():

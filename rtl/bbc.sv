@@ -1,16 +1,15 @@
 // Digital baseband converter: mixers, decimating filters and sideband quantizers for CHANNELS channels.
 //
 // One source serves both hard macros: bbc at six channels, and the
-// eight-channel derivative bbc8, whose build defines BBC_TOP as bbc8 and
-// BBC_CHANNELS as 8. Instance paths below the top are the same in both.
-`ifndef BBC_TOP
-`define BBC_TOP bbc
+// eight-channel derivative bbc8, whose build defines BBC8. Instance paths
+// below the top are the same in both.
+`ifdef BBC8
+module bbc8 #(
+  parameter int CHANNELS = 8
+`else
+module bbc #(
+  parameter int CHANNELS = 6
 `endif
-`ifndef BBC_CHANNELS
-`define BBC_CHANNELS 6
-`endif
-module `BBC_TOP #(
-  parameter int CHANNELS = `BBC_CHANNELS
 ) (
   input  logic                   clk_core,
   input  logic                   rst_core_n,

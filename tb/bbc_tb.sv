@@ -1,8 +1,8 @@
 // Self-checking top-level testbench of the baseband converter.
 module bbc_tb;
 
-`ifdef BBC_CHANNELS
-  localparam int CHANNELS = `BBC_CHANNELS;
+`ifdef BBC8
+  localparam int CHANNELS = 8;
 `else
   localparam int CHANNELS = 6;
 `endif
@@ -42,9 +42,9 @@ module bbc_tb;
   logic ring_scan_out;
 
   // DESIGN
-  // The reduced build defines BBC_CHANNELS; every other build keeps the design's default.
-`ifdef BBC_CHANNELS
-  bbc #(.CHANNELS(CHANNELS)) dut (.*);
+  // The eight-channel level defines BBC8.
+`ifdef BBC8
+  bbc8 dut (.*);
 `else
   bbc dut (.*);
 `endif
@@ -943,6 +943,8 @@ module bbc_tb;
   // last sb_tick word, so its seconds count is the number of sb_tick words so far, its sum is at most
   // 128 * 128 for every word of that second, and from the third second on it is complete and on.
   task automatic check_all_snapshots();
+    int checked;
+    checked = 0;
     for (int snapshot = 0; snapshot < 2 * SIDEBANDS && !stream_done; snapshot++) begin
       logic [7:0] status;
       logic [47:0] data;
@@ -966,7 +968,12 @@ module bbc_tb;
         fail($sformatf("snapshot %02h sum %0d over %0d for its second", 8'h40 + snapshot, data[39:0], bound));
       if (seconds >= 3 && data[47:46] != 2'b00)
         fail($sformatf("snapshot %02h of second %0d has flags %b", 8'h40 + snapshot, seconds, data[47:46]));
+      checked++;
     end
+    if (checked != 2 * SIDEBANDS)
+      fail($sformatf("only %0d of %0d power snapshots read back", checked, 2 * SIDEBANDS));
+    else
+      $display("snapshots: %0d power snapshots read back", checked);
   endtask
 
   // RUNS
@@ -1262,12 +1269,22 @@ module bbc_tb;
 
   // Register map, status codes, hop counts and cut packets.
   task automatic run_ring();
+    int live;
+    int unknown;
     start_up();
+
+    // every address up to 0x60, where the channel count moves the map, and a sample above
+    live = 0;
+    unknown = 0;
     for (int address = 0; address < 256; address++)
-      if (address_exists(8'(address)))
+      if (address_exists(8'(address))) begin
         read_expect(8'(address), reset_value(8'(address)), 8'h01);
-      else if (address % 7 == 0 || address < 8'h40)
+        live++;
+      end else if (address % 7 == 0 || address < 8'h60) begin
         read_expect(8'(address), 48'd0, 8'h03);
+        unknown++;
+      end
+    note($sformatf("%0d channels: %0d addresses read as registers, %0d answered 03", CHANNELS, live, unknown));
     foreach (shadow[address])
       if (address_writable(8'(address))) begin
         bit [47:0] value;
@@ -1275,8 +1292,8 @@ module bbc_tb;
         write_expect(8'(address), value, 8'h01);
         read_expect(8'(address), shadow[address], 8'h01);
       end
-    for (int address = 0; address < 256; address += 5)
-      if (!address_exists(8'(address)))
+    for (int address = 0; address < 256; address++)
+      if (!address_exists(8'(address)) && (address % 5 == 0 || address < 8'h20))
         write_expect(8'(address), {random32(), random32()}, 8'h03);
     for (int address = 8'h20; address <= 8'h64; address += 5)
       if (address_exists(8'(address)) && !address_writable(8'(address))) begin

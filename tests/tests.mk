@@ -1,9 +1,9 @@
-# Project tests that CI runs beside the flow: model, schedule, bench and the reduced build.
+# Project tests that CI runs beside the flow: model, schedule and the sign-off command's checks of the sources.
 
-SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: model-check schedule-check bench-signoff bench-ch8 unit-tests
-CI_TARGETS += model-check schedule-check bench-ch8
+.PHONY: model-check schedule-check bench-signoff unit-tests
+CI_TARGETS += model-check schedule-check
 
 model-check:
 	bash tests/model_check.sh
@@ -13,9 +13,6 @@ schedule-check:
 
 bench-signoff:
 	$(PINNED) signoff run signoff/$(TOP).toml --only $(SIGNOFF_CI_CHECKS) --out build/ci/signoff_$(TOP)
-
-bench-ch8:
-	bash tests/bench_ch8.sh
 
 unit-tests:
 	sh tests/schedule_check.sh

@@ -1,9 +1,5 @@
 `timescale 1ns/1ps
 
-`ifndef BBC_TOP
-`define BBC_TOP bbc
-`endif
-
 module scan_tb;
 
   localparam int CHAINS = 9;   // scan_out[7:0] in clk_core, then ring_scan_out
@@ -22,7 +18,11 @@ module scan_tb;
   wire [7:0] scan_out;
   wire ring_scan_out;
 
-  `BBC_TOP dut (
+`ifdef BBC8
+  bbc8 dut (
+`else
+  bbc dut (
+`endif
     .clk_core        (clk_core),
     .clk_ring        (clk_ring),
     .rst_core_n      (rst_core_n),

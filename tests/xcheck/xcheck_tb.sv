@@ -1,9 +1,5 @@
 `timescale 1ns/1ps
 
-`ifndef BBC_TOP
-`define BBC_TOP bbc
-`endif
-
 module xcheck_tb #(
   parameter int CHANNELS = 6
 );
@@ -31,7 +27,11 @@ module xcheck_tb #(
   wire [7:0] ring_dout;
   wire ring_dout_start;
 
-  `BBC_TOP dut (
+`ifdef BBC8
+  bbc8 dut (
+`else
+  bbc dut (
+`endif
     .clk_core        (clk_core),
     .clk_ring        (clk_ring),
     .rst_core_n      (rst_core_n),

@@ -22,6 +22,10 @@ that of release 1.0.
 Runs
 ----
 
+Runs bbc8-1 to bbc8-3 ran on scripts not yet committed, after commit
+f3f824b (marked ``f3f824b+`` in the table of runs); commit 1a4ce4b holds
+the scripts of bbc8-4, and commit 18bf659 those of bbc8-5.
+
 .. list-table::
    :header-rows: 1
 
@@ -219,3 +223,8 @@ out and the 337 copies folded, equal to the RTL: EQUIVALENT, exit 0, all
 2,291 compare points compared, in 116 s on 2 threads. The checker's hint
 ladder stopped at its budget on 31 points, and the proof closed without
 them.
+
+The layout picture of bbc8-5 (``layout_bbc8.png`` beside this record) was
+drawn by ``make LEVEL=bbc8 picture`` from the merged GDS, with Metal2 to
+Metal5, TopMetal1 and the SRAMs shown: the column of eight macros with its
+four 160 um channels, slightly west of the centre.

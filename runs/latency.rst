@@ -48,6 +48,41 @@ A few log lines of the final netlist's workload run::
     FIGURE latency_cycles 526
     FIGURE latency_spread_cycles 0
 
-The eight-channel build (tests/bench_ch8.sh, RTL only) measured 526 cycles
-on all eight channels as well. The servo run has a disabled channel and
-measures no latency on it; that channel is measured in the other runs.
+The servo run has a disabled channel and measures no latency on it; that
+channel is measured in the other runs.
+
+Eight-channel macro
+-------------------
+
+For ``bbc8`` we took the figures from the logs of the full sign-off run
+``bbc8-signoff-1`` (``signoff run signoff/bbc8.toml --record`` on commit
+878b394, the layout of run bbc8-5): the bench on the RTL, each run on its
+eight-channel case, and the gate-level runs on the synthesized and on the
+final netlist from three random start states and from all ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - runs that measure latency
+     - channels 0 to 7 (cycles)
+     - spread
+     - frame (cycles)
+   * - RTL
+     - workload, core_reset (before and after the reset), enable, errors,
+       lowlevel, ring_reset, servo
+     - 526 each
+     - 0
+     - 32
+   * - synthesized
+     - the same, four starts each
+     - 526 each (32 measurements a channel, 28 for channel 5)
+     - 0
+     - 32
+   * - final (routed)
+     - the same, four starts each
+     - 526 each (32 measurements a channel, 28 for channel 5)
+     - 0
+     - 32
+
+The servo case disables channel 5, which is measured in the other runs.

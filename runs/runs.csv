@@ -11,3 +11,10 @@ signoff-3,19aaadc,sign-off,0.181,0.000,0.052,2,0,1181178,64.7,make signoff from 
 release-1,0d6730e,sign-off,0.181,0.000,0.052,2,0,1181178,64.7,make release from a clean clone: SIGNOFF PASS under the release bars with the lock compared; own checks pass; routed netlist proved equal to the RTL; layout identical to signoff-2
 drc-extra-1,0d6730e,DRC (extra decks),,,,,0,,,the kit's six extra DRC decks and the main deck on the release layout by make drc-extra: 0 markers in 64 min
 release-2,98436c9,sign-off,0.181,0.000,0.052,2,0,1181178,64.7,make release from a clean clone of the last commit with content: SIGNOFF PASS and own checks pass; DEF identical to release-1
+bbc8-1,f3f824b+,global placement,-1.006,-27.587,-0.673,20,,,,bbc8 first placement: one column of eight SRAMs with 150 um channels; overflow at global route of the placed design; reset recovery path the worst
+bbc8-2,f3f824b+,final,0.387,0.000,0.078,54,0,,,routability-driven placement and 20% Metal3 reserve (overflow 1 at placement); first reset tree reworked by the repair; final shift reset slack 0.375
+bbc8-3,f3f824b+,final,0.606,0.000,0.060,1,0,,,160 um channels; reset tree held to routing; the ECO rebuilt it (final shift reset slack 1.048)
+bbc8-4,1a4ce4b,final,0.544,0.000,0.056,0,0,,,reset tree held through every stage with leaves of 6; sign-off run failed six checks on a net and a cell both named reset_tree_top
+bbc8-5,18bf659,final,0.544,0.000,0.056,0,0,1543907,64.8,top net of the reset tree renamed; the layout otherwise as bbc8-4
+bbc8-sig2,18bf659,sign-off,0.397,0.000,0.026,0,0,1543907,64.8,signoff run signoff/bbc8.toml on bbc8-5 without the function group: 24 passed; routed netlist proved equal to the RTL
+bbc8-signoff-1,878b394,sign-off,0.397,0.000,0.026,0,0,1543907,64.8,signoff run signoff/bbc8.toml --record on bbc8-5: SIGNOFF PASS (29 passed); record written

@@ -2,7 +2,8 @@ Baseband converter integration notes
 ====================================
 
 ``bbc`` is delivered as one flat hard macro of 1,937.28 x 1,220.94 um with
-six channels. It needs two clocks, two resets and one supply pair, and it
+six channels. A chip that needs eight channels takes ``bbc8`` instead, whose
+differences are in the section The eight-channel macro at the end. It needs two clocks, two resets and one supply pair, and it
 has no analog pins. These notes give what the chip needs to place, feed,
 clock, test and time it. The ports, ring packets and registers are in the
 interface note, and the reasons behind the numbers are in the plan.
@@ -328,8 +329,107 @@ Open for the chip
 
 - The kit's extra DRC decks are not part of the release run. A separate run
   of all six on the release layout found no marker (runs/drc_extra.rst,
-  run of 19:06 to 20:10).
+  run ``drc-extra-1``).
 - The block has fill cells in every free site, but no metal fill. Density
   and fill were not checked in the block and are left to the chip.
 - The chip's ring, sampler and formatter logic must meet the port budgets
   above, and its clock tree the insertion delays.
+
+The eight-channel macro
+-----------------------
+
+``bbc8`` is the same design at eight channels, a flat hard macro of
+2,215.20 x 1,394.82 um with its own LEF, Liberty and GDS cell names, so both
+macros can stand in one chip. Everything above holds for it except what this
+section gives. Its figures come from the release run ``bbc8-release-1``
+(runs/release.rst) and the own checks of that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer
+     - span along the edge
+   * - west
+     - ``clk_core``, ``smp_diode``, ``smp_valid``, ``smp_tick``,
+       ``rst_core_n``, ``smp_data[31:0]``
+     - Metal3
+     - y = 699 to 1,153 um
+   * - east
+     - ``sb_data[31:0]``, ``sb_tick``, ``sb_valid``
+     - Metal3
+     - y = 357 to 893 um
+   * - north
+     - ``scan_in[7:0]``, ``scan_out[7:0]``, ``ring_scan_out``, ``scan_en``,
+       ``test_mode``, ``ring_din[7:0]``, ``rst_ring_n``, ``clk_ring``,
+       ``ring_din_start``, ``ring_dout[7:0]``, ``ring_dout_start``,
+       ``ring_scan_in``
+     - Metal2
+     - x = 21 to 2,194 um
+   * - south
+     - none
+     -
+     -
+
+The abstract has the same form as that of ``bbc``: pins of 0.2 by 0.72 um
+on the die edge with their antenna areas, one obstruction over the whole
+die on Metal1 to TopMetal1, and no shape on TopVia2 or TopMetal2 (own
+TopMetal2 check). The rows stop at the same distances from the edges, and
+the same 10 um keep-out on the west, east and north edges is recommended.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``bbc8``
+   * - supply straps
+     - TopMetal1, 2.2 um wide, 75.6 um pitch a net, y = 10.7 to 1,384.1 um
+   * - VSS straps
+     - 29, the first at x = 24.02 um
+   * - VDD straps
+     - 29, the first at x = 61.82 um
+   * - static drop on the workload
+     - 0.155% on VDD (1.86 mV), 0.103% on VSS, so 2.85% of the 3% is left
+       to the chip
+   * - ``clk_core`` insertion, 13,524 registers
+     - slow 1.784 to 2.102 ns (skew 0.318 ns), fast 0.757 to 0.934 ns
+       (skew 0.177 ns); mean arrival 1.958 ns at slow and 0.785 ns at fast
+   * - ``clk_core`` insertion, 8 SRAMs
+     - slow 1.801 to 1.882 ns, fast 0.748 to 0.807 ns
+   * - ``clk_ring`` insertion, 178 registers
+     - slow 0.548 to 0.584 ns, fast 0.235 to 0.249 ns
+   * - port budgets
+     - those of ``bbc`` (same constraints); port register skew 0.120 ns
+       at slow
+   * - scan chains
+     - ``scan_in[k]`` to ``scan_out[k]``: 1,691 flops in chains 0, 2, 4
+       and 6, 1,690 in chains 1, 3, 5 and 7; ring chain 178 flops; eight
+       channel clock gates
+   * - SRAMs
+     - eight, tied off as in ``bbc``
+   * - latency
+     - 526 clk_core cycles on all eight channels, one word every 32 cycles
+       (runs/latency.rst)
+   * - power on the workload
+     - 151.2 mW at the typical corner, of which 26.8 mW is the clock
+       network, 27.5 mW the SRAMs and 0.019 mW leakage (an estimate, as
+       for ``bbc``)
+
+The reset assertion from ``rst_core_n`` reaches every reset pin with
+1.579 ns to spare against the 7 ns bound in shift, through the reset tree
+of the plan (section Reset tree).
+
+The views are built with ``LEVEL=bbc8`` under ``build/bbc8``:
+``make LEVEL=bbc8 gds`` gives ``build/bbc8/layout/final.gds``, and ``make
+LEVEL=bbc8 views`` gives ``bbc8.lef``, ``bbc8_slow.lib``,
+``bbc8_fast.lib``, ``bbc8.v``, ``bbc8.spef``, ``bbc8_func.sdc`` and
+``bbc8_shift.sdc`` in ``build/bbc8/views``, each written as for ``bbc``.
+The latency and clone records are ``runs/latency.rst`` and
+``runs/clones_bbc8.rst``.
+
+Open for the chip, beyond the items of ``bbc``: the kit's extra DRC decks
+on the ``bbc8`` layout are recorded in runs/drc_extra.rst, and the clock
+skew at the registers (0.365 ns in sign-off) is above the plan's aim of
+0.30 ns, which no limit of the specification sets.
+

@@ -130,3 +130,93 @@ From the run's notes, and what it does not cover:
 - The resets are timed by ``set_max_delay`` alone, with no port budget.
 - Four mutants survive (survivors 23, 31, 100 and 102), as in the design
   review.
+
+Release run bbc8-release-1
+==========================
+
+Release 1.1 adds the eight-channel macro ``bbc8``. We cloned commit 9628bd1
+into a fresh folder beside the working copy, with no build folder and an
+empty HOME, and ran ``make LEVEL=bbc8 release``. The target rebuilt
+synthesis, the layout and the views under ``build/bbc8``, proved the routed
+netlist equal to the RTL, ran ``signoff run signoff/bbc8.toml --release``
+and then the project's own checks. It took 1,225 s on 8 threads (CPUs 7 to
+14), beside the extra DRC decks on 7 other cores.
+
+The verdict, as the command printed it (groups abridged)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  bench        14 of 14 items passed, 34 s
+    PASS  coverage     3 of 3 items passed, 196 s
+    PASS  slack        42 of 42 items passed, 245 s
+    PASS  clocks       16 of 16 items passed, 388 s
+    PASS  gatesim      20 of 20 items passed, 445 s
+    PASS  mutants      2 of 2 items passed, 476 s
+    PASS  equiv        6 of 6 items passed, 488 s
+    PASS  ir           2 of 2 items passed, 654 s
+    PASS  rtl          7 of 7 items passed, 794 s
+    PASS  lvs          10 of 10 items passed, 871 s
+    PASS  drc          3 of 3 items passed, 915 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS bbc8: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    == scan_shift passed (7 s)
+    == xcheck_rtl passed (0 s)
+    == xcheck_netlist passed (1 s)
+    == topmetal2 passed (7 s)
+    == clocks passed (75 s)
+    OWN CHECKS PASS
+
+Every figure was within the record check's bounds of the ``bbc8`` rows of
+``runs/signoff.csv``, which the run ``bbc8-signoff-1`` had written. The
+rebuilt netlists, DEF and views are byte for byte those of the working
+layout of run bbc8-5, and KLayout's layout comparison found the two GDS
+files equal in every cell and shape, so the extra DRC decks that ran on
+that layout ran on the release layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, func, slow / typical / fast
+     - 0.397 / 2.386 / 2.938 ns
+   * - setup slack, shift, slow (the reset from its pin)
+     - 1.579 ns
+   * - recovery of the synchronized reset, func, slow
+     - 2.125 ns
+   * - hold slack, func, fast / typical / slow
+     - 0.026 / 0.062 / 0.149 ns
+   * - clk_core mean arrival and skew at the registers (slow)
+     - 1.958 ns, 0.365 ns
+   * - port skew, clock-pin slew
+     - 0.120 ns, 58 ps
+   * - power on the workload (typical, estimate)
+     - 151.2 mW (26.8 mW clock, 27.5 mW SRAMs)
+   * - static IR drop
+     - 0.155% (1.86 mV) on VDD, 0.103% on VSS
+   * - DRC (main deck), router violations, LVS
+     - 0 markers, 0 violations, every pin on its net
+   * - cells (synthesized, sized by the size check), utilization
+     - 73,478, 69,797, 64.8%
+   * - die area (goal 3,089,500 to 3,090,100 um2, locked band 3,010,000 to
+       3,140,000 um2)
+     - 3,089,805 um2
+   * - lines and branches covered
+     - 99.4%, 98.2%
+   * - mutants caught (all, control)
+     - 27 of 30, 18 of 20
+
+``make LEVEL=bbc8 equiv-final`` proved the routed netlist, fill cells left
+out and the 337 copies folded, equal to the RTL: EQUIVALENT, exit 0, with
+all 2,291 compare points compared. The sign-off command's own RTL
+comparison reports "not a full proof: 545 of 43446 compare points rest on
+20000 random cycles", on the lane products as at six channels; the proof of
+the routed netlist covers them.
+
+Left out or estimated, as for ``bbc``: the kit's extra DRC rules and
+density (run separately, ``runs/drc_extra.rst``); a static drop with every
+TopMetal1 pin shape of VDD (29) and VSS (29) as an ideal source; power at
+the typical corner without glitches, the SRAMs' share from their Liberty
+model; nominal parasitic rules; logic compared with ``scan_en`` at 0; the
+resets timed by ``set_max_delay`` alone. Five mutants survive (survivors 1,
+27, 31, 99 and 107), as in the design review.

@@ -220,3 +220,33 @@ the typical corner without glitches, the SRAMs' share from their Liberty
 model; nominal parasitic rules; logic compared with ``scan_en`` at 0; the
 resets timed by ``set_max_delay`` alone. Five mutants survive (survivors 1,
 27, 31, 99 and 107), as in the design review.
+
+Release run release-3
+=====================
+
+Release 1.1 keeps ``bbc`` as released. We cloned commit 9628bd1, which
+holds every source and script of release 1.1, into a fresh folder with no
+build folder and an empty HOME, and ran ``make release`` for the
+six-channel level. It took 866 s on 8 threads::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  bench        14 of 14 items passed, 30 s
+    PASS  slack        42 of 42 items passed, 131 s
+    PASS  gatesim      20 of 20 items passed, 314 s
+    PASS  mutants      2 of 2 items passed, 342 s
+    PASS  equiv        6 of 6 items passed, 349 s
+    PASS  rtl          7 of 7 items passed, 572 s
+    PASS  lvs          10 of 10 items passed, 626 s
+    PASS  drc          3 of 3 items passed, 638 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS bbc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    OWN CHECKS PASS
+
+The synthesized, placed and final netlists, the placed and final DEF and
+all seven views are byte for byte those of release 1.0, and KLayout's layout
+comparison found the GDS equal to that of release-1 in every cell and
+shape. The changes since release 1.0 (the top's module name chosen by a
+define, the level settings, the reset tree and the level-aware make targets)
+leave the six-channel build unchanged. Later commits change only records
+and documents.

@@ -18,3 +18,5 @@ bbc8-4,1a4ce4b,final,0.544,0.000,0.056,0,0,,,reset tree held through every stage
 bbc8-5,18bf659,final,0.544,0.000,0.056,0,0,1543907,64.8,top net of the reset tree renamed; the layout otherwise as bbc8-4
 bbc8-sig2,18bf659,sign-off,0.397,0.000,0.026,0,0,1543907,64.8,signoff run signoff/bbc8.toml on bbc8-5 without the function group: 24 passed; routed netlist proved equal to the RTL
 bbc8-signoff-1,878b394,sign-off,0.397,0.000,0.026,0,0,1543907,64.8,signoff run signoff/bbc8.toml --record on bbc8-5: SIGNOFF PASS (29 passed); record written
+bbc8-release-1,9628bd1,sign-off,0.397,0.000,0.026,0,0,1543907,64.8,make LEVEL=bbc8 release from a clean clone: SIGNOFF PASS under the release bars with the record compared; own checks pass; routed netlist proved equal to the RTL; layout identical to bbc8-5
+release-3,9628bd1,sign-off,0.181,0.000,0.052,2,0,1181178,64.7,make release of bbc from a clean clone of release 1.1: SIGNOFF PASS and own checks pass; netlists DEF and views identical to release 1.0

@@ -429,7 +429,9 @@ The latency and clone records are ``runs/latency.rst`` and
 ``runs/clones_bbc8.rst``.
 
 Open for the chip, beyond the items of ``bbc``: the kit's extra DRC decks
-on the ``bbc8`` layout are recorded in runs/drc_extra.rst, and the clock
+found no marker on the ``bbc8`` release layout (runs/drc_extra.rst, run
+``drc-extra-bbc8-1``), and density and fill are left to the chip as for
+``bbc``. The clock
 skew at the registers (0.365 ns in sign-off) is above the plan's aim of
 0.30 ns, which no limit of the specification sets.
 

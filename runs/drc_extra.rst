@@ -75,3 +75,47 @@ four extra decks at a time beside the main deck on six cores.
 
 No marker was found, so the layout scripts and the release layout stay as
 they are. Density was not checked.
+
+Eight-channel macro (run drc-extra-bbc8-1)
+------------------------------------------
+
+``make LEVEL=bbc8 drc-extra`` ran the same decks on the layout of
+``build/bbc8``, whose netlists, DEF and views are byte for byte those of the
+release run ``bbc8-release-1`` and whose GDS KLayout's comparison found
+equal to it in every cell and shape. It ran on seven cores (CPUs 0 to 6)
+beside the release runs, from 23:44 to 01:18, 5,598 s in all.
+
+.. code-block:: text
+
+    PASS  drc          3 of 3 items passed, 5598 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+            note: density was not checked
+    SIGNOFF PARTIAL bbc8_extra (not signed off): 1 passed; not run: lock, design, ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - deck
+     - ended after
+     - markers
+   * - main deck (front end, back end, wells; 862 rules with the extra decks)
+     - 1,146 to 1,598 s
+     - 0 counted
+   * - extra1, extra2
+     - 743 s, 996 s
+     - 0
+   * - extra5, extra3
+     - 2,124 s, 2,383 s
+     - 0
+   * - extra4
+     - 3,874 s
+     - 0
+   * - extra0
+     - 5,385 s
+     - 0
+
+The well tables wrote 1,548 NW.b1 markers, every one inside the footprint
+of one of the eight SRAMs (checked against the macros' places in the DEF),
+as on the six-channel layout. The command reads the kit's SRAM as a black
+box and does not count them. No marker was found, so the ``bbc8`` layout
+stays as released. Density was not checked.

@@ -20,3 +20,4 @@ bbc8-sig2,18bf659,sign-off,0.397,0.000,0.026,0,0,1543907,64.8,signoff run signof
 bbc8-signoff-1,878b394,sign-off,0.397,0.000,0.026,0,0,1543907,64.8,signoff run signoff/bbc8.toml --record on bbc8-5: SIGNOFF PASS (29 passed); record written
 bbc8-release-1,9628bd1,sign-off,0.397,0.000,0.026,0,0,1543907,64.8,make LEVEL=bbc8 release from a clean clone: SIGNOFF PASS under the release bars with the record compared; own checks pass; routed netlist proved equal to the RTL; layout identical to bbc8-5
 release-3,9628bd1,sign-off,0.181,0.000,0.052,2,0,1181178,64.7,make release of bbc from a clean clone of release 1.1: SIGNOFF PASS and own checks pass; netlists DEF and views identical to release 1.0
+drc-extra-bbc8-1,9628bd1,DRC (extra decks),,,,,0,,,the kit's six extra DRC decks and the main deck on the bbc8 release layout by make LEVEL=bbc8 drc-extra: 0 markers in 93 min

@@ -80,8 +80,9 @@ max = 650
 figure = "bench_max_latency_spread_cycles"  # latency difference between channels
 max = 0
 
-# Outline fixed at RTL freeze: die 1,937.28 x 1,220.94 um (1.6:1 at 54% starting utilization)
+# Outline: die 1,937.28 x 1,220.94 um (1.6:1 at 54% starting utilization),
+# fixed at the RTL freeze of release 1.0. A later freeze fixes the outline
+# anew at 1.6:1 and 54% of its own synthesis; the die may shrink, never grow.
 [[goal]]
 figure = "die_area_um2"
-min = 2365000
 max = 2365600

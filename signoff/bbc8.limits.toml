@@ -81,11 +81,10 @@ max = 650
 figure = "bench_max_latency_spread_cycles"  # latency difference between channels
 max = 0
 
-# Outline: 1.6:1 at 54% starting utilization of the eight-channel synthesis
-# (about 1.62 mm2 of cells and macros). The band is what 54% +/- 0.5 points
-# of 1.605 to 1.630 mm2 gives with the six-channel die margins; it narrows to
-# the fixed outline once the floorplan fixes it.
+# Outline: die 2,215.20 x 1,394.82 um (1.6:1 at 54% starting utilization of
+# the eight-channel synthesis), fixed for release 1.1. A later freeze fixes
+# the outline anew at 1.6:1 and 54% of its own synthesis; the die may shrink,
+# never grow.
 [[goal]]
 figure = "die_area_um2"
-min = 3010000
-max = 3140000
+max = 3090100

@@ -29,6 +29,17 @@ for case in "$work"/cases/*; do
     echo "PASS tests/cases/$name"
 done
 
+# every case folder is the model's, but for the schedule checker's tables
+for case in tests/cases/*; do
+    name=$(basename "$case")
+    [ "$name" = schedule ] && continue
+    [ -d "$work/cases/$name" ] || {
+        echo "FAIL tests/cases/$name is not written by the model"
+        exit 1
+    }
+done
+echo "PASS no case folder outside the model's"
+
 # the event check must reject a mask that compares every bit
 if (cd model && python3 -c '
 import make_cases

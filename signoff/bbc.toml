@@ -9,6 +9,16 @@ gds = "build/flow/layout/final.gds"
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 
+# Release 1.2 recovers area and power against release 1.1 (1,181,180 um2 and 117.7 mW):
+# placed standard cells at least 10% and workload power at least 5% lower.
+[[goal]]
+figure = "cell_area_um2"
+max = 1063060
+
+[[goal]]
+figure = "power_mw"
+max = 111.8
+
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 

@@ -15,6 +15,16 @@ figure = "die_area_um2"
 min = 3089500
 max = 3090100
 
+# Release 1.2 recovers area and power against release 1.1 (1,543,910 um2 and 151.2 mW):
+# placed standard cells at least 10% and workload power at least 5% lower.
+[[goal]]
+figure = "cell_area_um2"
+max = 1389519
+
+[[goal]]
+figure = "power_mw"
+max = 143.6
+
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 

@@ -4,6 +4,7 @@
     "rtl/bbc_sync.sv",
     "rtl/bbc_reset_sync.sv",
     "rtl/bbc_clock_gate.sv",
+    "rtl/bbc_bank_gate.sv",
     "rtl/bbc_sram_64x64.sv",
     "rtl/bbc_input.sv",
     "rtl/bbc_nco.sv",

@@ -100,6 +100,7 @@ module bbc #(
   bbc_regs #(.CHANNELS(CHANNELS)) u_regs (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .request          (request),
     .request_write    (request_write),
     .request_address  (request_address),
@@ -170,6 +171,7 @@ module bbc #(
       .clk           (clk_core),
       .clk_gated     (channel_clk[c]),
       .rst_n         (core_rst_n),
+      .scan_en       (scan_en),
       .word_slot     (word_slot),
       .frame_tick    (frame_tick),
       .enable        (cfg_enable[c]),
@@ -188,6 +190,7 @@ module bbc #(
   bbc_mixer #(.CHANNELS(H)) u_mixer_west (
     .clk         (clk_core),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .word_data   (word_data),
     .word_cycle  (frame_cycle[1:0]),
     .framed      (framed),
@@ -202,6 +205,7 @@ module bbc #(
   bbc_mixer #(.CHANNELS(H)) u_mixer_east (
     .clk         (clk_core),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .word_data   (word_data),
     .word_cycle  (frame_cycle[1:0]),
     .framed      (framed),
@@ -255,6 +259,7 @@ module bbc #(
   bbc_schedule #(.CHANNELS(CHANNELS)) u_schedule (
     .clk                (clk_core),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .framed             (framed),
     .frame_cycle        (frame_cycle),
     .frame_tick         (frame_tick),
@@ -308,6 +313,7 @@ module bbc #(
     bbc_filter_group u_group (
       .clk                (clk_core),
       .rst_n              (core_rst_n),
+      .scan_en            (scan_en),
       .mix_i_a            (mix_i[16*g +: 16]),
       .mix_q_a            (mix_q[16*g +: 16]),
       .mix_i_b            (mix_i[16*(g+H) +: 16]),
@@ -363,6 +369,7 @@ module bbc #(
   bbc_sideband #(.CHANNELS(H)) u_sideband_west (
     .clk           (clk_core),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .clk_gated     (channel_clk[H-1:0]),
     .eng_i         (eng_i[16*H-1:0]),
     .eng_h         (eng_h[16*H-1:0]),
@@ -385,6 +392,7 @@ module bbc #(
   bbc_sideband #(.CHANNELS(H)) u_sideband_east (
     .clk           (clk_core),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .clk_gated     (channel_clk[CHANNELS-1:H]),
     .eng_i         (eng_i[16*CHANNELS-1:16*H]),
     .eng_h         (eng_h[16*CHANNELS-1:16*H]),

@@ -2,6 +2,7 @@
 module bbc_filter_group (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [15:0] mix_i_a,
   input  logic [15:0] mix_q_a,
@@ -122,29 +123,76 @@ module bbc_filter_group (
   logic [63:0] pin2_a;
   logic [63:0] pin2_b;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic clk_pin01_a;
+  logic clk_pin01_b;
+  logic clk_pin2_a;
+  logic clk_pin2_b;
+
+  bbc_bank_gate u_pin01_a_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .load        (load01_a),
+    .test_enable (scan_en),
+    .clk_gated   (clk_pin01_a)
+  );
+
+  bbc_bank_gate u_pin01_b_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .load        (load01_b),
+    .test_enable (scan_en),
+    .clk_gated   (clk_pin01_b)
+  );
+
+  bbc_bank_gate u_pin2_a_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .load        (load2_a),
+    .test_enable (scan_en),
+    .clk_gated   (clk_pin2_a)
+  );
+
+  bbc_bank_gate u_pin2_b_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .load        (load2_b),
+    .test_enable (scan_en),
+    .clk_gated   (clk_pin2_b)
+  );
+
+  always_ff @(posedge clk_pin01_a or negedge rst_n) begin
     if (!rst_n) begin
       pin01_a[0] <= '0;
       pin01_a[1] <= '0;
+    end else begin
+      pin01_a[0] <= data_a[31:0];
+      pin01_a[1] <= data_a[63:32];
+    end
+  end
+
+  always_ff @(posedge clk_pin01_b or negedge rst_n) begin
+    if (!rst_n) begin
       pin01_b[0] <= '0;
       pin01_b[1] <= '0;
+    end else begin
+      pin01_b[0] <= data_b[31:0];
+      pin01_b[1] <= data_b[63:32];
+    end
+  end
+
+  always_ff @(posedge clk_pin2_a or negedge rst_n) begin
+    if (!rst_n) begin
       pin2_a <= '0;
+    end else begin
+      pin2_a <= data_a;
+    end
+  end
+
+  always_ff @(posedge clk_pin2_b or negedge rst_n) begin
+    if (!rst_n) begin
       pin2_b <= '0;
     end else begin
-      if (load01_a) begin
-        pin01_a[0] <= data_a[31:0];
-        pin01_a[1] <= data_a[63:32];
-      end
-      if (load01_b) begin
-        pin01_b[0] <= data_b[31:0];
-        pin01_b[1] <= data_b[63:32];
-      end
-      if (load2_a) begin
-        pin2_a <= data_a;
-      end
-      if (load2_b) begin
-        pin2_b <= data_b;
-      end
+      pin2_b <= data_b;
     end
   end
 
@@ -204,25 +252,66 @@ module bbc_filter_group (
       if (!rst_n) begin
         mouth_a <= '0;
         mouth_b <= '0;
-        mouth_mix <= '0;
-        centre_new <= '0;
-        centre_old <= '0;
         lane2_q <= '0;
-        eng_i <= '0;
       end else begin
         mouth_a <= pin01_a[lane];
         mouth_b <= pin01_b[lane];
         lane2_q <= result2[32*lane+16 +: 16];
-        if (mix_strobe) begin
-          mouth_mix <= mixed[32*lane +: 32];
-        end
-        if (centre_shift) begin
-          centre_new <= mouth_mix;
-          centre_old <= centre_new;
-        end
-        if (engi_load) begin
-          eng_i <= engi_select ? mouth_b[15:0] : mouth_a[15:0];
-        end
+      end
+    end
+
+    // BANKS LOADED BY THE SCHEDULE
+    logic clk_mix;
+    logic clk_centre;
+    logic clk_eng_i;
+
+    bbc_bank_gate u_mix_gate (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .load        (mix_strobe),
+      .test_enable (scan_en),
+      .clk_gated   (clk_mix)
+    );
+
+    bbc_bank_gate u_centre_gate (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .load        (centre_shift),
+      .test_enable (scan_en),
+      .clk_gated   (clk_centre)
+    );
+
+    bbc_bank_gate u_eng_i_gate (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .load        (engi_load),
+      .test_enable (scan_en),
+      .clk_gated   (clk_eng_i)
+    );
+
+    always_ff @(posedge clk_mix or negedge rst_n) begin
+      if (!rst_n) begin
+        mouth_mix <= '0;
+      end else begin
+        mouth_mix <= mixed[32*lane +: 32];
+      end
+    end
+
+    always_ff @(posedge clk_centre or negedge rst_n) begin
+      if (!rst_n) begin
+        centre_new <= '0;
+        centre_old <= '0;
+      end else begin
+        centre_new <= mouth_mix;
+        centre_old <= centre_new;
+      end
+    end
+
+    always_ff @(posedge clk_eng_i or negedge rst_n) begin
+      if (!rst_n) begin
+        eng_i <= '0;
+      end else begin
+        eng_i <= engi_select ? mouth_b[15:0] : mouth_a[15:0];
       end
     end
 
@@ -248,6 +337,7 @@ module bbc_filter_group (
     ) u_lane (
       .clk       (clk),
       .rst_n     (rst_n),
+      .scan_en   (scan_en),
       .op        (op),
       .first     (first),
       .last      (last),
@@ -334,6 +424,7 @@ module bbc_filter_group (
   ) u_lane2 (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .op        (op2),
     .first     (first2),
     .last      (last2),

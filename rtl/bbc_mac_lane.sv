@@ -5,6 +5,7 @@ module bbc_mac_lane #(
 ) (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              scan_en,
 
   input  logic                              op,
   input  logic                              first,
@@ -86,7 +87,7 @@ module bbc_mac_lane #(
 
   // ACCUMULATE
   // The centre tap of 0.5 enters as centre << 12 when an output starts.
-  logic signed [35:0]        accumulator [COMPONENTS];
+  logic signed [35:0]        sums [COMPONENTS];
   logic signed [35:0]        base;
   logic                      round_3;
   logic                      sub_3;
@@ -95,28 +96,43 @@ module bbc_mac_lane #(
   always_comb begin
     base = centre_select_2 ? (36'($signed(centre_2)) <<< 12) : '0;
     for (int index = 0; index < COMPONENTS; index++) begin
-      base = base | (read_select_2[index] ? accumulator[index] : '0);
+      base = base | (read_select_2[index] ? sums[index] : '0);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int index = 0; index < COMPONENTS; index++) begin
-        accumulator[index] <= '0;
-      end
       round_3 <= 1'b0;
       sub_3 <= 1'b0;
       select_3 <= '0;
     end else begin
-      for (int index = 0; index < COMPONENTS; index++) begin
-        if (op_2 && write_select_2[index]) begin
-          accumulator[index] <= base + 36'(product);
-        end
-      end
       round_3 <= op_2 && last_2;
       sub_3 <= sub_2;
       select_3 <= write_select_2;
     end
+  end
+
+  for (genvar component = 0; component < COMPONENTS; component++) begin : g_accumulator
+    logic               clk_accumulator;
+    logic signed [35:0] accumulator;
+
+    bbc_bank_gate u_gate (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .load        (op_2 && write_select_2[component]),
+      .test_enable (scan_en),
+      .clk_gated   (clk_accumulator)
+    );
+
+    always_ff @(posedge clk_accumulator or negedge rst_n) begin
+      if (!rst_n) begin
+        accumulator <= '0;
+      end else begin
+        accumulator <= base + 36'(product);
+      end
+    end
+
+    assign sums[component] = accumulator;
   end
 
   // ROUND AND SATURATE
@@ -128,7 +144,7 @@ module bbc_mac_lane #(
   always_comb begin
     total = '0;
     for (int index = 0; index < COMPONENTS; index++) begin
-      total = total | (select_3[index] ? accumulator[index] : '0);
+      total = total | (select_3[index] ? sums[index] : '0);
     end
   end
   assign rounded = 24'($signed(total[35:13])) + $signed({23'd0, total[12]});
@@ -143,24 +159,45 @@ module bbc_mac_lane #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      result <= '0;
-    end else begin
-      for (int index = 0; index < COMPONENTS; index++) begin
-        if (round_3 && !(HILBERT && sub_3) && select_3[index]) begin
-          result[16*index +: 16] <= saturated;
-        end
+  for (genvar component = 0; component < COMPONENTS; component++) begin : g_result
+    logic        clk_result;
+    logic [15:0] lane_result;
+
+    bbc_bank_gate u_gate (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .load        (round_3 && !(HILBERT && sub_3) && select_3[component]),
+      .test_enable (scan_en),
+      .clk_gated   (clk_result)
+    );
+
+    always_ff @(posedge clk_result or negedge rst_n) begin
+      if (!rst_n) begin
+        lane_result <= '0;
+      end else begin
+        lane_result <= saturated;
       end
     end
+
+    assign result[16*component +: 16] = lane_result;
   end
 
   // Only lanes 0 and 1 run the Hilbert filter, whose output goes straight to the sideband units.
   if (HILBERT) begin : g_hilbert
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic clk_hilbert;
+
+    bbc_bank_gate u_gate (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .load        (round_3 && sub_3),
+      .test_enable (scan_en),
+      .clk_gated   (clk_hilbert)
+    );
+
+    always_ff @(posedge clk_hilbert or negedge rst_n) begin
       if (!rst_n) begin
         hilbert <= '0;
-      end else if (round_3 && sub_3) begin
+      end else begin
         hilbert <= saturated;
       end
     end

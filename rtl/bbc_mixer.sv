@@ -4,6 +4,7 @@ module bbc_mixer #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
 
   input  logic [31:0]              word_data,
   input  logic [1:0]               word_cycle,     // frame cycle modulo 4
@@ -29,22 +30,36 @@ module bbc_mixer #(
 
   assign word_slot = framed && (word_cycle == 2'd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic clk_sample;
+
+  bbc_bank_gate u_sample_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .load        (word_slot),
+    .test_enable (scan_en),
+    .clk_gated   (clk_sample)
+  );
+
+  always_ff @(posedge clk_sample or negedge rst_n) begin
     if (!rst_n) begin
       sample <= '0;
-      word_valid <= 1'b0;
     end else begin
-      if (word_slot) begin
-        for (int j = 0; j < CHANNELS; j++) begin
-          case (if_select[2*j +: 2])
-            2'd0: sample[8*j +: 8] <= word_data[7:0];
-            2'd1: sample[8*j +: 8] <= word_data[15:8];
-            2'd2: sample[8*j +: 8] <= word_data[23:16];
-            default: sample[8*j +: 8] <= word_data[31:24];
-          endcase
-        end
-        word_valid <= 1'b1;
+      for (int j = 0; j < CHANNELS; j++) begin
+        case (if_select[2*j +: 2])
+          2'd0: sample[8*j +: 8] <= word_data[7:0];
+          2'd1: sample[8*j +: 8] <= word_data[15:8];
+          2'd2: sample[8*j +: 8] <= word_data[23:16];
+          default: sample[8*j +: 8] <= word_data[31:24];
+        endcase
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_valid <= 1'b0;
+    end else if (word_slot) begin
+      word_valid <= 1'b1;
     end
   end
 
@@ -180,37 +195,75 @@ module bbc_mixer #(
   assign rounded_q = (18'(s3_q_high) <<< 5) + 18'(s3_q_low) + 18'sd2;
   assign write = s3_valid && (s3_channel == 2'(LAST));
 
-  logic [16*LAST-1:0] staged_i;
-  logic [16*LAST-1:0] staged_q;
+  // STAGING AND PRODUCER REGISTERS
+  // All channels of a word are written together at the end of frame cycle
+  // 4k+7, the last one straight from the adder.
+  for (genvar j = 0; j < CHANNELS; j++) begin : g_channel
+    logic        clk_mix;
+    logic [15:0] out_i;
+    logic [15:0] out_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      staged_i <= '0;
-      staged_q <= '0;
-    end else begin
-      for (int j = 0; j < LAST; j++) begin
-        if (s3_valid && s3_channel == 2'(j)) begin
-          staged_i[16*j +: 16] <= rounded_i[17:2];
-          staged_q[16*j +: 16] <= rounded_q[17:2];
+    bbc_bank_gate u_mix_gate (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .load        (write),
+      .test_enable (scan_en),
+      .clk_gated   (clk_mix)
+    );
+
+    if (j == LAST) begin : g_last
+      always_ff @(posedge clk_mix or negedge rst_n) begin
+        if (!rst_n) begin
+          out_i <= '0;
+          out_q <= '0;
+        end else begin
+          out_i <= rounded_i[17:2];
+          out_q <= rounded_q[17:2];
+        end
+      end
+    end else begin : g_staged
+      logic        clk_staged;
+      logic [15:0] staged_i;
+      logic [15:0] staged_q;
+
+      bbc_bank_gate u_staged_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .load        (s3_valid && s3_channel == 2'(j)),
+        .test_enable (scan_en),
+        .clk_gated   (clk_staged)
+      );
+
+      always_ff @(posedge clk_staged or negedge rst_n) begin
+        if (!rst_n) begin
+          staged_i <= '0;
+          staged_q <= '0;
+        end else begin
+          staged_i <= rounded_i[17:2];
+          staged_q <= rounded_q[17:2];
+        end
+      end
+
+      always_ff @(posedge clk_mix or negedge rst_n) begin
+        if (!rst_n) begin
+          out_i <= '0;
+          out_q <= '0;
+        end else begin
+          out_i <= staged_i;
+          out_q <= staged_q;
         end
       end
     end
+
+    assign mix_i[16*j +: 16] = out_i;
+    assign mix_q[16*j +: 16] = out_q;
   end
 
-  // PRODUCER REGISTERS
-  // All channels of a word are written together at the end of frame cycle
-  // 4k+7, the last one straight from the adder.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mix_i <= '0;
-      mix_q <= '0;
       mix_strobe <= 1'b0;
     end else begin
       mix_strobe <= write;
-      if (write) begin
-        mix_i <= {rounded_i[17:2], staged_i};
-        mix_q <= {rounded_q[17:2], staged_q};
-      end
     end
   end
 

@@ -3,6 +3,7 @@ module bbc_nco (
   input  logic        clk,
   input  logic        clk_gated,      // channel clock, runs only when clock_request is high
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        word_slot,      // input word in word_data, once framed
   input  logic        frame_tick,
@@ -48,9 +49,9 @@ module bbc_nco (
   end
 
   // ACCUMULATOR
-  // The channel gate also opens for the sideband unit, so these registers
-  // keep their own update conditions. A restart at a tick word happens
-  // whether the channel is enabled or not.
+  // The channel gate also opens for the sideband unit, so each bank takes
+  // a second gate on the channel clock with its own load condition. A
+  // restart at a tick word happens whether the channel is enabled or not.
   logic [31:0] phase;
   logic [31:0] step_active;
   logic [16:0] low_sum;
@@ -70,18 +71,42 @@ module bbc_nco (
     end
   end
 
-  always_ff @(posedge clk_gated or negedge rst_n) begin
+  // BANK GATES
+  logic clk_phase;
+  logic clk_step;
+
+  bbc_bank_gate u_phase_gate (
+    .clk         (clk_gated),
+    .rst_n       (rst_n),
+    .load        (advance || restart),
+    .test_enable (scan_en),
+    .clk_gated   (clk_phase)
+  );
+
+  bbc_bank_gate u_step_gate (
+    .clk         (clk_gated),
+    .rst_n       (rst_n),
+    .load        (restart),
+    .test_enable (scan_en),
+    .clk_gated   (clk_step)
+  );
+
+  always_ff @(posedge clk_phase or negedge rst_n) begin
     if (!rst_n) begin
       phase <= '0;
+    end else if (restart) begin
+      phase <= '0;
+    end else begin
+      phase[15:0] <= low_sum[15:0];
+      phase[31:16] <= phase[31:16] + step_active[31:16] + 16'(carry_ahead);
+    end
+  end
+
+  always_ff @(posedge clk_step or negedge rst_n) begin
+    if (!rst_n) begin
       step_active <= '0;
     end else begin
-      if (restart) begin
-        phase <= '0;
-        step_active <= step;
-      end else if (advance) begin
-        phase[15:0] <= low_sum[15:0];
-        phase[31:16] <= phase[31:16] + step_active[31:16] + 16'(carry_ahead);
-      end
+      step_active <= step;
     end
   end
 

@@ -4,6 +4,7 @@ module bbc_regs #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic                    request,
   input  logic                    request_write,
   input  logic [7:0]              request_address,
@@ -121,31 +122,65 @@ module bbc_regs #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int c = 0; c < CHANNELS; c++) begin
-        cfg_step[32*c +: 32] <= 32'd0;
         cfg_if_sel[2*c +: 2] <= 2'(c % 4);
         cfg_enable[c]        <= 1'b1;
         cfg_step_write[c]    <= 1'b0;
       end
-      for (int s = 0; s < SIDEBANDS; s++) begin
-        cfg_target[8*s +: 8] <= TARGET_RESET;
-      end
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
         cfg_step_write[c] <= write_strobe && address == 8'(c);
-        if (write_strobe && address == 8'(c)) begin
-          cfg_step[32*c +: 32] <= data[31:0];
-        end
         if (write_strobe && address == 8'(8 + c)) begin
           cfg_if_sel[2*c +: 2] <= data[1:0];
           cfg_enable[c]        <= data[2];
         end
       end
-      for (int s = 0; s < SIDEBANDS; s++) begin
-        if (write_strobe && address == 8'(16 + s)) begin
-          cfg_target[8*s +: 8] <= data[7:0];
-        end
+    end
+  end
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_step
+    logic        clk_step;
+    logic [31:0] cfg_step_q;
+
+    bbc_bank_gate u_gate (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .load        (write_strobe && address == 8'(c)),
+      .test_enable (scan_en),
+      .clk_gated   (clk_step)
+    );
+
+    always_ff @(posedge clk_step or negedge rst_n) begin
+      if (!rst_n) begin
+        cfg_step_q <= 32'd0;
+      end else begin
+        cfg_step_q <= data[31:0];
       end
     end
+
+    assign cfg_step[32*c +: 32] = cfg_step_q;
+  end
+
+  for (genvar s = 0; s < SIDEBANDS; s++) begin : g_target
+    logic       clk_target;
+    logic [7:0] cfg_target_q;
+
+    bbc_bank_gate u_gate (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .load        (write_strobe && address == 8'(16 + s)),
+      .test_enable (scan_en),
+      .clk_gated   (clk_target)
+    );
+
+    always_ff @(posedge clk_target or negedge rst_n) begin
+      if (!rst_n) begin
+        cfg_target_q <= TARGET_RESET;
+      end else begin
+        cfg_target_q <= data[7:0];
+      end
+    end
+
+    assign cfg_target[8*s +: 8] = cfg_target_q;
   end
 
   // EVENT COUNTERS

@@ -4,6 +4,7 @@ module bbc_schedule #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        framed,
   input  logic [4:0]  frame_cycle,
@@ -222,14 +223,24 @@ module bbc_schedule #(
   logic [5:0]        frames_seen;
   logic              flag_load;
 
+  logic              clk_flags;
+
   assign flag_load = framed && frame_cycle == 5'(SCHEDULE_STROBE_ROW);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  bbc_bank_gate u_flag_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .load        (framed && frame_cycle == 5'd0),
+    .test_enable (scan_en),
+    .clk_gated   (clk_flags)
+  );
+
+  always_ff @(posedge clk_flags or negedge rst_n) begin
     if (!rst_n) begin
       tick_line <= '0;
       diode_line <= '0;
       frames_seen <= '0;
-    end else if (framed && frame_cycle == 5'd0) begin
+    end else begin
       tick_line <= {tick_line[FLAG_TAP-1:0], frame_tick};
       diode_line <= {diode_line[FLAG_TAP-1:0], frame_diode};
       if (frames_seen != 6'd63) begin

@@ -4,6 +4,7 @@ module bbc_sideband #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
   input  logic [CHANNELS-1:0]      clk_gated,      // channel clocks, each runs only when its clock_request is high
 
   input  logic [16*CHANNELS-1:0]   eng_i,
@@ -119,25 +120,81 @@ module bbc_sideband #(
 
     assign clock_request[c] = run || settle || snapshot;
 
+    // BANK CLOCKS
+    logic clk_engine;      // eng_strobe
+    logic clk_word;        // s2_strobe
+    logic clk_step;        // run
+    logic clk_servo;       // settle
+    logic clk_snapshot;    // snapshot
+
+    bbc_bank_gate u_engine_gate (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .load        (eng_strobe),
+      .test_enable (scan_en),
+      .clk_gated   (clk_engine)
+    );
+
+    bbc_bank_gate u_word_gate (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .load        (s2_strobe),
+      .test_enable (scan_en),
+      .clk_gated   (clk_word)
+    );
+
+    // The servo, sum and snapshot banks are gated from the channel clock,
+    // which runs in every run, settle and snapshot cycle, so their gates idle
+    // with it. The snapshot takes the sums in the cycle that clears them, so
+    // both sit below the same channel gate to keep their clock skew small.
+    bbc_bank_gate u_step_gate (
+      .clk         (clk_gated[c]),
+      .rst_n       (rst_n),
+      .load        (run),
+      .test_enable (scan_en),
+      .clk_gated   (clk_step)
+    );
+
+    bbc_bank_gate u_servo_gate (
+      .clk         (clk_gated[c]),
+      .rst_n       (rst_n),
+      .load        (settle),
+      .test_enable (scan_en),
+      .clk_gated   (clk_servo)
+    );
+
+    bbc_bank_gate u_snapshot_gate (
+      .clk         (clk_gated[c]),
+      .rst_n       (rst_n),
+      .load        (snapshot),
+      .test_enable (scan_en),
+      .clk_gated   (clk_snapshot)
+    );
+
     // ENGINE INPUT REGISTERS
     // The engine's result registers sit in the filter groups in the middle
     // of the die. They are taken here first, so the wire has the whole cycle
     // and the sum and difference start from a local register.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_engine or negedge rst_n) begin
       if (!rst_n) begin
         engine_i <= '0;
         engine_h <= '0;
       end else begin
-        if (eng_strobe) begin
-          engine_i <= eng_i[16*c +: 16];
-          engine_h <= eng_h[16*c +: 16];
-        end
+        engine_i <= eng_i[16*c +: 16];
+        engine_h <= eng_h[16*c +: 16];
+      end
+    end
+
+    always_ff @(posedge clk_word or negedge rst_n) begin
+      if (!rst_n) begin
+        s3_on <= 1'b1;
+      end else begin
+        s3_on <= enable[c];
       end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        s3_on <= 1'b1;
         run <= 1'b0;
         settle <= 1'b0;
         second_off <= 1'b0;
@@ -145,9 +202,6 @@ module bbc_sideband #(
       end else begin
         run <= s2_strobe && s2_valid && enable[c];
         settle <= run;
-        if (s2_strobe) begin
-          s3_on <= enable[c];
-        end
         if (snapshot) begin
           channel_off <= second_off;
           second_off <= !s3_on;
@@ -177,23 +231,14 @@ module bbc_sideband #(
       localparam int S = 2 * c + k;
 
       // SUM AND DIFFERENCE
-      logic signed [16:0] combined;
+      // The engine registers hold the word for the whole frame, so the
+      // quantizer and the sums take the sum and difference straight from them.
       logic signed [16:0] value;
 
       if (k == 0) begin : g_upper
-        assign combined = $signed({engine_i[15], engine_i}) - $signed({engine_h[15], engine_h});
+        assign value = $signed({engine_i[15], engine_i}) - $signed({engine_h[15], engine_h});
       end else begin : g_lower
-        assign combined = $signed({engine_i[15], engine_i}) + $signed({engine_h[15], engine_h});
-      end
-
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          value <= '0;
-        end else begin
-          if (s1_strobe) begin
-            value <= combined;
-          end
-        end
+        assign value = $signed({engine_i[15], engine_i}) + $signed({engine_h[15], engine_h});
       end
 
       // QUANTIZER
@@ -214,28 +259,29 @@ module bbc_sideband #(
 
       logic [1:0]        s3_code;
       logic signed [9:0] s3_delta;
-      logic [14:0]       s3_square;
       logic              s3_diode;     // own copy for each sideband, to keep the select local
       logic              restart;      // own copy of snapshot, as above
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          s3_code <= 2'd0;
-          s3_delta <= '0;
-          s3_square <= '0;
-          s3_diode <= 1'b0;
           restart <= 1'b0;
         end else begin
           restart <= s2_strobe && s2_tick;
-          if (s2_strobe) begin
-            s3_code <= {!value[16], outer ^ value[16]};
-            s3_square <= square;
-            s3_diode <= s2_diode;
-            if (outer) begin
-              s3_delta <= 10'sd256 - $signed({2'b00, share});
-            end else begin
-              s3_delta <= -$signed({2'b00, share});
-            end
+        end
+      end
+
+      always_ff @(posedge clk_word or negedge rst_n) begin
+        if (!rst_n) begin
+          s3_code <= 2'd0;
+          s3_delta <= '0;
+          s3_diode <= 1'b0;
+        end else begin
+          s3_code <= {!value[16], outer ^ value[16]};
+          s3_diode <= s2_diode;
+          if (outer) begin
+            s3_delta <= 10'sd256 - $signed({2'b00, share});
+          end else begin
+            s3_delta <= -$signed({2'b00, share});
           end
         end
       end
@@ -255,26 +301,28 @@ module bbc_sideband #(
       assign low_sum = {1'b0, servo[9:0]} + {1'b0, s3_delta[9:0]};
       assign high_sum = $signed({2'b00, servo[21:10]}) + $signed({13'd0, servo_carry}) - $signed({13'd0, servo_down});
 
-      always_ff @(posedge clk_gated[c] or negedge rst_n) begin
+      always_ff @(posedge clk_step or negedge rst_n) begin
         if (!rst_n) begin
-          servo <= 22'd65536;
           servo_low <= '0;
           servo_carry <= 1'b0;
           servo_down <= 1'b0;
         end else begin
-          if (run) begin
-            servo_low <= low_sum[9:0];
-            servo_carry <= low_sum[10];
-            servo_down <= s3_delta[9];
-          end
-          if (settle) begin
-            if (high_sum[13]) begin
-              servo <= 22'd0;
-            end else if (high_sum[12]) begin
-              servo <= 22'h3FFFFF;
-            end else begin
-              servo <= {high_sum[11:0], servo_low};
-            end
+          servo_low <= low_sum[9:0];
+          servo_carry <= low_sum[10];
+          servo_down <= s3_delta[9];
+        end
+      end
+
+      always_ff @(posedge clk_servo or negedge rst_n) begin
+        if (!rst_n) begin
+          servo <= 22'd65536;
+        end else begin
+          if (high_sum[13]) begin
+            servo <= 22'd0;
+          end else if (high_sum[12]) begin
+            servo <= 22'h3FFFFF;
+          end else begin
+            servo <= {high_sum[11:0], servo_low};
           end
         end
       end
@@ -295,37 +343,88 @@ module bbc_sideband #(
       logic        sum_carry;
 
       assign low_base = restart ? 20'd0 : (s3_diode ? on_low : off_low);
-      assign low_next = {1'b0, low_base} + 21'(s3_square);
+      assign low_next = {1'b0, low_base} + 21'(square);
 
-      always_ff @(posedge clk_gated[c] or negedge rst_n) begin
+      always_ff @(posedge clk_step or negedge rst_n) begin
         if (!rst_n) begin
-          off_low <= '0;
-          off_high <= '0;
-          on_low <= '0;
-          on_high <= '0;
           sum_carry <= 1'b0;
         end else begin
-          if (run) begin
-            sum_carry <= low_next[20];
-          end
-          if (run && !s3_diode) begin
-            off_low <= low_next[19:0];
-          end else if (restart) begin
-            off_low <= '0;
-          end
-          if (run && s3_diode) begin
-            on_low <= low_next[19:0];
-          end else if (restart) begin
-            on_low <= '0;
-          end
-          if (restart) begin
-            off_high <= '0;
-            on_high <= '0;
-          end else if (settle && !s3_diode) begin
-            off_high <= off_high + 20'(sum_carry);
-          end else if (settle && s3_diode) begin
-            on_high <= on_high + 20'(sum_carry);
-          end
+          sum_carry <= low_next[20];
+        end
+      end
+
+      // Each half has its own gate, because the diode state picks the sum.
+      logic add_off;
+      logic add_on;
+      logic clk_off_low;
+      logic clk_on_low;
+      logic clk_off_high;
+      logic clk_on_high;
+
+      assign add_off = run && !s3_diode;
+      assign add_on = run && s3_diode;
+
+      bbc_bank_gate u_off_low_gate (
+        .clk         (clk_gated[c]),
+        .rst_n       (rst_n),
+        .load        (add_off || restart),
+        .test_enable (scan_en),
+        .clk_gated   (clk_off_low)
+      );
+
+      bbc_bank_gate u_on_low_gate (
+        .clk         (clk_gated[c]),
+        .rst_n       (rst_n),
+        .load        (add_on || restart),
+        .test_enable (scan_en),
+        .clk_gated   (clk_on_low)
+      );
+
+      bbc_bank_gate u_off_high_gate (
+        .clk         (clk_gated[c]),
+        .rst_n       (rst_n),
+        .load        (restart || (settle && !s3_diode)),
+        .test_enable (scan_en),
+        .clk_gated   (clk_off_high)
+      );
+
+      bbc_bank_gate u_on_high_gate (
+        .clk         (clk_gated[c]),
+        .rst_n       (rst_n),
+        .load        (restart || (settle && s3_diode)),
+        .test_enable (scan_en),
+        .clk_gated   (clk_on_high)
+      );
+
+      always_ff @(posedge clk_off_low or negedge rst_n) begin
+        if (!rst_n) begin
+          off_low <= '0;
+        end else begin
+          off_low <= add_off ? low_next[19:0] : 20'd0;
+        end
+      end
+
+      always_ff @(posedge clk_on_low or negedge rst_n) begin
+        if (!rst_n) begin
+          on_low <= '0;
+        end else begin
+          on_low <= add_on ? low_next[19:0] : 20'd0;
+        end
+      end
+
+      always_ff @(posedge clk_off_high or negedge rst_n) begin
+        if (!rst_n) begin
+          off_high <= '0;
+        end else begin
+          off_high <= restart ? 20'd0 : off_high + 20'(sum_carry);
+        end
+      end
+
+      always_ff @(posedge clk_on_high or negedge rst_n) begin
+        if (!rst_n) begin
+          on_high <= '0;
+        end else begin
+          on_high <= restart ? 20'd0 : on_high + 20'(sum_carry);
         end
       end
 
@@ -333,15 +432,13 @@ module bbc_sideband #(
       logic [39:0] snapshot_off;
       logic [39:0] snapshot_on;
 
-      always_ff @(posedge clk or negedge rst_n) begin
+      always_ff @(posedge clk_snapshot or negedge rst_n) begin
         if (!rst_n) begin
           snapshot_off <= '0;
           snapshot_on <= '0;
         end else begin
-          if (snapshot) begin
-            snapshot_off <= {off_high, off_low};
-            snapshot_on <= {on_high, on_low};
-          end
+          snapshot_off <= {off_high, off_low};
+          snapshot_on <= {on_high, on_low};
         end
       end
 

@@ -69,6 +69,7 @@ module engine_tb #(
   ) u_schedule (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (1'b0),
     .framed             (framed),
     .frame_cycle        (frame_cycle),
     .frame_tick         (frame_tick),
@@ -122,6 +123,7 @@ module engine_tb #(
     bbc_filter_group u_group (
       .clk                (clk),
       .rst_n              (rst_n),
+      .scan_en            (1'b0),
       .mix_i_a            (mix_i[16*A +: 16]),
       .mix_q_a            (mix_q[16*A +: 16]),
       .mix_i_b            (mix_i[16*B +: 16]),
@@ -186,8 +188,13 @@ module engine_tb #(
     $readmemh({folder, "/samples_q.hex"}, samples_q);
     $readmemh({folder, "/flags.hex"}, flags);
     out = $fopen({folder, "/output.txt"}, "w");
-    repeat (5) @(posedge clk);
+    // Release the reset at a falling edge. Released with a rising edge, the
+    // simulator may run a bank clock gate's edge after the release, which in
+    // the design the reset synchronizer never allows.
+    repeat (4) @(posedge clk);
+    @(negedge clk);
     rst_n <= 1'b1;
+    @(posedge clk);
     ready_cycles = 0;
     while (!ready) begin
       @(posedge clk);

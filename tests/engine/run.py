@@ -7,9 +7,11 @@ import subprocess
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
-SRAM = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref/sg13g2_sram/verilog")
-RTL = ["rtl/bbc_sram_64x64.sv", "rtl/bbc_mac_lane.sv", "rtl/bbc_filter_group.sv",
-       "rtl/bbc_schedule.sv"]
+KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref")
+SRAM = os.path.join(KIT, "sg13g2_sram/verilog")
+CELLS = os.path.join(KIT, "sg13g2_stdcell/verilog")
+RTL = ["rtl/bbc_sram_64x64.sv", "rtl/bbc_clock_gate.sv", "rtl/bbc_bank_gate.sv", "rtl/bbc_mac_lane.sv",
+       "rtl/bbc_filter_group.sv", "rtl/bbc_schedule.sv"]
 
 # FILTER CHAIN
 HALFBAND = (-256, 0, 2304, 4096, 2304, 0, -256)
@@ -109,7 +111,8 @@ def simulate(folder, channels, frames, shift, simulator, four_state):
     # the kit's SRAM model is behavioural only with FUNCTIONAL defined
     sources = ["+define+FUNCTIONAL", "-I" + os.path.join(ROOT, "rtl"),
                os.path.join(SRAM, "RM_IHPSG13_1P_64x64_c2_bm_bist.v"),
-               os.path.join(SRAM, "RM_IHPSG13_1P_core_behavioral_bm_bist.v")]
+               os.path.join(SRAM, "RM_IHPSG13_1P_core_behavioral_bm_bist.v"),
+               os.path.join(CELLS, "sg13g2_udp.v"), os.path.join(CELLS, "sg13g2_stdcell.v")]
     sources += [os.path.join(ROOT, path) for path in RTL + ["tests/engine/engine_tb.sv"]]
     if simulator == "four-state":
         command = four_state.split() + ["--top", "engine_tb", "+folder=" + folder]

@@ -2,7 +2,9 @@
 # with make -f tests/ring/Makefile.
 
 BUILD    := build/ring
-SOURCES  := rtl/bbc_sync.sv rtl/bbc_reset_sync.sv rtl/bbc_ring.sv rtl/bbc_regs.sv tests/ring/ring_tb.sv
+CELLS    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SOURCES  := rtl/bbc_sync.sv rtl/bbc_reset_sync.sv rtl/bbc_clock_gate.sv rtl/bbc_bank_gate.sv rtl/bbc_ring.sv \
+            rtl/bbc_regs.sv tests/ring/ring_tb.sv $(CELLS)/sg13g2_udp.v $(CELLS)/sg13g2_stdcell.v
 OFFSETS  := 0.0 1.7 3.6 5.3
 RUNS     := $(foreach offset,$(OFFSETS),$(BUILD)/core_offset_$(offset).log) $(BUILD)/slow_core.log
 

@@ -101,6 +101,7 @@ module ring_tb;
   bbc_regs #(.CHANNELS(CHANNELS)) u_regs (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
+    .scan_en          (1'b0),
     .request          (request),
     .request_write    (request_write),
     .request_address  (request_address),

@@ -11,6 +11,7 @@ module bbc_mixer_tb;
   logic                    framed = 1'b0;
   logic [10*CHANNELS-1:0]  phase_index = '0;
   logic [2*CHANNELS-1:0]   if_select = '0;
+  logic                    scan_en = 1'b0;
   logic [16*CHANNELS-1:0]  mix_i;
   logic [16*CHANNELS-1:0]  mix_q;
   logic                    mix_strobe;

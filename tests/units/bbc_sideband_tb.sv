@@ -2,7 +2,7 @@
 module bbc_sideband_tb;
 
   parameter int CHANNELS = 4;
-  parameter bit GATE_OPEN = 1'b0;   // hold every clock gate open
+  parameter bit GATE_OPEN = 1'b0;   // hold the channel clock gates open
   localparam int SIDEBANDS = 2 * CHANNELS;
   localparam int WORDS = 20000;
   localparam int TICK_WORDS = 250;
@@ -10,6 +10,7 @@ module bbc_sideband_tb;
 
   logic                     clk = 1'b0;
   logic                     rst_n = 1'b1;
+  logic                     scan_en = 1'b0;
   logic [CHANNELS-1:0]      clk_gated;
   logic [16*CHANNELS-1:0]   eng_i = '0;
   logic [16*CHANNELS-1:0]   eng_h = '0;
@@ -64,7 +65,8 @@ module bbc_sideband_tb;
     end
   end
 
-  // Inputs of the word in flight, as the unit samples them.
+  // Inputs of the word in flight, as the unit samples them. The enables
+  // and targets are filled in when the word leaves.
   typedef struct {
     logic [16*CHANNELS-1:0] i;
     logic [16*CHANNELS-1:0] h;
@@ -83,6 +85,10 @@ module bbc_sideband_tb;
   int errors = 0;
   int saturated_high = 0;
   int saturated_low = 0;
+  int frame_word = 0;
+  int move_offset = 16;
+  bit enable_moved [32];
+  bit target_moved [32];
 
   function automatic logic [15:0] pick(int n);
     case ($urandom_range(0, 9))
@@ -123,9 +129,9 @@ module bbc_sideband_tb;
       eng_tick <= entry.tick;
       eng_valid <= entry.valid;
       eng_diode <= entry.diode;
-      entry.on = enable;
-      entry.target = target;
       flight.push_back(entry);
+      frame_word = word;
+      move_offset = (7 * word) % 32;
       word <= word + 1;
     end else begin
       eng_i <= $urandom;
@@ -134,23 +140,26 @@ module bbc_sideband_tb;
       eng_valid <= $urandom;
       eng_diode <= $urandom;
     end
-    // Configuration changes in mid-frame, far from the sampling cycle.
-    if (cycle >= 10 && (cycle - 9) % 32 == 16) begin
-      if (word == 1) begin
+    // Configuration changes at a frame offset that moves by 7 each word,
+    // so that every offset, the unit's sampling cycle included, is taken.
+    if (cycle >= 10 && (cycle - 9) % 32 == move_offset) begin
+      if (frame_word == 1) begin
         for (int s = 0; s < SIDEBANDS; s++) begin
           target[8*s +: 8] <= 8'd82;
         end
         target[7:0] <= 8'd0;
         target[15:8] <= 8'd255;
-      end else if (word % 97 == 0) begin
+      end else if (frame_word % 97 == 0 || frame_word % 5 == 2) begin
         int s;
         s = $urandom_range(2, SIDEBANDS - 1);
         target[8*s +: 8] <= 8'($urandom);
+        target_moved[move_offset] = 1'b1;
       end
-      if (word % 131 == 0 || word % 1000 == 500) begin
+      if (frame_word % 131 == 0 || frame_word % 1000 == 500 || frame_word % 23 == 11) begin
         int c;
         c = $urandom_range(1, CHANNELS - 1);
         enable[c] <= !enable[c];
+        enable_moved[move_offset] = 1'b1;
       end
     end
   end
@@ -163,12 +172,51 @@ module bbc_sideband_tb;
     return 3;
   endfunction
 
-  int check_cycle = -1;
+  // Each threshold, snapshot and nibble is compared with the model in every
+  // cycle after the reset. A new snapshot shows in the cycle after
+  // out_strobe and a new threshold one cycle later.
+  logic [CHANNELS-1:0]    sampled_enable = '1;
+  logic [16*CHANNELS-1:0] sampled_target = '0;
+  logic [3:0]             shown_nibbles [CHANNELS];
+  int                     shown_servo [SIDEBANDS];
+  int                     next_servo [SIDEBANDS];
+  logic [47:0]            shown_power [SIDEBANDS][2];
+  int                     checked_cycles = 0;
+
+  initial begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      shown_nibbles[c] = 4'd0;
+    end
+    for (int s = 0; s < SIDEBANDS; s++) begin
+      shown_servo[s] = 1024 * 64;
+      next_servo[s] = 1024 * 64;
+      shown_power[s][0] = '0;
+      shown_power[s][1] = '0;
+    end
+  end
 
   always @(posedge clk) begin
+    if (cycle > 3) begin
+      for (int s = 0; s < SIDEBANDS; s++) begin
+        if (threshold[16*s +: 16] !== 16'(shown_servo[s] >> 6)) begin
+          if (errors < 10) $display("FAIL: sideband %0d threshold %0d, expected %0d in cycle %0d", s, threshold[16*s +: 16], shown_servo[s] >> 6, cycle);
+          errors++;
+        end
+        for (int d = 0; d < 2; d++) begin
+          if (power[48*(2*s+d) +: 48] !== shown_power[s][d]) begin
+            if (errors < 10) $display("FAIL: sideband %0d diode %0d power %h, expected %h in cycle %0d", s, d, power[48*(2*s+d) +: 48], shown_power[s][d], cycle);
+            errors++;
+          end
+        end
+      end
+    end
+
+    // The unit took this word's enables and targets in the previous cycle.
     if (out_strobe) begin
       word_t entry;
       entry = flight.pop_front();
+      entry.on = sampled_enable;
+      entry.target = sampled_target;
       if (out_tick !== entry.tick || out_valid !== entry.valid) begin
         $display("FAIL: flags tick %b valid %b, expected %b %b in cycle %0d", out_tick, out_valid, entry.tick, entry.valid, cycle);
         errors++;
@@ -225,29 +273,29 @@ module bbc_sideband_tb;
           end
         end
         if (!entry.on[c]) want = 4'd0;
-        if (nibbles[4*c +: 4] !== want) begin
-          if (errors < 10) $display("FAIL: channel %0d nibble %b, expected %b in cycle %0d", c, nibbles[4*c +: 4], want, cycle);
+        shown_nibbles[c] = want;
+      end
+    end
+
+    if (cycle > 3) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (nibbles[4*c +: 4] !== shown_nibbles[c]) begin
+          if (errors < 10) $display("FAIL: channel %0d nibble %b, expected %b in cycle %0d", c, nibbles[4*c +: 4], shown_nibbles[c], cycle);
           errors++;
         end
       end
-      check_cycle = cycle + 2;
+      checked_cycles++;
     end
-    if (cycle == check_cycle) begin
-      for (int s = 0; s < SIDEBANDS; s++) begin
-        if (threshold[16*s +: 16] !== 16'(servo[s] >> 6)) begin
-          if (errors < 10) $display("FAIL: sideband %0d threshold %0d, expected %0d", s, threshold[16*s +: 16], servo[s] >> 6);
-          errors++;
-        end
-        for (int d = 0; d < 2; d++) begin
-          logic [47:0] want;
-          want = {channel_off[s / 2], incomplete, 6'(seconds), 40'(snap[s][d])};
-          if (power[48*(2*s+d) +: 48] !== want) begin
-            if (errors < 10) $display("FAIL: sideband %0d diode %0d power %h, expected %h in cycle %0d", s, d, power[48*(2*s+d) +: 48], want, cycle);
-            errors++;
-          end
-        end
+
+    for (int s = 0; s < SIDEBANDS; s++) begin
+      shown_servo[s] = next_servo[s];
+      next_servo[s] = servo[s];
+      for (int d = 0; d < 2; d++) begin
+        shown_power[s][d] = {channel_off[s / 2], incomplete, 6'(seconds), 40'(snap[s][d])};
       end
     end
+    sampled_enable = enable;
+    sampled_target = target;
   end
 
   initial begin
@@ -257,8 +305,14 @@ module bbc_sideband_tb;
       $display("FAIL: servo limits not reached (high %0d, low %0d)", saturated_high, saturated_low);
       errors++;
     end
+    for (int offset = 0; offset < 32; offset++) begin
+      if (!enable_moved[offset] || !target_moved[offset]) begin
+        $display("FAIL: frame offset %0d without an enable move (%0d) or a target move (%0d)", offset, enable_moved[offset], target_moved[offset]);
+        errors++;
+      end
+    end
     if (errors == 0) begin
-      $display("UNIT PASS sideband CHANNELS=%0d GATE_OPEN=%0d words=%0d", CHANNELS, GATE_OPEN, word);
+      $display("UNIT PASS sideband CHANNELS=%0d GATE_OPEN=%0d words=%0d cycles=%0d", CHANNELS, GATE_OPEN, word, checked_cycles);
     end else begin
       $display("UNIT FAIL sideband CHANNELS=%0d GATE_OPEN=%0d errors=%0d", CHANNELS, GATE_OPEN, errors);
       $fatal(1);

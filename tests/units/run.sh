@@ -30,14 +30,15 @@ run() {
 # MIXER
 for channels in 4 3; do
   run "mixer$channels" bbc_mixer_tb -GCHANNELS=$channels \
-    tests/units/bbc_mixer_tb.sv rtl/bbc_mixer.sv
+    tests/units/bbc_mixer_tb.sv rtl/bbc_mixer.sv rtl/bbc_bank_gate.sv rtl/bbc_clock_gate.sv \
+    "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v"
 done
 
 # SIDEBAND
 for channels in 4 3; do
   for open in 0 1; do
     run "sideband${channels}_gate$open" bbc_sideband_tb -GCHANNELS=$channels -GGATE_OPEN=$open \
-      tests/units/bbc_sideband_tb.sv rtl/bbc_sideband.sv rtl/bbc_clock_gate.sv \
+      tests/units/bbc_sideband_tb.sv rtl/bbc_sideband.sv rtl/bbc_bank_gate.sv rtl/bbc_clock_gate.sv \
       "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v"
   done
 done

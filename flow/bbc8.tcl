@@ -2,12 +2,12 @@ set top bbc8
 
 # FLOORPLAN
 # 1.6:1 at 54% starting utilization of the eight-channel synthesis
-# (1,622,103 um2 of cells and macros).
-set core_rows    363
-set core_sites   4567
+# (1,459,244 um2 of cells and macros).
+set core_rows    344
+set core_sites   4332
 set sram_groups  4
 set sram_west_share 0.45
-set sram_channel 160.0
+set sram_channel 170.0
 
 # PLACEMENT
 # Global routing of the first placement overflowed inside the west halves
@@ -26,7 +26,7 @@ set reset_repeater sg13g2_buf_8
 set reset_repeater_pitch 350.0
 
 # ROUTING LAYERS
-# With the placer spreading for routability, global routing still found one
-# horizontal track short on 14 edges inside the top channel. Metal3 keeps a
-# smaller reserve than at six channels.
-set layer_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1}
+# With the placer spreading for routability, global routing still found
+# tracks short inside the channels' west halves. Metal3 keeps a smaller
+# reserve than at six channels.
+set layer_adjustments {Metal2 0.3 Metal3 0.15 Metal4 0.1 Metal5 0.1}

@@ -156,8 +156,10 @@ foreach inst [$block getInsts] {
   lassign [spread $points] dx dy
   set reach [expr {max($dx, $dy)}]
   if {!($broadcast && $reach > $clone_reach) && [llength $moved] < $clone_min_fanout} continue
+  set slack [pin_slack $inst Q]
+  if {!$broadcast && ($slack eq "-" || $slack >= $clone_local_slack)} continue
   set count [expr {max(int(ceil([llength $moved] / double($clone_max_fanout))), int(ceil($reach / $clone_reach)))}]
-  lappend candidates [list $inst $cells $chain $moved $points $count [pin_slack $inst Q]]
+  lappend candidates [list $inst $cells $chain $moved $points $count $slack]
 }
 puts "clone: [llength $candidates] registers to copy"
 

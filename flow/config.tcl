@@ -14,8 +14,8 @@ set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g
 set site         CoreSite
 set start_utilization 0.54
 set core_aspect  1.6
-set core_rows    317
-set core_sites   3988
+set core_rows    300
+set core_sites   3776
 set core_margin  {11.34 11.34 11.52 11.52}
 set sram_groups  3
 set sram_west_share 0.45
@@ -68,24 +68,31 @@ set max_chain_spread 4
 # REGISTER CLONING
 # Broadcast registers of the schedule whose loads spread wider than
 # clone_reach, and lane control registers with clone_min_fanout loads or
-# more, get one copy for each cluster of their loads.
+# more and less than clone_local_slack of setup slack at their Q pin after
+# the placement's repair, get one copy for each cluster of their loads.
 set clone_broadcast_pattern {u_schedule.*}
 set clone_local_pattern {g_group*}
 set clone_reach      250.0
 set clone_min_fanout 24
 set clone_max_fanout 12
+set clone_local_slack 1.0
 
 # CLOCK TREE
-set cts_root_buffer sg13g2_buf_16
+# The root cell is also put at the root of every tree behind a bank gate,
+# so it stays small; the trunk gets its larger buffers from the list.
+# Leaf clusters span up to 100 um, so that the small banks behind their
+# gates still fill a leaf of 8.
+set cts_root_buffer sg13g2_buf_4
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_cluster_size 8
-set cts_cluster_diameter 60
+set cts_cluster_diameter 100
 set cts_max_skew 0.25
 set setup_margin 0.0
 set hold_margin 0.1
 set eco_hold_margin 0.05
 
 # PLACEMENT
+set tie_fanout 8
 set place_density 0.62
 set place_options {}
 set reset_tree {}

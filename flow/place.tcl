@@ -25,6 +25,7 @@ buffer_ports -inputs -outputs
 # REPAIR
 estimate_parasitics -placement
 repair_design
+source flow/tie_merge.tcl
 detailed_placement
 check_placement
 

@@ -77,11 +77,37 @@ proc stage_order {insts} {
 # Core units are cut into vertical stripes of equal flop count, one stripe
 # a chain. Each chain runs down the west half of its stripe and back up the
 # east half, so both ends lie near the north edge with the scan ports.
+# The flops behind one bank gate follow each other, at the place of their
+# centroid, because a shift path between two gated branches takes the
+# skew between them and needs hold cells.
+proc order_half {entries direction} {
+  set sums {}
+  foreach entry $entries {
+    set bank [lindex $entry 3]
+    if {$bank eq ""} continue
+    dict lappend sums $bank [lindex $entry 2]
+  }
+  set keyed {}
+  foreach entry $entries {
+    set bank [lindex $entry 3]
+    set y [lindex $entry 2]
+    if {$bank ne ""} {
+      set ys [dict get $sums $bank]
+      set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    }
+    lappend keyed [list $y $bank [lindex $entry 2] $entry]
+  }
+  set keyed [lsort -real $direction -index 2 $keyed]
+  set keyed [lsort -index 1 $keyed]
+  set keyed [lsort -real $direction -index 0 $keyed]
+  lmap item $keyed {lindex $item 3}
+}
+
 proc order_stripe {entries} {
   set entries [lsort -real -index 1 $entries]
   set half [expr {[llength $entries] / 2}]
-  set down [lsort -real -decreasing -index 2 [lrange $entries 0 [expr {$half - 1}]]]
-  set up [lsort -real -increasing -index 2 [lrange $entries $half end]]
+  set down [order_half [lrange $entries 0 [expr {$half - 1}]] -decreasing]
+  set up [order_half [lrange $entries $half end] -increasing]
   concat $down $up
 }
 
@@ -106,12 +132,23 @@ proc split_chains {entries count} {
   return $chains
 }
 
+# A unit behind a bank or channel gate is known by the gate's clock net.
+proc unit_bank {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_slgcp* [[[$iterm getInst] getMaster] getName]]} {
+      return [$net getName]
+    }
+  }
+  return ""
+}
+
 proc unit_entries {units} {
   set entries {}
   dict for {key insts} $units {
     set insts [stage_order $insts]
     lassign [unit_place $insts] x y
-    lappend entries [list $insts $x $y]
+    lappend entries [list $insts $x $y [unit_bank [lindex $insts 0]]]
   }
   return $entries
 }

@@ -69,6 +69,25 @@ if {$reset_tree ne "" && [info exists stage] && $stage in {repair clone cts rout
   puts "reset tree: [llength $held_cells] cells and [llength $held_nets] nets held"
 }
 
+# TIE NETS
+# Tie cells shared by macro pins (flow/tie_merge.tcl) are held, since the
+# repair otherwise gives each pin its own cell again.
+if {[info exists stage] && $stage in {repair clone cts route eco}} {
+  set held_ties {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [llength [[$iterm getNet] getITerms]] > 2} {
+        lappend held_ties [[$iterm getNet] getName]
+      }
+    }
+  }
+  if {[llength $held_ties]} {
+    set_dont_touch [get_nets $held_ties]
+  }
+  puts "ties: [llength $held_ties] shared tie nets held"
+}
+
 # PARASITICS
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_dont_use $dont_use

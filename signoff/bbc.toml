@@ -9,6 +9,12 @@ gds = "build/flow/layout/final.gds"
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 
+# The floorplan of release 1.2 fixes the outline: die 1,835.52 x 1,156.68 um.
+[[goal]]
+figure = "die_area_um2"
+min = 2122800
+max = 2123400
+
 # Release 1.2 recovers area and power against release 1.1 (1,181,180 um2 and 117.7 mW):
 # placed standard cells at least 10% and workload power at least 5% lower.
 [[goal]]

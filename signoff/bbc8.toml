@@ -9,11 +9,11 @@ gds = "build/bbc8/layout/final.gds"
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 
-# The floorplan fixes the outline: die 2,215.20 x 1,394.82 um.
+# The floorplan of release 1.2 fixes the outline: die 2,102.40 x 1,323.00 um.
 [[goal]]
 figure = "die_area_um2"
-min = 3089500
-max = 3090100
+min = 2781200
+max = 2781800
 
 # Release 1.2 recovers area and power against release 1.1 (1,543,910 um2 and 151.2 mW):
 # placed standard cells at least 10% and workload power at least 5% lower.

@@ -42,7 +42,8 @@
       "+test=servo",
       "+test=errors",
       "+test=enable",
-      "+test=lowlevel"
+      "+test=lowlevel",
+      "+test=lowlevel +case=sums"
     ]
   },
   "spec": "doc/plan.rst",

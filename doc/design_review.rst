@@ -358,3 +358,104 @@ survivors 23, 31, 100 and 102 above, for the same reasons. One is new:
        words. A stalled or running phase is not visible in any checked
        word
      - survives ``enable_ch8``, which turns channels 6 and 7 off and on
+
+Release 1.2 gates the clocks of rarely loaded register banks in place of
+their hold multiplexers and changes the sideband unit, which moves the draw
+at both levels. On that RTL the runs ``mutC_bbc`` and ``mutC_bbc8``
+(``signoff run signoff/bbc.toml --only lock,design,bench,mutants``, and
+the same for ``bbc8``) left the new survivors in the table below. The
+release 1.1 survivors that are still drawn keep their reasons from above
+under new numbers. The ignored-tick counter bit is 29 at six channels and
+31 at eight, the off-frame flag is 100 at both, the channel 5
+``advance_enable`` is 105 and 110, and the channel 7 NCO enable is still 1.
+The bit 37 power-sum mutant is no longer drawn.
+
+Two of the new survivors change the diode-on high half of a power sum,
+which moves only after its low half carries. No earlier case carries.
+Their seconds are 32 or 64 frames long, and a word adds at most 2^14, so
+only a second of 64 full-scale words would reach 2^20. The new case ``sums`` (``sums_ch8`` at eight channels), run as
+``+test=lowlevel +case=sums``, puts a full-scale square wave on every IF,
+in the upper sideband of the even channels and the lower sideband of the
+odd ones, with the diode toggling every five words. Its ticks 0, 1 and 2
+come at frames 0, 3000 and 3128. In the long second both low halves of
+each loud sideband carry once (about 9% above 2^20, and the model stops
+with an error otherwise). Every power snapshot is read exactly after
+tick 1, and those of the loud sidebands again after tick 2, where a high
+half that missed its restart would show. The new run takes about
+4 s, and all bench runs took 18.2 s (``bbc``) and 23.5 s (``bbc8``) in the
+runs ``benchC_bbc`` and ``benchC_bbc8``, within the 40 s budget.
+
+The runs ``mutD_bbc`` and ``mutD_bbc8`` repeat the mutant check with the
+new run. The draw is the same, since the RTL did not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and draw
+     - caught before (``mutC``)
+     - caught after (``mutD``)
+     - bar
+   * - ``bbc``, all modules
+     - 28 of 30
+     - 28 of 30
+     - 26
+   * - ``bbc``, control logic
+     - 16 of 20
+     - 17 of 20
+     - 14
+   * - ``bbc8``, all modules
+     - 27 of 30
+     - 27 of 30
+     - 26
+   * - ``bbc8``, control logic
+     - 15 of 20
+     - 17 of 20
+     - 14
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 34 26
+
+   * - mutant
+     - change
+     - reason
+     - result
+   * - 99 (both levels)
+     - ``settle && s3_diode`` inverted in the load of ``u_on_high_gate``
+       of channel 1 lower (sideband 3), so the diode-on high half takes the
+       carries of diode-off words and takes its own one word late
+     - Shows only after a low half carries within one second
+     - caught by ``sums`` and ``sums_ch8`` (snapshot 0x47 after tick 1)
+   * - 95 (``bbc8``)
+     - ``restart`` stuck at 1 in the load of ``u_on_high_gate`` of
+       channel 7 lower (sideband 15), so the high half adds the pending
+       carry in every cycle of the channel clock
+     - As above
+     - caught by ``sums_ch8`` (snapshot 0x5f after tick 1)
+   * - 101 (``bbc``), 103 (``bbc8``)
+     - ``!rst_n`` stuck at 0 in the bank gate of the diode-on high half of
+       channel 2 lower (sideband 5), so the gate stays closed during reset
+     - The register behind the gate has an asynchronous reset. The gate
+       matters only while the internal core reset is low without having
+       fallen, which happens only at the start of a simulation. The mutant
+       runs start from all ones, so the synchronizer's output falls with
+       the pin, and every later reset falls as well. The bench holds
+       ``test_mode`` at 0 and has no other way to hold the internal reset
+       low without an edge
+     - survives, unreachable
+   * - 28 (``bbc``), 30 (``bbc8``)
+     - ``word_slot`` inverted in the set of ``u_mixer_west.word_valid``,
+       so the flag rises in the first cycle after the core reset instead of
+       at the first framed word
+     - Until a word frames the input, ``frame_cycle`` holds at 0, and
+       ``framed`` falls only with a reset. At three channels per lane the
+       select position is then 3, out of range, so nothing is selected
+       whatever the flag holds. At four the position is 0, and the early
+       selects load the staged product of channel 0 from the sample
+       register, which holds its reset value 0 until the first word slot.
+       The first framed word overwrites that product before any write. A
+       one-off proof, which is not among the checks, of the lane behind the
+       input block (bank gates taken as clock enables, ``scan_en`` at 0,
+       any other inputs and resets) found the outputs equal at three and at
+       four channels per lane
+     - survives, equivalent

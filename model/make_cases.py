@@ -33,6 +33,7 @@ class Stream:
         self.lead = lead
         self.early_words = early_words
         self.tones = [[] for _ in range(4)]
+        self.squares = [[] for _ in range(4)]
         self.noise = [0.0] * 4
         self.tones_end = [None] * 4
         self.bursts = []
@@ -49,6 +50,8 @@ class Stream:
             return round(value)
         for amplitude, frequency, phase in self.tones[lane]:
             value += amplitude * math.cos(2 * math.pi * frequency * n + phase)
+        for amplitude, frequency, phase in self.squares[lane]:
+            value += amplitude if math.cos(2 * math.pi * frequency * n + phase) >= 0 else -amplitude
         value = round(value)
         if not -128 <= value <= 127:
             self.clipped += 1
@@ -444,13 +447,40 @@ def case_lowlevel(root, channels):
                "and 21", channels, cfg, stream.build(), reads=reads)
 
 
+def case_sums(root, channels):
+    # One sideband of every channel takes a full-scale square wave, so that a
+    # second of 3000 frames carries out of both low halves of its power sums
+    # with the diode toggling. A short second follows, to see the high halves
+    # restart after a carry.
+    frames = 3000
+    stream = Stream(seed=71, frames=frames + 192, tick_frames=frames, lead=1)
+    stream.extra_ticks = {FRAME_WORDS * (frames + 128)}
+    stream.squares = [[(124, 0.13, 0.0)], [(124, 0.26, 0.5)], [(124, 0.37, 1.0)], [(124, 0.08, 1.5)]]
+    stream.noise = [2.0] * 4
+    lo = [0.1000, 0.1600, 0.2300, 0.2900, 0.3400, 0.4000, 0.0500, 0.1100]
+    select = [0, 0, 1, 1, 2, 2, 3, 3]
+    cfg = workload_cfg(channels, lo, select)
+
+    loud = [s for s in range(2 * channels) if s % 4 in (0, 3)]
+    reads = [(0, "status", ()), (1, "power", range(2 * channels)), (2, "power", loud)]
+    result = write_case(root, case_name("sums", channels), "a full-scale square wave on every IF in the upper "
+                        "sideband of even and the lower sideband of odd channels, the diode toggling every five "
+                        "words, a first second of 3000 frames and a second of 128, every power snapshot read "
+                        "exactly at tick 1 and those of the loud sidebands at tick 2", channels, cfg,
+                        stream.build(), reads=reads)
+    for s in loud:
+        for d in (0, 1):
+            if result.snapshots[1][bbc.POWER + 2 * s + d] & bbc.SUM_MASK < 1 << 20:
+                raise ValueError(f"sums: power sum {d} of sideband {s} does not carry out of its low half")
+
+
 def channel_cases(function):
     return {case_name(function.__name__[len("case_"):], channels):
             (lambda root, channels=channels: function(root, channels)) for channels in CHANNEL_COUNTS}
 
 
 CASES = {**channel_cases(case_workload), **channel_cases(case_servo), **channel_cases(case_errors),
-         **channel_cases(case_enable), **channel_cases(case_lowlevel)}
+         **channel_cases(case_enable), **channel_cases(case_lowlevel), **channel_cases(case_sums)}
 
 
 def main():

@@ -14,17 +14,6 @@ set sram_channel 170.0
 # of the channels, so the placer also spreads for routability.
 set place_options -routability_driven
 
-# The synchronized core reset gets its own tree of equal depth, with the
-# synchronizer at the centroid of the flops. Liberty limits every net to a
-# fanout of 8.
-set reset_tree rst_core_n
-set reset_fanout 8
-set reset_leaf_fanout 6
-set reset_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set reset_top_inverter sg13g2_inv_16
-set reset_repeater sg13g2_buf_8
-set reset_repeater_pitch 350.0
-
 # ROUTING LAYERS
 # With the placer spreading for routability, global routing still found
 # tracks short inside the channels' west halves. Metal3 keeps a smaller

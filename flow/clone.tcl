@@ -113,6 +113,49 @@ proc clusters {points count} {
   lmap group $members {if {[llength $group]} {set group} continue}
 }
 
+# A broadcast register gets one cluster for each filter group that it
+# reaches. Groups hold equal registers fed from the same broadcast, and the
+# sign-off's RTL comparison tells them apart by the copies that feed them,
+# so no copy is shared between two groups. Loads outside the groups join
+# the nearest group's cluster.
+proc group_clusters {loads points} {
+  set members {}
+  set others {}
+  set position 0
+  foreach load $loads {
+    if {[regexp {^g_group\[(\d+)\]} [string map {\\ {}} [[$load getInst] getName]] -> group]} {
+      dict lappend members $group $position
+    } else {
+      lappend others $position
+    }
+    incr position
+  }
+  if {![dict size $members]} { return [list [lsearch -all [lrepeat [llength $loads] x] x]] }
+  set centres {}
+  dict for {group positions} $members {
+    set x 0.0
+    set y 0.0
+    foreach member $positions {
+      set x [expr {$x + [lindex $points $member 0]}]
+      set y [expr {$y + [lindex $points $member 1]}]
+    }
+    dict set centres $group [list [expr {$x / [llength $positions]}] [expr {$y / [llength $positions]}]]
+  }
+  foreach other $others {
+    set best ""
+    set best_distance Inf
+    dict for {group centre} $centres {
+      set distance [expr {abs([lindex $points $other 0] - [lindex $centre 0]) + abs([lindex $points $other 1] - [lindex $centre 1])}]
+      if {$distance < $best_distance} {
+        set best $group
+        set best_distance $distance
+      }
+    }
+    dict lappend members $best $other
+  }
+  dict values $members
+}
+
 # SLACK
 # Worst setup slack of the paths that end at the register's D pin or start
 # at its Q pin.
@@ -191,7 +234,11 @@ foreach candidate $candidates {
   set name [$inst getName]
   set q [[$inst findITerm Q] getNet]
 
-  set groups [clusters $points $count]
+  if {[string match $clone_broadcast_pattern [string map {\\ {}} $name]]} {
+    set groups [group_clusters $moved $points]
+  } else {
+    set groups [clusters $points $count]
+  }
   lassign [$inst getLocation] home_x home_y
   set home_x [expr {$home_x / double($dbu)}]
   set home_y [expr {$home_y / double($dbu)}]

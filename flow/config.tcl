@@ -21,7 +21,10 @@ set sram_groups  3
 set sram_west_share 0.45
 set sram_channel 150.0
 set sram_gap     2.0
-set sram_halo    {10.08 1.89}
+# Rows stay 2.5 um clear of a macro's pin edges: the standard cells'
+# NWell reaches 0.39 um past their row, the macro's PWell ends 0.225 um
+# inside its edge, and NW.b1 asks for 1.8 um of PWell between them.
+set sram_halo    {10.08 2.5}
 set sram_name_regexp {g_group\[(\d+)\]\.u_group\.u_sram_([ab])}
 set pin_sides {
   left   {smp_data[*] smp_valid smp_tick smp_diode clk_core rst_core_n}
@@ -95,7 +98,17 @@ set eco_hold_margin 0.05
 set tie_fanout 8
 set place_density 0.62
 set place_options {}
-set reset_tree {}
+# The synchronized core reset gets its own tree of equal depth, with the
+# synchronizer at the centroid of the flops. Liberty limits every net to a
+# fanout of 8. The bank gates' enables take the reset's complement, and in
+# shift mode the pin reaches them and every reset pin within 7.0 ns.
+set reset_tree rst_core_n
+set reset_fanout 8
+set reset_leaf_fanout 6
+set reset_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set reset_top_inverter sg13g2_inv_16
+set reset_repeater sg13g2_buf_8
+set reset_repeater_pitch 350.0
 set max_placed_utilization 70.0
 
 # LEVEL

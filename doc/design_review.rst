@@ -232,6 +232,77 @@ top's name became a macro, because the sign-off command finds the top
 module by its literal name in the source. The top now names both modules
 literally in two branches of one define, and both levels pass again.
 
+Area and power recovery
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 16
+     - Removing the pin, write, mouth or crossing registers joins a wire of
+       about 400 um to the pre-add, whose path was already the worst at
+       placement, and a group's cells do not fit in its channel
+     - high
+     - None of these registers is removed or moved in time; the pin
+       registers only take a bank gate, and the schedule table is
+       unchanged. The two registers that go are the sideband's ``value``
+       and ``s3_square``, which sit between the unit's own engine
+       registers and its quantizer
+     - Run records of release 1.2 (worst paths at placement: the mouth
+       lane's pre-add at -0.958 ns before repair in ``bbc``, none in
+       ``bbc8``; +0.389 and +0.359 ns after routing); schedule checker in
+       CI; bench latency 526 at both levels; SRAM input hold in sign-off
+   * - 17
+     - The area target had no source for most of it and nothing checked it
+     - high
+     - An inventory and budget per level before any RTL change (run record
+       "Area and power recovery: inventory and budget"), and goals on
+       ``cell_area_um2`` at 10% below release 1.1 in both sign-off
+       configurations
+     - Sign-off goals of both levels (release runs)
+   * - 18
+     - The power list relied on items that save nothing here
+     - medium-high
+     - Power by unit and by kind before the change; the registers' clock
+       pins, half of all power, are the source, through gates on banks
+       that load in few cycles; goals on ``power_mw`` at 5% below release
+       1.1
+     - Sign-off power and goals of both levels (release runs)
+   * - 19
+     - A shared sideband engine's timing rule was incomplete
+     - medium
+     - No shared engine: the budget reaches both targets without it. The
+       gated banks keep every update in its cycle, so every deadline of
+       the unit holds as before. The unit bench now compares every
+       threshold, snapshot and nibble in every cycle and moves enables
+       and targets at all 32 frame offsets; there is no slot to assert,
+       and the assertion that no word or snapshot falls on a settle cycle
+       stays
+     - ``tests/units/run.sh`` at four and three channels a unit, in CI;
+       it failed on a snapshot bank loading one cycle early (a snapshot
+       of sideband 0 off by 0x2d48b8), on ``s3_on`` without its hold (a
+       nibble 0011 for 0000), on the servo bank one cycle late, on an
+       off-low gate that misses the restart, and on moves that skip an
+       offset, where the old bench passed the first two
+   * - 20
+     - An added gate that stays closed in reset leaves its registers
+       unreset in two-state simulation, and new mutants can get no test in
+       the locked bench
+     - medium
+     - Every bank gate's enable is its load condition ORed with the core
+       reset, inside ``bbc_bank_gate``, and it replaces the bank's hold
+       multiplexers; no isolation enables; a new survivor gets a case
+       folder written by the model
+     - Mutant and gate-level checks of both levels; the case ``sums``
+       catches two new survivors (section Surviving mutants); the
+       ``servo`` runs pass on RTL and netlists
+
 Surviving mutants
 -----------------
 

@@ -2,8 +2,8 @@
 
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: model-check schedule-check bench-signoff unit-tests
-CI_TARGETS += model-check schedule-check
+.PHONY: model-check schedule-check bench-signoff unit-tests unit-benches
+CI_TARGETS += model-check schedule-check unit-benches
 
 model-check:
 	bash tests/model_check.sh
@@ -13,6 +13,11 @@ schedule-check:
 
 bench-signoff:
 	$(PINNED) signoff run signoff/$(TOP).toml --only $(SIGNOFF_CI_CHECKS) --out build/ci/signoff_$(TOP)
+
+# The mixer and sideband units at four and three channels a unit, the
+# halves of bbc8 and bbc.
+unit-benches:
+	THREADS=$(THREADS) UNITS_BUILD=build/units $(PINNED) bash tests/units/run.sh
 
 unit-tests:
 	sh tests/schedule_check.sh

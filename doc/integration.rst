@@ -12,6 +12,112 @@ Unless another run is named, the figures come from the release run
 ``release-1`` (runs/release.rst) and from the project's own checks of that
 run, on the layout that ``make release`` rebuilt from the release commit.
 
+Changes in release 1.2
+----------------------
+
+Release 1.2 keeps the ports, their edges and layers, the clocks, resets,
+budgets and SRAMs, and recovers area and power inside the block. For the
+chip, the outline, the pin positions along the edges, the number of supply
+straps, the clock insertion delay and the power change. The figures of
+release 1.2 come from the sign-off runs with the record written on the
+release layouts (run records r12-bbc-5 and r12-bbc8-8), and those of
+release 1.1 from release-1 and bbc8-release-1. The sections below still
+give release 1.1's figures where this table has a newer one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``bbc`` 1.1
+     - ``bbc`` 1.2
+     - ``bbc8`` 1.1
+     - ``bbc8`` 1.2
+   * - die
+     - 1,937.28 x 1,220.94 um
+     - 1,835.52 x 1,156.68 um
+     - 2,215.20 x 1,394.82 um
+     - 2,102.40 x 1,323.00 um
+   * - west pins (37), span in y
+     - 615 to 1,087 um
+     - 628 to 1,127 um
+     - 699 to 1,153 um
+     - 714 to 1,272 um
+   * - ``clk_core`` pin, y
+     - 615.2 um
+     - 627.9 um
+     - 699.3 um
+     - 713.6 um
+   * - east pins, span in y
+     - 334 to 863 um (26)
+     - 309 to 817 um (26)
+     - 357 to 892 um (34)
+     - 379 to 877 um (34)
+   * - north pins (40), span in x
+     - 21 to 1,902 um
+     - 21 to 1,815 um
+     - 21 to 2,194 um
+     - 21 to 1,925 um
+   * - ``clk_ring`` pin, x
+     - 1,692.86 um
+     - 1,603.68 um
+     - 1,926.24 um
+     - 1,873.44 um
+   * - TopMetal1 straps, VSS and VDD
+     - 26 and 25
+     - 24 and 24
+     - 29 and 29
+     - 28 and 27
+   * - strap length (y)
+     - 10.7 to 1,209.8 um
+     - 10.7 to 1,146.0 um
+     - 10.7 to 1,383.7 um
+     - 10.7 to 1,312.3 um
+   * - ``clk_core`` mean arrival at the registers, slow and fast
+     - 1.735 and 0.739 ns
+     - 2.317 and 0.921 ns
+     - 1.958 and 0.785 ns
+     - 2.536 and 1.017 ns
+   * - ``clk_core`` skew at the registers, slow
+     - 0.278 ns
+     - 0.416 ns
+     - 0.365 ns
+     - 0.435 ns
+   * - port register skew, slow
+     - 0.137 ns
+     - 0.182 ns
+     - 0.120 ns
+     - 0.107 ns
+   * - static IR drop, worst rail
+     - 0.14%
+     - 0.148%
+     - 0.155%
+     - 0.216%
+   * - workload power (typical estimate)
+     - 117.7 mW
+     - 85.3 mW
+     - 151.2 mW
+     - 107.6 mW
+
+The straps keep their width (2.2 um), pitch (75.6 um) and first positions
+(VSS at x = 24.02 um, VDD 37.8 um east of each VSS strap). The port budgets
+count from the mean arrival, so the chip balances its sampler and
+formatter registers to the new insertion delay, which is about 0.58 ns
+later at slow than release 1.1's: the bank gates add levels to the tree.
+The SRAMs draw the same power as before; the registers and the clock
+network draw 37 to 40% less.
+
+The main DRC deck's well check writes NW.b1 markers inside the SRAM
+footprints, 258 in each macro that stands back to back with another one
+(four of six in ``bbc``, six of eight in ``bbc8``; 1,032 and 1,548 in all),
+as in release 1.1. Each is a sliver of PWell 1.66 um wide and 18.92 um tall
+in the macro's array band next to the 2 um gap. The sign-off command reads
+the SRAMs as black boxes and does not count them, and the record of the
+extra decks counts only what lies outside them. A chip DRC that runs the
+kit's deck flat, with the SRAMs' layout in, will see the same markers
+unless it treats the SRAMs as black boxes too. We have not found whether
+they come from the macro's own layout or from the two macros' wells
+meeting across the gap.
+
 Abstract
 --------
 
@@ -328,8 +434,11 @@ Open for the chip
 -----------------
 
 - The kit's extra DRC decks are not part of the release run. A separate run
-  of all six on the release layout found no marker (runs/drc_extra.rst,
-  run ``drc-extra-1``).
+  of all six on the release layout of release 1.1 found no marker outside
+  the SRAMs (runs/drc_extra.rst, run ``drc-extra-1``); its main deck wrote
+  the 1,032 NW.b1 markers inside the SRAM footprints described in section
+  Changes in release 1.2. The record of release 1.2's runs is in the same
+  file.
 - The block has fill cells in every free site, but no metal fill. Density
   and fill were not checked in the block and are left to the chip.
 - The chip's ring, sampler and formatter logic must meet the port budgets
@@ -429,8 +538,9 @@ The latency and clone records are ``runs/latency.rst`` and
 ``runs/clones_bbc8.rst``.
 
 Open for the chip, beyond the items of ``bbc``: the kit's extra DRC decks
-found no marker on the ``bbc8`` release layout (runs/drc_extra.rst, run
-``drc-extra-bbc8-1``), and density and fill are left to the chip as for
+found no marker outside the SRAMs on the ``bbc8`` layout of release 1.1
+(runs/drc_extra.rst, run ``drc-extra-bbc8-1``), beside 1,548 NW.b1
+markers of the main deck inside the SRAM footprints, and density and fill are left to the chip as for
 ``bbc``. The clock
 skew at the registers (0.365 ns in sign-off) is above the plan's aim of
 0.30 ns, which no limit of the specification sets.

@@ -300,3 +300,168 @@ take 5 uW for each register that a gate stops in 31 of 32 cycles or more,
 and nothing for the accumulators, which load in most cycles. Both
 targets are reached with the register copies, hold cells and repair
 buffers of release 1.1 unchanged; a smaller layout is a margin.
+
+Result
+------
+
+Release 1.2 against release 1.1 of each level. The 1.2 figures come from
+the sign-off runs with the record written (``signoff run signoff/LEVEL.toml
+--record`` on r12-bbc-5 and r12-bbc8-8), which the release runs repeat; the
+1.1 figures from release-3 and bbc8-release-1. Power is the typical-corner
+estimate on the workload run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``bbc`` 1.1
+     - ``bbc`` 1.2
+     - ``bbc8`` 1.1
+     - ``bbc8`` 1.2
+   * - synthesized cells
+     - 56,264
+     - 43,604
+     - 73,478
+     - 56,692
+   * - registers
+     - 10,232
+     - 9,852
+     - 13,357
+     - 12,845
+   * - synthesized standard cells
+     - 933,650 um2
+     - 804,743 um2
+     - 1,218,190 um2
+     - 1,050,481 um2
+   * - placed standard cells (goal)
+     - 1,181,178 um2
+     - 1,047,662 um2 (-11.3%, goal 1,063,060)
+     - 1,543,907 um2
+     - 1,370,164 um2 (-11.3%, goal 1,389,519)
+   * - die
+     - 2,365,303 um2
+     - 2,123,109 um2 (-10.2%)
+     - 3,089,805 um2
+     - 2,781,475 um2 (-10.0%)
+   * - power on the workload (goal)
+     - 117.71 mW
+     - 85.28 mW (-27.5%, goal 111.8)
+     - 151.20 mW
+     - 107.64 mW (-28.8%, goal 143.6)
+   * - of which clock network
+     - 20.96 mW
+     - 13.06 mW
+     - 26.78 mW
+     - 16.48 mW
+   * - of which registers
+     - 58.08 mW
+     - 35.84 mW
+     - 75.31 mW
+     - 45.67 mW
+   * - of which logic
+     - 17.18 mW
+     - 14.86 mW
+     - 21.60 mW
+     - 17.93 mW
+   * - of which SRAMs
+     - 21.49 mW
+     - 21.53 mW
+     - 27.51 mW
+     - 27.56 mW
+
+By purpose, on the final netlists of release 1.2 (``scripts/inventory.py``
+with the power tables of the two sign-off runs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - purpose
+     - ``bbc`` um2
+     - ``bbc`` mW
+     - ``bbc8`` um2
+     - ``bbc8`` mW
+   * - logic (arithmetic, selects, control)
+     - 300,953
+     - 10.40
+     - 388,844
+     - 11.97
+   * - hold multiplexers in front of registers
+     - 2,821
+     - 0.03
+     - 2,957
+     - 0.01
+   * - registers: power sums, snapshots and servo state
+     - 148,599
+     - 0.24
+     - 198,136
+     - 0.31
+   * - registers: sideband pipeline and flags
+     - 41,996
+     - 2.95
+     - 50,379
+     - 2.90
+   * - registers: lane pipeline and accumulators
+     - 119,181
+     - 11.74
+     - 158,831
+     - 15.47
+   * - registers: lane results and engine outputs
+     - 60,987
+     - 2.07
+     - 81,296
+     - 2.70
+   * - registers: SRAM pin, write, mouth and crossing
+     - 128,106
+     - 10.64
+     - 170,840
+     - 14.36
+   * - registers: configuration, ring and read path
+     - 61,726
+     - 2.01
+     - 72,385
+     - 2.05
+   * - registers: mixers, NCO phases, schedule, ports, lane control
+     - 65,442
+     - 5.04
+     - 84,335
+     - 6.21
+   * - register copies
+     - 8,152
+     - 1.15
+     - 12,271
+     - 1.67
+   * - design-rule and setup repair buffers
+     - 32,327
+     - 3.76
+     - 45,453
+     - 5.05
+   * - clock tree and clock gates
+     - 42,052
+     - 13.06
+     - 55,907
+     - 16.48
+   * - reset tree
+     - 16,206
+     - 0
+     - 21,285
+     - 0
+   * - hold repair
+     - 17,912
+     - 0.68
+     - 25,657
+     - 0.90
+   * - ties and antenna diodes
+     - 1,201
+     - 0
+     - 1,588
+     - 0
+
+Against the budget: the RTL changes saved 128,907 um2 of synthesized
+standard cells at six channels and 167,709 um2 at eight, close to the
+budget's 138,800 and 185,700 um2 of placed cells. In the layout the
+clock tree grew by 10,000 and 16,000 um2 and the reset tree came to
+``bbc`` (16,206 um2), which the shared tie cells (10,300 um2 at eight
+channels), the fewer copies and repair buffers made up for. The power
+sums and snapshots, which load once a frame or once a second, went from
+7.5 and 10.0 mW to 0.24 and 0.31 mW, and the clock network lost 38%.
+The SRAMs' power did not move, as the inventory expected.

@@ -21,3 +21,17 @@ bbc8-signoff-1,878b394,sign-off,0.397,0.000,0.026,0,0,1543907,64.8,signoff run s
 bbc8-release-1,9628bd1,sign-off,0.397,0.000,0.026,0,0,1543907,64.8,make LEVEL=bbc8 release from a clean clone: SIGNOFF PASS under the release bars with the record compared; own checks pass; routed netlist proved equal to the RTL; layout identical to bbc8-5
 release-3,9628bd1,sign-off,0.181,0.000,0.052,2,0,1181178,64.7,make release of bbc from a clean clone of release 1.1: SIGNOFF PASS and own checks pass; netlists DEF and views identical to release 1.0
 drc-extra-bbc8-1,9628bd1,DRC (extra decks),,,,,0,,,the kit's six extra DRC decks and the main deck on the bbc8 release layout by make LEVEL=bbc8 drc-extra: 0 markers in 93 min
+r12-bbc8-1,62b2dc3+,final,0.488,0.000,0.086,,0,1419360,,release 1.2 bank gates; release 1.1 flow on the new outline of 344 x 4332; clock cells 60935 um2 and hold cells 42248 um2
+r12-bbc8-2,62b2dc3+,final,0.455,0.000,0.097,,0,1402417,,snapshot banks on the channel clock; clock root cell buf_4 and leaf clusters of 100 um
+r12-bbc8-3,62b2dc3+,final,0.171,0.000,0.099,,0,1390485,,scan chains keep each bank's flops together; hold cells 28481 um2
+r12-bbc8-4,62b2dc3+,final,0.273,0.000,0.099,,0,1380428,,tied macro pins share tie cells
+r12-bbc8-5,a8e05da+,final,0.492,0.000,0.100,93,0,1371276,,lane control copies only under 1.0 ns of Q slack; overflow in the channels' west halves; routed skew 0.436 ns
+r12-bbc8-6,a8e05da,final,0.440,0.000,0.100,1,0,1370115,,170 um channels and 15% Metal3 reserve; first sign-off run passed every check but the RTL comparison
+r12-bbc8-8,20dde19,final,0.359,0.000,0.102,1,0,1370164,65.6,one copy of a broadcast register for each filter group
+r12-bbc8-sig,66cf38f,sign-off,0.350,0.000,0.081,1,0,1370164,65.6,signoff run signoff/bbc8.toml --record on r12-bbc8-8: SIGNOFF PASS (29 passed); record written; power 107.64 mW
+r12-bbc-1,62b2dc3+,final,0.440,0.000,0.098,,0,1055373,,release 1.2 bank gates with the clock tree and chain order of r12-bbc8-3 on the outline of 300 x 3776
+r12-bbc-2,a8e05da+,final,0.487,0.000,0.101,,0,1056507,,shared tie cells; power 87.2 mW (power check alone)
+r12-bbc-3,a8e05da,final,0.642,0.000,0.055,2,0,1042908,,lane control copies only under 1.0 ns of Q slack; first sign-off run failed drc (2 NW.b1 at macro pin edges) slack (reset in shift -0.877 ns) and rtl
+r12-bbc-4,20dde19+,final,0.759,0.000,0.096,3,0,1053187,,planned reset tree and 2.5 um keep-out at the macros' pin edges
+r12-bbc-5,20dde19,final,0.389,0.000,0.104,2,0,1047662,65.7,one copy of a broadcast register for each filter group
+r12-bbc-sig,66cf38f,sign-off,0.298,0.000,0.079,2,0,1047662,65.7,signoff run signoff/bbc.toml --record on r12-bbc-5: SIGNOFF PASS (29 passed); record written; power 85.28 mW

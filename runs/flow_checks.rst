@@ -40,3 +40,11 @@ check reported their SCD pins as unconstrained endpoints, and the sign-off's
 early run noted five scan pins with no driver. The stitching now keeps all
 stages of a synchronizer as one unit, and the floorplan check counts the
 flops in the chains against all scan flops.
+
+The model check (``tests/model_check.sh``) compares every case folder that
+the model writes with the committed one. It also fails on a case folder
+that the model does not write: with a copy of the workload's ``meta.txt``
+in ``tests/cases/stale_copy`` it printed ``FAIL tests/cases/stale_copy is
+not written by the model`` and exited 1 (commit 573fb5e); without it, it
+passes. Only ``tests/cases/schedule``, the schedule checker's own tables,
+is left out of that rule.

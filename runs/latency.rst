@@ -86,3 +86,56 @@ final netlist from three random start states and from all ones.
      - 32
 
 The servo case disables channel 5, which is measured in the other runs.
+
+Release 1.2
+-----------
+
+We took the figures of release 1.2 from the logs of the sign-off runs with
+the record written (``signoff run signoff/LEVEL.toml --record`` at commit
+66cf38f, on the layouts r12-bbc-5 and r12-bbc8-8, which the release runs
+repeat byte for byte): the bench on the RTL and the gate-level runs on the
+synthesized and final netlists, each from three random start states and
+from all ones. The bench has one more run, ``lowlevel`` on the case
+``sums``, which measures latency too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - netlist
+     - channel measurements
+     - latency (cycles)
+     - spread
+   * - ``bbc``
+     - RTL
+     - 53
+     - 526 each
+     - 0
+   * - ``bbc``
+     - synthesized, four starts a run
+     - 212
+     - 526 each
+     - 0
+   * - ``bbc``
+     - final (routed), four starts a run
+     - 212
+     - 526 each
+     - 0
+   * - ``bbc8``
+     - RTL
+     - 71
+     - 526 each
+     - 0
+   * - ``bbc8``
+     - synthesized, four starts a run
+     - 284
+     - 526 each
+     - 0
+   * - ``bbc8``
+     - final (routed), four starts a run
+     - 284
+     - 526 each
+     - 0
+
+Every run that measures latency printed ``FIGURE latency_spread_cycles 0``,
+and every frame was 32 cycles.

@@ -250,3 +250,64 @@ shape. The changes since release 1.0 (the top's module name chosen by a
 define, the level settings, the reset tree and the level-aware make targets)
 leave the six-channel build unchanged. Later commits change only records
 and documents.
+
+Release runs of release 1.2: release-4 and bbc8-release-2
+=========================================================
+
+Release 1.2 recovers area and power on both macros. We cloned commit
+66cf38f, which holds the frozen RTL of release 1.2 (commit 62b2dc3), its
+scripts and the record of its sign-off figures, into two fresh folders
+with no build folder, and ran ``make LEVEL=bbc8 release`` (run
+bbc8-release-2) on CPUs 0 to 6 and ``make release`` (run release-4) on CPUs
+7 to 14, each with 4 threads as the layout runs had, side by side with the
+extra DRC decks of ``bbc``. Each rebuilt its level from synthesis to GDS,
+proved the routed netlist equal to the RTL, and ran the sign-off command
+under the release bars and the own checks. bbc8-release-2 took 2,442 s and
+release-4 2,361 s.
+
+bbc8-release-2::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  bench        15 of 15 items passed, 151 s
+    PASS  slack        42 of 42 items passed, 531 s
+    PASS  power        4 of 4 items passed, 1019 s
+    PASS  rtl          7 of 7 items passed, 1244 s
+    PASS  lvs          10 of 10 items passed, 1422 s
+    PASS  equiv        6 of 6 items passed, 1546 s
+    PASS  gatesim      22 of 22 items passed, 1649 s
+    PASS  drc          3 of 3 items passed, 1661 s
+    PASS  mutants      2 of 2 items passed, 1972 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS bbc8: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    OWN CHECKS PASS
+
+release-4::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  bench        15 of 15 items passed, 134 s
+    PASS  slack        42 of 42 items passed, 816 s
+    PASS  equiv        6 of 6 items passed, 850 s
+    PASS  power        4 of 4 items passed, 868 s
+    PASS  drc          3 of 3 items passed, 1319 s
+    PASS  rtl          7 of 7 items passed, 1393 s
+    PASS  gatesim      22 of 22 items passed, 1658 s
+    PASS  lvs          10 of 10 items passed, 1802 s
+    PASS  mutants      2 of 2 items passed, 1966 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS bbc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    OWN CHECKS PASS
+
+The proofs of the routed netlists against the RTL (``make equiv-final``,
+copies folded) ended EQUIVALENT with exit 0 at both levels. The final DEF of
+each run is byte for byte that of the layout run whose figures were
+recorded (r12-bbc-5 and r12-bbc8-8), and KLayout's layout comparison found
+the GDS equal in every cell and shape; the GDS files differ only in their
+bytes. The record check compared every main figure with
+``runs/signoff.csv`` and the goals held the placed cell area and the power
+below their release 1.2 bounds. Left out of both runs, as in release 1.1:
+the kit's extra DRC rules (runs/drc_extra.rst), density and fill, scan
+capture and ATPG, and any check of the NW.b1 markers inside the SRAM
+footprints, which the command reads as black boxes. Later commits change
+only records and documents.

@@ -257,7 +257,9 @@ Area and power recovery
      - Run records of release 1.2 (worst paths at placement: the mouth
        lane's pre-add at -0.958 ns before repair in ``bbc``, none in
        ``bbc8``; +0.389 and +0.359 ns after routing); schedule checker in
-       CI; bench latency 526 at both levels; SRAM input hold in sign-off
+       CI; bench latency 526 at both levels; hold at the SRAM inputs at
+       least +0.079 ns (``bbc``) and +0.081 ns (``bbc8``) at fast in
+       release-4 and bbc8-release-2
    * - 17
      - The area target had no source for most of it and nothing checked it
      - high
@@ -265,7 +267,8 @@ Area and power recovery
        "Area and power recovery: inventory and budget"), and goals on
        ``cell_area_um2`` at 10% below release 1.1 in both sign-off
        configurations
-     - Sign-off goals of both levels (release runs)
+     - Sign-off goals of both levels in release-4 and bbc8-release-2:
+       1,047,662 um2 (goal 1,063,060) and 1,370,164 um2 (goal 1,389,519)
    * - 18
      - The power list relied on items that save nothing here
      - medium-high
@@ -273,7 +276,9 @@ Area and power recovery
        pins, half of all power, are the source, through gates on banks
        that load in few cycles; goals on ``power_mw`` at 5% below release
        1.1
-     - Sign-off power and goals of both levels (release runs)
+     - Sign-off power and goals of both levels in release-4 and
+       bbc8-release-2: 85.28 mW (goal 111.8) and 107.64 mW (goal 143.6),
+       typical estimates
    * - 19
      - A shared sideband engine's timing rule was incomplete
      - medium

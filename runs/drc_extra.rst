@@ -119,3 +119,58 @@ of one of the eight SRAMs (checked against the macros' places in the DEF),
 as on the six-channel layout. The command reads the kit's SRAM as a black
 box and does not count them. No marker was found, so the ``bbc8`` layout
 stays as released. Density was not checked.
+
+Release 1.2, six channels (run drc-extra-2)
+-------------------------------------------
+
+``make drc-extra`` on the layout of r12-bbc-5, whose DEF is byte for byte
+that of the release run release-4 and whose GDS KLayout's comparison found
+equal to it in every cell and shape. It ran on CPUs 7 to 14 beside the
+release runs and took 4,293 s of wall time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - deck
+     - time
+     - markers
+   * - main deck: front end, back end, wells
+     - 421, 397 and 294 s
+     - 0, 0 and 1,032 (NW.b1, all inside SRAM footprints)
+   * - extra1 (LU.a)
+     - 545 s
+     - 0
+   * - extra2 (LU.d)
+     - 895 s
+     - 0
+   * - extra3 (LU.d1)
+     - 922 s
+     - 0
+   * - extra5 (metal, via, fill and slot rules)
+     - 497 s
+     - 0
+   * - extra0 (front-end rules)
+     - 4,116 s
+     - 0
+   * - extra4 (LU.c, LU.c1)
+     - 3,083 s
+     - 0
+
+::
+
+    PASS  drc          3 of 3 items passed, 4293 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+Every extra deck ended with "Number of DRC errors for maximum rule set: 0".
+The main deck's well table wrote the same 1,032 NW.b1 markers as in release
+1.1, 258 in each of the four SRAMs that stand back to back with another one
+(group 0's A and group 1's B, group 1's A and group 2's B), and none in the
+two outer ones. Each is a sliver of PWell 1.66 um wide and 18.92 um tall in
+the macro's array band on its back edge, next to the 2 um gap. The command
+reads the kit's SRAM as a black box and does not count them, so the verdict
+counts 0 violations. A chip DRC that runs the kit's deck flat with the SRAM
+layout in will report the same markers, unless it treats the SRAMs as black
+boxes as well. The two rows at the macros' pin edges that release 1.2's
+first sign-off run had found (NW.b1 outside the footprints) are gone with
+the 2.5 um keep-out.

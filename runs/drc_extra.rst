@@ -174,3 +174,53 @@ layout in will report the same markers, unless it treats the SRAMs as black
 boxes as well. The two rows at the macros' pin edges that release 1.2's
 first sign-off run had found (NW.b1 outside the footprints) are gone with
 the 2.5 um keep-out.
+
+Release 1.2, eight channels (run drc-extra-bbc8-2)
+--------------------------------------------------
+
+``make LEVEL=bbc8 drc-extra`` on the layout of r12-bbc8-8, whose DEF is
+byte for byte that of the release run bbc8-release-2 and whose GDS
+KLayout's comparison found equal to it in every cell and shape. It ran on
+CPUs 0 to 6 at low priority beside the release runs and the CI run, and
+took 7,614 s of wall time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - deck
+     - time
+     - markers
+   * - main deck: front end, back end, wells
+     - 886, 515 and 483 s
+     - 0, 0 and 1,548 (NW.b1, all inside SRAM footprints)
+   * - extra5 (metal, via, fill and slot rules)
+     - 722 s
+     - 0
+   * - extra3 (LU.d1)
+     - 1,196 s
+     - 0
+   * - extra1 (LU.a)
+     - 2,014 s
+     - 0
+   * - extra2 (LU.d)
+     - 2,802 s
+     - 0
+   * - extra4 (LU.c, LU.c1)
+     - 6,385 s
+     - 0
+   * - extra0 (front-end rules)
+     - 7,214 s
+     - 0
+
+::
+
+    PASS  drc          3 of 3 items passed, 7614 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+Every extra deck ended with "Number of DRC errors for maximum rule set: 0".
+The well table wrote 1,548 NW.b1 markers, 258 in each of the six SRAMs
+that stand back to back with another one and none in the two outer ones,
+the same slivers in the array band by the 2 um gap as at six channels. The
+command does not count them; a flat chip DRC with the SRAM layout in will
+see them (section of ``bbc`` above).

@@ -38,3 +38,4 @@ r12-bbc-sig,66cf38f,sign-off,0.298,0.000,0.079,2,0,1047662,65.7,signoff run sign
 bbc8-release-2,66cf38f,sign-off,0.350,0.000,0.081,1,0,1370164,65.6,make LEVEL=bbc8 release from a clean clone: SIGNOFF PASS under the release bars with the record compared (30 passed); own checks pass; routed netlist proved equal to the RTL; DEF identical to r12-bbc8-8
 release-4,66cf38f,sign-off,0.298,0.000,0.079,2,0,1047662,65.7,make release of bbc from a clean clone: SIGNOFF PASS under the release bars with the record compared (30 passed); own checks pass; routed netlist proved equal to the RTL; DEF identical to r12-bbc-5
 drc-extra-2,66cf38f,DRC (extra decks),,,,,0,,,the kit's six extra DRC decks and the main deck on the bbc layout of release 1.2 by make drc-extra: 0 markers counted in 72 min; 1032 NW.b1 inside the SRAM footprints not counted
+drc-extra-bbc8-2,66cf38f,DRC (extra decks),,,,,0,,,the kit's six extra DRC decks and the main deck on the bbc8 layout of release 1.2 by make LEVEL=bbc8 drc-extra: 0 markers counted in 127 min; 1548 NW.b1 inside the SRAM footprints not counted

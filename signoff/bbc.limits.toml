@@ -80,9 +80,10 @@ max = 650
 figure = "bench_max_latency_spread_cycles"  # latency difference between channels
 max = 0
 
-# Outline: die 1,937.28 x 1,220.94 um (1.6:1 at 54% starting utilization),
-# fixed at the RTL freeze of release 1.0. A later freeze fixes the outline
-# anew at 1.6:1 and 54% of its own synthesis; the die may shrink, never grow.
+# Outline: release 1.2 fixed the die at 1,835.52 x 1,156.68 um (1.6:1 at 54%
+# starting utilization of its synthesis). Releases 1.3 and 1.3.1 hold it, with
+# the pins, so that they drop into a chip floorplan made for release 1.2.
 [[goal]]
 figure = "die_area_um2"
-max = 2365600
+min = 2122800
+max = 2123400

@@ -81,10 +81,11 @@ max = 650
 figure = "bench_max_latency_spread_cycles"  # latency difference between channels
 max = 0
 
-# Outline: die 2,215.20 x 1,394.82 um (1.6:1 at 54% starting utilization of
-# the eight-channel synthesis), fixed for release 1.1. A later freeze fixes
-# the outline anew at 1.6:1 and 54% of its own synthesis; the die may shrink,
-# never grow.
+# Outline: release 1.2 fixed the die at 2,102.40 x 1,323.00 um (1.6:1 at 54%
+# starting utilization of the eight-channel synthesis). Releases 1.3 and 1.3.1
+# hold it, with the pins, so that they drop into a chip floorplan made for
+# release 1.2.
 [[goal]]
 figure = "die_area_um2"
-max = 3090100
+min = 2781200
+max = 2781800

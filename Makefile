@@ -103,7 +103,7 @@ $(FLOW)/pdn.stamp: $(FLOW)/layout/floorplan.odb $(FLOW_COMMON) flow/pdn.tcl FORC
 $(FLOW)/layout/pdn.odb: $(FLOW)/pdn.stamp
 	$(call layout_stage,pdn)
 
-$(FLOW)/place.stamp: $(FLOW)/layout/pdn.odb $(FLOW_COMMON) flow/place.tcl flow/reset_tree.tcl flow/scan_stitch.tcl flow/tie_merge.tcl \
+$(FLOW)/place.stamp: $(FLOW)/layout/pdn.odb $(FLOW_COMMON) flow/place.tcl flow/spares.tcl flow/reset_tree.tcl flow/scan_stitch.tcl flow/tie_merge.tcl \
                      flow/checks.tcl flow/check_place.tcl flow/report_timing.tcl FORCE
 	$(stamp)
 $(FLOW)/layout/place.odb: $(FLOW)/place.stamp

@@ -19,3 +19,9 @@ set place_options -routability_driven
 # tracks short inside the channels' west halves. Metal3 keeps a smaller
 # reserve than at six channels.
 set layer_adjustments {Metal2 0.3 Metal3 0.15 Metal4 0.1 Metal5 0.1}
+
+# SPARE CELLS
+# Nine by six tiles keep every register within about 230 um of a cluster,
+# and five control clusters serve eight channels.
+set spare_grid {9 6}
+set spare_control_clusters 5

@@ -94,6 +94,54 @@ set setup_margin 0.0
 set hold_margin 0.1
 set eco_hold_margin 0.05
 
+# SPARE CELLS
+# One cluster on each tile of the grid, and control clusters at the
+# register file with what a new control bit for every channel needs: a
+# flop and a write multiplexer per channel, a readback select and a gate
+# per channel. Clusters keep clear of the rows beside the SRAM pin edges
+# and of the cells of the trial placement's worst setup paths.
+set spare_mix {
+  dff    sg13g2_sdfrbpq_1
+  mux    sg13g2_mux2_1
+  xor    sg13g2_xor2_1
+  aoi    sg13g2_a21oi_1
+  nand   sg13g2_nand2_1
+  nor    sg13g2_nor2_1
+  and    sg13g2_and2_1
+  or     sg13g2_or2_1
+  inv_0  sg13g2_inv_1
+  inv_1  sg13g2_inv_1
+  buf    sg13g2_buf_4
+  delay  sg13g2_dlygate4sd3_1
+  diode  sg13g2_antennanp
+}
+set spare_control_mix {
+  dff_0  sg13g2_sdfrbpq_1
+  dff_1  sg13g2_sdfrbpq_1
+  mux_0  sg13g2_mux2_1
+  mux_1  sg13g2_mux2_1
+  mux_2  sg13g2_mux2_1
+  xor    sg13g2_xor2_1
+  aoi    sg13g2_a21oi_1
+  nand   sg13g2_nand2_1
+  nor    sg13g2_nor2_1
+  and    sg13g2_and2_1
+  or     sg13g2_or2_1
+  inv_0  sg13g2_inv_1
+  inv_1  sg13g2_inv_1
+  buf    sg13g2_buf_4
+  delay  sg13g2_dlygate4sd3_1
+  diode  sg13g2_antennanp
+}
+set spare_grid {8 5}
+set spare_control_clusters 4
+set spare_register_file {u_regs.*}
+set spare_reset_reference {u_regs.core_running*}
+set spare_pin_keepout 30.0
+set spare_in_channels 1
+set spare_worst_paths 10
+set spare_path_margin 20.0
+
 # PLACEMENT
 set tie_fanout 8
 set place_density 0.62

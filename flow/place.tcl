@@ -8,6 +8,9 @@ dict for {layer share} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $share
 }
 
+# SPARE CELLS
+source flow/spares.tcl
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven {*}$place_options -density $place_density
 

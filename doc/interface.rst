@@ -15,6 +15,10 @@ latency. Only the width of ``sb_data``, the channel and sideband addresses
 of the register map and the channel count in the status register differ.
 H stands for CHANNELS/2 below.
 
+Release 1.3.1 adds ``bbc_eco1``, a metal revision of the six-channel
+``bbc``. At the ports and in the registers it differs from ``bbc`` only in
+bit 3 of ``control``, the servo hold (section Servo hold).
+
 Ports
 -----
 
@@ -306,11 +310,11 @@ and the status register have the same addresses in both.
        tick word, together with a phase restart
    * - 0x08 + c
      - ``control``
-     - 3
+     - 3, 4 in ``bbc_eco1``
      - RW
-     - IF select c mod 4, enable 1
-     - bits 1:0 IF select, bit 2 channel enable; take effect at the next
-       word
+     - IF select c mod 4, enable 1, hold 0
+     - bits 1:0 IF select, bit 2 channel enable, bit 3 servo hold
+       (``bbc_eco1`` only); take effect at the next word
    * - 0x10 + s
      - ``target``
      - 8
@@ -381,6 +385,31 @@ Requests that meet on one register or resource:
   when the core reset is asserted is cancelled, reported with status 02, and
   not carried out after the reset.
 
+The bits of ``control`` differ by level and release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - ``bbc`` and ``bbc8``, releases up to 1.3
+     - ``bbc_eco1``, release 1.3.1
+   * - 1:0
+     - IF select
+     - IF select
+   * - 2
+     - channel enable
+     - channel enable
+   * - 3
+     - ignored on a write, reads 0
+     - ``hold``, reset 0, read back
+   * - 47:4
+     - ignored on a write, read 0
+     - ignored on a write, read 0
+
+A host that sets bit 3 when it writes ``control`` runs the servos on
+release 1.3 and stops them on release 1.3.1, so a host that serves both
+writes bit 3 only to hold.
+
 Channel enable, NCO and servo
 -----------------------------
 
@@ -393,6 +422,64 @@ and its snapshots are still taken and its sums cleared at every tick.
 
 The servos and power sums start at the first output word with ``sb_valid``
 high; before that the thresholds keep their reset value and the sums are 0.
+
+Servo hold
+----------
+
+This section applies to ``bbc_eco1`` only. A geodetic station keeps the
+quantizer thresholds constant through a scan, so that the sample statistics
+that the correlator's amplitude correction assumes do not drift within it.
+It sets ``hold`` at the start of the scan and clears it after the end.
+
+While ``hold`` of channel c is 1, both servo accumulators of the channel
+keep their value, so the thresholds T of both sidebands stay as they are.
+The quantizer, the power sums, the snapshots, the NCO and the output run as
+before, with the held T. When ``hold`` is cleared, the servos go on from the
+held value with the next word. With ``hold`` 0 on every channel, every
+output and every ring answer is bit for bit that of ``bbc`` release 1.3.
+
+The servo update of a word takes two clk_core cycles. The first adds the
+low ten bits of the increment, and the second, which is the strobe cycle of
+the word's ``sb_data``, carries into the high bits and saturates. The hold is
+taken in that second cycle and acts on the whole update: a held word leaves
+both accumulators unchanged, and its update is dropped, not delayed. The
+enable and the targets of a word are taken two cycles earlier, in the cycle
+before the first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests that meet
+     - outcome
+   * - a write of ``control`` whose new value is first present in the
+       strobe cycle of word q or in the cycle before it
+     - ``hold`` decides the update of word q already, while the enable
+       written with it acts from word q+1
+   * - a write of ``control`` whose new value is first present in one of
+       the 30 cycles after the strobe cycle of word q-1
+     - ``hold`` and the enable both act from word q
+   * - ``hold`` 1 on a disabled channel
+     - the servos keep their value for the disable alone; ``hold`` is kept
+       and reads back, and when the channel is enabled with ``hold`` still
+       1 the thresholds stay as they were
+   * - ``hold`` 1 before the servos start (before the first word with
+       ``sb_valid`` high)
+     - the thresholds keep their reset value, 1024, until ``hold`` is
+       cleared
+   * - a write of ``target`` while held
+     - taken as usual; it acts on the first update after ``hold`` is
+       cleared
+   * - a write of ``step`` and the phase restart at the next tick word
+     - no effect on the servos; the restart changes only the data that
+       the held thresholds quantize
+   * - a read of ``threshold`` while held
+     - the held value, the same at every read
+   * - ``rst_core_n``
+     - ``hold`` returns to 0 with the other configuration registers, and
+       the servos restart from their reset value
+   * - ``rst_ring_n`` alone
+     - ``hold`` is kept, like every configuration register, and the
+       servos stay held
 
 Power snapshots
 ---------------

@@ -5,7 +5,11 @@
 # bbc is the six-channel macro, bbc8 the eight-channel derivative, built from
 # the same sources and scripts with LEVEL=bbc8. Each level has its own build
 # folder, design description and sign-off configuration.
+# bbc_eco1 is the metal revision of bbc: its RTL is a copy of the sources
+# with eco/hold.patch applied, and its layout starts from bbc's routed
+# database.
 LEVEL       ?= bbc
+COPY        :=
 ifeq ($(LEVEL),bbc)
 TOP         := bbc
 FLOW        := build/flow
@@ -16,15 +20,23 @@ TOP         := bbc8
 FLOW        := build/bbc8
 DESIGN_JSON := designs/bbc8.json
 LEVEL_TCL   := flow/bbc8.tcl
+else ifeq ($(LEVEL),bbc_eco1)
+TOP         := bbc
+FLOW        := build/eco1
+DESIGN_JSON := design.json
+LEVEL_TCL   :=
+COPY        := build/eco1/src/
 else
-$(error LEVEL is bbc or bbc8, not $(LEVEL))
+$(error LEVEL is bbc, bbc8 or bbc_eco1, not $(LEVEL))
 endif
+CONFIG      := signoff/$(LEVEL).toml
+PINS_REFERENCE := tests/cases/pins/$(TOP)_r12.txt
 
 PYTHON      ?= python3
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 design_list = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join($(1)))')
-RTL_FILES   := $(call design_list,d["files"])
-RTL_INCLUDE := $(call design_list,d["inc"])
+RTL_FILES   := $(addprefix $(COPY),$(call design_list,d["files"]))
+RTL_INCLUDE := $(addprefix $(COPY),$(call design_list,d["inc"]))
 RTL_DEFINES := $(shell $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join("%s=%s" % item for item in (d.get("defines") or {}).items()))')
 
 KIT         := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -45,18 +57,20 @@ include tests/tests.mk
 
 .DELETE_ON_ERROR:
 
-.PHONY: all ci ci-bbc ci-bbc8 synth floorplan pdn place repair clone cts route final gds views picture equiv equiv-clone equiv-final \
+.PHONY: all ci ci-bbc ci-bbc8 eco-copy synth floorplan pdn place repair clone cts route final gds views picture equiv equiv-clone equiv-final \
         early check-floorplan reset-slack signoff release drc-extra clean-flow FORCE
 all: place
 
 # CI
 # Both levels side by side on their own cores: each through placement with
 # the placed netlist proved, and the sign-off command's checks of the
-# sources. The checks of the model and the schedule run once.
+# sources. The checks of the model and the schedule run once. The metal
+# revision's copy follows bbc: its bench and unit benches on the RTL.
 ci:
 	$(MAKE) -j2 ci-bbc ci-bbc8
 ci-bbc:
 	$(MAKE) LEVEL=bbc $(LEVEL_CI) $(CI_TARGETS)
+	$(MAKE) LEVEL=bbc_eco1 eco-ci
 ci-bbc8:
 	$(MAKE) LEVEL=bbc8 CPUS=0-6 THREADS=7 $(LEVEL_CI)
 
@@ -68,6 +82,18 @@ define stamp
 	@sha256sum $(filter-out FORCE,$^) > $@.$$$$ && \
 	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 endef
+
+# COPY OF THE REVISION
+# The frozen sources with the hold patch applied, and the copy's design
+# description for the sign-off command.
+ifeq ($(LEVEL),bbc_eco1)
+$(FLOW)/copy.stamp: design.json eco/hold.patch scripts/eco_copy.sh $(wildcard rtl/* tb/* model/* tests/units/*) FORCE
+	$(stamp)
+$(FLOW)/design.json: $(FLOW)/copy.stamp
+	bash scripts/eco_copy.sh $(FLOW)
+$(RTL_FILES): $(FLOW)/design.json
+eco-copy: $(FLOW)/design.json
+endif
 
 # SYNTHESIS
 $(FLOW)/synth.stamp: $(RTL_FILES) $(DESIGN_JSON) $(SYNTH_SCRIPT) tools/tools.mk $(FUNC_SDC) $(SYNTH_SDC) FORCE
@@ -83,6 +109,7 @@ $(FLOW)/synth/$(TOP).v: $(FLOW)/synth.stamp
 
 synth: $(FLOW)/synth/$(TOP).v
 
+ifneq ($(LEVEL),bbc_eco1)
 # LAYOUT
 FLOW_ENV = LEVEL=$(LEVEL) FLOW_RESULTS=$(FLOW)/layout NETLIST=$(FLOW)/synth/$(TOP).v FLOW_SDC=$(FUNC_SDC)
 FLOW_COMMON := flow/config.tcl $(LEVEL_TCL) flow/setup.tcl $(FUNC_SDC)
@@ -139,6 +166,28 @@ $(FLOW)/final.stamp: $(FLOW)/layout/route.odb $(FLOW_COMMON) flow/eco.tcl flow/c
 $(FLOW)/layout/final.odb: $(FLOW)/final.stamp
 	$(call layout_stage,eco)
 	@head -4 $(FLOW)/layout/final_timing.rpt
+
+else
+# METAL REVISION
+# The start is bbc's routed layout of release 1.3, rebuilt from the frozen
+# sources and held to the digests in its release record; a mismatch stops
+# the revision. The revision stage joins spare cells and routes again.
+BASE_FLOW := build/flow
+$(FLOW)/layout/start.odb: runs/release_1.3.sha256 FORCE
+	$(MAKE) LEVEL=bbc final gds
+	grep " $(BASE_FLOW)/layout/final\.\(def\|gds\)$$" runs/release_1.3.sha256 | sha256sum --check --strict
+	@mkdir -p $(@D) $(FLOW)/start
+	cmp -s $(BASE_FLOW)/layout/final.odb $@ || cp $(BASE_FLOW)/layout/final.odb $@
+	cmp -s $(BASE_FLOW)/layout/final.def $(FLOW)/start/final.def || cp $(BASE_FLOW)/layout/final.def $(FLOW)/start/final.def
+	cmp -s $(BASE_FLOW)/layout/final.gds $(FLOW)/start/final.gds || cp $(BASE_FLOW)/layout/final.gds $(FLOW)/start/final.gds
+
+$(FLOW)/final.stamp: $(FLOW)/layout/start.odb $(FLOW_COMMON) flow/metal_eco.tcl flow/report_timing.tcl flow/report_clocks.tcl FORCE
+	$(stamp)
+$(FLOW)/layout/final.odb: $(FLOW)/final.stamp
+	$(call layout_stage,metal_eco)
+	@grep "^eco:" $(FLOW)/layout/metal_eco.log
+	@head -4 $(FLOW)/layout/final_timing.rpt
+endif
 
 # GDS AND PICTURE
 $(FLOW)/layout/final.gds: $(FLOW)/layout/final.odb scripts/merge_gds.py
@@ -207,18 +256,25 @@ equiv-clone: $(FLOW)/equiv_clone/passed
 
 # The routed netlist against the RTL: fill cells, which have no pins, are
 # left out, and the register copies folded into their originals as above.
+# In the metal revision each spare flop in use takes the name of its
+# register from the revision's record.
 $(FLOW)/equiv_final.stamp: $(FLOW)/layout/final.odb $(RTL_FILES) tools/tools.mk tools/remove_ports.py \
-                             scripts/fold_copies.py FORCE
+                             scripts/fold_copies.py scripts/name_spares.py FORCE
 	$(stamp)
 $(FLOW)/equiv_final/passed: $(FLOW)/equiv_final.stamp
 	grep -v -E '^ *sg13g2_fill_[0-9]+ [A-Za-z0-9_]+ \(\);$$' $(FLOW)/layout/final.v > $(FLOW)/layout/final_nofill.v
+ifeq ($(LEVEL),bbc_eco1)
+	$(PYTHON) scripts/name_spares.py $(FLOW)/layout/metal_eco.rpt $(FLOW)/layout/final_nofill.v $(FLOW)/synth/$(TOP).v \
+	  > $(FLOW)/layout/final_named.v
+	mv $(FLOW)/layout/final_named.v $(FLOW)/layout/final_nofill.v
+endif
 	$(PYTHON) scripts/fold_copies.py $(FLOW)/layout/final_nofill.v > $(FLOW)/layout/final_folded.v
 	$(call equiv_run,$(FLOW)/equiv_final,$(FLOW)/layout/final_folded.v,$(FLOW)/synth/stages)
 	touch $@
 equiv-final: $(FLOW)/equiv_final/passed
 
 early: $(FLOW)/layout/place.odb
-	signoff run signoff/$(TOP).toml --early $(FLOW)/layout/place.def --out $(FLOW)/early
+	signoff run $(CONFIG) --early $(FLOW)/layout/place.def --out $(FLOW)/early
 
 # The core reset's worst slack in both modes at placement, after the clock
 # tree and after routing, for the run record.
@@ -242,14 +298,15 @@ check-floorplan: $(FLOW)/layout/place.odb
 # sign-off configuration reads its own build folder. A release adds the release
 # bars and the proof of the routed netlist against the RTL.
 define signoff_run
-	@grep -q '^def = "$(FLOW)/layout/final.def"$$' signoff/$(TOP).toml || \
-	  { echo "$@: signoff/$(TOP).toml does not read $(FLOW)"; exit 1; }
+	@grep -q '^def = "$(FLOW)/layout/final.def"$$' $(CONFIG) || \
+	  { echo "$@: $(CONFIG) does not read $(FLOW)"; exit 1; }
 	@status=0; \
-	signoff run signoff/$(TOP).toml $(1) > $(FLOW)/$@.log 2>&1 || status=1; \
+	signoff run $(CONFIG) $(1) > $(FLOW)/$@.log 2>&1 || status=1; \
 	grep -E "^(PASS|FAIL|N/A|OPEN) |^SIGNOFF" $(FLOW)/$@.log; \
 	grep -q "^SIGNOFF PASS" $(FLOW)/$@.log || { echo "$@: no SIGNOFF PASS, see $(FLOW)/$@.log"; status=1; }; \
 	LEVEL=$(LEVEL) TOP=$(TOP) DESIGN_JSON=$(DESIGN_JSON) OWN=$(FLOW)/own bash tests/own_checks.sh --netlist $(FLOW)/layout/final.v --def $(FLOW)/layout/final.def \
 	  --gds $(FLOW)/layout/final.gds --routed $(FLOW)/layout/final.def --spef $(VIEWS)/$(TOP).spef \
+	  --lef $(VIEWS)/$(TOP).lef --pins $(PINS_REFERENCE) $(if $(COPY),--base-gds $(FLOW)/start/final.gds) \
 	  > $(FLOW)/own_checks.log 2>&1 || status=1; \
 	grep -E "^== |OWN CHECKS" $(FLOW)/own_checks.log; \
 	exit $$status
@@ -272,10 +329,10 @@ clean-flow:
 # core.
 DRC_EXTRA := $(if $(filter bbc,$(LEVEL)),build/drc_extra,$(FLOW)/drc_extra)
 drc-extra: $(FLOW)/layout/final.gds
-	@grep -q '^def = "$(FLOW)/layout/final.def"$$' signoff/$(TOP).toml || \
-	  { echo "drc-extra: signoff/$(TOP).toml does not read $(FLOW)"; exit 1; }
+	@grep -q '^def = "$(FLOW)/layout/final.def"$$' $(CONFIG) || \
+	  { echo "drc-extra: $(CONFIG) does not read $(FLOW)"; exit 1; }
 	@mkdir -p $(DRC_EXTRA)
-	{ echo "patience = 3"; sed -e 's/^extra_rules = false/extra_rules = true/' signoff/$(TOP).toml; } > build/$(TOP)_extra.toml
-	grep -q "^extra_rules = true" build/$(TOP)_extra.toml
-	signoff run build/$(TOP)_extra.toml --only drc --out $(DRC_EXTRA) > $(DRC_EXTRA).log 2>&1; \
+	{ echo "patience = 3"; sed -e 's/^extra_rules = false/extra_rules = true/' $(CONFIG); } > build/$(LEVEL)_extra.toml
+	grep -q "^extra_rules = true" build/$(LEVEL)_extra.toml
+	signoff run build/$(LEVEL)_extra.toml --only drc --out $(DRC_EXTRA) > $(DRC_EXTRA).log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|N/A|OPEN) |^SIGNOFF" $(DRC_EXTRA).log; exit $$status

@@ -12,7 +12,7 @@ schedule-check:
 	sh tests/schedule_check.sh
 
 bench-signoff:
-	$(PINNED) signoff run signoff/$(TOP).toml --only $(SIGNOFF_CI_CHECKS) --out build/ci/signoff_$(TOP)
+	$(PINNED) signoff run $(CONFIG) --only $(SIGNOFF_CI_CHECKS) --out build/ci/signoff_$(LEVEL)
 
 # The mixer and sideband units at four and three channels a unit, the
 # halves of bbc8 and bbc.
@@ -24,3 +24,16 @@ unit-tests:
 	bash tests/units/run.sh
 	$(MAKE) -f tests/ring/Makefile
 	python3 tests/engine/run.py --channels 6
+
+# The metal revision's copy: the hold patch applied, its bench through the
+# sign-off command and its sideband unit benches with the hold.
+.PHONY: eco-ci eco-units eco-mutants
+eco-ci: eco-copy
+	$(MAKE) LEVEL=bbc_eco1 bench-signoff SIGNOFF_CI_CHECKS=lock,design,bench
+	$(MAKE) LEVEL=bbc_eco1 eco-units
+
+eco-units: eco-copy
+	THREADS=$(THREADS) $(PINNED) bash tests/eco/units.sh $(FLOW)
+
+eco-mutants: eco-copy
+	$(PINNED) python3 tests/eco/mutants.py $(FLOW)

@@ -48,5 +48,9 @@ for inst in top.each_inst():
 if missing:
     sys.exit("merge_gds: no layout for " + ", ".join(sorted(missing)))
 
-layout.write(gds_file)
+# Without time stamps the same DEF always streams to the same bytes, so a
+# release's GDS can be held to a digest.
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(gds_file, save)
 print(f"merge_gds: {top.name}, {layout.cells()} cells, written to {gds_file}")

@@ -21,7 +21,12 @@ set place_options -routability_driven
 set layer_adjustments {Metal2 0.3 Metal3 0.15 Metal4 0.1 Metal5 0.1}
 
 # SPARE CELLS
-# Nine by six tiles keep every register within about 230 um of a cluster,
-# and five control clusters serve eight channels.
+# Nine by six tiles keep every register within about 260 um of a cluster,
+# and five control clusters serve eight channels. Two rows of grid points
+# fall on the macros of groups 0 and 3 and moved into the same channels,
+# six clusters in each, which lengthened the gated trees of the pin
+# registers there (skew 0.56 ns against 0.38 ns). A moved point now keeps
+# 150 um from the clusters already placed.
 set spare_grid {9 6}
 set spare_control_clusters 5
+set spare_spacing 150.0

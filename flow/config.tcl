@@ -139,6 +139,7 @@ set spare_register_file {u_regs.*}
 set spare_reset_reference {u_regs.core_running*}
 set spare_pin_keepout 30.0
 set spare_in_channels 1
+set spare_spacing 0.0
 set spare_worst_paths 10
 set spare_path_margin 20.0
 

@@ -120,7 +120,7 @@ set core_y [$core yMin]
 # A cluster takes two rows. Its lower left corner snaps to the site grid,
 # and both rows must exist under it and be free.
 proc spare_legal {x y width} {
-  global core_x core_y site_width row_height keepouts taken
+  global core_x core_y site_width row_height keepouts taken spacing_boxes spacing
   set x [expr {$core_x + round(($x - $core_x) / double($site_width)) * $site_width}]
   set y [expr {$core_y + round(($y - $core_y) / double($row_height)) * $row_height}]
   set box [list $x $y [expr {$x + $width}] [expr {$y + 2 * $row_height}]]
@@ -128,6 +128,10 @@ proc spare_legal {x y width} {
   if {[spare_row $x [expr {$x + $width}] [expr {$y + $row_height}]] eq ""} { return "" }
   if {[spare_overlaps $box $keepouts]} { return "" }
   if {[spare_overlaps $box $taken]} { return "" }
+  foreach other $spacing_boxes {
+    lassign $other a0 b0 a1 b1
+    if {abs(($a0 + $a1) / 2 - $x - $width / 2) + abs(($b0 + $b1) / 2 - $y - $row_height) < $spacing} { return "" }
+  }
   return [list $x $y]
 }
 
@@ -252,13 +256,16 @@ proc spare_cluster {index mix x y} {
 
 # GRID
 # The grid points sit at the centres of equal tiles of the core. A point on
-# a macro or a keep-out moves to the nearest legal place within half a tile.
+# a macro or a keep-out moves to the nearest legal place within half a tile
+# that keeps spare_spacing from the clusters placed so far.
 lassign $spare_grid columns rows
 set pitch_x [expr {[$core dx] / double($columns)}]
 set pitch_y [expr {[$core dy] / double($rows)}]
 set reach [expr {0.5 * min($pitch_x, $pitch_y)}]
 set taken {}
 set clusters {}
+set spacing_boxes {}
+set spacing [expr {round($spare_spacing * $dbu)}]
 set index 0
 set grid_width [spare_width $spare_mix]
 for {set row 0} {$row < $rows} {incr row} {
@@ -274,10 +281,13 @@ for {set row 0} {$row < $rows} {incr row} {
     lassign $corner cx cy
     lappend taken [list [expr {$cx - $site_width * 4}] [expr {$cy - $row_height}] \
       [expr {$cx + $grid_width + $site_width * 4}] [expr {$cy + 3 * $row_height}]]
+    lappend spacing_boxes [lindex $taken end]
     lappend clusters [list $index grid $cx $cy $spare_mix]
     incr index
   }
 }
+
+set spacing_boxes {}
 
 # Control clusters stand around the register file's centroid, two rows of
 # clusters on either side of it.

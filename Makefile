@@ -109,9 +109,10 @@ $(FLOW)/synth/$(TOP).v: $(FLOW)/synth.stamp
 
 synth: $(FLOW)/synth/$(TOP).v
 
-ifneq ($(LEVEL),bbc_eco1)
 # LAYOUT
-FLOW_ENV = LEVEL=$(LEVEL) FLOW_RESULTS=$(FLOW)/layout NETLIST=$(FLOW)/synth/$(TOP).v FLOW_SDC=$(FUNC_SDC)
+# The layout scripts know the six- and eight-channel tops; the metal
+# revision runs them as bbc.
+FLOW_ENV = LEVEL=$(TOP) FLOW_RESULTS=$(FLOW)/layout NETLIST=$(FLOW)/synth/$(TOP).v FLOW_SDC=$(FUNC_SDC)
 FLOW_COMMON := flow/config.tcl $(LEVEL_TCL) flow/setup.tcl $(FUNC_SDC)
 
 define layout_stage
@@ -119,6 +120,8 @@ define layout_stage
 	$(FLOW_ENV) $(LAYOUT_CMD) flow/$(1).tcl > $(FLOW)/layout/$(1).log 2>&1 \
 	  || (tail -20 $(FLOW)/layout/$(1).log; exit 1)
 endef
+
+ifneq ($(LEVEL),bbc_eco1)
 
 $(FLOW)/floorplan.stamp: $(FLOW)/synth/$(TOP).v $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl FORCE
 	$(stamp)
@@ -258,7 +261,7 @@ equiv-clone: $(FLOW)/equiv_clone/passed
 # left out, and the register copies folded into their originals as above.
 # In the metal revision each spare flop in use takes the name of its
 # register from the revision's record.
-$(FLOW)/equiv_final.stamp: $(FLOW)/layout/final.odb $(RTL_FILES) tools/tools.mk tools/remove_ports.py \
+$(FLOW)/equiv_final.stamp: $(FLOW)/layout/final.odb $(FLOW)/synth/$(TOP).v $(RTL_FILES) tools/tools.mk tools/remove_ports.py \
                              scripts/fold_copies.py scripts/name_spares.py FORCE
 	$(stamp)
 $(FLOW)/equiv_final/passed: $(FLOW)/equiv_final.stamp
@@ -282,7 +285,7 @@ reset-slack: $(FLOW)/layout/final.odb $(VIEWS)/$(TOP).spef
 	@for stage in place cts final; do \
 	  for mode in func shift; do \
 	    spef=; [ $$stage = final ] && spef=$(VIEWS)/$(TOP).spef; \
-	    LEVEL=$(LEVEL) STAGE=$$stage LAYOUT=$(FLOW)/layout/$$stage.def SDC=constraints/bbc_$$mode.sdc SPEF=$$spef \
+	    LEVEL=$(TOP) STAGE=$$stage LAYOUT=$(FLOW)/layout/$$stage.def SDC=constraints/bbc_$$mode.sdc SPEF=$$spef \
 	      $(PINNED) openroad -no_splash -exit scripts/report_reset.tcl > $(FLOW)/layout/reset_$${stage}_$$mode.log 2>&1; \
 	    grep "^reset:" $(FLOW)/layout/reset_$${stage}_$$mode.log || { tail -5 $(FLOW)/layout/reset_$${stage}_$$mode.log; exit 1; }; \
 	  done; \
@@ -304,7 +307,7 @@ define signoff_run
 	signoff run $(CONFIG) $(1) > $(FLOW)/$@.log 2>&1 || status=1; \
 	grep -E "^(PASS|FAIL|N/A|OPEN) |^SIGNOFF" $(FLOW)/$@.log; \
 	grep -q "^SIGNOFF PASS" $(FLOW)/$@.log || { echo "$@: no SIGNOFF PASS, see $(FLOW)/$@.log"; status=1; }; \
-	LEVEL=$(LEVEL) TOP=$(TOP) DESIGN_JSON=$(DESIGN_JSON) OWN=$(FLOW)/own bash tests/own_checks.sh --netlist $(FLOW)/layout/final.v --def $(FLOW)/layout/final.def \
+	LEVEL=$(TOP) TOP=$(TOP) DESIGN_JSON=$(if $(COPY),$(FLOW)/design.json,$(DESIGN_JSON)) RTL_DIR=$(RTL_INCLUDE) OWN=$(FLOW)/own bash tests/own_checks.sh --netlist $(FLOW)/layout/final.v --def $(FLOW)/layout/final.def \
 	  --gds $(FLOW)/layout/final.gds --routed $(FLOW)/layout/final.def --spef $(VIEWS)/$(TOP).spef \
 	  --lef $(VIEWS)/$(TOP).lef --pins $(PINS_REFERENCE) $(if $(COPY),--base-gds $(FLOW)/start/final.gds) \
 	  > $(FLOW)/own_checks.log 2>&1 || status=1; \
@@ -312,10 +315,15 @@ define signoff_run
 	exit $$status
 endef
 
-signoff: views picture
+signoff: synth views picture
 	$(call signoff_run,)
 
-release: views picture equiv-final
+# A release of bbc or bbc8 rebuilds release 1.3's layout: its database, DEF
+# and GDS must match the digests in the release record byte for byte.
+release: synth views picture equiv-final
+ifneq ($(LEVEL),bbc_eco1)
+	grep " $(FLOW)/layout/final\.\(odb\|def\|gds\)$$" runs/release_1.3.sha256 | sha256sum --check --strict
+endif
 	$(call signoff_run,--release)
 
 clean-flow:

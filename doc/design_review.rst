@@ -6,7 +6,9 @@ written, by working concrete cases through it: area and pin counts against
 the floorplan, timing budgets across boundaries and corners, the clock and
 power plans, and the design's own hazards. A second round later worked
 further cases through the ring, reset and power-sum behaviour, and a third
-what breaks between six and eight channels in the derivative ``bbc8``. Each finding
+what breaks between six and eight channels in the derivative ``bbc8``.
+Later rounds reviewed the area and power recovery of release 1.2 and the
+spare cells and metal revision of releases 1.3 and 1.3.1. Each finding
 below changed the plan or the specification, and each has a test or a run
 that covers it.
 
@@ -307,6 +309,115 @@ Area and power recovery
      - Mutant and gate-level checks of both levels; the case ``sums``
        catches two new survivors (section Surviving mutants); the
        ``servo`` runs pass on RTL and netlists
+
+Spare cells and the metal revision
+----------------------------------
+
+The plan's section on spare cells and the metal revision (releases 1.3 and
+1.3.1) was reviewed in the same way, against the specification, the
+interface note, the RTL, flow, sign-off configurations and run records of
+release 1.2 and the locked limits, and rewritten with the fixes below.
+Figures marked "estimate" are arithmetic from those files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 21
+     - With the hold written into the RTL, make synthesizes, places and
+       routes the start of ``bbc_eco1`` again from the new RTL. Its digest
+       then cannot match release 1.3's, or [frozen] compares with a layout
+       that is not on masks and passes. The locked bench no longer matches
+       either
+     - high
+     - Release 1.3's RTL, bench and scripts stay as they are, and
+       ``bbc`` and ``bbc8`` rebuild release 1.3 byte for byte. The hold is
+       a patch in ``eco/`` that make applies to a copy, from which the
+       revision takes its reference synthesis, bench, latency, mutants and
+       coverage. ``bbc8`` takes the hold when the patch is merged at its
+       next all-layer release
+     - ``scripts/eco_copy.sh``, which fails when the patch does not apply
+       whole and without offsets; the start held to the digests of
+       ``runs/release_1.3.sha256`` (``make LEVEL=bbc_eco1 final``);
+       ``make release`` and ``make LEVEL=bbc8 release`` comparing their
+       DEF with release 1.3's; the lock check and the copy's bench and
+       unit benches in CI (``make eco-ci``)
+   * - 22
+     - Spares of 1.5 to 2.5% of the placed cell area are 15,700 to
+       26,200 um2 at ``bbc`` (estimate), against 15,398 um2 of room under
+       its goal of 1,063,060 um2 (19,355 um2 at ``bbc8``), before the new
+       placement changes the rest. Counting the spares on top would raise
+       the goal
+     - high
+     - The spares count in ``cell_area_um2`` and the goals stay. The spare
+       area is the room under the goal with a margin: 44 clusters of
+       9,529 um2 at ``bbc`` and 59 of 12,739 um2 at ``bbc8``, with no
+       register farther than about 250 um from a cluster. More spares need
+       area recovered first
+     - Goals on ``cell_area_um2`` in both sign-off configurations:
+       1,058,176 um2 at ``bbc`` in run sp_bbc, ``make LEVEL=bbc8 signoff``
+       at ``bbc8``; run record "Spare cells, release 1.3" with the spare
+       area and the farthest register of each level
+   * - 23
+     - With the spare flops' clocks tied low, a revision joins one to the
+       nearest ``clk_core`` leaf, which then drives 9 pins against the
+       Liberty limit of 8. Making room puts sinks behind a buffer (about
+       0.1 ns, estimate) where hold at fast had +0.079 ns. ``scan_en`` has
+       the same limit, and the stitch step stops on a scan flop whose
+       clock is tied
+     - high
+     - The spare flops are live in the base layout: clock on ``clk_core``
+       before the tree is built, reset on the core reset before the reset
+       tree, scan enable on ``scan_en``, stitched into the chains, D tied
+       low. A revision moves only D and Q, and the chains keep their
+       lengths
+     - ``flow/spares.tcl``; sign-off's fanout, slew and hold checks and
+       the own scan shift check on release 1.3 (run sp_bbc passed the
+       sign-off checks with hold +0.091 ns at fast; the scan shift in
+       ``make release`` and ``make LEVEL=bbc8 release``) and on
+       ``bbc_eco1`` (``make LEVEL=bbc_eco1 signoff``)
+   * - 24
+     - [frozen] rejects any added or moved cell, so a long revision net
+       that breaks the antenna rule has no cure, and the flow's repairs
+       and fill, called in the revision stage, add or move cells
+     - medium
+     - An antenna diode in each cluster. ``flow/metal_eco.tcl`` runs only
+       routing commands and none of the flow's repairs or fill steps. The
+       spares are fixed but not dont_touch
+     - [frozen], the goals of no cell added, removed, resized or moved,
+       and the antenna check in the sign-off of ``bbc_eco1`` (``make
+       LEVEL=bbc_eco1 signoff``)
+   * - 25
+     - [frozen] reads the database while the masks come from the GDS. A
+       revision whose database keeps the base layers can still stream a
+       GDS that differs on them (another kit version, a changed merge or
+       fill step), and nothing compared the GDS
+     - medium
+     - The own checks compare the revision's GDS with release 1.3's on
+       every layer except Metal1 to Metal5 and Via1 to Via4
+       (``scripts/compare_gds.py``), and any difference fails. The GDS is written without time stamps,
+       so that a rebuilt layout gives the same bytes
+     - The own checks of ``bbc_eco1`` (``make LEVEL=bbc_eco1 signoff``);
+       the comparison seen failing on an altered GDS (run record "Flow
+       checks on bad inputs")
+
+Smaller points, taken into the plan and the notes: the interface and
+integration notes give ``control`` bit 3 by level and release, because
+release 1.3 ignores it on a write and a host that wrote it set stops the
+servos on release 1.3.1. The clusters keep out of the rows beside the SRAM
+pin edges and away from the worst setup paths of a trial placement. The
+control clusters at the register file hold what a new control bit for
+every channel needs.
+
+The review found these to hold: gating the servo bank's load with the hold
+is atomic, the hold adds no clock-domain crossing, its reset and shift
+behaviour follow the rule of the bank gates, and the hold's path into the
+gate has several nanoseconds of setup margin (estimate).
 
 Surviving mutants
 -----------------

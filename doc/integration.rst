@@ -118,6 +118,94 @@ unless it treats the SRAMs as black boxes too. We have not found whether
 they come from the macro's own layout or from the two macros' wells
 meeting across the gap.
 
+Changes in release 1.3
+----------------------
+
+Release 1.3 puts spare cells into the layouts of both macros, so that a
+later change of function can be made in metal only. The RTL, the function,
+the latency, the ports, the clocks, the resets and the budgets are those of
+release 1.2. So are the outline, the pin positions, the supply straps and
+the places of the SRAMs, and a chip floorplan made for release 1.2 takes
+release 1.3 unchanged.
+
+The spare cells stand in small clusters on a regular grid over the
+standard-cell area, with a few more at the register file (plan, section
+Spare cells and a metal revision). Each cluster holds one or two scan
+flops, gates, a buffer, a delay cell, an antenna diode and its own tie
+cells, with every input tied and every output open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``bbc``
+     - ``bbc8``
+   * - clusters
+     - 44
+     - 59
+   * - spare cells, of which flops
+     - 720, 48
+     - 964, 64
+
+The own checks compare each abstract with release 1.2's pin by pin, with
+its outline (``scripts/compare_pins.py`` against a reference written from
+the release 1.2 LEF), and fail on any difference in a pin's name,
+direction, use, layer or shape, or in the size and origin. What the chip's
+flow sees:
+
+- The LEF has the same outline, pins and obstruction as release 1.2.
+- The netlist has more cells. The spare flops are live and stand in the
+  ``clk_core`` scan chains, so the chain lengths differ from release 1.2's
+  and the tester's patterns must take the new ones. The ring chain is
+  unchanged.
+- The clock tree and the placement are new, so the insertion delays, the
+  Liberty arcs and the power are those of the release 1.3 runs. The spare
+  flops draw clock power and every spare cell leakage.
+- The GDS is new inside the die, and the chip must take it together with
+  the new netlist for its LVS.
+
+Changes in release 1.3.1
+------------------------
+
+Release 1.3.1 is ``bbc_eco1``, a metal-only revision of release 1.3's
+``bbc`` that adds the servo hold as bit 3 of ``control``. While the bit is
+set, both servos of the channel keep their thresholds, and with it clear
+every output and every ring answer is that of release 1.3 (interface note,
+section Servo hold). Release 1.3 ignores bit 3 on a write, so a host that
+wrote it set runs the servos on release 1.3 and stops them on release
+1.3.1. The interface note gives the bits of ``control`` by level and
+release. ``bbc8`` has no release 1.3.1 and takes the hold at its next
+all-layer release.
+
+The revision joins spare cells of release 1.3's layout and routes the
+changed nets again. No cell is added, removed, resized or moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - against release 1.3
+   * - Metal1 to Metal5, Via1 to Via4
+     - changed
+   * - every other layer, Cont and TopMetal1 included
+     - unchanged, the GDS compared layer by layer by the own checks
+   * - outline, pins, abstract (LEF)
+     - unchanged
+   * - macro name, supply straps, SRAMs
+     - unchanged
+   * - scan chains
+     - the same flops in the same order and lengths
+   * - ports, clocks, resets, budgets, latency
+     - unchanged
+
+A chip that carries release 1.3 therefore takes release 1.3.1 by changing
+the masks of Metal1 to Metal5 and Via1 to Via4 over the block. The timing
+models, the SPEF and the netlist are rebuilt from the revision's routed
+layout, with ``make LEVEL=bbc_eco1 views`` and ``make LEVEL=bbc_eco1 gds``
+into ``build/eco1/views`` and ``build/eco1/layout/final.gds``, and the chip
+must time and check the block with these views and not with those of
+release 1.3.
+
 Abstract
 --------
 

@@ -39,3 +39,8 @@ bbc8-release-2,66cf38f,sign-off,0.350,0.000,0.081,1,0,1370164,65.6,make LEVEL=bb
 release-4,66cf38f,sign-off,0.298,0.000,0.079,2,0,1047662,65.7,make release of bbc from a clean clone: SIGNOFF PASS under the release bars with the record compared (30 passed); own checks pass; routed netlist proved equal to the RTL; DEF identical to r12-bbc-5
 drc-extra-2,66cf38f,DRC (extra decks),,,,,0,,,the kit's six extra DRC decks and the main deck on the bbc layout of release 1.2 by make drc-extra: 0 markers counted in 72 min; 1032 NW.b1 inside the SRAM footprints not counted
 drc-extra-bbc8-2,66cf38f,DRC (extra decks),,,,,0,,,the kit's six extra DRC decks and the main deck on the bbc8 layout of release 1.2 by make LEVEL=bbc8 drc-extra: 0 markers counted in 127 min; 1548 NW.b1 inside the SRAM footprints not counted
+sp_bbc,d13c8a1,sign-off,0.528,0.000,0.091,9,0,1058176,66.2,first layout of bbc with 44 spare clusters; signoff run of all checks: 29 passed (no record row yet); DEF identical to r13-bbc
+sp_bbc8,d13c8a1,sign-off,0.469,0.000,0.062,1,0,1385623,66.2,first layout of bbc8 with 59 spare clusters: 29 passed (no record row yet) but register clock skew 0.636 ns from six clusters in each of two channels
+exp1-bbc8,d13c8a1,final,0.333,0.000,0.100,,0,,,bbc8 with no clusters in the channels: register skew 0.361 ns but a channel register 529 um from a cluster; rejected
+r13-bbc8,00baa1d,sign-off,0.588,0.000,0.098,3,0,1385347,66.2,bbc8 with moved grid points 150 um apart (run exp2): signoff --record SIGNOFF PASS (29 passed); register skew 0.380 ns; farthest register 261 um from a cluster
+r13-bbc,00baa1d,sign-off,0.528,0.000,0.091,9,0,1058176,66.2,bbc release 1.3 layout: signoff --record SIGNOFF PASS (29 passed); farthest register 225 um from a cluster

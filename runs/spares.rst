@@ -157,15 +157,16 @@ Area
      - 62% of 15,398 um2
      - 66% of 19,355 um2
    * - ``cell_area_um2`` in sign-off
-     - 1,058,176 um2 (sp_bbc)
-     - not yet given here
+     - 1,058,176 um2 (sp_bbc, and the record run on ``build/flow``)
+     - 1,385,347 um2 (the record run on ``build/bbc8``)
    * - room left under the goal
      - 4,884 um2
-     - not yet given here
+     - 4,172 um2
 
 At ``bbc`` the placed cell area grew by 10,514 um2 from release 1.2's
 1,047,662 um2. The spares are 9,529 um2 of it, and the new placement's
-repair, hold cells and copies the other 985 um2.
+repair, hold cells and copies the other 985 um2. At ``bbc8`` it grew by
+15,183 um2 from 1,370,164 um2, of which the spares are 12,739 um2.
 
 Reach and power
 ---------------

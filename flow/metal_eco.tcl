@@ -297,6 +297,18 @@ foreach net $watched {
 # THE CHANGE
 global_route -start_incremental
 
+# Write data bit 3 and the address bits already drive up to 7 loads each,
+# and Liberty allows 8, so their new loads hang on a spare buffer beside
+# the new cells.
+proc tap {net near purpose} {
+  set buffer [take_spare sg13g2_buf_4 $near $purpose]
+  set out [new_net eco_tap_[regsub -all {[^A-Za-z0-9]+} [clean [$net getName]] _]]
+  join_pin $buffer A $net
+  join_pin $buffer X $out
+  return $out
+}
+set data3_tap [tap $data3 [lindex $enable_flops 0] "write data bit 3 to the hold registers"]
+
 # Hold register, write multiplexer and the buffer towards the sideband
 # unit, for each channel.
 set hold_q {}
@@ -310,7 +322,7 @@ for {set c 0} {$c < $channels} {incr c} {
   join_pin $mux X $d
   join_pin $flop D $d
   join_pin $mux A0 $q
-  join_pin $mux A1 $data3
+  join_pin $mux A1 $data3_tap
   join_pin $mux S [lindex $load_select $c]
   set far [new_net eco_hold_$c]
   join_pin $buffer A $q
@@ -363,6 +375,7 @@ foreach net [$block getNets] {
 if {$best eq ""} { error "eco: no spare tie-high cell with room" }
 join_pin $select RESET_B $best
 
+set address_taps [lmap net $address bit {0 1 2} {tap $net $select "address bit $bit to the readback select"}]
 set level $hold_q
 foreach bit {0 1 2} {
   set next {}
@@ -377,7 +390,7 @@ foreach bit {0 1 2} {
     } elseif {![tied_low [pin_net $mux A1]]} {
       error "eco: [$mux getName]/A1 is not tied low"
     }
-    join_pin $mux S [lindex $address $bit]
+    join_pin $mux S [lindex $address_taps $bit]
     join_pin $mux X $out
     lappend next $out
   }
@@ -397,6 +410,16 @@ join_pin $aoi Y $merged_n
 join_pin $inverter A $merged_n
 join_pin $inverter Y $merged
 join_pin $read_cell $word_pin $merged
+
+# Every touched net stays within Liberty's fanout limit.
+dict for {name flag} $touched {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set loads [llength [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} continue}]]
+  if {$loads > $reset_fanout} {
+    error "eco: $name drives $loads pins, more than $reset_fanout"
+  }
+}
 
 # ROUTING
 set rerouted 0

@@ -344,8 +344,9 @@ Figures marked "estimate" are arithmetic from those files.
      - ``scripts/eco_copy.sh``, which fails when the patch does not apply
        whole and without offsets; the start held to the digests of
        ``runs/release_1.3.sha256`` (``make LEVEL=bbc_eco1 final``);
-       ``make release`` and ``make LEVEL=bbc8 release`` comparing their
-       DEF with release 1.3's; the lock check and the copy's bench and
+       ``make release`` and ``make LEVEL=bbc8 release`` holding their
+       database, DEF and GDS to those digests (runs release-5 and
+       bbc8-release-3); the lock check and the copy's bench and
        unit benches in CI (``make eco-ci``)
    * - 22
      - Spares of 1.5 to 2.5% of the placed cell area are 15,700 to
@@ -360,8 +361,8 @@ Figures marked "estimate" are arithmetic from those files.
        register farther than about 250 um from a cluster. More spares need
        area recovered first
      - Goals on ``cell_area_um2`` in both sign-off configurations:
-       1,058,176 um2 at ``bbc`` in run sp_bbc, ``make LEVEL=bbc8 signoff``
-       at ``bbc8``; run record "Spare cells, release 1.3" with the spare
+       1,058,176 um2 at ``bbc`` in runs sp_bbc and r13-bbc, 1,385,347 um2
+       at ``bbc8`` in run r13-bbc8; run record "Spare cells, release 1.3" with the spare
        area and the farthest register of each level
    * - 23
      - With the spare flops' clocks tied low, a revision joins one to the
@@ -377,10 +378,12 @@ Figures marked "estimate" are arithmetic from those files.
        low. A revision moves only D and Q, and the chains keep their
        lengths
      - ``flow/spares.tcl``; sign-off's fanout, slew and hold checks and
-       the own scan shift check on release 1.3 (run sp_bbc passed the
-       sign-off checks with hold +0.091 ns at fast; the scan shift in
-       ``make release`` and ``make LEVEL=bbc8 release``) and on
-       ``bbc_eco1`` (``make LEVEL=bbc_eco1 signoff``)
+       the own scan shift check on release 1.3 (runs r13-bbc and r13-bbc8
+       passed the sign-off checks with hold +0.091 and +0.098 ns at fast; the scan shift in
+       ``make release`` and ``make LEVEL=bbc8 release``, runs release-5 and bbc8-release-3)
+       and on ``bbc_eco1`` (run eco1-sig; the first revision failed the
+       fanout limit on two nets and was redone with spare buffers,
+       runs/eco1.rst)
    * - 24
      - [frozen] rejects any added or moved cell, so a long revision net
        that breaks the antenna rule has no cure, and the flow's repairs
@@ -390,8 +393,8 @@ Figures marked "estimate" are arithmetic from those files.
        routing commands and none of the flow's repairs or fill steps. The
        spares are fixed but not dont_touch
      - [frozen], the goals of no cell added, removed, resized or moved,
-       and the antenna check in the sign-off of ``bbc_eco1`` (``make
-       LEVEL=bbc_eco1 signoff``)
+       and the antenna check in the sign-off of ``bbc_eco1`` (run
+       eco1-sig: 0 changes, 0 cells, antenna passed, no diode needed)
    * - 25
      - [frozen] reads the database while the masks come from the GDS. A
        revision whose database keeps the base layers can still stream a
@@ -402,7 +405,8 @@ Figures marked "estimate" are arithmetic from those files.
        every layer except Metal1 to Metal5 and Via1 to Via4
        (``scripts/compare_gds.py``), and any difference fails. The GDS is written without time stamps,
        so that a rebuilt layout gives the same bytes
-     - The own checks of ``bbc_eco1`` (``make LEVEL=bbc_eco1 signoff``);
+     - The own checks of ``bbc_eco1`` on the revision (14 base layers
+       equal, Metal1 to Metal5 and Via1 to Via4 changed);
        the comparison seen failing on an altered GDS (run record "Flow
        checks on bad inputs")
 

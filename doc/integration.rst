@@ -164,6 +164,44 @@ flow sees:
 - The GDS is new inside the die, and the chip must take it together with
   the new netlist for its LVS.
 
+The figures that the chip's flow takes from the views, from the sign-off
+runs ``r13-bbc`` and ``r13-bbc8`` and the clock report of their extracted
+layouts (``scripts/report_clocks.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``bbc``
+     - ``bbc8``
+   * - ``clk_core`` insertion at the registers, slow
+     - 2.111 to 2.484 ns (9,849 pins)
+     - 2.199 to 2.579 ns (12,943 pins)
+   * - ``clk_core`` insertion at the registers, fast
+     - 0.883 to 1.054 ns
+     - 0.929 to 1.122 ns
+   * - ``clk_core`` insertion at the SRAMs, slow
+     - 2.139 to 2.383 ns
+     - 2.308 to 2.468 ns
+   * - ``clk_ring`` insertion, slow
+     - 0.682 to 0.700 ns
+     - 0.689 to 0.715 ns
+   * - mean ``clk_core`` arrival at the registers in sign-off, slow
+     - 2.277 ns
+     - 2.399 ns
+   * - port register skew
+     - 0.111 ns
+     - 0.116 ns
+   * - static IR drop, worst rail
+     - 0.147%
+     - 0.170%
+   * - workload power, typical estimate
+     - 84.48 mW
+     - 107.90 mW
+   * - scan chains in ``clk_core``
+     - 8, of 1,231 or 1,232 flops
+     - 8, of 1,617 or 1,618 flops
+
 Changes in release 1.3.1
 ------------------------
 

@@ -139,3 +139,42 @@ from all ones. The bench has one more run, ``lowlevel`` on the case
 
 Every run that measures latency printed ``FIGURE latency_spread_cycles 0``,
 and every frame was 32 cycles.
+
+Releases 1.3 and 1.3.1
+----------------------
+
+We took the figures of release 1.3 from the logs of the sign-off runs that
+wrote the record (``signoff run signoff/LEVEL.toml --record`` on the
+layouts r13-bbc and r13-bbc8, which the release runs ``release-5`` and
+``bbc8-release-3`` repeat byte for byte), and those of release 1.3.1 from
+run eco1-sig on the revision, whose bench is the patched copy's with the
+hold run added. Each gate-level run starts from three random states and
+from all ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - netlist
+     - channel measurements
+     - latency (cycles)
+     - spread
+   * - ``bbc``
+     - RTL, synthesized, final
+     - 53, 212, 212
+     - 526 each
+     - 0
+   * - ``bbc8``
+     - RTL, synthesized, final
+     - 71, 284, 284
+     - 526 each
+     - 0
+   * - ``bbc_eco1``
+     - the copy's RTL, its synthesis, the revision's final netlist
+     - 59, 236, 236
+     - 526 each
+     - 0
+
+Every run that measures latency printed ``FIGURE latency_spread_cycles 0``,
+and every frame was 32 cycles. The spare flops and the revision's spares
+lie outside the data path, so the latency is that of release 1.2.

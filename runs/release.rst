@@ -311,3 +311,63 @@ the kit's extra DRC rules (runs/drc_extra.rst), density and fill, scan
 capture and ATPG, and any check of the NW.b1 markers inside the SRAM
 footprints, which the command reads as black boxes. Later commits change
 only records and documents.
+
+Release runs of release 1.3: release-5 and bbc8-release-3
+---------------------------------------------------------
+
+Release 1.3 adds spare cells to both macros. We cloned commit fd63d6b into
+two fresh folders beside the working copy, each with an empty build
+folder, and ran ``make release`` (run ``release-5``, CPUs 7 to 10) and
+``make LEVEL=bbc8 release`` (run ``bbc8-release-3``, CPUs 3 to 6) side by
+side, 4 threads each, while another sign-off run shared the machine. Each
+target rebuilt synthesis, the layout and the views, checked the database,
+DEF and GDS against ``runs/release_1.3.sha256`` (all six ``OK``), proved
+the routed netlist equal to the RTL (EQUIVALENT, exit 0), ran the sign-off
+command under the release bars and then the own checks. ``release-5`` took
+1,486 s and ``bbc8-release-3`` 1,923 s.
+
+release-5::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  bench        15 of 15 items passed, 60 s
+    PASS  slack        42 of 42 items passed, 230 s
+    PASS  equiv        6 of 6 items passed, 476 s
+    PASS  power        4 of 4 items passed, 573 s
+    PASS  gatesim      22 of 22 items passed, 915 s
+    PASS  mutants      2 of 2 items passed, 1078 s
+    PASS  rtl          7 of 7 items passed, 1082 s
+    PASS  lvs          10 of 10 items passed, 1110 s
+    PASS  drc          3 of 3 items passed, 1137 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS bbc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    OWN CHECKS PASS
+
+bbc8-release-3::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  bench        15 of 15 items passed, 114 s
+    PASS  slack        42 of 42 items passed, 409 s
+    PASS  equiv        6 of 6 items passed, 800 s
+    PASS  power        4 of 4 items passed, 904 s
+    PASS  gatesim      22 of 22 items passed, 1012 s
+    PASS  rtl          7 of 7 items passed, 1127 s
+    PASS  mutants      2 of 2 items passed, 1136 s
+    PASS  lvs          10 of 10 items passed, 1146 s
+    PASS  drc          3 of 3 items passed, 1288 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS bbc8: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    OWN CHECKS PASS
+
+The own checks of both runs (scan shift through all nine chains,
+four-state checks on the RTL and the final netlist, TopMetal2, pins and
+outline against release 1.2, clocks at slow and fast) passed. The record
+check compared every main figure with the rows that runs r13-bbc and
+r13-bbc8 wrote, and the goals held the placed cell area (spares included)
+and the power below their release 1.2 bounds. Left out, as in release 1.2:
+the kit's extra DRC rules (runs/drc_extra.rst), density and fill, scan
+capture and ATPG, and any check of the NW.b1 markers inside the SRAM
+footprints. The digests of ``runs/release_1.3.sha256`` are the start of
+any later revision: ``make LEVEL=bbc_eco1`` stops unless the rebuilt ``bbc``
+matches them.

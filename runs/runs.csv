@@ -44,3 +44,7 @@ sp_bbc8,d13c8a1,sign-off,0.469,0.000,0.062,1,0,1385623,66.2,first layout of bbc8
 exp1-bbc8,d13c8a1,final,0.333,0.000,0.100,,0,,,bbc8 with no clusters in the channels: register skew 0.361 ns but a channel register 529 um from a cluster; rejected
 r13-bbc8,00baa1d,sign-off,0.588,0.000,0.098,3,0,1385347,66.2,bbc8 with moved grid points 150 um apart (run exp2): signoff --record SIGNOFF PASS (29 passed); register skew 0.380 ns; farthest register 261 um from a cluster
 r13-bbc,00baa1d,sign-off,0.528,0.000,0.091,9,0,1058176,66.2,bbc release 1.3 layout: signoff --record SIGNOFF PASS (29 passed); farthest register 225 um from a cluster
+eco1-1,f3607d2,sign-off,0.528,0.000,0.091,,0,1058176,66.2,first metal revision of bbc on 35 spares: signoff failed electrical only (u_regs.data[3] drives 12 and address[0] 10 pins against 8); frozen passed
+eco1-sig,ee6b48e,sign-off,0.528,0.000,0.091,,0,1058176,66.2,metal revision with the new loads on four spare buffers: signoff --record SIGNOFF PASS (30 passed) with frozen and no cell added removed resized or moved; 105 nets rerouted
+release-5,fd63d6b,sign-off,0.528,0.000,0.091,9,0,1058176,66.2,make release of bbc release 1.3 from a clean clone: database DEF and GDS equal to the digests; SIGNOFF PASS under the release bars with the record compared (30 passed); own checks pass; routed netlist proved equal to the RTL
+bbc8-release-3,fd63d6b,sign-off,0.588,0.000,0.098,3,0,1385347,66.2,make LEVEL=bbc8 release of release 1.3 from a clean clone: database DEF and GDS equal to the digests; SIGNOFF PASS under the release bars with the record compared (30 passed); own checks pass; routed netlist proved equal to the RTL

@@ -42,8 +42,8 @@ bbc_eco1,exceptions,16
 bbc_eco1,hold_slack_ns,0.090643
 bbc_eco1,max_delays_ns,7
 bbc_eco1,period_ns,7.142
-bbc_eco1,power_mw,84.4979
+bbc_eco1,power_mw,84.4995
 bbc_eco1,setup_slack_ns,0.527821
 bbc_eco1,synth_cells,43700
 bbc_eco1,timed_endpoints,58910
-bbc_eco1,wire_length_um,3.80072e+06
+bbc_eco1,wire_length_um,3.80287e+06

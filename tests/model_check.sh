@@ -30,9 +30,11 @@ for case in "$work"/cases/*; do
 done
 
 # every case folder is the model's, but for the schedule checker's tables
+# and the release 1.2 pin references of scripts/compare_pins.py
 for case in tests/cases/*; do
     name=$(basename "$case")
     [ "$name" = schedule ] && continue
+    [ "$name" = pins ] && continue
     [ -d "$work/cases/$name" ] || {
         echo "FAIL tests/cases/$name is not written by the model"
         exit 1

@@ -371,3 +371,93 @@ capture and ATPG, and any check of the NW.b1 markers inside the SRAM
 footprints. The digests of ``runs/release_1.3.sha256`` are the start of
 any later revision: ``make LEVEL=bbc_eco1`` stops unless the rebuilt ``bbc``
 matches them.
+
+Release runs of release 1.3.1: release-6, bbc8-release-4 and eco1-release-1
+---------------------------------------------------------------------------
+
+Release 1.3.1 is the metal revision ``bbc_eco1`` of release 1.3's ``bbc``.
+We cloned commit c6750e8 into three fresh folders, each with an empty
+build folder, and ran ``make release`` (run ``release-6``, CPUs 7 to 10),
+``make LEVEL=bbc8 release`` (run ``bbc8-release-4``, CPUs 3 to 6) and
+``make LEVEL=bbc_eco1 release`` (run ``eco1-release-1``, CPUs 0 to 2 and
+11) side by side, 4 threads each. The first two rebuilt release 1.3: the
+database, DEF and GDS of both levels matched ``runs/release_1.3.sha256``
+(six ``OK``), the routed netlists were proved equal to the RTL, and both
+gave SIGNOFF PASS under the release bars (30 passed each, the record
+compared) and OWN CHECKS PASS, in 1,880 s and 2,062 s.
+
+release-6::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  bench        15 of 15 items passed, 109 s
+    PASS  slack        42 of 42 items passed, 361 s
+    PASS  equiv        6 of 6 items passed, 863 s
+    PASS  power        4 of 4 items passed, 927 s
+    PASS  gatesim      22 of 22 items passed, 1017 s
+    PASS  rtl          7 of 7 items passed, 1293 s
+    PASS  mutants      2 of 2 items passed, 1395 s
+    PASS  lvs          10 of 10 items passed, 1484 s
+    PASS  drc          3 of 3 items passed, 1574 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS bbc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    OWN CHECKS PASS
+
+bbc8-release-4::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  bench        15 of 15 items passed, 172 s
+    PASS  slack        42 of 42 items passed, 559 s
+    PASS  equiv        6 of 6 items passed, 1155 s
+    PASS  power        4 of 4 items passed, 1287 s
+    PASS  gatesim      22 of 22 items passed, 1375 s
+    PASS  rtl          7 of 7 items passed, 1580 s
+    PASS  mutants      2 of 2 items passed, 1598 s
+    PASS  lvs          10 of 10 items passed, 1609 s
+    PASS  drc          3 of 3 items passed, 1648 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS bbc8: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    OWN CHECKS PASS
+
+The first run of the revision, ``eco1-release-1``, rebuilt ``bbc`` and
+matched its digests, proved the revision's netlist equal to the copy's RTL
+and passed 27 checks (frozen included), but the sign-off process was killed
+after the gate-level runs, when the machine ran out of memory with two
+other release runs, two extra DRC runs and a CI run beside it, so it gave
+no verdict and counts as failed. Its own checks passed. We ran it again
+from a fresh clone of the same commit as ``eco1-release-2``, with only the
+two DRC runs beside it.
+
+eco1-release-2 (1,128 s)::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  bench        16 of 16 items passed, 80 s
+    PASS  slack        42 of 42 items passed, 166 s
+    PASS  frozen       10 of 10 items passed, 309 s
+    PASS  power        4 of 4 items passed, 472 s
+    PASS  equiv        6 of 6 items passed, 505 s
+    PASS  gatesim      24 of 24 items passed, 530 s
+    PASS  mutants      2 of 2 items passed, 602 s
+    PASS  rtl          7 of 7 items passed, 743 s
+    PASS  lvs          10 of 10 items passed, 778 s
+    PASS  drc          3 of 3 items passed, 779 s
+    PASS  goals        12 of 12 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS bbc_eco1: 31 passed; not applicable: rebuilt, levels, faults
+    OWN CHECKS PASS
+
+The revision's run rebuilt ``bbc`` with its DEF and GDS equal to the
+digests, made the revision, proved its routed netlist equal to the patched
+copy (EQUIVALENT, exit 0, spare flops named from the record), and built
+the hand-off views of ``bbc_eco1`` (GDS, LEF, final netlist, slow and fast
+Liberty, SPEF, SDC by mode) under ``build/eco1``. [frozen] found no change
+in the ports, base layers, pins, pin order, outline or the frozen layers,
+the goals held no cell added, removed, resized or moved and the release 1.2
+bounds on area and power, and the record check compared the figures with
+the rows of run eco1-sig. The own checks passed: the scan shift through all
+nine chains of the revision's netlist, the four-state checks on the copy's
+RTL and on the netlist, TopMetal2, the pins and outline against release
+1.2, the GDS base layers against release 1.3's, and the clocks. Left out,
+as for release 1.3: the kit's extra DRC rules, density and fill, scan
+capture and ATPG, and the NW.b1 markers inside the SRAM footprints.

@@ -48,3 +48,7 @@ eco1-1,f3607d2,sign-off,0.528,0.000,0.091,,0,1058176,66.2,first metal revision o
 eco1-sig,ee6b48e,sign-off,0.528,0.000,0.091,,0,1058176,66.2,metal revision with the new loads on four spare buffers: signoff --record SIGNOFF PASS (30 passed) with frozen and no cell added removed resized or moved; 105 nets rerouted
 release-5,fd63d6b,sign-off,0.528,0.000,0.091,9,0,1058176,66.2,make release of bbc release 1.3 from a clean clone: database DEF and GDS equal to the digests; SIGNOFF PASS under the release bars with the record compared (30 passed); own checks pass; routed netlist proved equal to the RTL
 bbc8-release-3,fd63d6b,sign-off,0.588,0.000,0.098,3,0,1385347,66.2,make LEVEL=bbc8 release of release 1.3 from a clean clone: database DEF and GDS equal to the digests; SIGNOFF PASS under the release bars with the record compared (30 passed); own checks pass; routed netlist proved equal to the RTL
+release-6,c6750e8,sign-off,0.528,0.000,0.091,9,0,1058176,66.2,release 1.3.1: make release of bbc from a clean clone rebuilt release 1.3 (digests OK); SIGNOFF PASS under the release bars (30 passed); own checks pass; proved equal to the RTL
+bbc8-release-4,c6750e8,sign-off,0.588,0.000,0.098,3,0,1385347,66.2,release 1.3.1: make LEVEL=bbc8 release from a clean clone rebuilt release 1.3 (digests OK); SIGNOFF PASS under the release bars (30 passed); own checks pass; proved equal to the RTL
+eco1-release-1,c6750e8,sign-off,,,,,,,,make LEVEL=bbc_eco1 release from a clean clone: 27 checks passed then the sign-off process was killed for lack of memory with four other heavy runs on the machine; no verdict; own checks pass
+eco1-release-2,c6750e8,sign-off,0.528,0.000,0.091,,0,1058176,66.2,make LEVEL=bbc_eco1 release from a fresh clone: SIGNOFF PASS under the release bars with frozen and the record (31 passed); own checks pass with the GDS base layers equal to release 1.3; proved equal to the patched copy

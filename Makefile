@@ -87,7 +87,8 @@ endef
 # The frozen sources with the hold patch applied, and the copy's design
 # description for the sign-off command.
 ifeq ($(LEVEL),bbc_eco1)
-$(FLOW)/copy.stamp: design.json eco/hold.patch scripts/eco_copy.sh $(wildcard rtl/* tb/* model/* tests/units/*) FORCE
+$(FLOW)/copy.stamp: design.json eco/hold.patch scripts/eco_copy.sh \
+                    $(wildcard rtl/*.sv rtl/*.svh tb/*.sv model/*.py model/*.hex tests/units/*.sv tests/units/*.sh) FORCE
 	$(stamp)
 $(FLOW)/design.json: $(FLOW)/copy.stamp
 	bash scripts/eco_copy.sh $(FLOW)

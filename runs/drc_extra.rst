@@ -224,3 +224,26 @@ that stand back to back with another one and none in the two outer ones,
 the same slivers in the array band by the 2 um gap as at six channels. The
 command does not count them; a flat chip DRC with the SRAM layout in will
 see them (section of ``bbc`` above).
+
+Release 1.3, six channels (run drc-extra-3)
+-------------------------------------------
+
+``make drc-extra`` on the release 1.3 layout of ``bbc`` (the GDS of
+``runs/release_1.3.sha256``), two to four cores shared with other runs,
+ended after 3,451 s::
+
+    PASS  drc          3 of 3 items passed, 3451 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+All six extra decks wrote no marker, and the main deck's front and back
+tables none either. The well table wrote the same 1,032 NW.b1 markers
+inside the four back-to-back SRAMs as in release 1.2; the spare cells added
+none.
+
+A first attempt of this run and of the ``bbc8`` one was stopped after
+about ten minutes, when the machine ran short of memory during the release
+runs, and both were started again once the release runs of release 1.3 had
+ended. The same run on the ``bbc8`` layout of release 1.3 (from 11:50) and
+on the revision ``bbc_eco1`` (from 12:28, ``make LEVEL=bbc_eco1
+drc-extra``) was still running when these records were written.

@@ -227,3 +227,19 @@ Not covered
   obstructions.
 - The GDS check compares only the tree under the top cell, and neither
   properties nor a text's font and justification.
+
+Checks of the metal revision
+----------------------------
+
+``scripts/name_spares.py`` names the spare flops of the revision for the
+proof. Run on the record and netlist of run eco1-sig it renamed the seven
+flops and exited 0; on a record without any spare register it stopped with
+``name_spares: no spare register``, and on a record that assigns a spare to
+``u_regs.cfg_hold[9]``, a register the copy does not have, with ``0
+instances of u_regs.cfg_hold[9]``, exit 1 each.
+
+``flow/metal_eco.tcl`` stops on any touched net over the fanout limit. Run
+on the start database of ``bbc_eco1`` with the limit set to 5 in a scratch
+copy of the settings, it stopped before routing with ``eco:
+eco_tap_u_regs_data_3_ drives 6 pins, more than 5`` (exit 1); with the
+limit of 8 it passes, as in every run since the second revision.

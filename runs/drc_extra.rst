@@ -244,6 +244,20 @@ none.
 A first attempt of this run and of the ``bbc8`` one was stopped after
 about ten minutes, when the machine ran short of memory during the release
 runs, and both were started again once the release runs of release 1.3 had
-ended. The same run on the ``bbc8`` layout of release 1.3 (from 11:50) and
-on the revision ``bbc_eco1`` (from 12:28, ``make LEVEL=bbc_eco1
-drc-extra``) was still running when these records were written.
+ended. Release 1.3, eight channels (run drc-extra-bbc8-3)
+--------------------------------------------------
+
+``make LEVEL=bbc8 drc-extra`` on the release 1.3 layout of ``bbc8``, four
+cores shared with other runs, ended after 5,473 s::
+
+    PASS  drc          3 of 3 items passed, 5473 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+Every extra deck ended with "Number of DRC errors for maximum rule set: 0",
+the front and back tables had no marker, and the well table wrote the same
+1,548 NW.b1 markers inside the six back-to-back SRAMs as in release 1.2.
+
+The same run on the revision ``bbc_eco1`` (from 12:28, ``make
+LEVEL=bbc_eco1 drc-extra``) was still running when these records were
+written.

@@ -53,3 +53,4 @@ bbc8-release-4,c6750e8,sign-off,0.588,0.000,0.098,3,0,1385347,66.2,release 1.3.1
 eco1-release-1,c6750e8,sign-off,,,,,,,,make LEVEL=bbc_eco1 release from a clean clone: 27 checks passed then the sign-off process was killed for lack of memory with four other heavy runs on the machine; no verdict; own checks pass
 eco1-release-2,c6750e8,sign-off,0.528,0.000,0.091,,0,1058176,66.2,make LEVEL=bbc_eco1 release from a fresh clone: SIGNOFF PASS under the release bars with frozen and the record (31 passed); own checks pass with the GDS base layers equal to release 1.3; proved equal to the patched copy
 drc-extra-3,c6750e8,DRC (extra decks),,,,,0,,,the kit's six extra DRC decks and the main deck on the bbc layout of release 1.3 by make drc-extra: 0 markers counted in 58 min; 1032 NW.b1 inside the SRAM footprints not counted
+drc-extra-bbc8-3,c6750e8,DRC (extra decks),,,,,0,,,the kit's six extra DRC decks and the main deck on the bbc8 layout of release 1.3 by make LEVEL=bbc8 drc-extra: 0 markers counted in 91 min; 1548 NW.b1 inside the SRAM footprints not counted

@@ -258,6 +258,17 @@ Every extra deck ended with "Number of DRC errors for maximum rule set: 0",
 the front and back tables had no marker, and the well table wrote the same
 1,548 NW.b1 markers inside the six back-to-back SRAMs as in release 1.2.
 
-The same run on the revision ``bbc_eco1`` (from 12:28, ``make
-LEVEL=bbc_eco1 drc-extra``) was still running when these records were
-written.
+Release 1.3.1, the revision (run drc-extra-eco1-1)
+--------------------------------------------------
+
+``make LEVEL=bbc_eco1 drc-extra`` on the revision's GDS, five cores shared
+with other runs, ended after 3,710 s::
+
+    PASS  drc          3 of 3 items passed, 3710 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+Every extra deck ended with "Number of DRC errors for maximum rule set: 0",
+the front and back tables had no marker, and the well table wrote the same
+1,032 NW.b1 markers inside the SRAM footprints as release 1.3, whose base
+layers the revision keeps.

@@ -54,3 +54,4 @@ eco1-release-1,c6750e8,sign-off,,,,,,,,make LEVEL=bbc_eco1 release from a clean 
 eco1-release-2,c6750e8,sign-off,0.528,0.000,0.091,,0,1058176,66.2,make LEVEL=bbc_eco1 release from a fresh clone: SIGNOFF PASS under the release bars with frozen and the record (31 passed); own checks pass with the GDS base layers equal to release 1.3; proved equal to the patched copy
 drc-extra-3,c6750e8,DRC (extra decks),,,,,0,,,the kit's six extra DRC decks and the main deck on the bbc layout of release 1.3 by make drc-extra: 0 markers counted in 58 min; 1032 NW.b1 inside the SRAM footprints not counted
 drc-extra-bbc8-3,c6750e8,DRC (extra decks),,,,,0,,,the kit's six extra DRC decks and the main deck on the bbc8 layout of release 1.3 by make LEVEL=bbc8 drc-extra: 0 markers counted in 91 min; 1548 NW.b1 inside the SRAM footprints not counted
+drc-extra-eco1-1,c6750e8,DRC (extra decks),,,,,0,,,the kit's six extra DRC decks and the main deck on the bbc_eco1 revision by make LEVEL=bbc_eco1 drc-extra: 0 markers counted in 62 min; 1032 NW.b1 inside the SRAM footprints not counted

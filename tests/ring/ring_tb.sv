@@ -12,7 +12,10 @@ module ring_tb;
   localparam logic [1:0] OP_READ  = 2'b10;
 
   // CLOCKS
+  // +core_period=F sets the clk_core period in ns (7.142 for bbc, 6.25 for
+  // the 160 MHz grade); clk_ring stays at 40 ns.
   real core_period = 7.142;
+  real base_period = 7.142;
   real core_offset = 0.0;
   real ring_period = 40.0;
   bit  slow_core   = 0;
@@ -21,6 +24,8 @@ module ring_tb;
   logic clk_ring = 1'b0;
 
   initial begin
+    void'($value$plusargs("core_period=%f", core_period));
+    base_period = core_period;
     void'($value$plusargs("core_offset=%f", core_offset));
     slow_core = $test$plusargs("slow_core");
     #(core_offset);
@@ -867,7 +872,7 @@ module ring_tb;
     real         slowest;
     slowest = 0.0;
     for (int step = 0; step <= 50; step++) begin
-      core_period = 7.142 + real'(step) * 1.0;
+      core_period = base_period + real'(step) * 1.0;
       repeat (4) @(posedge clk_core);
       for (int a = 64; a < 64 + SNAPSHOTS; a += 5) begin
         transfer(OP_READ, 8'(a), 48'h0, status, value);

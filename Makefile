@@ -7,9 +7,13 @@
 # folder, design description and sign-off configuration.
 # bbc_eco1 is the metal revision of bbc: its RTL is a copy of the sources
 # with eco/hold.patch applied, and its layout starts from bbc's routed
-# database.
+# database. bbc_160mhz is the 160 MHz grade of bbc: the same RTL and
+# synthesized netlist, laid out to its own constraints and level file.
 LEVEL       ?= bbc
 COPY        :=
+SYNTH_FROM  :=
+FUNC_SDC    := constraints/bbc_func.sdc
+SHIFT_SDC   := constraints/bbc_shift.sdc
 ifeq ($(LEVEL),bbc)
 TOP         := bbc
 FLOW        := build/flow
@@ -26,9 +30,20 @@ FLOW        := build/eco1
 DESIGN_JSON := design.json
 LEVEL_TCL   :=
 COPY        := build/eco1/src/
+else ifeq ($(LEVEL),bbc_160mhz)
+TOP         := bbc
+FLOW        := build/g160
+DESIGN_JSON := designs/bbc_160mhz.json
+LEVEL_TCL   := flow/bbc_160mhz.tcl
+SYNTH_FROM  := build/flow
+FUNC_SDC    := constraints/bbc_160mhz_func.sdc
+SHIFT_SDC   := constraints/bbc_160mhz_shift.sdc
 else
-$(error LEVEL is bbc, bbc8 or bbc_eco1, not $(LEVEL))
+$(error LEVEL is bbc, bbc8, bbc_eco1 or bbc_160mhz, not $(LEVEL))
 endif
+# The layout scripts' level: bbc8 and bbc_160mhz have level files, the
+# metal revision runs them as bbc.
+FLOW_LEVEL  := $(if $(LEVEL_TCL),$(LEVEL),$(TOP))
 CONFIG      := signoff/$(LEVEL).toml
 PINS_REFERENCE := tests/cases/pins/$(TOP)_r12.txt
 
@@ -46,8 +61,6 @@ SLOW_LIBS   := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                $(KIT)/sg13g2_sram/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib
 DONT_USE    := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dlygate* \
                sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
-FUNC_SDC    := constraints/bbc_func.sdc
-SHIFT_SDC   := constraints/bbc_shift.sdc
 SYNTH_SDC   := constraints/bbc_synth.sdc
 
 include tools/tools.mk
@@ -58,7 +71,7 @@ include tests/tests.mk
 .DELETE_ON_ERROR:
 
 .PHONY: all ci ci-bbc ci-bbc8 eco-copy synth floorplan pdn place repair clone cts route final gds views picture equiv equiv-clone equiv-final \
-        early check-floorplan reset-slack signoff release drc-extra clean-flow FORCE
+        early check-floorplan reset-slack class-list class-list-base signoff release drc-extra clean-flow FORCE
 all: place
 
 # CI
@@ -97,6 +110,15 @@ eco-copy: $(FLOW)/design.json
 endif
 
 # SYNTHESIS
+ifneq ($(SYNTH_FROM),)
+# A speed grade starts from the synthesized netlist of its base level,
+# brought up to date there and copied with its stages.
+$(FLOW)/synth/$(TOP).v: FORCE
+	$(MAKE) LEVEL=$(TOP) synth
+	@mkdir -p $(@D)
+	cmp -s $(SYNTH_FROM)/synth/$(TOP).v $@ || \
+	  { rm -rf $(@D)/stages && cp -r $(SYNTH_FROM)/synth/stages $(@D)/stages && cp $(SYNTH_FROM)/synth/$(TOP).v $@; }
+else
 $(FLOW)/synth.stamp: $(RTL_FILES) $(DESIGN_JSON) $(SYNTH_SCRIPT) tools/tools.mk $(FUNC_SDC) $(SYNTH_SDC) FORCE
 	$(stamp)
 
@@ -107,13 +129,14 @@ $(FLOW)/synth/$(TOP).v: $(FLOW)/synth.stamp
 	SLOW_LIBS="$(SLOW_LIBS)" DONT_USE_CELLS="$(DONT_USE)" THREADS=$(THREADS) \
 	$(SYNTH_CMD) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	@grep -A3 -m1 "^cells " $(@D)/synth.log
+endif
 
 synth: $(FLOW)/synth/$(TOP).v
 
 # LAYOUT
 # The layout scripts know the six- and eight-channel tops; the metal
 # revision runs them as bbc.
-FLOW_ENV = LEVEL=$(TOP) FLOW_RESULTS=$(FLOW)/layout NETLIST=$(FLOW)/synth/$(TOP).v FLOW_SDC=$(FUNC_SDC)
+FLOW_ENV = LEVEL=$(FLOW_LEVEL) FLOW_RESULTS=$(FLOW)/layout NETLIST=$(FLOW)/synth/$(TOP).v FLOW_SDC=$(FUNC_SDC)
 FLOW_COMMON := flow/config.tcl $(LEVEL_TCL) flow/setup.tcl $(FUNC_SDC)
 
 define layout_stage
@@ -286,14 +309,52 @@ reset-slack: $(FLOW)/layout/final.odb $(VIEWS)/$(TOP).spef
 	@for stage in place cts final; do \
 	  for mode in func shift; do \
 	    spef=; [ $$stage = final ] && spef=$(VIEWS)/$(TOP).spef; \
-	    LEVEL=$(TOP) STAGE=$$stage LAYOUT=$(FLOW)/layout/$$stage.def SDC=constraints/bbc_$$mode.sdc SPEF=$$spef \
+	    sdc=$(SHIFT_SDC); [ $$mode = func ] && sdc=$(FUNC_SDC); \
+	    LEVEL=$(FLOW_LEVEL) STAGE=$$stage LAYOUT=$(FLOW)/layout/$$stage.def SDC=$$sdc SPEF=$$spef \
 	      $(PINNED) openroad -no_splash -exit scripts/report_reset.tcl > $(FLOW)/layout/reset_$${stage}_$$mode.log 2>&1; \
 	    grep "^reset:" $(FLOW)/layout/reset_$${stage}_$$mode.log || { tail -5 $(FLOW)/layout/reset_$${stage}_$$mode.log; exit 1; }; \
 	  done; \
 	done
 
+# FAILING ENDPOINTS BY CLASS
+# The grade's run record lists the failing endpoints of clk_core by class
+# at placement, after the clock tree and after routing: setup at slow, hold
+# at fast and slow, one corner a session (scripts/class_list.tcl).
+# class-list-base does the same on the base level's routed layout of
+# release 1.3, rebuilt and held to its digests, with the grade's
+# constraints and that layout's extracted parasitics.
+# Placement and the clock tree are read from the flow's databases in the
+# flow's own session, with its parasitic estimate; the routed layout from
+# its DEF and extracted parasitics.
+define class_run
+	LEVEL=$(FLOW_LEVEL) LAYOUT=$(1) SDC=$(2) CORNER=$(3) CHECK=$(4) STAGE=$(5) SPEF=$(6) REPORT=$(7) \
+	  $(if $(filter %.odb,$(1)),$(LAYOUT_CMD),$(PINNED) openroad -no_splash -exit) scripts/class_list.tcl \
+	  > $(7:%.rpt=%.log) 2>&1 || { tail -5 $(7:%.rpt=%.log); exit 1; }
+	@head -3 $(7) | tail -2
+
+endef
+class-list: $(FLOW)/layout/final.odb $(VIEWS)/$(TOP).spef
+	@mkdir -p $(FLOW)/classes
+	$(call class_run,$(FLOW)/layout/place.odb,$(FUNC_SDC),slow,setup,place,,$(FLOW)/classes/place_setup_slow.rpt)
+	$(call class_run,$(FLOW)/layout/cts.odb,$(FUNC_SDC),slow,setup,cts,,$(FLOW)/classes/cts_setup_slow.rpt)
+	$(call class_run,$(FLOW)/layout/cts.odb,$(FUNC_SDC),fast,hold,cts,,$(FLOW)/classes/cts_hold_fast.rpt)
+	$(foreach corner_check,slow:setup fast:hold slow:hold,$(call class_run,$(FLOW)/layout/final.def,$(FUNC_SDC),$(word 1,$(subst :, ,$(corner_check))),$(word 2,$(subst :, ,$(corner_check))),final,$(VIEWS)/$(TOP).spef,$(FLOW)/classes/final_$(word 2,$(subst :, ,$(corner_check)))_$(word 1,$(subst :, ,$(corner_check))).rpt))
+	$(call class_run,$(FLOW)/layout/final.def,$(SHIFT_SDC),slow,setup,final,$(VIEWS)/$(TOP).spef,$(FLOW)/classes/final_shift_setup_slow.rpt)
+	$(call class_run,$(FLOW)/layout/final.def,$(SHIFT_SDC),fast,hold,final,$(VIEWS)/$(TOP).spef,$(FLOW)/classes/final_shift_hold_fast.rpt)
+
+ifneq ($(SYNTH_FROM),)
+BASE_CLASSES := $(FLOW)/classes_base
+class-list-base: runs/release_1.3.sha256
+	$(MAKE) LEVEL=$(TOP) final gds $(SYNTH_FROM)/views/$(TOP).spef
+	grep " $(SYNTH_FROM)/layout/final\.\(odb\|def\|gds\)$$" runs/release_1.3.sha256 | sha256sum --check --strict
+	@mkdir -p $(BASE_CLASSES)
+	$(foreach corner_check,slow:setup fast:hold slow:hold,$(call class_run,$(SYNTH_FROM)/layout/final.def,$(FUNC_SDC),$(word 1,$(subst :, ,$(corner_check))),$(word 2,$(subst :, ,$(corner_check))),final,$(SYNTH_FROM)/views/$(TOP).spef,$(BASE_CLASSES)/final_$(word 2,$(subst :, ,$(corner_check)))_$(word 1,$(subst :, ,$(corner_check))).rpt))
+	$(call class_run,$(SYNTH_FROM)/layout/final.def,$(SHIFT_SDC),slow,setup,final,$(SYNTH_FROM)/views/$(TOP).spef,$(BASE_CLASSES)/final_shift_setup_slow.rpt)
+	$(call class_run,$(SYNTH_FROM)/layout/final.def,$(SHIFT_SDC),fast,hold,final,$(SYNTH_FROM)/views/$(TOP).spef,$(BASE_CLASSES)/final_shift_hold_fast.rpt)
+endif
+
 check-floorplan: $(FLOW)/layout/place.odb
-	LEVEL=$(LEVEL) DEF=$(FLOW)/layout/place.def openroad -no_splash -exit scripts/check_floorplan.tcl
+	LEVEL=$(FLOW_LEVEL) DEF=$(FLOW)/layout/place.def openroad -no_splash -exit scripts/check_floorplan.tcl
 
 # SIGN-OFF
 # Every result is brought up to date from the checkout first. Both the
@@ -308,7 +369,7 @@ define signoff_run
 	signoff run $(CONFIG) $(1) > $(FLOW)/$@.log 2>&1 || status=1; \
 	grep -E "^(PASS|FAIL|N/A|OPEN) |^SIGNOFF" $(FLOW)/$@.log; \
 	grep -q "^SIGNOFF PASS" $(FLOW)/$@.log || { echo "$@: no SIGNOFF PASS, see $(FLOW)/$@.log"; status=1; }; \
-	LEVEL=$(TOP) TOP=$(TOP) DESIGN_JSON=$(if $(COPY),$(FLOW)/design.json,$(DESIGN_JSON)) RTL_DIR=$(RTL_INCLUDE) OWN=$(FLOW)/own bash tests/own_checks.sh --netlist $(FLOW)/layout/final.v --def $(FLOW)/layout/final.def \
+	LEVEL=$(FLOW_LEVEL) FUNC_SDC=$(FUNC_SDC) TOP=$(TOP) DESIGN_JSON=$(if $(COPY),$(FLOW)/design.json,$(DESIGN_JSON)) RTL_DIR=$(RTL_INCLUDE) OWN=$(FLOW)/own bash tests/own_checks.sh --netlist $(FLOW)/layout/final.v --def $(FLOW)/layout/final.def \
 	  --gds $(FLOW)/layout/final.gds --routed $(FLOW)/layout/final.def --spef $(VIEWS)/$(TOP).spef \
 	  --lef $(VIEWS)/$(TOP).lef --pins $(PINS_REFERENCE) $(if $(COPY),--base-gds $(FLOW)/start/final.gds) \
 	  > $(FLOW)/own_checks.log 2>&1 || status=1; \

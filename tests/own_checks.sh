@@ -81,7 +81,7 @@ clocks() {
   need "$routed" $spef || return 1
   local corner
   for corner in slow fast; do
-    CORNER=$corner LAYOUT=$routed SPEF=$spef SDC=constraints/bbc_func.sdc \
+    CORNER=$corner LAYOUT=$routed SPEF=$spef SDC=${FUNC_SDC:-constraints/bbc_func.sdc} \
       taskset -c 0-3 openroad -no_splash -exit scripts/report_clocks.tcl > "$own/clocks_$corner.log" 2>&1
     grep -E "^(clocks:|  )" "$own/clocks_$corner.log"
     grep -q "^CLOCKS PASS$" "$own/clocks_$corner.log" || return 1

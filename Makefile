@@ -14,6 +14,7 @@ COPY        :=
 SYNTH_FROM  :=
 FUNC_SDC    := constraints/bbc_func.sdc
 SHIFT_SDC   := constraints/bbc_shift.sdc
+FLOW_SDC    :=
 ifeq ($(LEVEL),bbc)
 TOP         := bbc
 FLOW        := build/flow
@@ -38,12 +39,16 @@ LEVEL_TCL   := flow/bbc_160mhz.tcl
 SYNTH_FROM  := build/flow
 FUNC_SDC    := constraints/bbc_160mhz_func.sdc
 SHIFT_SDC   := constraints/bbc_160mhz_shift.sdc
+FLOW_SDC    := constraints/bbc_160mhz_flow.sdc
 else
 $(error LEVEL is bbc, bbc8, bbc_eco1 or bbc_160mhz, not $(LEVEL))
 endif
 # The layout scripts' level: bbc8 and bbc_160mhz have level files, the
 # metal revision runs them as bbc.
 FLOW_LEVEL  := $(if $(LEVEL_TCL),$(LEVEL),$(TOP))
+# The constraints that the layout stages repair to: the func mode's, unless
+# the level gives the flow its own.
+FLOW_SDC    := $(or $(FLOW_SDC),$(FUNC_SDC))
 CONFIG      := signoff/$(LEVEL).toml
 PINS_REFERENCE := tests/cases/pins/$(TOP)_r12.txt
 
@@ -136,8 +141,8 @@ synth: $(FLOW)/synth/$(TOP).v
 # LAYOUT
 # The layout scripts know the six- and eight-channel tops; the metal
 # revision runs them as bbc.
-FLOW_ENV = LEVEL=$(FLOW_LEVEL) FLOW_RESULTS=$(FLOW)/layout NETLIST=$(FLOW)/synth/$(TOP).v FLOW_SDC=$(FUNC_SDC)
-FLOW_COMMON := flow/config.tcl $(LEVEL_TCL) flow/setup.tcl $(FUNC_SDC)
+FLOW_ENV = LEVEL=$(FLOW_LEVEL) FLOW_RESULTS=$(FLOW)/layout NETLIST=$(FLOW)/synth/$(TOP).v FLOW_SDC=$(FLOW_SDC)
+FLOW_COMMON := flow/config.tcl $(LEVEL_TCL) flow/setup.tcl $(sort $(FUNC_SDC) $(FLOW_SDC))
 
 define layout_stage
 	@mkdir -p $(FLOW)/layout
@@ -225,11 +230,11 @@ $(FLOW)/layout/final.png: $(FLOW)/layout/final.gds scripts/layout_picture.py
 
 # VIEWS
 # Each view is written in a session of its own, the timing models one
-# corner at a time.
+# corner at a time, all from the func mode's constraints.
 VIEWS := $(FLOW)/views
 define view
 	@mkdir -p $(VIEWS)
-	VIEW=$(1) VIEW_FILE=$@ $(2) $(FLOW_ENV) $(LAYOUT_CMD) flow/views.tcl > $(@:%=%.log) 2>&1 \
+	VIEW=$(1) VIEW_FILE=$@ $(2) $(FLOW_ENV) FLOW_SDC=$(FUNC_SDC) $(LAYOUT_CMD) flow/views.tcl > $(@:%=%.log) 2>&1 \
 	  || (tail -20 $(@:%=%.log); exit 1)
 endef
 $(VIEWS)/$(TOP).lef: $(FLOW)/layout/final.odb flow/views.tcl

@@ -24,6 +24,16 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# TRANSITIONS
+# The libraries allow 2.5 ns. At 6.25 ns a slow edge costs its own delay
+# and that of the next gate, and 5% OCV on both: the first trial's worst
+# path had a gate driving 150 fF at 1.5 ns. Edges on the clock and data
+# paths of both clocks are held to 0.75 ns, 12% of the core period. Tied
+# nets, such as the reset pins of flops that have no reset, never switch
+# and keep the libraries' limit.
+set_max_transition 0.75 -clock_path [get_clocks {clk_core clk_ring}]
+set_max_transition 0.75 -data_path [get_clocks {clk_core clk_ring}]
+
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]

@@ -1,8 +1,8 @@
 """Fold the register copies of a flat netlist back into their originals.
 
 A copy (q[3]_copy1 of q[3]) must be the same cell as its original, in any
-drive strength, with every input pin on the same signal, through buffers
-and inverter pairs. The scan input is the exception: a copy stands in the
+drive strength, with every input pin on the same signal, through buffers,
+delay cells and inverter pairs. The scan input is the exception: a copy stands in the
 chain right after its original or another copy of it, so its SCD must come
 from the Q of one of these. The proof holds scan_en at 0, which keeps SCD
 out of every register's next state. Its loads are then moved to the
@@ -23,7 +23,7 @@ for match in instance.finditer(text):
     master, name, body = match.groups()
     pins = dict(pin.findall(body))
     cells[name] = (master, pins, match.span())
-    if re.match(r"sg13g2_(buf|inv)_\d+$", master) and "A" in pins:
+    if re.match(r"sg13g2_(buf_\d+|inv_\d+|dlygate4sd\d_1)$", master) and "A" in pins:
         output = pins.get("X") or pins.get("Y")
         drivers[output] = (pins["A"], master.startswith("sg13g2_inv"))
 

@@ -31,6 +31,22 @@ bbc8,setup_slack_ns,0.58763
 bbc8,synth_cells,56692
 bbc8,timed_endpoints,77206
 bbc8,wire_length_um,4.97944e+06
+bbc_160mhz,bench_frame_cycles,32
+bbc_160mhz,bench_latency_cycles,526
+bbc_160mhz,bench_latency_spread_cycles,0
+bbc_160mhz,cell_area_um2,1.10377e+06
+bbc_160mhz,core_area_um2,2.05535e+06
+bbc_160mhz,die_area_um2,2.12311e+06
+bbc_160mhz,excepted_endpoints,18310
+bbc_160mhz,exceptions,16
+bbc_160mhz,hold_slack_ns,0.108464
+bbc_160mhz,max_delays_ns,6
+bbc_160mhz,period_ns,6.25
+bbc_160mhz,power_mw,95.8145
+bbc_160mhz,setup_slack_ns,0.353737
+bbc_160mhz,synth_cells,43604
+bbc_160mhz,timed_endpoints,59050
+bbc_160mhz,wire_length_um,3.75239e+06
 bbc_eco1,bench_frame_cycles,32
 bbc_eco1,bench_latency_cycles,526
 bbc_eco1,bench_latency_spread_cycles,0

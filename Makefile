@@ -83,12 +83,17 @@ all: place
 # Both levels side by side on their own cores: each through placement with
 # the placed netlist proved, and the sign-off command's checks of the
 # sources. The checks of the model and the schedule run once. The metal
-# revision's copy follows bbc: its bench and unit benches on the RTL.
+# revision's copy follows bbc: its bench and unit benches on the RTL. The
+# 160 MHz grade follows too, through placement with the placed netlist
+# proved, and its bench at 6.25 ns; its coverage and mutants need every
+# bench run to pass, and the locked bench's enable run does not at 6.25 ns
+# (tb/pending).
 ci:
 	$(MAKE) -j2 ci-bbc ci-bbc8
 ci-bbc:
 	$(MAKE) LEVEL=bbc $(LEVEL_CI) $(CI_TARGETS)
 	$(MAKE) LEVEL=bbc_eco1 eco-ci
+	$(MAKE) LEVEL=bbc_160mhz $(LEVEL_CI) SIGNOFF_CI_CHECKS=lock,design,bench
 ci-bbc8:
 	$(MAKE) LEVEL=bbc8 CPUS=0-6 THREADS=7 $(LEVEL_CI)
 
@@ -385,11 +390,13 @@ endef
 signoff: synth views picture
 	$(call signoff_run,)
 
-# A release of bbc or bbc8 rebuilds release 1.3's layout: its database, DEF
-# and GDS must match the digests in the release record byte for byte.
+# A release of bbc or bbc8 rebuilds release 1.3's layout, one of
+# bbc_160mhz release 1.4's: its database, DEF and GDS must match the
+# digests in the release record byte for byte.
+RELEASE_DIGESTS := $(if $(filter bbc_160mhz,$(LEVEL)),runs/release_1.4.sha256,runs/release_1.3.sha256)
 release: synth views picture equiv-final
 ifneq ($(LEVEL),bbc_eco1)
-	grep " $(FLOW)/layout/final\.\(odb\|def\|gds\)$$" runs/release_1.3.sha256 | sha256sum --check --strict
+	grep " $(FLOW)/layout/final\.\(odb\|def\|gds\)$$" $(RELEASE_DIGESTS) | sha256sum --check --strict
 endif
 	$(call signoff_run,--release)
 

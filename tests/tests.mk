@@ -2,8 +2,8 @@
 
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: model-check schedule-check bench-signoff unit-tests unit-benches
-CI_TARGETS += model-check schedule-check unit-benches
+.PHONY: model-check schedule-check bench-signoff unit-tests unit-benches ring-bench
+CI_TARGETS += model-check schedule-check unit-benches ring-bench
 
 model-check:
 	bash tests/model_check.sh
@@ -18,6 +18,11 @@ bench-signoff:
 # halves of bbc8 and bbc.
 unit-benches:
 	THREADS=$(THREADS) UNITS_BUILD=build/units $(PINNED) bash tests/units/run.sh
+
+# The ring node and register file at bbc's core period and at the 160 MHz
+# grade's (6.4 ring cycles a core cycle).
+ring-bench:
+	$(PINNED) $(MAKE) -f tests/ring/Makefile
 
 unit-tests:
 	sh tests/schedule_check.sh

@@ -7,8 +7,9 @@ the floorplan, timing budgets across boundaries and corners, the clock and
 power plans, and the design's own hazards. A second round later worked
 further cases through the ring, reset and power-sum behaviour, and a third
 what breaks between six and eight channels in the derivative ``bbc8``.
-Later rounds reviewed the area and power recovery of release 1.2 and the
-spare cells and metal revision of releases 1.3 and 1.3.1. Each finding
+Later rounds reviewed the area and power recovery of release 1.2, the
+spare cells and metal revision of releases 1.3 and 1.3.1, and the 160 MHz
+grade of release 1.4. Each finding
 below changed the plan or the specification, and each has a test or a run
 that covers it.
 
@@ -422,6 +423,87 @@ The review found these to hold: gating the servo bank's load with the hold
 is atomic, the hold adds no clock-domain crossing, its reset and shift
 behaviour follow the rule of the bank gates, and the hold's path into the
 gate has several nanoseconds of setup margin (estimate).
+
+The 160 MHz speed grade
+-----------------------
+
+The plan's section on the 160 MHz grade of the six-channel macro (release
+1.4) was reviewed against the specification, the interface note, the run
+records, the lane and filter-group RTL, the constraints, flow and sign-off
+configuration, the locked limits, and the kit's SRAM and standard-cell
+timing models at slow and fast, and rewritten with the fixes below.
+Figures marked "estimate" are arithmetic from those files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 26
+     - The SRAM read's margin was half what the first plan stated: the pin
+       registers are scan flops after the swap, with about 0.31 ns of setup
+       at slow, so a read needs about 6.0 to 6.1 ns of the 6.25 ns
+       (estimate), and an earlier SRAM clock moves the loss to the stage
+       after the pin registers
+     - high
+     - The read budget is stated with the scan flop's setup and OCV, each
+       read is taken with the stage after it against 2 x 6.25 ns, and the
+       SRAM clock pin's arrival is set against its pin registers from a
+       clock-built trial
+     - The class lists of runs g160-base and g160-t7 give every SRAM's
+       read slack, clock offset, data time, setup, onward slack and pair
+       slack (runs/bbc_160mhz.rst): release 1.3's reads needed 5.99 to
+       6.27 ns before the offset, with the SRAMs 0.08 to 0.25 ns late;
+       release 1.4 hangs the SRAM clock pins two buffers up the tree
+       (``cts_sram_clock_levels``), which clocks five of them 0.20 to
+       0.26 ns ahead and leaves the reads +0.342 to +0.605 ns, the pairs
+       +0.987 ns or more; sign-off run g160-sig passes setup at +0.354 ns
+   * - 27
+     - A new synthesis at 6.25 ns gains little, and one that grows by
+       more than about 12,500 um2 stops the fixed outline's utilization
+       check (estimate)
+     - medium
+     - The first trial starts from release 1.3's synthesized netlist with
+       layout measures only; a new synthesis only where the class list
+       shows mapping as the cause, inside 54% +/- 0.5 points
+     - The level copies bbc's synthesized netlist (``SYNTH_FROM`` in the
+       Makefile); its floorplan starts at 53.9% (``make LEVEL=bbc_160mhz
+       check-floorplan``); no class list showed mapping as a cause, and
+       no new synthesis was made
+   * - 28
+     - The failing set at 6.25 ns was unknown: every path under 0.892 ns
+       of slack at 7.142 ns could fail, the records gave only the worst
+       path per stage, and the plan's classes left out the 211 clock-gate
+       enables
+     - medium
+     - A timing run only, before any change, with the failing endpoints
+       by class (count, worst and total negative slack); the means and
+       area budget follow from it; gate branches kept shallow
+     - Run g160-base: 101 endpoints fail on release 1.3's layout (worst
+       -0.376 ns, total -8.592 ns), none of them a gate enable, a port, a
+       bound or a recovery; the class list is renewed at placement, clock
+       tree and route of each trial (runs/bbc_160mhz.rst); trial 7 has no
+       failing endpoint after the clock tree and none of the 211 gate
+       enables fails at any stage
+   * - 29
+     - The power figure and the bench would run at the 140 MHz period, and
+       the ring unit bench had never run at a ring-to-core ratio of 6.4 to
+       1
+     - medium
+     - The bench, gate-level runs and power workload of the grade run at
+       6.25 ns; the ring unit bench also at the grade's ratio
+     - designs/bbc_160mhz.json gives clk_core 6.25 ns, so sign-off runs
+       the bench, the gate-level runs and the workload at 6.25 ns (run
+       g160-sig: power 95.81 mW at 6.25 ns, the period check passes); the
+       ring unit bench runs at 7.142 and 6.25 ns in CI (``ring-bench``).
+       At 6.25 ns the locked bench's enable run fails on the RTL and both
+       netlists: it allows a ring read 100 core cycles, and a read takes
+       about 106 at 6.4 to 1 (estimate); it is a listed miss in
+       tb/pending, with the coverage and mutant checks that need it
 
 Surviving mutants
 -----------------

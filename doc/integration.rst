@@ -244,6 +244,63 @@ into ``build/eco1/views`` and ``build/eco1/layout/final.gds``, and the chip
 must time and check the block with these views and not with those of
 release 1.3.
 
+Changes in release 1.4
+----------------------
+
+Release 1.4 adds ``bbc_160mhz``, a speed grade of the six-channel macro for
+a sampler faster than 35 Msps: release 1.3's ``bbc``, the same RTL,
+function and spare cells, closed with clk_core at 160 MHz (6.25 ns). It is a
+drop-in replacement for ``bbc`` in a chip floorplan made for release 1.2.
+``bbc``, ``bbc8`` and ``bbc_eco1`` are unchanged: releases 1.3 and 1.3.1
+rebuild from this release byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``bbc_160mhz`` against ``bbc`` release 1.3
+   * - footprint, die, pins, pin order and shapes, abstract (LEF outline
+       and pins)
+     - the same; the own checks compare the LEF's outline and pins with
+       release 1.2's
+   * - macro name, supply straps and pins, SRAM places
+     - the same; the cell name is ``bbc``
+   * - clk_core
+     - 160 MHz (6.25 ns) in place of 140 MHz; clk_ring 25 MHz as before
+   * - sampler
+     - 40 Msps, a sample every 4 clk_core cycles as at 140 MHz; the port
+       budgets stay in nanoseconds (3.2 ns in, 2.9 ns out, 18 ns on the
+       ring)
+   * - NCO steps
+     - computed for 40 Msps: a step for a frequency f is f / 40 MHz x
+       2^32, in place of f / 35 MHz x 2^32
+   * - output
+     - one word per 32 cycles, 5 Mwords/s, 5 Msps a channel (4.375 at
+       140 MHz)
+   * - latency
+     - 526 cycles on every channel, 3.29 us (3.76 us at 140 MHz)
+   * - crossings and reset pins
+     - bounded at 6.0 ns in place of 7.0 ns
+   * - timing views
+     - Liberty at slow and fast written for 160 MHz from the grade's own
+       routed layout (``make LEVEL=bbc_160mhz views`` into
+       ``build/g160/views``), with its SPEF, netlist and SDC by mode;
+       those of ``bbc`` do not serve
+   * - ``control`` bit 3
+     - ignored on a write, as in release 1.3: the servo hold of release
+       1.3.1 is not in this grade
+   * - power
+     - 95.81 mW on the workload at 6.25 ns (typical estimate, run
+       g160-sig), against 84.48 mW for ``bbc`` at 7.142 ns
+   * - open
+     - the locked bench's enable run fails at 6.25 ns through its own
+       scheduling (run record runs/bbc_160mhz.rst, section The bench at
+       6.25 ns), so the grade is signed off as open, not as passed
+
+The chip times and checks the grade with its own views at 160 MHz. A chip
+that keeps 140 MHz keeps ``bbc``. The grade's layout was not signed off at
+any other period.
+
 Abstract
 --------
 

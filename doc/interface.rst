@@ -19,6 +19,12 @@ Release 1.3.1 adds ``bbc_eco1``, a metal revision of the six-channel
 ``bbc``. At the ports and in the registers it differs from ``bbc`` only in
 bit 3 of ``control``, the servo hold (section Servo hold).
 
+Release 1.4 adds ``bbc_160mhz``, the six-channel ``bbc`` of release 1.3
+with clk_core at 160 MHz (6.25 ns) and the sampler at 40 Msps. Its ports,
+registers and function are those of ``bbc`` release 1.3, bit 3 of
+``control`` included, and every time in clk_core cycles stays as given
+here, so times in seconds scale with the clock.
+
 Ports
 -----
 
@@ -391,7 +397,8 @@ The bits of ``control`` differ by level and release:
    :header-rows: 1
 
    * - bit
-     - ``bbc`` and ``bbc8``, releases up to 1.3
+     - ``bbc`` and ``bbc8``, releases up to 1.3; ``bbc_160mhz``, release
+       1.4
      - ``bbc_eco1``, release 1.3.1
    * - 1:0
      - IF select

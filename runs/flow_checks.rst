@@ -243,3 +243,24 @@ on the start database of ``bbc_eco1`` with the limit set to 5 in a scratch
 copy of the settings, it stopped before routing with ``eco:
 eco_tap_u_regs_data_3_ drives 6 pins, more than 5`` (exit 1); with the
 limit of 8 it passes, as in every run since the second revision.
+
+Checks of release 1.4
+---------------------
+
+The class list of failing endpoints (``scripts/class_list.tcl``) stops
+when it cannot do its work. Run on release 1.3's routed ``bbc`` with a
+corner that the flow does not define (``CORNER=typical``) it printed
+``class_list: no corner typical`` and exited 1; with constraints whose
+false paths cut every path of clk_core and the ports it printed
+``class_list: no timed path`` and exited 1. It also stops on a layout
+without an SRAM, on an SRAM with no read path and on a pin register with
+no onward path; those three were not provoked. Neither damaged input is
+kept.
+
+The fold of register copies (``scripts/fold_copies.py``) stopped on the
+first routed netlist of ``bbc_160mhz``, whose hold repair had put a delay
+cell between an original and the scan input of its copy:
+``fold_copies: ... read_select_2[0]_copy2$_DFF_P_ pin SCD comes from
+net30050, not from ... read_select_2[0]$_DFF_P_ or its copies``, exit 1.
+It now follows delay cells as it follows buffers, and the proof of that
+netlist passed.

@@ -55,3 +55,20 @@ eco1-release-2,c6750e8,sign-off,0.528,0.000,0.091,,0,1058176,66.2,make LEVEL=bbc
 drc-extra-3,c6750e8,DRC (extra decks),,,,,0,,,the kit's six extra DRC decks and the main deck on the bbc layout of release 1.3 by make drc-extra: 0 markers counted in 58 min; 1032 NW.b1 inside the SRAM footprints not counted
 drc-extra-bbc8-3,c6750e8,DRC (extra decks),,,,,0,,,the kit's six extra DRC decks and the main deck on the bbc8 layout of release 1.3 by make LEVEL=bbc8 drc-extra: 0 markers counted in 91 min; 1548 NW.b1 inside the SRAM footprints not counted
 drc-extra-eco1-1,c6750e8,DRC (extra decks),,,,,0,,,the kit's six extra DRC decks and the main deck on the bbc_eco1 revision by make LEVEL=bbc_eco1 drc-extra: 0 markers counted in 62 min; 1032 NW.b1 inside the SRAM footprints not counted
+g160-base,4245bd3,timing only (routed),-0.376,-8.592,0.080,,,1058176,,release 1.3's routed bbc rebuilt to its digests and timed at 6.25 ns with the grade's constraints and its extracted parasitics (make LEVEL=bbc_160mhz class-list-base); 101 failing endpoints by class in runs/bbc_160mhz.rst; hold +0.080 fast +0.182 slow
+g160-t1,4245bd3,route and ECO,0.073,0.000,0.099,,0,1066874,,bbc_160mhz trial 1: release 1.3's flow with the grade's constraints; placement -1.456 (flow estimate); clock tree +0.196; insertion 2.19-2.60 ns; 111 registers copied
+g160-sig1,4245bd3,sign-off,-0.065,-0.157,0.085,,0,1066874,,full sign-off run on trial 1: FAIL; setup on lane 2's pre-add through a nand2_1 at 150 fF and a 1.46 ns edge; the locked bench's enable run fails at 6.25 ns; 97.52 mW
+g160-a,4245bd3,clock tree and route,0.140,0.000,0.097,,,1065336,,from trial 1's clone stage with sg13g2_buf_16 allowed in the trunk (working tree); insertion 2.06-2.21 ns after the tree
+g160-b,4245bd3,clock tree and route,0.208,0.000,0.053,,,1070062,,as g160-a with a sg13g2_buf_16 root (working tree); insertion 1.94-2.11 ns after the tree
+g160-c,4245bd3,clock tree,0.176,,,,,,,as g160-a without sg13g2_buf_2 and with 60 um leaf clusters (working tree); insertion 2.06-2.20 ns
+g160-d,4245bd3,clone to route,0.248,0.000,0.058,,,1064692,,as g160-b from trial 1's repair stage with the copy threshold at 0.875 ns (working tree); 98 registers copied; insertion 1.62-1.93 ns after the tree
+g160-t2,4245bd3,route and ECO,0.185,0.000,0.100,,0,1084040,,d with a 0.75 ns transition limit and 0.1 ns setup margin (working tree); sign-off slack +0.265 hold +0.067; 8 pins over 0.75 ns on the reset complement tree
+g160-t3,4245bd3,route and ECO,0.184,0.000,0.057,,0,1090944,,t2 with both reset trees one size up (working tree); sign-off +0.286 hold +0.076; 1 pin over
+g160-t4,4245bd3,route and ECO,0.175,0.000,0.052,,0,1095870,,t3 with the flow at 0.65 ns (working tree); sign-off +0.220 hold -0.008 at smp_data[3] (fast); 7 pins over on a tied net
+g160-t5,4245bd3,route and ECO,0.175,0.000,0.127,,0,1105697,,t4 with a second design-rule repair in the ECO and ECO hold margin 0.1 ns (working tree); sign-off +0.220 hold +0.076; the same 7 pins over
+g160-t6,4245bd3,route and ECO,0.137,0.000,0.116,13,0,1105403,68.5,transition limit on clock and data paths only; no second repair (working tree); full sign-off all checks passed but the record and the bench's enable run with the checks that need it: setup +0.089 hold +0.116 96.05 mW
+g160-e,4245bd3,clock tree to route,0.188,0.000,0.115,,,1104396,,from t6's clone stage with a sg13g2_buf_4 behind each of the 12 pin bank gates (working tree); SRAM reads +0.188 to +0.287
+g160-f,e8f7068,clock tree to route,0.225,0.000,0.113,,,,,from t6's clone stage with the SRAM clock pins one buffer up the tree; reads +0.226 to +0.393
+g160-g,e8f7068,clock tree to route,0.341,0.000,0.116,,,,,from t6's clone stage with the SRAM clock pins two buffers up the tree; reads +0.342 to +0.605
+g160-t7,8362a12,route and ECO,0.341,0.000,0.116,5,0,1103774,68.4,the release layout of bbc_160mhz: g in the full flow; placement -0.005; clock tree +0.254; insertion 1.66-1.95 ns; 88 registers and 167 copies; digests in runs/release_1.4.sha256
+g160-sig,8362a12,sign-off,0.354,0.000,0.108,5,0,1103774,68.4,signoff run signoff/bbc_160mhz.toml --record on trial 7: SIGNOFF OPEN 25 passed; open the locked bench's enable run with coverage mutants and gatesim; 95.81 mW; skew 0.308 ns; IR 0.141%; own checks pass; routed netlist EQUIVALENT

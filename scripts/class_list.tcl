@@ -10,8 +10,10 @@
 #   STAGE   place (ideal clocks, placement parasitics) or a later stage
 #   SPEF    the extracted parasitics of a routed layout (optional)
 #   REPORT  the file to write
-# Every endpoint under zero slack gets exactly one class; a run that finds
-# no timed path, or an endpoint it can't classify, stops with an error.
+# Every endpoint under zero slack gets exactly one class, the last by its
+# register's name. A corner it doesn't know, a layout with no timed path or
+# no SRAM, an SRAM with no read and a pin register with no onward path stop
+# it with an error.
 source flow/config.tcl
 read_lef $tech_lef
 read_lef $cell_lef

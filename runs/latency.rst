@@ -178,3 +178,37 @@ from all ones.
 Every run that measures latency printed ``FIGURE latency_spread_cycles 0``,
 and every frame was 32 cycles. The spare flops and the revision's spares
 lie outside the data path, so the latency is that of release 1.2.
+
+The 160 MHz grade (release 1.4)
+-------------------------------
+
+``bbc_160mhz`` has the RTL and the synthesized netlist of ``bbc``, so its
+latency in cycles is that of ``bbc``; at 6.25 ns the 526 cycles are
+3,287.5 ns (3.29 us), against 3.76 us at 7.142 ns. The figures below come
+from the logs of the sign-off run ``g160-sig`` (``signoff run
+signoff/bbc_160mhz.toml --record``, trial 7's layout), with every run at
+6.25 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - runs that print the latency figures
+     - channels 0 to 5 (cycles)
+     - spread
+     - frame (cycles)
+   * - RTL
+     - workload, core_reset (before and after the reset), lowlevel,
+       lowlevel with the case ``sums``, ring_reset
+     - 526 each
+     - 0
+     - 32
+   * - synthesized and final (routed)
+     - the same five runs, four starts each, on both netlists (40 runs)
+     - 526 each
+     - 0
+     - 32
+
+The enable run also printed 526 cycles for every channel on the RTL
+before it stopped at the event write that its own schedule started late
+(runs/bbc_160mhz.rst, section The bench at 6.25 ns).

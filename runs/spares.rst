@@ -370,3 +370,41 @@ Not done or not checked
   the workload, and the switching part of its total is not split out.
 - Whether every spare can be used was not tried beyond the metal revision
   of ``bbc``, which has its own record.
+
+The 160 MHz grade (release 1.4)
+-------------------------------
+
+``bbc_160mhz`` takes the spare cells by the rules of release 1.3, with the
+configuration of ``bbc``: the trial placement before global placement runs
+at 6.25 ns, so its ten worst setup paths, which set the keep-outs, are
+those of the grade (lane 1's pre-adds of group 2, -2.57 to -2.44 ns before
+any repair; placement log of run g160-t7). ``scripts/report_spares.tcl``
+on the grade's final layout in ``build/g160`` (trial 7, the layout of run
+g160-sig):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``bbc`` release 1.3
+     - ``bbc_160mhz`` release 1.4
+   * - clusters (grid, control)
+     - 44 (40, 4)
+     - 44 (40, 4)
+   * - cells, area
+     - 720, 9,529 um2
+     - 720, 9,529 um2
+   * - clusters west of, in, east of the SRAM column, at the register file
+     - 10, 20, 10, 4
+     - 10, 20, 10, 4
+   * - register farthest from a cluster centre
+     - 225 um
+     - 224.6 um (``u_sideband_west.g_channel[1].g_sideband[0].snapshot_on[3]``)
+   * - power of the spares, typical corner (estimate): internal, total
+     - 0.4658 mW, 0.5313 mW
+     - 0.5462 mW, 0.6207 mW
+
+The internal power is that of the spare flops' clock pins, and it rises
+with the clock (0.4658 x 7.142 / 6.25 = 0.532 mW, estimate). The total is
+0.65% of the 95.81 mW that sign-off gives for the grade on the workload in
+g160-sig.

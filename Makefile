@@ -377,7 +377,7 @@ define signoff_run
 	  { echo "$@: $(CONFIG) does not read $(FLOW)"; exit 1; }
 	@status=0; \
 	signoff run $(CONFIG) $(1) > $(FLOW)/$@.log 2>&1 || status=1; \
-	grep -E "^(PASS|FAIL|N/A|OPEN) |^SIGNOFF" $(FLOW)/$@.log; \
+	grep -E "^(PASS|FAIL|ERROR|N/A|OPEN) |^SIGNOFF" $(FLOW)/$@.log; \
 	grep -q "^SIGNOFF PASS" $(FLOW)/$@.log || { echo "$@: no SIGNOFF PASS, see $(FLOW)/$@.log"; status=1; }; \
 	LEVEL=$(FLOW_LEVEL) FUNC_SDC=$(FUNC_SDC) TOP=$(TOP) DESIGN_JSON=$(if $(COPY),$(FLOW)/design.json,$(DESIGN_JSON)) RTL_DIR=$(RTL_INCLUDE) OWN=$(FLOW)/own bash tests/own_checks.sh --netlist $(FLOW)/layout/final.v --def $(FLOW)/layout/final.def \
 	  --gds $(FLOW)/layout/final.gds --routed $(FLOW)/layout/final.def --spef $(VIEWS)/$(TOP).spef \
@@ -417,4 +417,4 @@ drc-extra: $(FLOW)/layout/final.gds
 	{ echo "patience = 3"; sed -e 's/^extra_rules = false/extra_rules = true/' $(CONFIG); } > build/$(LEVEL)_extra.toml
 	grep -q "^extra_rules = true" build/$(LEVEL)_extra.toml
 	signoff run build/$(LEVEL)_extra.toml --only drc --out $(DRC_EXTRA) > $(DRC_EXTRA).log 2>&1; \
-	  status=$$?; grep -E "^(PASS|FAIL|N/A|OPEN) |^SIGNOFF" $(DRC_EXTRA).log; exit $$status
+	  status=$$?; grep -E "^(PASS|FAIL|ERROR|N/A|OPEN) |^SIGNOFF" $(DRC_EXTRA).log; exit $$status

@@ -461,3 +461,74 @@ RTL and on the netlist, TopMetal2, the pins and outline against release
 1.2, the GDS base layers against release 1.3's, and the clocks. Left out,
 as for release 1.3: the kit's extra DRC rules, density and fill, scan
 capture and ATPG, and the NW.b1 markers inside the SRAM footprints.
+
+Release 1.4
+-----------
+
+Release 1.4 is commit b7cd625. It adds the 160 MHz grade ``bbc_160mhz``
+and changes two shared layout scripts: the clock tree stage can move SRAM
+clock pins up the tree (``cts_sram_clock_levels``, unset for ``bbc`` and
+``bbc8``), and the fold of register copies follows delay cells; the
+Makefile gives a level its own constraints for the flow. We cloned the
+release into fresh folders beside the working copy, each with an empty
+build folder, and ran each level's release target with 4 threads. The
+runs of ``bbc8`` and ``bbc_eco1`` used a clone of commit 6806784, which
+differs from b7cd625 only in documents, records, the tools' notes and a
+comment of the class-list script.
+
+release-7 (``make release``, 1,430 s)::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  bench        15 of 15 items passed, 100 s
+    PASS  slack        42 of 42 items passed, 260 s
+    PASS  coverage     3 of 3 items passed, 268 s
+    PASS  equiv        6 of 6 items passed, 581 s
+    PASS  power        4 of 4 items passed, 739 s
+    PASS  gatesim      22 of 22 items passed, 826 s
+    PASS  mutants      2 of 2 items passed, 966 s
+    PASS  rtl          7 of 7 items passed, 1023 s
+    PASS  lvs          10 of 10 items passed, 1046 s
+    PASS  drc          3 of 3 items passed, 1078 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS bbc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    OWN CHECKS PASS
+
+It rebuilt release 1.3's ``bbc`` with its database, DEF and GDS equal to
+runs/release_1.3.sha256, and proved the routed netlist equal to the RTL
+(EQUIVALENT, exit 0).
+
+g160-release-1 (``make LEVEL=bbc_160mhz release``, 1,490 s)::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    FAIL  bench        14 of 15 items passed, 83 s
+    ERROR coverage     1 of 2 items passed, 106 s
+    ERROR mutants      0 of 1 items passed, 130 s
+    PASS  electrical   19 of 19 items passed, 265 s
+    PASS  slack        42 of 42 items passed, 284 s
+    PASS  clocks       16 of 16 items passed, 503 s
+    PASS  equiv        6 of 6 items passed, 581 s
+    PASS  power        4 of 4 items passed, 693 s
+    FAIL  gatesim      20 of 22 items passed, 705 s
+    PASS  routing      6 of 6 items passed, 712 s
+    PASS  ir           2 of 2 items passed, 822 s
+    PASS  rtl          7 of 7 items passed, 905 s
+    PASS  lvs          10 of 10 items passed, 1003 s
+    PASS  drc          3 of 3 items passed, 1090 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL bbc_160mhz (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim; not applicable: frozen, rebuilt, levels, faults
+    OWN CHECKS PASS
+
+The grade's run built its layout from a clean clone with the database, DEF
+and GDS equal to runs/release_1.4.sha256, proved the routed netlist equal
+to the RTL (EQUIVALENT, exit 0), built its hand-off views (GDS, LEF, final
+netlist, slow and fast Liberty, SPEF, SDC by mode) under ``build/g160``,
+and passed every check but the four that rest on the locked bench's enable
+run: under the release bars a listed miss counts as a failure (tb/pending;
+runs/bbc_160mhz.rst, section The bench at 6.25 ns). The record check
+compared the figures with the rows of run g160-sig. The own checks passed:
+scan shift through all nine chains, the four-state checks on RTL and
+netlist, TopMetal2, the pins and outline against release 1.2, and the
+clocks. Release 1.4 of ``bbc_160mhz`` is therefore not signed off; it
+stands as OPEN in run g160-sig.

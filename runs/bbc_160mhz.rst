@@ -478,3 +478,10 @@ Not done
   netlist, at 53.9% starting utilization on the fixed outline.
 - Group 1's b SRAM sits one level up only; a dedicated branch for it was
   not tried.
+- The repair's order of sizing and buffering was left as the flow's
+  repair commands take it; no option for it was set.
+- Routing was not switched to a timing-driven mode, and the layer
+  adjustments of ``bbc`` were kept: after the clock tree no class failed,
+  and global routing left 5 tracks of overflow on 5 gcell edges.
+- Three attempts per class were not needed: every class closed by trial
+  7, and the only open items are the bench's.

@@ -532,3 +532,52 @@ scan shift through all nine chains, the four-state checks on RTL and
 netlist, TopMetal2, the pins and outline against release 1.2, and the
 clocks. Release 1.4 of ``bbc_160mhz`` is therefore not signed off; it
 stands as OPEN in run g160-sig.
+
+bbc8-release-5 (``make LEVEL=bbc8 release``, 2,080 s, beside the other
+release runs)::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  bench        15 of 15 items passed, 87 s
+    PASS  coverage     3 of 3 items passed, 173 s
+    PASS  slack        42 of 42 items passed, 372 s
+    PASS  equiv        6 of 6 items passed, 825 s
+    PASS  power        4 of 4 items passed, 1033 s
+    PASS  gatesim      22 of 22 items passed, 1240 s
+    PASS  mutants      2 of 2 items passed, 1373 s
+    PASS  lvs          10 of 10 items passed, 1416 s
+    PASS  rtl          7 of 7 items passed, 1422 s
+    PASS  drc          3 of 3 items passed, 1538 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS bbc8: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    OWN CHECKS PASS
+
+It rebuilt release 1.3's ``bbc8`` with its database, DEF and GDS equal to
+runs/release_1.3.sha256 and proved the routed netlist equal to the RTL
+(EQUIVALENT, exit 0).
+
+eco1-release-3 (``make LEVEL=bbc_eco1 release``, 1,939 s)::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  bench        16 of 16 items passed, 142 s
+    PASS  slack        42 of 42 items passed, 341 s
+    PASS  coverage     3 of 3 items passed, 389 s
+    PASS  frozen       10 of 10 items passed, 439 s
+    PASS  power        4 of 4 items passed, 831 s
+    PASS  equiv        6 of 6 items passed, 911 s
+    PASS  gatesim      24 of 24 items passed, 990 s
+    PASS  mutants      2 of 2 items passed, 1119 s
+    PASS  rtl          7 of 7 items passed, 1239 s
+    PASS  lvs          10 of 10 items passed, 1273 s
+    PASS  drc          3 of 3 items passed, 1397 s
+    PASS  goals        12 of 12 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS bbc_eco1: 31 passed; not applicable: rebuilt, levels, faults
+    OWN CHECKS PASS
+
+It rebuilt ``bbc`` and matched the digests of release 1.3, made the
+revision, proved it equal to the patched copy (EQUIVALENT, exit 0) and
+passed with the GDS base layers equal to release 1.3's. The revision's
+database, DEF and GDS are byte for byte those that ``build/eco1`` held
+before release 1.4's script changes (sha256 of the DEF 606336c0..., of the
+GDS 0287a7a2...), so release 1.3.1 rebuilds unchanged.

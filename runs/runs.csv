@@ -72,3 +72,7 @@ g160-f,e8f7068,clock tree to route,0.225,0.000,0.113,,,,,from t6's clone stage w
 g160-g,e8f7068,clock tree to route,0.341,0.000,0.116,,,,,from t6's clone stage with the SRAM clock pins two buffers up the tree; reads +0.342 to +0.605
 g160-t7,8362a12,route and ECO,0.341,0.000,0.116,5,0,1103774,68.4,the release layout of bbc_160mhz: g in the full flow; placement -0.005; clock tree +0.254; insertion 1.66-1.95 ns; 88 registers and 167 copies; digests in runs/release_1.4.sha256
 g160-sig,8362a12,sign-off,0.354,0.000,0.108,5,0,1103774,68.4,signoff run signoff/bbc_160mhz.toml --record on trial 7: SIGNOFF OPEN 25 passed; open the locked bench's enable run with coverage mutants and gatesim; 95.81 mW; skew 0.308 ns; IR 0.141%; own checks pass; routed netlist EQUIVALENT
+release-7,b7cd625,sign-off,0.528,0.000,0.091,,0,1058176,66.2,make release from a clean clone of release 1.4: bbc of release 1.3 rebuilt byte for byte (runs/release_1.3.sha256); SIGNOFF PASS under the release bars (30 passed); own checks pass; EQUIVALENT
+bbc8-release-5,6806784,sign-off,0.588,0.000,0.098,,0,1385347,66.2,make LEVEL=bbc8 release from a clean clone (build inputs those of b7cd625): bbc8 of release 1.3 rebuilt byte for byte; SIGNOFF PASS under the release bars (30 passed); own checks pass; EQUIVALENT
+eco1-release-3,6806784,sign-off,0.528,0.000,0.091,,0,1058176,66.2,make LEVEL=bbc_eco1 release from a clean clone (build inputs those of b7cd625): the revision byte for byte that of release 1.3.1; SIGNOFF PASS under the release bars with frozen (31 passed); own checks pass with the GDS base layers equal; EQUIVALENT to the patched copy
+g160-release-1,b7cd625,sign-off,0.354,0.000,0.108,5,0,1103774,68.4,make LEVEL=bbc_160mhz release from a clean clone: the grade rebuilt to runs/release_1.4.sha256; EQUIVALENT; SIGNOFF FAIL under the release bars (26 passed; bench gatesim coverage mutants fail on the locked bench's enable run listed in tb/pending); own checks pass

@@ -465,8 +465,21 @@ checks the ring and register file at 6.4 ring cycles a core cycle, passes
 (tests/ring). The bench is locked, so its run stays in as a listed miss
 (tb/pending), and with it the coverage and mutant checks, which need every
 run to pass: the level's coverage and mutant figures could not be taken by
-the sign-off command. The RTL and bench are those of ``bbc``, whose
-figures are given in the README.
+its sign-off run.
+
+To count them at 6.25 ns all the same, ``signoff/bbc_160mhz_ten.toml`` is
+the grade's configuration with the other ten runs
+(``designs/bbc_160mhz_ten.json``), a measurement and not a sign-off; a run
+left out can only lower both counts. Run ``g160-ten`` (``signoff run
+signoff/bbc_160mhz_ten.toml --only lock,design,bench,coverage,mutants``,
+6 minutes): lines 99.435% (1,407 of 1,415), branches 98.098% (361 of
+368), mutants 28 of 30 in all modules and 17 of 20 in control logic, the
+same as ``bbc`` at 7.142 ns. The five survivors are of the kinds listed
+for ``bbc`` (design review, section Surviving mutants): the mixer's early
+``word_valid`` (28), bit 14 of the ignored-tick counter (29), the
+off-frame flag (100) and channel 5's ``advance_enable`` (105) without
+reset, and a bank gate's reset term (101, here the gate of an accumulator
+of group 0's lane 0).
 
 Not done
 --------

@@ -180,14 +180,11 @@ release 1.3 every SRAM was clocked 0.08 to 0.25 ns after its pin registers.
 Every pair had +0.12 ns or more against 12.5 ns.
 
 The means chosen from this list, with the class each serves and the gain
-expected before the trials:
+expected from it:
 
 - Repair to the grade's constraints at every stage (all classes): the
   failing paths are gates sized for 7.142 ns, not adders; about 0.4 ns on
   the worst path.
-- A transition limit on the clock and data paths (pre-adds, products,
-  sideband): weak gates on long wires cost their own delay, the next
-  gate's, and OCV on both; a few tenths of a ns on the worst paths.
 - A clock tree with larger trunk and root cells (every class): 5% OCV acts
   on the unshared part of each path's clock, about 2.1 ns of 2.3 ns at
   the registers; some 0.05 ns.
@@ -196,11 +193,16 @@ expected before the trials:
   ``comp2``, ``select_3``, ``read_select_2``).
 - The SRAM clock pins ahead of their pin registers (SRAM reads): every
   pair has +0.12 ns or more, so skew can move slack from the onward stage
-  to the read; up to 0.2 ns on the reads.
+  to the read; up to 0.2 ns on the reads. This was built in trial 7, once
+  trial 6 showed the reads as the binding class.
 - No new synthesis: no class comes from mapping, and release 1.3's
   netlist starts the fixed outline at 53.9% utilization (floorplan check
   of the level). No placement by data flow until a class list after the
   clock tree asks for it.
+
+The transition limit, the margins against sign-off's extraction, the
+larger reset trees and the ECO's hold margin were not in this list: the
+trials' sign-off runs asked for them (below).
 
 Trials
 ------

@@ -272,3 +272,18 @@ Every extra deck ended with "Number of DRC errors for maximum rule set: 0",
 the front and back tables had no marker, and the well table wrote the same
 1,032 NW.b1 markers inside the SRAM footprints as release 1.3, whose base
 layers the revision keeps.
+
+Release 1.4, the 160 MHz grade (run drc-extra-g160-1)
+-----------------------------------------------------
+
+``make LEVEL=bbc_160mhz drc-extra`` on the grade's release layout (the GDS
+of runs/release_1.4.sha256), sharing the machine with the release runs and
+CI, ended after 4,234 s::
+
+    PASS  drc          3 of 3 items passed, 4234 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+Every extra deck ended with "Number of DRC errors for maximum rule set: 0",
+the front and back tables had no marker, and the well table wrote the same
+1,032 NW.b1 markers inside the SRAM footprints as ``bbc``.

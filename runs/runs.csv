@@ -77,3 +77,4 @@ bbc8-release-5,6806784,sign-off,0.588,0.000,0.098,,0,1385347,66.2,make LEVEL=bbc
 eco1-release-3,6806784,sign-off,0.528,0.000,0.091,,0,1058176,66.2,make LEVEL=bbc_eco1 release from a clean clone (build inputs those of b7cd625): the revision byte for byte that of release 1.3.1; SIGNOFF PASS under the release bars with frozen (31 passed); own checks pass with the GDS base layers equal; EQUIVALENT to the patched copy
 g160-release-1,b7cd625,sign-off,0.354,0.000,0.108,5,0,1103774,68.4,make LEVEL=bbc_160mhz release from a clean clone: the grade rebuilt to runs/release_1.4.sha256; EQUIVALENT; SIGNOFF FAIL under the release bars (26 passed; bench gatesim coverage mutants fail on the locked bench's enable run listed in tb/pending); own checks pass
 g160-ten,06324eb,coverage and mutants,,,,,,,,signoff run signoff/bbc_160mhz_ten.toml --only lock+design+bench+coverage+mutants: the grade's bench without the enable run at 6.25 ns; a measurement; lines 99.435% branches 98.098% mutants 28 of 30 and 17 of 20 (lower bounds)
+drc-extra-g160-1,b7cd625,DRC (extra decks),,,,,0,,,the kit's six extra DRC decks and the main deck on the bbc_160mhz layout of release 1.4 by make LEVEL=bbc_160mhz drc-extra: 0 markers counted in 71 min; 1032 NW.b1 inside the SRAM footprints not counted

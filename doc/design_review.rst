@@ -9,7 +9,8 @@ further cases through the ring, reset and power-sum behaviour, and a third
 what breaks between six and eight channels in the derivative ``bbc8``.
 Later rounds reviewed the area and power recovery of release 1.2, the
 spare cells and metal revision of releases 1.3 and 1.3.1, and the 160 MHz
-grade of release 1.4. Each finding
+grade of release 1.4, and one finding came later from that grade's
+sign-off run. Each finding
 below changed the plan or the specification, and each has a test or a run
 that covers it.
 
@@ -504,6 +505,56 @@ Figures marked "estimate" are arithmetic from those files.
        netlists: it allows a ring read 100 core cycles, and a read takes
        about 106 at 6.4 to 1 (estimate); it is a listed miss in
        tb/pending, with the coverage and mutant checks that need it
+
+Found after the review of the 160 MHz grade
+-------------------------------------------
+
+The grade's sign-off run found this one; finding 29 had run the ring unit
+bench at the grade's clock ratio, but not the register checks of the full
+bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 30
+     - The full bench counts its ring-read allowance in core cycles: it
+       holds a read back only when an event write is due within 100 core
+       cycles, and a read takes up to 112 core cycles at 6.4 ring cycles a
+       core cycle, so the enable run's event write for word 123 starts 6
+       cycles late at 6.25 ns and the grade cannot reach SIGNOFF PASS
+     - high
+     - The window in time: 17.75 ring cycles at the bench's ring period,
+       in core cycles, rounded up (100 at 7.142 ns as before, 114 at
+       6.25 ns); nothing else in the bench changes. The sign-off command
+       takes no pending row for a changed locked file, so the revised bench
+       stands as ``tb/read_window.patch`` (commit 90761bf) until the lock
+       takes it
+     - Runs bw-bbc, bw-bbc8 and bw-eco1: the bench and gate-level runs of
+       the released levels pass with the 100-cycle window, with logs equal
+       to release 1.4's and ``bbc``'s coverage and mutants unchanged. Runs
+       bw-sweep and bw-g160: every event write now starts on time, but the
+       enable run still fails at 6.25 and 6.3 ns on the RTL and both
+       netlists for all three seeds, as below (runs/bench_window.rst).
+       Open
+
+The runs of finding 30 showed a second limit, in the case and not in the
+bench. The enable case reads eight power registers after its third tick
+and writes a control register 864 core cycles after that tick, in a
+second of 1,024 cycles. At 6.4 ring cycles a core cycle a read takes
+about 109 core cycles, so the eighth read either goes before the write
+and makes it late, or follows it and runs into the next tick, whatever
+the window. At 6.35 ns it just fits, and the revised window's quarter ring
+cycle of margin holds it back for two of three seeds. A scratch copy of
+the case that reads four of the eight registers after the fourth tick
+instead (run bw-case) passes at 6.0 to 7.142 ns with either bench. The
+case is locked, so it was not changed; the grade needs that change, or
+another that leaves the third second room, as well as the window.
 
 Surviving mutants
 -----------------

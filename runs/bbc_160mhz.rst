@@ -469,6 +469,11 @@ checks the ring and register file at 6.4 ring cycles a core cycle, passes
 run to pass: the level's coverage and mutant figures could not be taken by
 its sign-off run.
 
+After release 1.4 the window was set in time (runs/bench_window.rst). The
+event write then starts on time, and the enable run fails in the case
+instead: its third second cannot hold eight register reads and the write
+at 6.4 ring cycles a core cycle, whatever the window.
+
 To count them at 6.25 ns all the same, ``signoff/bbc_160mhz_ten.toml`` is
 the grade's configuration with the other ten runs
 (``designs/bbc_160mhz_ten.json``), a measurement and not a sign-off; a run

@@ -78,3 +78,9 @@ eco1-release-3,6806784,sign-off,0.528,0.000,0.091,,0,1058176,66.2,make LEVEL=bbc
 g160-release-1,b7cd625,sign-off,0.354,0.000,0.108,5,0,1103774,68.4,make LEVEL=bbc_160mhz release from a clean clone: the grade rebuilt to runs/release_1.4.sha256; EQUIVALENT; SIGNOFF FAIL under the release bars (26 passed; bench gatesim coverage mutants fail on the locked bench's enable run listed in tb/pending); own checks pass
 g160-ten,06324eb,coverage and mutants,,,,,,,,signoff run signoff/bbc_160mhz_ten.toml --only lock+design+bench+coverage+mutants: the grade's bench without the enable run at 6.25 ns; a measurement; lines 99.435% branches 98.098% mutants 28 of 30 and 17 of 20 (lower bounds)
 drc-extra-g160-1,b7cd625,DRC (extra decks),,,,,0,,,the kit's six extra DRC decks and the main deck on the bbc_160mhz layout of release 1.4 by make LEVEL=bbc_160mhz drc-extra: 0 markers counted in 71 min; 1032 NW.b1 inside the SRAM footprints not counted
+bw-bbc,90761bf,bench and gate level,,,,,,,,signoff run signoff/bbc.toml --only lock+design+bench+gatesim+coverage+mutants with the ring-read window in time: lock fails on the revised bench; 11 bench runs and gatesim 22 of 22 pass with a window of 100 cycles; logs equal to release-7's; coverage 99.435% and 98.098% and mutants 28 of 30 and 17 of 20 as release 1.3
+bw-bbc8,90761bf,bench and gate level,,,,,,,,signoff run signoff/bbc8.toml --only lock+design+bench+gatesim with the revised bench: lock fails; 11 bench runs and gatesim 22 of 22 pass with a window of 100 cycles; logs equal to bbc8-release-5's
+bw-eco1,90761bf,bench and gate level,,,,,,,,signoff run signoff/bbc_eco1.toml --only lock+design+bench+gatesim with the revised bench in the patched copy: lock fails; 12 bench runs and gatesim 24 of 24 pass with a window of 100 cycles; logs equal to eco1-release-3's
+bw-sweep,90761bf,bench,,,,,,,,enable run of bbc_160mhz at 6.0 to 7.142 ns with bench seeds 1 to 3 on the RTL (both benches) and at 6.25 6.3 6.35 ns on both netlists (revised bench): writes on time; fails at 6.0 6.25 6.3 ns and for 2 of 3 seeds at 6.35 ns with the eighth read of the third second running into the next tick
+bw-case,90761bf,bench,,,,,,,,enable run with a scratch case that reads power registers 50 to 53 after the fourth tick instead of the third (not committed; the case is locked): passes at 6.0 to 7.142 ns on the RTL with both benches and at 6.25 ns on both netlists
+bw-g160,90761bf,sign-off,0.354,0.000,0.108,,0,1103774,68.4,make LEVEL=bbc_160mhz signoff with the revised bench on the layout held to runs/release_1.4.sha256: SIGNOFF FAIL (25 passed; lock fails on the revised bench; bench gatesim coverage mutants open on the enable run); record 18 of 18; own checks pass

@@ -552,9 +552,11 @@ and makes it late, or follows it and runs into the next tick, whatever
 the window. At 6.35 ns it just fits, and the revised window's quarter ring
 cycle of margin holds it back for two of three seeds. A scratch copy of
 the case that reads four of the eight registers after the fourth tick
-instead (run bw-case) passes at 6.0 to 7.142 ns with either bench. The
-case is locked, so it was not changed; the grade needs that change, or
-another that leaves the third second room, as well as the window.
+instead (run bw-case) passes at 6.0 to 7.142 ns with either bench, and
+with the revised bench every bench, gate-level, coverage and mutant check
+of the grade passed on it (run bw-full, a measurement). The case is
+locked, so it was not changed; the grade needs that change, or another
+that leaves the third second room, as well as the window.
 
 Surviving mutants
 -----------------

@@ -139,11 +139,33 @@ To show what the grade needs, the model's ``case_enable`` was changed in
 a scratch copy, outside the project, to read power registers 50 to 53
 after the fourth tick instead of the third, and the case was written to a
 scratch folder (run bw-case); its stimulus, expected words, masks and
-configuration equal the locked case's, and only the read list differs. With it the enable run passes at 6.0, 6.25,
-6.3, 6.35 and 7.142 ns for all three seeds with the revised bench, and at
-6.0, 6.25 and 6.3 ns with release 1.4's bench, on the RTL; at 6.25 ns it
-passes on both netlists with the revised bench. The case folder is locked
-and was not changed, nor was the model.
+configuration equal the locked case's, and only the read list differs.
+With it the enable run passes at 6.0, 6.25, 6.3, 6.35 and 7.142 ns for
+all three seeds with the revised bench, and at 6.0, 6.25 and 6.3 ns with
+release 1.4's bench, on the RTL; at 6.25 ns it passes on both netlists
+with the revised bench. The case folder is locked and was not changed,
+nor was the model. The case change alone passes the grade's enable run
+on the RTL with release 1.4's bench, since no read then comes near a
+write; the window removes the bench's fault that the crowded second
+showed.
+
+Run bw-full took both changes together in a scratch clone of commit
+90761bf with the trial case written into its case folder, and ran
+``signoff run signoff/bbc_160mhz.toml --only
+design,bench,gatesim,coverage,mutants`` on release 1.4's netlists of the
+grade. Every bench run and every gate-level run passed at 6.25 ns, from
+all four starts; the only failures were the five rows of ``tb/pending``,
+under which nothing failed any more. Coverage reached 99.435% of lines
+(1,407 of 1,415) and 98.098% of branches (361 of 368), and the mutants 28
+of 30 and 17 of 20, with the survivors of ``bbc`` (28, 29, 100, 101 and
+105). These are the grade's first coverage and mutant figures with every
+run in, and equal the lower bounds of run g160-ten. The lock check could
+not run there, and the run is a measurement, not a sign-off. The same
+clone with ``signoff/bbc.toml`` (run bw-full-bbc) passed ``bbc``'s bench
+and gate-level runs at 7.142 ns with the same coverage and mutant figures
+as release 1.3. The trial replaces one line of the model, so
+``eco/hold.patch`` of commit 90761bf still applies to it without offsets
+(``scripts/eco_copy.sh`` on the clone).
 
 The grade's sign-off run
 ------------------------
@@ -158,8 +180,8 @@ record check passed its 18 figures against ``runs/signoff.csv`` (setup
 Not done
 --------
 
-- The grade's coverage and mutant figures: both need the enable run to
-  pass. The lower bounds of run g160-ten stand.
+- The grade's coverage and mutant figures from a sign-off run: both need
+  the enable run to pass. Run bw-full measured them with the trial case.
 - Release 1.4.1 was not made.
 - A smaller window, 17.25 ring cycles (109 core cycles at 6.35 ns, where
   it passed all three seeds in the scratch copy), was not kept: it gives

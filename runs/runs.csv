@@ -84,3 +84,5 @@ bw-eco1,90761bf,bench and gate level,,,,,,,,signoff run signoff/bbc_eco1.toml --
 bw-sweep,90761bf,bench,,,,,,,,enable run of bbc_160mhz at 6.0 to 7.142 ns with bench seeds 1 to 3 on the RTL (both benches) and at 6.25 6.3 6.35 ns on both netlists (revised bench): writes on time; fails at 6.0 6.25 6.3 ns and for 2 of 3 seeds at 6.35 ns with the eighth read of the third second running into the next tick
 bw-case,90761bf,bench,,,,,,,,enable run with a scratch case that reads power registers 50 to 53 after the fourth tick instead of the third (not committed; the case is locked): passes at 6.0 to 7.142 ns on the RTL with both benches and at 6.25 ns on both netlists
 bw-g160,90761bf,sign-off,0.354,0.000,0.108,,0,1103774,68.4,make LEVEL=bbc_160mhz signoff with the revised bench on the layout held to runs/release_1.4.sha256: SIGNOFF FAIL (25 passed; lock fails on the revised bench; bench gatesim coverage mutants open on the enable run); record 18 of 18; own checks pass
+bw-full,90761bf,bench and gate level,,,,,,,,scratch clone of 90761bf with the trial enable case (reads of 50 to 53 after the fourth tick); signoff run signoff/bbc_160mhz.toml --only design+bench+gatesim+coverage+mutants: every bench and gate-level run passes at 6.25 ns; coverage 99.435% and 98.098%; mutants 28 of 30 and 17 of 20; a measurement (lock not run)
+bw-full-bbc,90761bf,bench and gate level,,,,,,,,the same scratch clone with signoff/bbc.toml: bench 11 runs and gatesim 22 of 22 pass at 7.142 ns; coverage 99.435% and 98.098%; mutants 28 of 30 and 17 of 20 as release 1.3; a measurement (lock not run)

@@ -423,7 +423,7 @@
      if (address < 8'h20)
        return 48'hFF;
      if (address < 8'h30)
-@@ -840,12 +850,12 @@
+@@ -840,8 +850,8 @@
    bit stream_done;
  
    // Reads every regs.hex entry after its output tick and before the next one, and starts every event
@@ -431,7 +431,11 @@
 -  // would end.
 +  // write in the strobe cycle of its expect line, or as many cycles after it as the event's offset says.
 +  // A read is held back when an event is due before it would end.
-   localparam int PACKET_CORE_CYCLES = 100;
+   //
+   // A read takes at most 17.5 ring cycles from the call: up to one to the first falling edge of clk_ring,
+   // then 16.5 to send its nine bytes and collect them after the ring's 8-cycle loop. The window adds a
+@@ -852,7 +862,7 @@
+   int packet_core_cycles;
  
    function automatic int event_cycle(input int index);
 -    return log_base + first_tick_log + 32 * event_word[index];
@@ -439,7 +443,7 @@
    endfunction
  
    task automatic check_registers(input bit early_ticks);
-@@ -1267,6 +1277,28 @@
+@@ -1276,6 +1286,28 @@
      print_figures();
    endtask
  
@@ -468,7 +472,7 @@
    // Register map, status codes, hop counts and cut packets.
    task automatic run_ring();
      int live;
-@@ -1606,6 +1638,7 @@
+@@ -1615,6 +1647,7 @@
        "ring_reset": run_ring_reset();
        "ring": run_ring();
        "resets": run_resets();

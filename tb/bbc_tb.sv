@@ -842,7 +842,14 @@ module bbc_tb;
   // Reads every regs.hex entry after its output tick and before the next one, and starts every event
   // write in the strobe cycle of its expect line. A read is held back when an event is due before it
   // would end.
-  localparam int PACKET_CORE_CYCLES = 100;
+  //
+  // A read takes at most 17.5 ring cycles from the call: up to one to the first falling edge of clk_ring,
+  // then 16.5 to send its nine bytes and collect them after the ring's 8-cycle loop. The window adds a
+  // quarter of a ring cycle as margin for the phase of clk_core when the read returns, and is that time
+  // in core cycles, rounded up. It is 100 cycles at 7.142 ns for every ring period drawn (39.92 to
+  // 40.08 ns), as in earlier releases, and 114 at 6.25 ns.
+  localparam real PACKET_RING_CYCLES = 17.75;
+  int packet_core_cycles;
 
   function automatic int event_cycle(input int index);
     return log_base + first_tick_log + 32 * event_word[index];
@@ -853,6 +860,8 @@ module bbc_tb;
     int next_event;
     entry = 0;
     next_event = 0;
+    packet_core_cycles = int'($ceil(PACKET_RING_CYCLES * ring_period_ns / core_period_ns));
+    $display("regs: reads held back %0d core cycles before an event write", packet_core_cycles);
     while (entry < regs_count || next_event < event_count) begin
       bit event_due;
       bit event_near;
@@ -866,7 +875,7 @@ module bbc_tb;
         return;
       end
       event_due = next_event < event_count && int'(core_cycle) > event_cycle(next_event);
-      event_near = next_event < event_count && int'(core_cycle) + PACKET_CORE_CYCLES > event_cycle(next_event);
+      event_near = next_event < event_count && int'(core_cycle) + packet_core_cycles > event_cycle(next_event);
       read_due = entry < regs_count && out_ticks > regs_tick(entry);
       if (event_due) begin
         if (int'(core_cycle) > event_cycle(next_event) + 1)

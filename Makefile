@@ -86,8 +86,8 @@ all: place
 # revision's copy follows bbc: its bench and unit benches on the RTL. The
 # 160 MHz grade follows too, through placement with the placed netlist
 # proved, and its bench at 6.25 ns; its coverage and mutants need every
-# bench run to pass, and the locked bench's enable run does not at 6.25 ns
-# (tb/pending).
+# bench run to pass, and the enable run with the locked enable case does
+# not at 6.25 ns (tb/pending).
 ci:
 	$(MAKE) -j2 ci-bbc ci-bbc8
 ci-bbc:

@@ -509,9 +509,9 @@ Figures marked "estimate" are arithmetic from those files.
 Found after the review of the 160 MHz grade
 -------------------------------------------
 
-The grade's sign-off run found this one; finding 29 had run the ring unit
-bench at the grade's clock ratio, but not the register checks of the full
-bench.
+The grade's sign-off run found finding 30, and its runs found finding 31;
+finding 29 had run the ring unit bench at the grade's clock ratio, but not
+the register checks of the full bench.
 
 .. list-table::
    :header-rows: 1
@@ -533,15 +533,43 @@ bench.
        in core cycles, rounded up (100 at 7.142 ns as before, 114 at
        6.25 ns); nothing else in the bench changes. The sign-off command
        takes no pending row for a changed locked file, so the revised bench
-       stands as ``tb/read_window.patch`` (commit 90761bf) until the lock
-       takes it
+       stood as ``tb/read_window.patch`` (commit 90761bf) until the lock
+       took it; commit 8bad9d5 copies it from the lock with the refreshed
+       hold patch
      - Runs bw-bbc, bw-bbc8 and bw-eco1: the bench and gate-level runs of
        the released levels pass with the 100-cycle window, with logs equal
        to release 1.4's and ``bbc``'s coverage and mutants unchanged. Runs
        bw-sweep and bw-g160: every event write now starts on time, but the
        enable run still fails at 6.25 and 6.3 ns on the RTL and both
-       netlists for all three seeds, as below (runs/bench_window.rst).
-       Open
+       netlists for all three seeds, through the case (finding 31). CI on
+       commit 8bad9d5 with the bench from the lock: the released levels'
+       bench logs equal those of bw-bbc, bw-bbc8 and bw-eco1. Done in the
+       bench; the grade's sign-off waits for finding 31
+   * - 31
+     - The enable case's third second cannot hold its reads and its write
+       at the grade's clock ratio: eight power reads after output tick 3
+       and channel 2's control write 864 core cycles after that tick, in a
+       second of 1,024 cycles, with a read of about 109 core cycles at
+       6.25 ns; no window passes at 6.25 or 6.3 ns (runs bw-sweep,
+       bw-g160)
+     - high
+     - The six-channel case reads channel 4's power (50 to 53) after the
+       fourth tick instead of the third; every other read, event,
+       stimulus, expected word, mask and configuration stays, and the
+       eight-channel case, which runs only at 7.142 ns, stays byte for
+       byte. The case generator refuses a case whose second cannot hold
+       its reads and event writes at the highest ring-to-core ratio at
+       which a level runs it. The case folders are locked, so the change
+       stands as ``tests/enable_reads.patch`` until the lock takes it
+     - Run er-refuse: the generator refuses release 1.4's read list at
+       6.25 ns ("a read ends 66 core cycles after the next tick") and
+       passes every other case. Runs er-sweep, er-g160, er-bbc, er-eco1
+       and er-units on a clone with the patch: the enable run passes at
+       6.0 to 7.142 ns on the RTL and at 6.25 ns on both netlists, seeds 1
+       to 3; the grade's bench, gatesim, coverage (99.435% and 98.098%)
+       and mutants (28 of 30, 17 of 20) pass; ``bbc`` and ``bbc_eco1``
+       keep their figures (runs/bench_window.rst). Open until the lock
+       holds the case
 
 The runs of finding 30 showed a second limit, in the case and not in the
 bench. The enable case reads eight power registers after its third tick
@@ -555,15 +583,15 @@ the case that reads four of the eight registers after the fourth tick
 instead (run bw-case) passes at 6.0 to 7.142 ns with either bench, and
 with the revised bench every bench, gate-level, coverage and mutant check
 of the grade passed on it (run bw-full, a measurement). The case is
-locked, so it was not changed; the grade needs that change, or another
-that leaves the third second room, as well as the window.
+locked, so the tree keeps it; that change is finding 31, and it stands
+as ``tests/enable_reads.patch`` with the generator's schedule check.
 
 Surviving mutants
 -----------------
 
 The mutant check of the sign-off command (``--only design,bench,mutants``)
-first left seven mutants alive. We answered each with a test where one can
-reach it:
+first left seven mutants alive. Each got a test where one can reach
+it:
 
 - The ``lowlevel`` case runs every IF on noise of a third of an LSB with
   every servo target at 255, so the thresholds settle at 0 or 1 and the

@@ -472,7 +472,11 @@ its sign-off run.
 After release 1.4 the window was set in time (runs/bench_window.rst). The
 event write then starts on time, and the enable run fails in the case
 instead: its third second cannot hold eight register reads and the write
-at 6.4 ring cycles a core cycle, whatever the window.
+at 6.4 ring cycles a core cycle, whatever the window. The lock took the
+revised bench (commit 8bad9d5); the case change, with a check in the case
+generator, stands as ``tests/enable_reads.patch`` until the lock takes it,
+and with it every bench, gate-level, coverage and mutant check of the
+grade passed at 6.25 ns on a scratch clone (run er-g160, a measurement).
 
 To count them at 6.25 ns all the same, ``signoff/bbc_160mhz_ten.toml`` is
 the grade's configuration with the other ten runs

@@ -43,10 +43,21 @@ The sign-off command's lock check compares ``tb/bbc_tb.sv`` with the locked
 copy and takes no pending row for it ("the lock can't be left open"). With
 the revised bench in place every level's sign-off run fails on the lock,
 and so does CI's ``--only lock,design,bench``. The tree therefore keeps the
-locked bench, and the revision stands as ``tb/read_window.patch``, the
-diff of commit 90761bf's bench against it, to be copied into the lock.
+locked bench, and the revision stood as ``tb/read_window.patch``, the
+diff of commit 90761bf's bench against it, for the lock to take.
 Commit 90761bf holds the revised bench together with its refreshed hold
-patch. All runs below were made at that commit.
+patch. The runs of the next three sections were made at that commit.
+
+The lock has since taken the revised bench. Commit 8bad9d5 copies it from
+the lock, with ``eco/hold.patch`` as refreshed in commit 90761bf, and
+``tb/read_window.patch`` left the tree; ``signoff lock`` passes (58
+locked files, none changed). CI (``.ci/run``) passed on a clean clone of
+commit 8bad9d5 with an empty HOME in 740 s, and its bench logs of
+``bbc`` (11 runs), ``bbc8`` (11) and ``bbc_eco1`` (12) equal those of runs
+bw-bbc, bw-bbc8 and bw-eco1 line for line once the checkout's paths and
+the simulator's CPU time are taken out; every run that reads registers
+prints the 100-cycle window. The grade's enable run fails there as
+before, now as a listed miss with the case as its cause (finding 31).
 
 The released levels at 7.142 ns
 -------------------------------
@@ -177,12 +188,136 @@ gatesim, coverage and mutants stayed open on the enable run as above; the
 record check passed its 18 figures against ``runs/signoff.csv`` (setup
 +0.354 ns, hold +0.108 ns, 1,103,774 um2, 95.81 mW); OWN CHECKS PASS.
 
+The enable case's read list
+---------------------------
+
+The fault (design review, finding 31): the six-channel enable case reads
+eight power registers (48 to 4b and 50 to 53) after its third output tick
+and writes channel 2's control register 864 core cycles after that tick,
+in a second of 1,024 core cycles. At the grade's 6.4 ring cycles a core
+cycle a packet takes about 109 to 113 core cycles, so the eighth read
+either delays the write or follows it and runs into the next tick,
+whatever the bench's window (the runs above).
+
+The change stands as ``tests/enable_reads.patch``, beside the case and
+outside the case folders, since the case folders are locked; the tree
+keeps release 1.4's case and generator, so sign-off and CI run on them as
+before, and the grade's five enable rows stay in ``tb/pending`` with the
+case as their cause until the lock takes the patch. The patch, made with
+``git diff`` against commit 8bad9d5, changes two files:
+
+- ``model/make_cases.py``: the six-channel enable case reads channel 4's
+  power (sidebands 8 and 9, registers 50 to 53) after its fourth output
+  tick instead of its third, with a comment at the read list; every other
+  read, event, stimulus, expected word, mask and configuration stays. The
+  eight-channel case keeps its reads after the third tick, and its event
+  list is reflowed onto two lines so that the file keeps its line count
+  before the new code and ``eco/hold.patch`` still applies without
+  offsets. The generator writes each case to a scratch folder and checks
+  its ring schedule before the case takes its place; ``--schedule
+  FOLDER...`` checks folders already written.
+- ``tests/cases/enable/regs.hex``: the four entries of registers 50 to 53
+  now carry tick 4 and the values of the second that ended there. The
+  stimulus, expected words, configuration, meta file and every other case
+  folder are unchanged; the patched generator writes every case of the
+  tree byte for byte but this file (``tests/model_check.sh`` on the
+  patched clone).
+
+The check follows the full bench's own loop in core cycles from the first
+output tick: a read of tick k starts one cycle after that tick, or when
+the packet before it ends, and only when no event is due within the
+bench's window; an event write starts at its strobe cycle (plus its
+offset in the hold case) or when the packet before it ends, and may start
+at most one cycle late; a read must end before the next tick. A packet is
+17.5 ring cycles and the window 17.75, the bench's own derivation, both in
+core cycles rounded up at the slowest ring period the bench draws
+(40.08 ns) and at the shortest core period at which any level runs the
+case: 6.25 ns for six channels (the 160 MHz grade), 7.142 ns for eight
+(``bbc8`` only). That gives packets of 113 and windows of 114 core cycles
+at 6.25 ns, 99 and 100 at 7.142 ns. The check is a model of the bench's
+schedule, not a simulation; the runs below are what show the case
+passing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what was run
+     - result
+   * - er-refuse
+     - the patched generator with release 1.4's six-channel read list,
+       writing into a folder that held release 1.4's case; and
+       ``--schedule tests/cases/enable`` on the tree's locked case
+     - refused, exit 1, the folder left as it was: "enable: at 6.25 ns
+       the second after tick 3 cannot hold its reads and event writes: a
+       read ends 66 core cycles after the next tick"
+   * - er-refuse
+     - the patched generator on every case
+     - every case of the tree passes as it stands; least room: enable
+       571 core cycles after tick 3 (was -66), enable_ch8 231 after tick
+       3 at 7.142 ns, errors 119 after tick 4 at 6.25 ns, the copy's hold
+       case 345 after tick 11 at 6.25 ns. At 6.25 ns the eight-channel
+       enable case would be refused (a read 290 cycles past the tick); no
+       level runs it there
+   * - er-sweep
+     - the enable run on the RTL at 6.0, 6.25, 6.3, 6.35 and 7.142 ns and
+       on the synthesized and final netlists of release 1.4's grade at
+       6.25 ns, seeds 1 to 3 (ring periods 39.964, 40.049, 40.071 ns)
+     - all 21 pass, 17 register values checked and 2 event writes each;
+       the logs print windows of 119, 114, 113, 112 or 113, and 100 core
+       cycles
+   * - er-g160
+     - ``signoff run signoff/bbc_160mhz.toml --only
+       design,bench,gatesim,coverage,mutants``, with the enable rows taken
+       out of the clone's ``tb/pending``, on the grade's netlists rebuilt
+       by ``make LEVEL=bbc_160mhz synth views`` (database, DEF and GDS
+       held to ``runs/release_1.4.sha256``, all three OK)
+     - every item passes: design 14 of 14, bench 15 of 15, coverage 3 of
+       3 with lines 99.435% and branches 98.098%, gatesim 22 of 22,
+       mutants 28 of 30 and 17 of 20 with survivors 28, 29, 100, 101 and
+       105; equal to the lower bounds of run g160-ten and to run bw-full
+   * - er-bbc
+     - the same checks with ``signoff/bbc.toml``, on ``bbc`` rebuilt by
+       make and held to ``runs/release_1.3.sha256``
+     - every item passes: bench 15 of 15, gatesim 22 of 22, lines 99.435%,
+       branches 98.098%, mutants 28 of 30 and 17 of 20 with the same
+       survivors, release 1.3's figures
+   * - er-eco1
+     - ``signoff run signoff/bbc_eco1.toml --only design,bench,gatesim``,
+       the hold patch applied to the copy by ``scripts/eco_copy.sh`` as
+       make does (no offsets), the revision rebuilt by make
+     - every item passes: bench 16 of 16 (12 runs, the hold case
+       included), gatesim 24 of 24
+   * - er-units
+     - ``tests/model_check.sh``, ``tests/units/run.sh``, the ring unit
+       bench and ``tests/eco/units.sh`` on the clone
+     - all pass: every case folder the model's, the unit benches at four
+       and three channels, the ring unit bench's 10 runs at 7.142 and
+       6.25 ns, the copy's model writing every released case unchanged
+       and the hold case, and its sideband units with the hold
+
+The bench logs of runs er-bbc and er-eco1 equal those of CI's runs on
+commit 8bad9d5 line for line once paths and CPU time are taken out, the
+enable run's included: at 7.142 ns the changed read list leaves the
+printed schedule, clock counts and end times as they were.
+
+All runs of this section were made on a scratch clone of commit ce5d55f
+with ``tests/enable_reads.patch`` applied (``patch -p1``, no offsets) and
+the five enable rows taken out of its ``tb/pending``; the lock check was
+not part of them, and they are measurements, not a sign-off.
+
 Not done
 --------
 
-- The grade's coverage and mutant figures from a sign-off run: both need
-  the enable run to pass. Run bw-full measured them with the trial case.
-- Release 1.4.1 was not made.
+- The grade's coverage and mutant figures from a full sign-off run: both
+  need the enable run to pass with the locked case. Runs bw-full and
+  er-g160 measured them with the changed case.
+- Release 1.4.1 was not made; its release runs wait for the lock to take
+  ``tests/enable_reads.patch``.
+- The generator's schedule check lives in the patch, so the tree's
+  generator does not run it yet, and CI does not apply the patch.
+- The eight-channel enable case would not fit at 6.25 ns; it runs only at
+  7.142 ns, and no eight-channel grade exists.
 - A smaller window, 17.25 ring cycles (109 core cycles at 6.35 ns, where
   it passed all three seeds in the scratch copy), was not kept: it gives
   97 cycles at 7.142 ns, not the 100 of the released levels' schedules.

@@ -86,3 +86,9 @@ bw-case,90761bf,bench,,,,,,,,enable run with a scratch case that reads power reg
 bw-g160,90761bf,sign-off,0.354,0.000,0.108,,0,1103774,68.4,make LEVEL=bbc_160mhz signoff with the revised bench on the layout held to runs/release_1.4.sha256: SIGNOFF FAIL (25 passed; lock fails on the revised bench; bench gatesim coverage mutants open on the enable run); record 18 of 18; own checks pass
 bw-full,90761bf,bench and gate level,,,,,,,,scratch clone of 90761bf with the trial enable case (reads of 50 to 53 after the fourth tick); signoff run signoff/bbc_160mhz.toml --only design+bench+gatesim+coverage+mutants: every bench and gate-level run passes at 6.25 ns; coverage 99.435% and 98.098%; mutants 28 of 30 and 17 of 20; a measurement (lock not run)
 bw-full-bbc,90761bf,bench and gate level,,,,,,,,the same scratch clone with signoff/bbc.toml: bench 11 runs and gatesim 22 of 22 pass at 7.142 ns; coverage 99.435% and 98.098%; mutants 28 of 30 and 17 of 20 as release 1.3; a measurement (lock not run)
+er-refuse,ce5d55f,case generator,,,,,,,,scratch clone with tests/enable_reads.patch: the patched generator with release 1.4's six-channel enable read list refuses the case at 6.25 ns (a read ends 66 core cycles after the next tick; exit 1; target folder untouched) and so does --schedule on the tree's locked case; every other case passes as it stands (least room 119 core cycles: errors after tick 4)
+er-sweep,ce5d55f,bench,,,,,,,,the same clone: enable run on the RTL at 6.0 6.25 6.3 6.35 and 7.142 ns and on the synthesized and final netlists of release 1.4's grade at 6.25 ns with seeds 1 to 3: all 21 pass with the window line in each log
+er-g160,ce5d55f,bench and gate level,,,,,,,,the same clone with the enable rows out of tb/pending: signoff run signoff/bbc_160mhz.toml --only design+bench+gatesim+coverage+mutants on the grade rebuilt by make and held to runs/release_1.4.sha256: every item passes; coverage 99.435% and 98.098%; mutants 28 of 30 and 17 of 20; a measurement (lock not run)
+er-bbc,ce5d55f,bench and gate level,,,,,,,,the same clone with signoff/bbc.toml on bbc rebuilt and held to runs/release_1.3.sha256: bench 15 of 15 and gatesim 22 of 22 pass; coverage 99.435% and 98.098%; mutants 28 of 30 and 17 of 20 with release 1.3's survivors; bench logs equal to CI's at 8bad9d5
+er-eco1,ce5d55f,bench and gate level,,,,,,,,the same clone with signoff/bbc_eco1.toml --only design+bench+gatesim; hold patch applied to the copy without offsets: bench 16 of 16 and gatesim 24 of 24 pass; bench logs equal to CI's at 8bad9d5
+er-units,ce5d55f,unit benches,,,,,,,,the same clone: tests/model_check.sh (every case folder the model's) and the unit benches (tests/units/run.sh; ring unit bench 10 runs; tests/eco/units.sh with the copy's hold case) pass

@@ -627,7 +627,7 @@ The ten bench runs take about 9.5 s together on the RTL.
      - 14
 
 The four that remain are listed below with the reason that no short test
-reaches them. We checked the sequence of the reset test by leaving the
+reaches them. The sequence of the reset test was checked by leaving the
 reset out once, and the run then failed on the control register of
 channel 5 and on the missing-word and off-frame counters.
 

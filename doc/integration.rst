@@ -114,7 +114,7 @@ in the macro's array band next to the 2 um gap. The sign-off command reads
 the SRAMs as black boxes and does not count them, and the record of the
 extra decks counts only what lies outside them. A chip DRC that runs the
 kit's deck flat, with the SRAMs' layout in, will see the same markers
-unless it treats the SRAMs as black boxes too. We have not found whether
+unless it treats the SRAMs as black boxes too. It was not traced whether
 they come from the macro's own layout or from the two macros' wells
 meeting across the gap.
 
@@ -346,7 +346,7 @@ that it brings to them.
 
 Inside the die, the rows stop 11.34 um from the north and south edges and
 11.52 um from the east and west edges, so no cell of the block lies near
-the boundary. We recommend that the chip keeps its own cells 10 um clear of
+the boundary. The chip should keep its own cells 10 um clear of
 the west, east and north edges, to leave its router room to reach the pins
 on Metal2 and Metal3. The south edge has no pin and needs no more than the
 kit's spacing rules.

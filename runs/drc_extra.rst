@@ -7,7 +7,7 @@ drc-extra`` runs the command's DRC group alone on the final layout, from a
 copy of the configuration with ``extra_rules`` switched on and every
 time-out tripled (``patience = 3``, so 9 hours for a deck). The command
 cuts the kit's extra deck into six parts that each run on one core, beside
-the main deck. We started it at 19:06 on the layout of build/flow, and it ended at 20:10, whose
+the main deck. It started at 19:06 on the layout of build/flow and ended at 20:10, whose
 DEF is byte for byte that of the release run ``release-1`` and whose GDS
 KLayout's comparison found equal to it in every cell and shape.
 

@@ -4,7 +4,7 @@ Flow checks on bad inputs
 The flow through global placement must stop on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro and an unconnected supply,
 and the floorplan check must stop on a placed design that breaks the
-floorplan. We showed each of them failing once on the full RTL (flow at
+floorplan. Each of them was seen failing once on the full RTL (flow at
 commit 828d2fb), by damaging a copy of the input and running the check
 alone. None of the damaged inputs is kept.
 
@@ -55,7 +55,7 @@ Checks of releases 1.3 and 1.3.1
 Release 1.3 adds spare cells to both macros and must keep the outline and
 pins of release 1.2. Release 1.3.1 (``bbc_eco1``) is a metal revision of
 release 1.3's ``bbc`` layout, in which only wires and vias on Metal1 to
-Metal5 and Via1 to Via4 may change. Two scripts of our own check this, and
+Metal5 and Via1 to Via4 may change. Two of the project's scripts check this, and
 both exit non-zero when they cannot read their inputs.
 
 Pins and outline
@@ -79,7 +79,7 @@ these fields, one line per shape, written by the script's ``--write`` mode::
     python3 scripts/compare_pins.py --write --release 1.2 build/flow/views/bbc.lef tests/cases/pins/bbc_r12.txt
     python3 scripts/compare_pins.py --write --release 1.2 build/bbc8/views/bbc8.lef tests/cases/pins/bbc8_r12.txt
 
-Before writing them we read the SIZE of both abstracts, 1,835.52 x 1,156.68
+Before they were written, the SIZE of both abstracts was read, 1,835.52 x 1,156.68
 um and 2,102.40 x 1,323.00 um, which are the dies of release 1.2. They hold
 105 pins with 151 shapes (``bbc``) and 113 pins with 166 shapes (``bbc8``),
 48 and 55 of them the TopMetal1 straps of VDD and VSS.

@@ -8,7 +8,7 @@ word was presented at ``smp_data`` to that word's strobe cycle. The
 specification's constant (plan, section Latency) is 526 cycles, and the
 limit is 650.
 
-We took the figures below from the logs of the release run ``release-1``
+The figures below come from the logs of the release run ``release-1``
 (``make release`` in a clean clone of commit 0d6730e, whose RTL is that of
 commit 3ecf4b4), on the release layout: the bench on the RTL, and the
 gate-level runs on the synthesized and on the final netlist, each from
@@ -54,7 +54,7 @@ channel is measured in the other runs.
 Eight-channel macro
 -------------------
 
-For ``bbc8`` we took the figures from the logs of the full sign-off run
+For ``bbc8`` the figures come from the logs of the full sign-off run
 ``bbc8-signoff-1`` (``signoff run signoff/bbc8.toml --record`` on commit
 878b394, the layout of run bbc8-5): the bench on the RTL, each run on its
 eight-channel case, and the gate-level runs on the synthesized and on the
@@ -90,7 +90,7 @@ The servo case disables channel 5, which is measured in the other runs.
 Release 1.2
 -----------
 
-We took the figures of release 1.2 from the logs of the sign-off runs with
+The figures of release 1.2 come from the logs of the sign-off runs with
 the record written (``signoff run signoff/LEVEL.toml --record`` at commit
 66cf38f, on the layouts r12-bbc-5 and r12-bbc8-8, which the release runs
 repeat byte for byte): the bench on the RTL and the gate-level runs on the
@@ -143,7 +143,7 @@ and every frame was 32 cycles.
 Releases 1.3 and 1.3.1
 ----------------------
 
-We took the figures of release 1.3 from the logs of the sign-off runs that
+The figures of release 1.3 come from the logs of the sign-off runs that
 wrote the record (``signoff run signoff/LEVEL.toml --record`` on the
 layouts r13-bbc and r13-bbc8, which the release runs ``release-5`` and
 ``bbc8-release-3`` repeat byte for byte), and those of release 1.3.1 from

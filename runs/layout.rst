@@ -3,7 +3,7 @@ Routed layout
 
 The flow at commit def1e50 takes the six-channel design from synthesis to a
 routed, filled database, the merged GDS and the views in about five minutes
-on 8 cores (``make views picture``). We ran the sign-off command on it with
+on 8 cores (``make views picture``). The sign-off command ran on it with
 the layout and timing checks alone:
 
 .. code-block:: text

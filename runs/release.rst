@@ -1,8 +1,8 @@
 Release run release-1
 =====================
 
-Release 1.0 is commit 0d6730e. We cloned it into a fresh folder beside the
-working copy, with no build folder and an empty HOME, and ran
+Release 1.0 is commit 0d6730e. It was cloned into a fresh folder beside the
+working copy, with no build folder and an empty HOME, and the clone ran
 ``make release``. The target rebuilt synthesis, the layout and the views,
 proved the routed netlist equal to the RTL, ran
 ``signoff run signoff/bbc.toml --release`` and then the project's own
@@ -134,9 +134,9 @@ From the run's notes, and what it does not cover:
 Release run bbc8-release-1
 ==========================
 
-Release 1.1 adds the eight-channel macro ``bbc8``. We cloned commit 9628bd1
+Release 1.1 adds the eight-channel macro ``bbc8``. Commit 9628bd1 was cloned
 into a fresh folder beside the working copy, with no build folder and an
-empty HOME, and ran ``make LEVEL=bbc8 release``. The target rebuilt
+empty HOME, and the clone ran ``make LEVEL=bbc8 release``. The target rebuilt
 synthesis, the layout and the views under ``build/bbc8``, proved the routed
 netlist equal to the RTL, ran ``signoff run signoff/bbc8.toml --release``
 and then the project's own checks. It took 1,225 s on 8 threads (CPUs 7 to
@@ -224,9 +224,9 @@ resets timed by ``set_max_delay`` alone. Five mutants survive (survivors 1,
 Release run release-3
 =====================
 
-Release 1.1 keeps ``bbc`` as released. We cloned commit 9628bd1, which
-holds every source and script of release 1.1, into a fresh folder with no
-build folder and an empty HOME, and ran ``make release`` for the
+Release 1.1 keeps ``bbc`` as released. Commit 9628bd1, which
+holds every source and script of release 1.1, was cloned into a fresh
+folder with no build folder and an empty HOME, and the clone ran ``make release`` for the
 six-channel level. It took 866 s on 8 threads::
 
     PASS  lock         2 of 2 items passed, 0 s
@@ -254,10 +254,10 @@ and documents.
 Release runs of release 1.2: release-4 and bbc8-release-2
 =========================================================
 
-Release 1.2 recovers area and power on both macros. We cloned commit
+Release 1.2 recovers area and power on both macros. Commit
 66cf38f, which holds the frozen RTL of release 1.2 (commit 62b2dc3), its
-scripts and the record of its sign-off figures, into two fresh folders
-with no build folder, and ran ``make LEVEL=bbc8 release`` (run
+scripts and the record of its sign-off figures, was cloned into two fresh
+folders with no build folder, and the clones ran ``make LEVEL=bbc8 release`` (run
 bbc8-release-2) on CPUs 0 to 6 and ``make release`` (run release-4) on CPUs
 7 to 14, each with 4 threads as the layout runs had, side by side with the
 extra DRC decks of ``bbc``. Each rebuilt its level from synthesis to GDS,
@@ -315,9 +315,9 @@ only records and documents.
 Release runs of release 1.3: release-5 and bbc8-release-3
 ---------------------------------------------------------
 
-Release 1.3 adds spare cells to both macros. We cloned commit fd63d6b into
+Release 1.3 adds spare cells to both macros. Commit fd63d6b was cloned into
 two fresh folders beside the working copy, each with an empty build
-folder, and ran ``make release`` (run ``release-5``, CPUs 7 to 10) and
+folder, and the clones ran ``make release`` (run ``release-5``, CPUs 7 to 10) and
 ``make LEVEL=bbc8 release`` (run ``bbc8-release-3``, CPUs 3 to 6) side by
 side, 4 threads each, while another sign-off run shared the machine. Each
 target rebuilt synthesis, the layout and the views, checked the database,
@@ -376,8 +376,8 @@ Release runs of release 1.3.1: release-6, bbc8-release-4 and eco1-release-1
 ---------------------------------------------------------------------------
 
 Release 1.3.1 is the metal revision ``bbc_eco1`` of release 1.3's ``bbc``.
-We cloned commit c6750e8 into three fresh folders, each with an empty
-build folder, and ran ``make release`` (run ``release-6``, CPUs 7 to 10),
+Commit c6750e8 was cloned into three fresh folders, each with an empty
+build folder, and the clones ran ``make release`` (run ``release-6``, CPUs 7 to 10),
 ``make LEVEL=bbc8 release`` (run ``bbc8-release-4``, CPUs 3 to 6) and
 ``make LEVEL=bbc_eco1 release`` (run ``eco1-release-1``, CPUs 0 to 2 and
 11) side by side, 4 threads each. The first two rebuilt release 1.3: the
@@ -425,7 +425,7 @@ matched its digests, proved the revision's netlist equal to the copy's RTL
 and passed 27 checks (frozen included), but the sign-off process was killed
 after the gate-level runs, when the machine ran out of memory with two
 other release runs, two extra DRC runs and a CI run beside it, so it gave
-no verdict and counts as failed. Its own checks passed. We ran it again
+no verdict and counts as failed. Its own checks passed. It ran again
 from a fresh clone of the same commit as ``eco1-release-2``, with only the
 two DRC runs beside it.
 
@@ -469,9 +469,9 @@ Release 1.4 is commit b7cd625. It adds the 160 MHz grade ``bbc_160mhz``
 and changes two shared layout scripts: the clock tree stage can move SRAM
 clock pins up the tree (``cts_sram_clock_levels``, unset for ``bbc`` and
 ``bbc8``), and the fold of register copies follows delay cells; the
-Makefile gives a level its own constraints for the flow. We cloned the
-release into fresh folders beside the working copy, each with an empty
-build folder, and ran each level's release target with 4 threads. The
+Makefile gives a level its own constraints for the flow. The release was cloned
+into fresh folders beside the working copy, each with an empty
+build folder, and the clones ran each level's release target with 4 threads. The
 runs of ``bbc8`` and ``bbc_eco1`` used a clone of commit 6806784, which
 differs from b7cd625 only in documents, records, the tools' notes and a
 comment of the class-list script.

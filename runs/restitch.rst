@@ -163,7 +163,7 @@ build folder, output in ``build/flow_scan_signoff``, 8 min 22 s):
 The worst func setup path now runs inside lane 2 of group 0
 (``comp2[1]`` to ``u_lane2.sum_1[15]``). In route-3 the ECO's design-rule
 repair resized 37 cells and added 22 buffers on placement estimates, and in
-route-4 it found nothing to repair on the extracted wires. We have not
+route-4 it found nothing to repair on the extracted wires. It was not
 checked whether those changes are what held that path at +0.629 ns. The
 router's extraction also reads the final setup slack about 0.28 ns higher
 than the sign-off run (+0.482 ns against +0.200 ns). Global routing left

@@ -20,13 +20,13 @@ SRAM column (x = 511 to 554 um), at the mouths of the three channels and
 mostly horizontal. The nets there were the channel's own: operand
 registers at the pins (``pin01_b``, ``pin2_b``), write data and lane
 results leaving for lane 0 in the west region. The detailed router still
-finished with no violations, but we did not take that as a reason to keep a
+finished with no violations, but that was not taken as a reason to keep a
 global route with overflow.
 
 Fix
 ---
 
-We changed one thing at a time and judged each at global routing, on the
+One thing changed at a time, and each was judged at global routing, on the
 placement of the run before it.
 
 .. list-table::

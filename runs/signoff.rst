@@ -1,7 +1,7 @@
 Full sign-off run signoff-2
 ===========================
 
-We ran ``signoff run signoff/bbc.toml --record`` at commit 6825032 on the
+``signoff run signoff/bbc.toml --record`` ran at commit 6825032 on the
 layout that ``make views`` rebuilt from that commit (run ``route-4`` of the
 table, with the register copies stitched into the scan chains). The verdict
 was SIGNOFF PASS with every group in: function, logic, timing, layout, decks
@@ -61,7 +61,7 @@ What the run left out or estimated, from its notes:
   stopped; the other two had run for 48 minutes on one core each. On the
   final layout a separate DRC run with the extra rules switched on (a copy of
   the configuration under build/, not committed) again gave 0 errors in the
-  same four decks; we stopped it when the other two had run for 50 minutes,
+  same four decks; it was stopped when the other two had run for 50 minutes,
   so the base-rule extra deck (extra0) and the extra4 deck remain unchecked.
   Density was not checked.
 - The drop is static, with every TopMetal1 pin shape of VDD and VSS taken

@@ -277,7 +277,7 @@ their points moved into the same channels, six clusters close together in
 each. The gated trees of the pin registers there grew longer, and the
 sign-off run of sp_bbc8 gave a clock skew of 0.636 ns, against 0.435 ns
 in release 1.2, and a hold slack of 0.062 ns at fast (0.081 ns in release
-1.2). We tried two ways out.
+1.2). Two ways out were tried.
 
 .. list-table::
    :header-rows: 1

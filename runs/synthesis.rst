@@ -12,7 +12,7 @@ RTL at six channels gives 56,270 cells, 10,236 of them registers, and
 1,236,585 um2 of which 302,935 um2 are the six SRAMs. Six is the count in
 the accepted range that comes nearest the planned size. The limits' size
 check allows 1.5 times their 66,000 cells, so it would have passed either
-count. We therefore build six channels: three filter groups, six SRAMs and
+count. The macro therefore has six channels: three filter groups, six SRAMs and
 six channel clock gates. The outline in the
 plan (section Floorplan) was fixed from this six-channel synthesis.
 
@@ -142,7 +142,7 @@ constraints, the functional SDC with 0.714 ns (10% of the core period) of
 extra setup uncertainty on ``clk_core``. Placement, repair and sign-off
 read the functional SDC alone.
 
-We compared both on the eight-channel RTL at commit e7268a9, through
+Both were compared on the eight-channel RTL at commit e7268a9, through
 global placement and the setup repair, with ideal clocks and wires
 estimated from the placement.
 
@@ -170,6 +170,6 @@ repair. The worst placed path of the run with the tighter clock was not an
 adder but a chain of inverters from the design-rule repair that drives the
 operand selects of lane 2 (an inverter of the first size with 94 fF, 1.0 ns
 of slew after it), which the setup repair then mended. The timing round had already taken the
-arithmetic off the critical paths, so the margin has little left to do. We
-keep it, because it costs 0.4% of area and leaves room for the longer wires
+arithmetic off the critical paths, so the margin has little left to do. It
+stays, because it costs 0.4% of area and leaves room for the longer wires
 of the routed layout.

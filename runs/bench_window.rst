@@ -256,7 +256,8 @@ passing.
      - every case of the tree passes as it stands; least room: enable
        571 core cycles after tick 3 (was -66), enable_ch8 231 after tick
        3 at 7.142 ns, errors 119 after tick 4 at 6.25 ns, the copy's hold
-       case 345 after tick 11 at 6.25 ns. At 6.25 ns the eight-channel
+       case 345 after tick 11 at 6.25 ns (checked at the six-channel
+       period; only ``bbc_eco1`` runs it, at 7.142 ns). At 6.25 ns the eight-channel
        enable case would be refused (a read 290 cycles past the tick); no
        level runs it there
    * - er-sweep

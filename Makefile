@@ -85,9 +85,8 @@ all: place
 # sources. The checks of the model and the schedule run once. The metal
 # revision's copy follows bbc: its bench and unit benches on the RTL. The
 # 160 MHz grade follows too, through placement with the placed netlist
-# proved, and its bench at 6.25 ns; its coverage and mutants need every
-# bench run to pass, and the enable run with the locked enable case does
-# not at 6.25 ns (tb/pending).
+# proved, and its bench at 6.25 ns, the enable run included; its coverage,
+# mutants and gate-level runs are left to the release run.
 ci:
 	$(MAKE) -j2 ci-bbc ci-bbc8
 ci-bbc:

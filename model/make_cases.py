@@ -409,12 +409,12 @@ def case_enable(root, channels):
     workload_signals(stream)
     cfg = workload_cfg(channels, WORKLOAD_LO, WORKLOAD_SELECT)
     events = [(33, bbc.CONTROL + 2, WORKLOAD_SELECT[2]), (123, bbc.CONTROL + 2, 4 | WORKLOAD_SELECT[2])]
-    reads = [(0, "status", ()), (3, "power", (4, 5, 8, 9)), (7, "power", (4, 5, 6, 7))]
+    # At 6.25 ns the second after tick 3 holds seven reads and the write at word 123: six channels read 50 to 53 after tick 4.
+    reads = [(0, "status", ()), (3, "power", (4, 5)), (4 if channels == CHANNELS else 3, "power", (8, 9)), (7, "power", (4, 5, 6, 7))]
     description = "channel 2 disabled at word 33 and enabled again at word 123"
     if channels == 8:
         events = [events[0], (56, bbc.CONTROL + 6, WORKLOAD_SELECT[6]), (65, bbc.CONTROL + 7, WORKLOAD_SELECT[7]),
-                  (88, bbc.CONTROL + 6, 4 | WORKLOAD_SELECT[6]), events[1],
-                  (130, bbc.CONTROL + 7, 4 | WORKLOAD_SELECT[7])]
+                  (88, bbc.CONTROL + 6, 4 | WORKLOAD_SELECT[6]), events[1], (130, bbc.CONTROL + 7, 4 | WORKLOAD_SELECT[7])]
         reads += [(1, "power", (12, 13)), (2, "power", (14, 15)), (4, "power", (14, 15)), (6, "power", (12, 13))]
         description += ", channel 6 at words 56 and 88, channel 7 at words 65 and 130,"
     notes = ["event_rule = the write starts in the strobe cycle of expect line N and must complete "
@@ -484,10 +484,93 @@ CASES = {**channel_cases(case_workload), **channel_cases(case_servo), **channel_
 
 
 def main():
+    import shutil
+    import tempfile
+    if sys.argv[1:2] == ["--schedule"]:
+        if not sys.argv[2:]:
+            sys.exit("make_cases.py --schedule: no case folder given")
+        try:
+            for folder in sys.argv[2:]:
+                check_ring_schedule(pathlib.Path(folder))
+        except ScheduleRefused as refusal:
+            sys.exit(f"refused: {refusal}")
+        return
     root = pathlib.Path(sys.argv[1]) if len(sys.argv) > 1 else pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
     names = sys.argv[2:] or list(CASES)
     for name in names:
-        CASES[name](root)
+        # A case is written to a scratch folder and takes its place only when its ring schedule fits.
+        with tempfile.TemporaryDirectory() as scratch:
+            CASES[name](pathlib.Path(scratch))
+            try:
+                check_ring_schedule(pathlib.Path(scratch) / name)
+            except ScheduleRefused as refusal:
+                sys.exit(f"refused, {root / name} left as it was: {refusal}")
+            shutil.rmtree(root / name, ignore_errors=True)
+            shutil.copytree(pathlib.Path(scratch) / name, root / name)
+
+
+# RING SCHEDULE
+# The full bench reads every regs.hex entry after its output tick and before the next one, and starts
+# every event write in the strobe cycle of its line (plus its offset). A packet takes at most 17.5 ring
+# cycles from the call, and the bench holds a read back when an event is due within 17.75 ring cycles;
+# both are counted in core cycles, rounded up, at the slowest ring period that the bench draws and at
+# the shortest core period at which any level runs the case: six channels run in the 160 MHz grade at
+# 6.25 ns, eight channels only at 7.142 ns. A case whose reads and writes do not fit is refused.
+RING_PERIOD_NS = 40.0 * 1.002
+PACKET_RING_CYCLES = 17.5
+WINDOW_RING_CYCLES = 17.75
+CASE_PERIOD_NS = {6: 6.25, 8: 7.142}
+
+
+class ScheduleRefused(Exception):
+    """A case folder whose reads and event writes do not fit, or that holds no case to check."""
+
+
+def check_ring_schedule(folder):
+    meta = {}
+    events = []
+    if not (folder / "meta.txt").is_file():
+        raise ScheduleRefused(f"{folder}: no meta.txt, so this is not a case folder and its schedule cannot be checked")
+    for line in (folder / "meta.txt").read_text().splitlines():
+        key, _, value = line.partition(" = ")
+        if key == "event":
+            fields = value.split()
+            offset = int(fields[3]) if fields[2] == "offset" else 0
+            events.append(FRAME_CYCLES * int(fields[1]) + offset)
+        meta[key] = value
+    period = CASE_PERIOD_NS[int(meta["channels"])]
+    packet = math.ceil(PACKET_RING_CYCLES * RING_PERIOD_NS / period)
+    window = math.ceil(WINDOW_RING_CYCLES * RING_PERIOD_NS / period)
+    ticks = [FRAME_CYCLES * int(line) for line in meta["tick_lines"].split()]
+    regs = folder / "regs.hex"
+    reads = [int(line.split()[0]) for line in regs.read_text().splitlines()] if regs.exists() else []
+    events.sort()
+
+    # The bench's loop, in core cycles from the first output tick: a read of tick k can start one cycle
+    # after that tick, and only when no event is due within the window; an event write starts at its
+    # cycle or when the packet before it ends, and may start at most one cycle late.
+    cycle = 0
+    spare = None
+    while reads or events:
+        start = max(cycle, ticks[reads[0]] + 1) if reads else None
+        if start is not None and (not events or start + window <= events[0]):
+            tick = reads.pop(0)
+            cycle = start + packet
+            if tick + 1 < len(ticks):
+                room = ticks[tick + 1] - cycle
+                if room < 0:
+                    raise ScheduleRefused(f"{folder.name}: at {period} ns the second after tick {tick} cannot hold its "
+                                     f"reads and event writes: a read ends {-room} core cycles after the next tick")
+                if spare is None or room < spare[0]:
+                    spare = (room, tick)
+        else:
+            event = events.pop(0)
+            if cycle > event + 1:
+                raise ScheduleRefused(f"{folder.name}: at {period} ns the event write at cycle {event} starts "
+                                 f"{cycle - event} core cycles late behind a read")
+            cycle = max(cycle, event) + packet
+    figure = f"{spare[0]} core cycles to spare after tick {spare[1]}" if spare else "no reads"
+    print(f"{folder.name}: ring schedule fits at {period} ns (packet {packet}, window {window} core cycles), {figure}")
 
 
 if __name__ == "__main__":

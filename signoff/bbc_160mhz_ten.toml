@@ -1,11 +1,12 @@
-# A measurement, not a sign-off: the coverage and mutant checks of the
-# 160 MHz grade need every bench run to pass, and the locked bench's enable
-# run fails at 6.25 ns (tb/pending). This configuration is that of the
-# grade with the other ten runs at 6.25 ns (designs/bbc_160mhz_ten.json),
-# so that coverage and mutants can be counted for the grade. Leaving a run
-# out can only lower both counts, so its figures are lower bounds. The
-# grade's own configuration, signoff/bbc_160mhz.toml, keeps the enable run
-# and stays open. Run with --only lock,design,bench,coverage,mutants.
+# A measurement, not a sign-off, kept to repeat run g160-ten of release 1.4:
+# then the locked bench's enable run failed at 6.25 ns, and coverage and
+# mutants, which need every bench run to pass, could not be counted for the
+# grade. This configuration is that of the grade with the other ten runs at
+# 6.25 ns (designs/bbc_160mhz_ten.json). Leaving a run out can only lower
+# both counts, so its figures are lower bounds. Since release 1.4.1 the
+# enable case fits at 6.25 ns and the grade's own configuration,
+# signoff/bbc_160mhz.toml, counts coverage and mutants over all eleven runs.
+# Run with --only lock,design,bench,coverage,mutants.
 include = "signoff/bbc_160mhz.limits.toml"
 design = "designs/bbc_160mhz_ten.json"
 

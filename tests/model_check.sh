@@ -42,6 +42,57 @@ for case in tests/cases/*; do
 done
 echo "PASS no case folder outside the model's"
 
+# RING SCHEDULE
+# The generator refuses a case whose seconds cannot hold their reads and event writes (it ran on every
+# case written above); the committed folders are checked again as they stand.
+cases=""
+for case in tests/cases/*; do
+    name=$(basename "$case")
+    [ "$name" = schedule ] && continue
+    [ "$name" = pins ] && continue
+    cases="$cases $case"
+done
+# shellcheck disable=SC2086
+python3 model/make_cases.py --schedule $cases > "$work/schedule.log"
+sed 's/^/  /' "$work/schedule.log"
+[ "$(grep -c ': ring schedule fits at ' "$work/schedule.log")" -eq "$(echo $cases | wc -w)" ] || {
+    echo "FAIL the schedule check did not report every committed case"
+    exit 1
+}
+echo "PASS the committed cases fit the ring schedule"
+
+# release 1.4's six-channel enable list read channel 4's power (50 to 53) after tick 3: the check
+# must refuse it, with its message
+mkdir "$work/release_1.4"
+cp -r tests/cases/enable "$work/release_1.4/enable"
+sed 's/^4 5\([0-3]\) /3 5\1 /' tests/cases/enable/regs.hex > "$work/release_1.4/enable/regs.hex"
+[ "$(grep -c '^3 5[0-3] ' "$work/release_1.4/enable/regs.hex")" -eq 4 ] || {
+    echo "FAIL the release 1.4 read list was not written"
+    exit 1
+}
+if python3 model/make_cases.py --schedule "$work/release_1.4/enable" > "$work/refuse.log" 2>&1; then
+    echo "FAIL the schedule check accepts release 1.4's enable read list"
+    exit 1
+fi
+grep -qx 'refused: enable: at 6.25 ns the second after tick 3 cannot hold its reads and event writes: a read ends 66 core cycles after the next tick' "$work/refuse.log" || {
+    echo "FAIL the schedule check refused release 1.4's enable read list without its message:"
+    cat "$work/refuse.log"
+    exit 1
+}
+echo "PASS the schedule check refuses release 1.4's enable read list ($(cat "$work/refuse.log"))"
+
+# a folder without meta.txt is refused, not checked
+if python3 model/make_cases.py --schedule tests/cases/pins > "$work/pins.log" 2>&1; then
+    echo "FAIL the schedule check accepts tests/cases/pins, which holds no case"
+    exit 1
+fi
+grep -q 'no meta.txt, so this is not a case folder' "$work/pins.log" || {
+    echo "FAIL the schedule check refused tests/cases/pins without its message:"
+    cat "$work/pins.log"
+    exit 1
+}
+echo "PASS the schedule check refuses a folder without meta.txt"
+
 # the event check must reject a mask that compares every bit
 if (cd model && python3 -c '
 import make_cases

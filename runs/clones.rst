@@ -67,6 +67,12 @@ D pin had been moved to ``clk_core``, and with 261 differences of the form
 ``pin SCD comes from ...`` on that run's own netlist, whose copies still
 shared their original's scan input.
 
+In release 1.3 the stage listed 67 broadcast registers and gave 64 of them
+127 copies; no lane control register was copied. Release 1.4.1's release
+run ``release-8`` rebuilt that layout byte for byte, and the table at the
+end is its clone stage's record (until release 1.4.1 this file held release
+1.2's table).
+
 The table below is written by the clone stage itself
 (``clones.rst`` in the layout build folder) and copied here unchanged.
 Loads and slack after are given for the original first, then for each
@@ -82,479 +88,472 @@ copy.
      - loads after
      - Q slack after (ns)
      - D slack after (ns)
+   * - ``u_schedule.clear_count[6]``
+     - 27
+     - 3.359
+     - 0
+     - 27
+     - 3.480
+     - 4.252
    * - ``u_schedule.lane01_c[0]``
      - 7
-     - 4.497
+     - 4.523
      - 2
      - 3, 2, 2
-     - 4.380, 5.575, 5.530
-     - 2.116
+     - 4.489, 5.601, 5.557
+     - 2.270
    * - ``u_schedule.lane01_c[1]``
      - 7
-     - 4.397
+     - 4.495
      - 2
      - 3, 2, 2
-     - 4.391, 5.578, 5.520
-     - 2.086
+     - 4.577, 5.566, 5.533
+     - 2.428
    * - ``u_schedule.lane01_coef[0]``
      - 7
-     - 4.358
+     - 4.932
      - 2
      - 3, 2, 2
-     - 5.313, 5.209, 5.324
-     - 2.655
+     - 4.933, 5.215, 5.559
+     - 2.643
    * - ``u_schedule.lane01_coef[10]``
      - 7
-     - 5.090
+     - 4.611
      - 2
      - 3, 2, 2
-     - 4.986, 5.617, 5.571
-     - 2.125
+     - 4.739, 5.228, 5.289
+     - 2.613
    * - ``u_schedule.lane01_coef[11]``
      - 7
-     - 4.496
+     - 4.747
      - 2
      - 3, 2, 2
-     - 4.457, 5.231, 5.450
-     - 2.811
+     - 5.324, 5.259, 5.391
+     - 2.514
    * - ``u_schedule.lane01_coef[12]``
      - 7
-     - 4.533
+     - 4.831
      - 2
      - 3, 2, 2
-     - 4.466, 5.240, 5.348
-     - 2.856
+     - 4.749, 5.242, 5.361
+     - 2.900
    * - ``u_schedule.lane01_coef[13]``
      - 7
-     - 4.532
+     - 4.605
      - 2
      - 3, 2, 2
-     - 4.186, 5.216, 5.341
-     - 2.414
+     - 5.370, 5.234, 5.465
+     - 2.939
    * - ``u_schedule.lane01_coef[3]``
      - 7
-     - 4.880
+     - 4.627
      - 2
      - 3, 2, 2
-     - 4.681, 5.314, 5.567
-     - 3.078
-   * - ``u_schedule.lane01_coef[4]``
-     - 2
-     - 4.045
-     - 0
-     - 2
-     - 4.434
-     - 4.037
+     - 4.709, 5.406, 5.554
+     - 3.299
    * - ``u_schedule.lane01_coef[5]``
      - 7
-     - 5.277
+     - 5.371
      - 2
      - 3, 2, 2
-     - 4.087, 5.292, 5.290
-     - 2.625
+     - 5.299, 5.278, 5.288
+     - 3.077
    * - ``u_schedule.lane01_coef[6]``
      - 7
-     - 4.901
+     - 4.977
      - 2
      - 3, 2, 2
-     - 5.304, 5.275, 5.615
-     - 3.019
+     - 5.331, 5.254, 5.547
+     - 3.131
    * - ``u_schedule.lane01_coef[7]``
      - 7
-     - 4.970
+     - 4.952
      - 2
      - 3, 2, 2
-     - 4.058, 5.266, 5.573
-     - 2.814
+     - 4.079, 5.269, 5.587
+     - 2.973
    * - ``u_schedule.lane01_coef[8]``
      - 7
-     - 4.592
+     - 4.506
      - 2
      - 3, 2, 2
-     - 5.359, 5.296, 5.579
-     - 2.820
+     - 4.390, 5.218, 5.525
+     - 2.457
    * - ``u_schedule.lane01_coef[9]``
      - 7
-     - 4.458
+     - 4.463
      - 2
      - 3, 2, 2
-     - 5.139, 5.624, 5.595
-     - 2.848
+     - 5.146, 5.249, 5.525
+     - 2.915
    * - ``u_schedule.lane01_comp``
      - 7
-     - 4.736
+     - 5.282
      - 2
      - 3, 2, 2
-     - 4.376, 5.518, 5.539
-     - 2.813
+     - 5.118, 5.543, 5.516
+     - 2.938
    * - ``u_schedule.lane01_first``
      - 7
-     - 4.468
+     - 4.626
      - 2
      - 3, 2, 2
-     - 5.006, 5.345, 5.610
-     - 2.790
+     - 5.052, 5.389, 5.936
+     - 2.658
    * - ``u_schedule.lane01_last``
      - 7
-     - 4.671
+     - 4.780
      - 2
      - 3, 2, 2
-     - 4.398, 5.372, 6.058
-     - 2.561
+     - 3.758, 5.442, 5.626
+     - 2.594
    * - ``u_schedule.lane01_op``
      - 7
-     - 5.245
+     - 4.839
      - 2
      - 3, 2, 2
-     - 4.607, 5.687, 5.578
-     - 3.115
+     - 4.513, 5.701, 5.706
+     - 2.582
    * - ``u_schedule.lane01_sub``
      - 7
-     - 4.609
+     - 4.601
      - 2
      - 3, 2, 2
-     - 4.734, 5.384, 6.108
-     - 2.874
+     - 4.830, 5.536, 6.063
+     - 3.151
    * - ``u_schedule.lane01_x[0]``
      - 7
-     - 4.670
+     - 4.655
      - 2
      - 3, 2, 2
-     - 4.411, 5.467, 5.509
-     - 3.055
+     - 3.990, 4.708, 5.263
+     - 2.634
    * - ``u_schedule.lane01_x[1]``
      - 7
-     - 4.572
+     - 4.556
      - 2
      - 3, 2, 2
-     - 4.429, 5.466, 5.509
-     - 2.594
+     - 4.452, 5.375, 5.435
+     - 2.775
    * - ``u_schedule.lane01_x[2]``
      - 7
-     - 4.716
+     - 4.718
      - 2
      - 3, 2, 2
-     - 4.303, 5.346, 5.722
-     - 2.712
+     - 4.385, 5.294, 5.718
+     - 2.682
    * - ``u_schedule.lane01_y``
      - 7
-     - 4.746
+     - 4.765
      - 2
      - 3, 2, 2
-     - 4.370, 5.355, 5.709
-     - 2.149
+     - 4.510, 5.378, 5.727
+     - 2.234
    * - ``u_schedule.lane2_c[0]``
      - 4
-     - 5.519
+     - 5.609
      - 2
      - 2, 1, 1
-     - 5.113, 6.074, 6.158
-     - 4.726
+     - 5.176, 6.082, 6.139
+     - 4.301
    * - ``u_schedule.lane2_c[1]``
      - 4
-     - 5.505
+     - 5.498
      - 2
      - 2, 1, 1
-     - 4.515, 6.072, 6.142
-     - 2.075
+     - 4.551, 6.093, 6.173
+     - 2.186
    * - ``u_schedule.lane2_coef[0]``
      - 4
-     - 5.360
+     - 5.292
      - 2
      - 2, 1, 1
-     - 4.499, 5.848, 6.170
-     - 2.394
+     - 4.567, 5.780, 6.150
+     - 3.015
    * - ``u_schedule.lane2_coef[10]``
      - 4
-     - 5.359
+     - 5.436
      - 2
      - 2, 1, 1
-     - 4.469, 5.801, 6.034
-     - 2.495
+     - 4.552, 5.790, 5.939
+     - 2.460
    * - ``u_schedule.lane2_coef[11]``
      - 4
-     - 5.285
+     - 5.374
      - 2
      - 2, 1, 1
-     - 4.697, 5.823, 6.026
-     - 2.750
+     - 4.749, 5.847, 6.154
+     - 2.744
    * - ``u_schedule.lane2_coef[12]``
      - 4
-     - 5.318
+     - 5.301
      - 2
      - 2, 1, 1
-     - 3.869, 5.771, 6.030
-     - 2.430
+     - 4.531, 5.833, 6.207
+     - 2.552
    * - ``u_schedule.lane2_coef[13]``
      - 4
-     - 5.348
+     - 5.389
      - 2
      - 2, 1, 1
-     - 4.014, 5.911, 6.235
-     - 2.493
+     - 4.633, 5.861, 6.184
+     - 2.593
    * - ``u_schedule.lane2_coef[1]``
      - 4
-     - 5.385
+     - 5.417
      - 2
      - 2, 1, 1
-     - 4.515, 5.874, 5.995
-     - 2.377
+     - 4.599, 5.859, 6.184
+     - 2.701
    * - ``u_schedule.lane2_coef[2]``
      - 4
-     - 5.266
+     - 5.331
      - 2
      - 2, 1, 1
-     - 4.634, 5.869, 6.177
-     - 2.439
+     - 4.622, 5.876, 6.155
+     - 2.498
    * - ``u_schedule.lane2_coef[3]``
      - 4
-     - 5.381
+     - 5.336
      - 2
      - 2, 1, 1
-     - 4.767, 5.824, 6.156
-     - 2.240
+     - 4.728, 5.792, 6.169
+     - 2.452
    * - ``u_schedule.lane2_coef[4]``
      - 4
-     - 5.378
+     - 5.390
      - 2
      - 2, 1, 1
-     - 4.805, 5.880, 5.954
-     - 2.408
+     - 4.797, 5.872, 5.996
+     - 2.534
    * - ``u_schedule.lane2_coef[5]``
      - 4
-     - 5.379
+     - 5.416
      - 2
      - 2, 1, 1
-     - 4.051, 5.859, 6.144
-     - 2.408
+     - 4.699, 5.890, 6.129
+     - 2.654
    * - ``u_schedule.lane2_coef[6]``
      - 4
-     - 5.216
+     - 5.235
      - 2
      - 2, 1, 1
-     - 4.342, 5.820, 5.999
-     - 2.372
+     - 4.490, 5.834, 6.179
+     - 2.767
    * - ``u_schedule.lane2_coef[7]``
      - 4
-     - 5.532
+     - 5.618
      - 2
      - 2, 1, 1
-     - 5.226, 6.201, 6.144
-     - 2.429
+     - 5.203, 6.154, 6.059
+     - 2.473
    * - ``u_schedule.lane2_coef[8]``
      - 4
-     - 5.335
+     - 5.334
      - 2
      - 2, 1, 1
-     - 4.773, 5.844, 5.998
-     - 3.049
+     - 4.675, 5.759, 6.152
+     - 2.862
    * - ``u_schedule.lane2_coef[9]``
      - 4
-     - 5.255
+     - 5.263
      - 2
      - 2, 1, 1
-     - 4.658, 5.824, 5.987
-     - 2.551
+     - 4.577, 5.785, 6.164
+     - 2.374
    * - ``u_schedule.lane2_comp[0]``
      - 4
-     - 5.258
+     - 5.293
      - 2
      - 2, 1, 1
-     - 4.691, 5.564, 6.072
-     - 2.945
+     - 4.879, 5.564, 6.093
+     - 2.921
    * - ``u_schedule.lane2_comp[1]``
      - 4
-     - 4.810
+     - 4.781
      - 2
      - 2, 1, 1
-     - 4.749, 5.609, 5.726
-     - 3.000
+     - 4.586, 5.590, 6.062
+     - 2.672
    * - ``u_schedule.lane2_first``
      - 4
-     - 5.446
+     - 5.449
      - 2
      - 2, 1, 1
-     - 4.076, 6.133, 6.131
-     - 1.896
+     - 4.699, 6.081, 6.177
+     - 2.141
    * - ``u_schedule.lane2_last``
      - 4
-     - 5.600
+     - 5.598
      - 2
      - 2, 1, 1
-     - 5.161, 6.104, 6.170
-     - 2.590
+     - 5.157, 6.146, 6.106
+     - 2.711
    * - ``u_schedule.lane2_op``
      - 4
-     - 5.277
+     - 5.393
      - 2
      - 2, 1, 1
-     - 4.499, 6.006, 6.203
-     - 2.348
+     - 4.673, 6.054, 6.171
+     - 2.885
    * - ``u_schedule.lane2_x[0]``
      - 4
-     - 5.466
+     - 5.457
      - 2
      - 2, 1, 1
-     - 4.992, 5.616, 5.935
-     - 4.541
+     - 5.013, 5.604, 5.955
+     - 4.068
    * - ``u_schedule.lane2_x[1]``
      - 4
-     - 5.470
+     - 5.502
      - 2
      - 2, 1, 1
-     - 4.868, 6.005, 6.138
-     - 2.281
+     - 4.807, 5.694, 5.918
+     - 2.225
    * - ``u_schedule.lane2_y``
      - 4
-     - 5.356
+     - 5.366
      - 2
      - 2, 1, 1
-     - 4.729, 6.104, 6.097
-     - 2.649
+     - 4.647, 6.069, 6.158
+     - 2.654
    * - ``u_schedule.sram_a_address[0]``
      - 3
-     - 5.343
+     - 5.557
      - 2
      - 1, 1, 1
-     - 5.342, 5.214, 5.250
-     - 2.071
+     - 5.257, 5.204, 5.970
+     - 1.288
    * - ``u_schedule.sram_a_address[1]``
      - 3
-     - 4.905
+     - 5.556
      - 2
      - 1, 1, 1
-     - 5.099, 5.194, 5.353
-     - 1.701
+     - 5.302, 5.218, 5.988
+     - 1.506
    * - ``u_schedule.sram_a_address[2]``
      - 3
-     - 5.535
+     - 4.963
      - 2
      - 1, 1, 1
-     - 5.066, 5.222, 5.303
-     - 1.938
+     - 5.291, 5.216, 5.318
+     - 1.311
    * - ``u_schedule.sram_a_address[3]``
      - 3
-     - 6.160
+     - 4.804
      - 2
      - 1, 1, 1
-     - 5.322, 5.197, 5.184
-     - 1.903
+     - 5.320, 5.177, 5.246
+     - 1.222
    * - ``u_schedule.sram_a_address[4]``
      - 3
-     - 4.072
+     - 5.478
      - 2
      - 1, 1, 1
-     - 5.278, 5.226, 5.342
-     - 1.980
+     - 5.299, 5.231, 5.102
+     - 1.497
    * - ``u_schedule.sram_a_address[5]``
      - 3
-     - 5.181
+     - 5.373
      - 2
      - 1, 1, 1
-     - 5.205, 5.413, 6.126
-     - 2.686
-   * - ``u_schedule.sram_a_data_select[0]``
-     - 2
-     - 1.612
-     - 0
-     - 2
-     - 1.828
-     - 3.320
+     - 5.294, 5.215, 5.160
+     - 2.541
    * - ``u_schedule.sram_a_enable``
      - 3
-     - 4.845
+     - 3.963
      - 2
      - 1, 1, 1
-     - 5.229, 5.255, 5.224
-     - 2.400
+     - 5.114, 5.277, 5.419
+     - 2.436
    * - ``u_schedule.sram_a_read``
      - 5
-     - 4.773
+     - 4.748
      - 2
      - 3, 1, 1
-     - 5.340, 5.251, 5.253
-     - 2.879
+     - 5.277, 5.203, 5.221
+     - 2.919
    * - ``u_schedule.sram_a_write``
      - 3
-     - 4.827
+     - 4.834
      - 2
      - 1, 1, 1
-     - 5.362, 5.207, 5.224
-     - 2.403
+     - 5.218, 5.170, 5.200
+     - 2.258
    * - ``u_schedule.sram_b_address[0]``
      - 3
-     - 4.888
+     - 4.425
      - 2
      - 1, 1, 1
-     - 5.347, 5.442, 5.079
-     - 1.874
+     - 4.904, 5.404, 5.399
+     - 1.584
    * - ``u_schedule.sram_b_address[1]``
      - 3
-     - 4.167
+     - 4.915
      - 2
      - 1, 1, 1
-     - 5.033, 5.360, 5.404
-     - 2.065
+     - 5.353, 5.385, 5.111
+     - 1.499
    * - ``u_schedule.sram_b_address[2]``
      - 3
-     - 4.931
+     - 4.953
      - 2
      - 1, 1, 1
-     - 4.987, 5.419, 5.363
-     - 1.492
+     - 5.288, 5.427, 5.454
+     - 1.313
    * - ``u_schedule.sram_b_address[3]``
      - 3
-     - 4.670
+     - 5.272
      - 2
      - 1, 1, 1
-     - 5.005, 5.402, 5.381
-     - 1.477
+     - 5.457, 5.409, 5.066
+     - 1.256
    * - ``u_schedule.sram_b_address[4]``
      - 3
-     - 5.471
+     - 5.379
      - 2
      - 1, 1, 1
-     - 5.296, 5.434, 5.765
-     - 1.967
+     - 4.962, 5.419, 5.196
+     - 1.393
    * - ``u_schedule.sram_b_address[5]``
      - 3
-     - 5.859
-     - 2
-     - 1, 1, 1
-     - 5.215, 5.405, 6.133
-     - 2.680
+     - 5.698
+     - 1
+     - 2, 1
+     - 4.925, 5.187
+     - 2.536
    * - ``u_schedule.sram_b_data_select[0]``
      - 8
-     - 1.861
+     - 2.024
      - 0
      - 8
-     - 2.222
-     - 3.620
+     - 2.230
+     - 3.635
    * - ``u_schedule.sram_b_data_select[1]``
-     - 7
-     - 1.709
+     - 9
+     - 1.832
      - 0
-     - 7
-     - 1.957
-     - 3.432
+     - 9
+     - 2.082
+     - 3.690
    * - ``u_schedule.sram_b_enable``
      - 3
-     - 4.967
+     - 5.045
      - 2
      - 1, 1, 1
-     - 5.086, 5.373, 5.376
-     - 2.469
+     - 5.195, 5.403, 5.497
+     - 2.298
    * - ``u_schedule.sram_b_read``
      - 5
-     - 4.720
+     - 4.762
      - 2
      - 3, 1, 1
-     - 5.219, 5.425, 5.034
-     - 2.903
+     - 5.337, 5.052, 5.091
+     - 2.814
    * - ``u_schedule.sram_b_write``
      - 3
-     - 4.103
+     - 3.335
      - 2
      - 1, 1, 1
-     - 5.221, 5.450, 5.485
-     - 2.655
+     - 4.725, 5.431, 5.378
+     - 2.749

@@ -503,8 +503,10 @@ Figures marked "estimate" are arithmetic from those files.
        ring unit bench runs at 7.142 and 6.25 ns in CI (``ring-bench``).
        At 6.25 ns the locked bench's enable run fails on the RTL and both
        netlists: it allows a ring read 100 core cycles, and a read takes
-       about 106 at 6.4 to 1 (estimate); it is a listed miss in
-       tb/pending, with the coverage and mutant checks that need it
+       about 106 at 6.4 to 1 (estimate); in release 1.4 it was a listed
+       miss in tb/pending, with the coverage and mutant checks that need
+       it. Findings 30 and 31 closed it: in release 1.4.1 the enable run
+       and every gate-level run pass at 6.25 ns (run g160-release-2)
 
 Found after the review of the 160 MHz grade
 -------------------------------------------
@@ -543,8 +545,12 @@ the register checks of the full bench.
        enable run still fails at 6.25 and 6.3 ns on the RTL and both
        netlists for all three seeds, through the case (finding 31). CI on
        commit 8bad9d5 with the bench from the lock: the released levels'
-       bench logs equal those of bw-bbc, bw-bbc8 and bw-eco1. Done in the
-       bench; the grade's sign-off waits for finding 31
+       bench logs equal those of bw-bbc, bw-bbc8 and bw-eco1. Closed in
+       release 1.4.1 (commit a7e2eab): release run g160-release-2 gives
+       the grade SIGNOFF PASS under the release bars, its enable run
+       passing with the 114-cycle window on the RTL and both netlists, and
+       release-8, bbc8-release-6 and eco1-release-4 pass with the
+       100-cycle window and no figure moved
    * - 31
      - The enable case's third second cannot hold its reads and its write
        at the grade's clock ratio: eight power reads after output tick 3
@@ -560,7 +566,8 @@ the register checks of the full bench.
        byte. The case generator refuses a case whose second cannot hold
        its reads and event writes at the highest ring-to-core ratio at
        which a level runs it. The case folders are locked, so the change
-       stands as ``tests/enable_reads.patch`` until the lock takes it
+       stood as ``tests/enable_reads.patch`` (commit ce5d55f) until the
+       lock took it; commit a7e2eab applies it and removes the patch
      - Run er-refuse: the generator refuses release 1.4's read list at
        6.25 ns ("a read ends 66 core cycles after the next tick") and
        passes every other case. Runs er-sweep, er-g160, er-bbc, er-eco1
@@ -568,8 +575,14 @@ the register checks of the full bench.
        6.0 to 7.142 ns on the RTL and at 6.25 ns on both netlists, seeds 1
        to 3; the grade's bench, gatesim, coverage (99.435% and 98.098%)
        and mutants (28 of 30, 17 of 20) pass; ``bbc`` and ``bbc_eco1``
-       keep their figures (runs/bench_window.rst). Open until the lock
-       holds the case
+       keep their figures (runs/bench_window.rst). Closed in release
+       1.4.1 (commit a7e2eab), where the case is the specification's:
+       ``tests/model_check.sh`` runs the check on every case and sees it
+       refuse release 1.4's list with its message; CI on a7e2eab passed
+       with the grade's bench 15 of 15; release run g160-release-2 gives
+       SIGNOFF PASS with bench 15 of 15, gatesim 22 of 22, coverage
+       99.435% and 98.098% and mutants 28 of 30 and 17 of 20, and
+       ``tb/pending`` is empty
 
 The runs of finding 30 showed a second limit, in the case and not in the
 bench. The enable case reads eight power registers after its third tick
@@ -582,9 +595,9 @@ cycle of margin holds it back for two of three seeds. A scratch copy of
 the case that reads four of the eight registers after the fourth tick
 instead (run bw-case) passes at 6.0 to 7.142 ns with either bench, and
 with the revised bench every bench, gate-level, coverage and mutant check
-of the grade passed on it (run bw-full, a measurement). The case is
-locked, so the tree keeps it; that change is finding 31, and it stands
-as ``tests/enable_reads.patch`` with the generator's schedule check.
+of the grade passed on it (run bw-full, a measurement). That change is
+finding 31. It stood as a patch with the generator's schedule check until
+the specification's locked case took it, and release 1.4.1 holds it.
 
 Surviving mutants
 -----------------

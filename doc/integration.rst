@@ -292,14 +292,74 @@ rebuild from this release byte for byte.
    * - power
      - 95.81 mW on the workload at 6.25 ns (typical estimate, run
        g160-sig), against 84.48 mW for ``bbc`` at 7.142 ns
-   * - open
-     - the locked bench's enable run fails at 6.25 ns through its own
+   * - open in release 1.4
+     - the locked bench's enable run failed at 6.25 ns through its own
        scheduling (run record runs/bbc_160mhz.rst, section The bench at
-       6.25 ns), so the grade is signed off as open, not as passed
+       6.25 ns), so the grade was signed off as open; release 1.4.1
+       closes it (below)
 
 The chip times and checks the grade with its own views at 160 MHz. A chip
 that keeps 140 MHz keeps ``bbc``. The grade's layout was not signed off at
 any other period.
+
+Changes in release 1.4.1
+------------------------
+
+Release 1.4.1 changes no layout, netlist or view: every file that the
+four levels hand off is byte for byte release 1.4's (digests in
+``runs/release_1.4.1.sha256``). The bench's enable case now fits at
+6.25 ns, and ``bbc_160mhz`` is signed off as PASS under the release bars
+(release run ``g160-release-2``, runs/release.rst). For a chip, the grade
+is a drop-in replacement for ``bbc``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``bbc_160mhz`` release 1.4.1 against ``bbc`` release 1.3
+   * - die, outline, pins, pin order and shapes
+     - the same: 1,835.52 x 1,156.68 um, 103 pins on their edges; the own
+       checks compare the LEF's outline and pins with release 1.2's
+   * - supply
+     - the same grid: Metal5 straps over the SRAMs and TopMetal1 straps
+       with the VDD and VSS pins, 2.2 um wide at a pitch of 75.6 um, at
+       the same positions; nothing on TopMetal2, which stays the chip's.
+       Static drop 0.141% of the worst rail (ideal sources on the
+       TopMetal1 pins)
+   * - macro and cell names
+     - the same; the cell is ``bbc``, so a chip holds one of the two
+   * - sampler
+     - 40 Msps, a sample every 4 clk_core cycles; port budgets as for
+       ``bbc`` in nanoseconds (3.2 ns in, 2.9 ns out)
+   * - clk_core
+     - 160 MHz (6.25 ns)
+   * - clk_ring and the ring
+     - unchanged: 25 MHz, asynchronous to clk_core, the same packets and
+       18 ns budgets
+   * - ``clk_core`` insertion at the registers, slow (clock report,
+       extracted)
+     - 1.662 to 1.945 ns (9,889 pins), against 2.111 to 2.484 ns; the chip
+       balances its sampler and formatter registers to the grade's delay
+   * - ``clk_core`` insertion at the registers, fast
+     - 0.752 to 0.901 ns, against 0.883 to 1.054 ns
+   * - ``clk_core`` insertion at the SRAMs, slow
+     - 1.340 to 1.610 ns, against 2.139 to 2.383 ns
+   * - ``clk_ring`` insertion, slow
+     - 0.538 to 0.553 ns, against 0.682 to 0.700 ns
+   * - mean ``clk_core`` arrival at the registers in sign-off, slow
+     - 1.821 ns, against 2.277 ns
+   * - port register skew
+     - 0.102 ns, against 0.111 ns
+   * - workload power, typical estimate
+     - 95.81 mW at 6.25 ns, against 84.48 mW at 7.142 ns
+   * - timing views
+     - the grade's own, at slow and fast, written one corner per session
+       (``build/g160/views``); those of ``bbc`` do not serve
+   * - ``control`` bit 3
+     - ignored on a write, as in release 1.3
+
+The figures are those of ``g160-release-2`` and ``release-8`` and of the
+clock report (``scripts/report_clocks.tcl``) in their own checks.
 
 Abstract
 --------

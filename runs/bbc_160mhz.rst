@@ -451,9 +451,9 @@ The bench at 6.25 ns
 --------------------
 
 The locked bench runs at 6.25 ns (+period_ns from the level's design
-description), as do the gate-level runs and the power workload. Ten of
-its eleven runs pass on the RTL, the synthesized and the final netlist.
-The enable run fails on all three with the same message: "event write for
+description), as do the gate-level runs and the power workload. In
+release 1.4, ten of its eleven runs passed on the RTL, the synthesized and
+the final netlist. The enable run failed on all three with the same message: "event write for
 word 123 started 6 cycles late" at core cycle 6023. The bench reads
 registers through the ring between events and holds a read back only when
 an event is due within 100 core cycles (``PACKET_CORE_CYCLES``). From the
@@ -464,7 +464,7 @@ built, on the same RTL, passes the enable run at 6.35 ns and at every
 slower period tried (6.4, 6.5, 6.6, 6.7, 6.8, 7.0 and 7.142 ns), and fails
 at 6.3 ns (3 cycles late) and at 6.25 ns, with three seeds alike. The ring unit bench, which
 checks the ring and register file at 6.4 ring cycles a core cycle, passes
-(tests/ring). The bench is locked, so its run stays in as a listed miss
+(tests/ring). The bench is locked, so its run stayed in as a listed miss
 (tb/pending), and with it the coverage and mutant checks, which need every
 run to pass: the level's coverage and mutant figures could not be taken by
 its sign-off run.
@@ -474,11 +474,19 @@ event write then starts on time, and the enable run fails in the case
 instead: its third second cannot hold eight register reads and the write
 at 6.4 ring cycles a core cycle, whatever the window. The lock took the
 revised bench (commit 8bad9d5); the case change, with a check in the case
-generator, stands as ``tests/enable_reads.patch`` until the lock takes it,
+generator, stood as ``tests/enable_reads.patch`` until the lock took it,
 and with it every bench, gate-level, coverage and mutant check of the
 grade passed at 6.25 ns on a scratch clone (run er-g160, a measurement).
 
-To count them at 6.25 ns all the same, ``signoff/bbc_160mhz_ten.toml`` is
+Release 1.4.1 (commit a7e2eab) holds the case, and ``tb/pending`` is
+empty. The release run ``g160-release-2`` judged release 1.4's layout,
+rebuilt byte for byte, with every check in: SIGNOFF PASS under the release
+bars, 30 passed, with the bench's 11 runs on the RTL, 22 of 22 gate-level
+items on the synthesized and final netlists, lines 99.435%, branches
+98.098% and mutants 28 of 30 and 17 of 20 with the survivors below
+(runs/release.rst, section Release 1.4.1).
+
+In release 1.4, to count them at 6.25 ns all the same, ``signoff/bbc_160mhz_ten.toml`` is
 the grade's configuration with the other ten runs
 (``designs/bbc_160mhz_ten.json``), a measurement and not a sign-off; a run
 left out can only lower both counts. Run ``g160-ten`` (``signoff run
@@ -508,4 +516,5 @@ Not done
   adjustments of ``bbc`` were kept: after the clock tree no class failed,
   and global routing left 5 tracks of overflow on 5 gcell edges.
 - Three attempts per class were not needed: every class closed by trial
-  7, and the only open items are the bench's.
+  7, and the only open items of release 1.4 were the bench's, which
+  release 1.4.1 closed.

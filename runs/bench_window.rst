@@ -199,11 +199,12 @@ cycle a packet takes about 109 to 113 core cycles, so the eighth read
 either delays the write or follows it and runs into the next tick,
 whatever the bench's window (the runs above).
 
-The change stands as ``tests/enable_reads.patch``, beside the case and
-outside the case folders, since the case folders are locked; the tree
-keeps release 1.4's case and generator, so sign-off and CI run on them as
-before, and the grade's five enable rows stay in ``tb/pending`` with the
-case as their cause until the lock takes the patch. The patch, made with
+The change stood as ``tests/enable_reads.patch`` (commit ce5d55f), beside
+the case and outside the case folders, since the case folders are locked;
+the tree kept release 1.4's case and generator, so sign-off and CI ran on
+them as before, and the grade's five enable rows stayed in ``tb/pending``
+with the case as their cause until the lock took the patch (section In
+the tree: release 1.4.1). The patch, made with
 ``git diff`` against commit 8bad9d5, changes two files:
 
 - ``model/make_cases.py``: the six-channel enable case reads channel 4's
@@ -307,16 +308,52 @@ with ``tests/enable_reads.patch`` applied (``patch -p1``, no offsets) and
 the five enable rows taken out of its ``tb/pending``; the lock check was
 not part of them, and they are measurements, not a sign-off.
 
+In the tree: release 1.4.1
+--------------------------
+
+Once the specification's locked case held the patch's
+``tests/cases/enable/regs.hex`` byte for byte, commit a7e2eab applied
+``tests/enable_reads.patch`` (no offsets), copied the lock again and took
+the patch out of the tree; ``signoff lock`` passes and ``eco/hold.patch``
+still applies without offsets. The grade's five enable rows left
+``tb/pending``, which is now empty. Two changes go with it:
+
+- ``model/make_cases.py``: a refused case ends the generator with one line,
+  "refused, FOLDER left as it was: ...", in place of a traceback; and
+  ``--schedule`` refuses a folder without ``meta.txt`` ("no meta.txt, so
+  this is not a case folder and its schedule cannot be checked", exit 1)
+  and a call with no folder, where ``tests/cases/pins`` had raised a
+  traceback.
+- ``tests/model_check.sh``: the generator runs the check on every case it
+  writes; the committed case folders are checked again with
+  ``--schedule`` and each must print its fit; a copy of the enable case
+  with release 1.4's read list, written by the test itself under its
+  scratch folder, must be refused with the message quoted above; and
+  ``--schedule tests/cases/pins`` must be refused. On a7e2eab every
+  committed case fits (least room: errors 119 core cycles after tick 4
+  at 6.25 ns, enable_ch8 231 after tick 3 at 7.142 ns) and both
+  refusals happen with their messages. The check was also seen to refuse
+  the eight-channel enable case when its period is set to 6.25 ns ("a
+  read ends 290 core cycles after the next tick"), writing nothing to the
+  target folder.
+
+CI on a clean clone of a7e2eab with an empty HOME passed in 813 s, with
+the grade's bench 15 of 15. The bench logs of ``bbc``, ``bbc8`` and
+``bbc_eco1`` in that CI run equal those of runs er-bbc, bw-bbc8 and
+er-eco1 line for line (11, 11 and 12 runs) once paths and the simulator's
+two time lines are taken out; nothing else differs. The release runs of
+all four levels passed (runs/release.rst, section Release 1.4.1): the
+grade's bench, gate-level runs, coverage and mutants under the release
+bars in run g160-release-2, with the figures of run er-g160.
+
 Not done
 --------
 
-- The grade's coverage and mutant figures from a full sign-off run: both
-  need the enable run to pass with the locked case. Runs bw-full and
-  er-g160 measured them with the changed case.
-- Release 1.4.1 was not made; its release runs wait for the lock to take
-  ``tests/enable_reads.patch``.
-- The generator's schedule check lives in the patch, so the tree's
-  generator does not run it yet, and CI does not apply the patch.
+- The check is a model of the bench's schedule at the packet's upper
+  bound, not a simulation; the runs are what show the cases passing.
+- The copy's hold case (six channels, run only by ``bbc_eco1`` at
+  7.142 ns) is checked at 6.25 ns by its channel count, which is stricter
+  than its level needs.
 - The eight-channel enable case would not fit at 6.25 ns; it runs only at
   7.142 ns, and no eight-channel grade exists.
 - A smaller window, 17.25 ring cycles (109 core cycles at 6.35 ns, where

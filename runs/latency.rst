@@ -212,3 +212,13 @@ signoff/bbc_160mhz.toml --record``, trial 7's layout), with every run at
 The enable run also printed 526 cycles for every channel on the RTL
 before it stopped at the event write that its own schedule started late
 (runs/bbc_160mhz.rst, section The bench at 6.25 ns).
+
+In release 1.4.1 the enable case fits at 6.25 ns, and the release run
+``g160-release-2`` (``make LEVEL=bbc_160mhz release`` on a clean clone of
+commit a7e2eab, release 1.4's layout rebuilt byte for byte) printed the
+latency of every channel in 8 of the 11 bench runs on the RTL (workload,
+core_reset, enable, errors, lowlevel, lowlevel with the case ``sums``,
+ring_reset, servo) and in 32 of the 44 gate-level runs on each netlist
+(the same eight, four starts each): all 53 lines on the RTL and 212 on
+each netlist read 526 cycles, and all 45 runs that print the figures give
+a spread of 0 and a frame of 32 cycles.

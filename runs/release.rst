@@ -581,3 +581,151 @@ passed with the GDS base layers equal to release 1.3's. The revision's
 database, DEF and GDS are byte for byte those that ``build/eco1`` held
 before release 1.4's script changes (sha256 of the DEF 606336c0..., of the
 GDS 0287a7a2...), so release 1.3.1 rebuilds unchanged.
+
+Release 1.4.1
+-------------
+
+Release 1.4.1 is commit a7e2eab. It takes the enable case's read list of
+the specification's locked cases (design review, finding 31): the
+six-channel case reads channel 4's power after its fourth output tick, the
+case generator refuses a case whose seconds cannot hold their ring reads
+and event writes, and ``tb/pending`` is empty. Nothing that builds a layout
+changed. The commit was cloned into four fresh folders beside the working
+copy, each with an empty build folder and an empty HOME, and each clone ran
+its level's release target with 4 threads: ``bbc`` on CPUs 4 to 7, ``bbc8``
+on 8 to 11, ``bbc_160mhz`` on 0 to 3, all three from 22:21 UTC, and
+``bbc_eco1`` on 12 to 14 from 22:22.
+
+Two runs met the machine's memory in the sign-off stage. With four
+sign-off runs started, 9 GB were left while they were still early, and
+``bbc_eco1``'s sign-off, which had just begun after its layout, revision,
+digest check and proof, was stopped with SIGTERM to free memory. The
+three others went on,
+and at 47,662 of 48,327 MiB in use the kernel killed the sign-off process of
+``bbc8`` after its sdc group (1,232 s), with no verdict, so that run
+failed. Both were run once more from their stage, ``make release`` in the
+same clone with the layout stages up to date (the digests checked again),
+side by side on CPUs 0 to 6 and 7 to 14, once the other two had ended.
+
+release-8 (``make release``, 2,180 s)::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  bench        15 of 15 items passed, 134 s
+    PASS  coverage     3 of 3 items passed, 238 s
+    PASS  slack        42 of 42 items passed, 491 s
+    PASS  equiv        6 of 6 items passed, 519 s
+    PASS  gatesim      22 of 22 items passed, 1148 s
+    PASS  power        4 of 4 items passed, 1159 s
+    PASS  rtl          7 of 7 items passed, 1559 s
+    PASS  mutants      2 of 2 items passed, 1626 s
+    PASS  lvs          10 of 10 items passed, 1719 s
+    PASS  drc          3 of 3 items passed, 1778 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS bbc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    OWN CHECKS PASS
+
+bbc8-release-6 (``make LEVEL=bbc8 release``, the rerun from the sign-off
+stage, 1,585 s)::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  bench        15 of 15 items passed, 102 s
+    PASS  coverage     3 of 3 items passed, 265 s
+    PASS  slack        42 of 42 items passed, 417 s
+    PASS  equiv        6 of 6 items passed, 836 s
+    PASS  power        4 of 4 items passed, 914 s
+    PASS  gatesim      22 of 22 items passed, 1140 s
+    PASS  mutants      2 of 2 items passed, 1281 s
+    PASS  rtl          7 of 7 items passed, 1386 s
+    PASS  lvs          10 of 10 items passed, 1442 s
+    PASS  drc          3 of 3 items passed, 1461 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS bbc8: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    OWN CHECKS PASS
+
+eco1-release-4 (``make LEVEL=bbc_eco1 release``, the rerun from the
+sign-off stage, 1,385 s)::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  bench        16 of 16 items passed, 102 s
+    PASS  slack        42 of 42 items passed, 334 s
+    PASS  coverage     3 of 3 items passed, 382 s
+    PASS  frozen       10 of 10 items passed, 452 s
+    PASS  power        4 of 4 items passed, 794 s
+    PASS  equiv        6 of 6 items passed, 871 s
+    PASS  gatesim      24 of 24 items passed, 930 s
+    PASS  mutants      2 of 2 items passed, 1053 s
+    PASS  rtl          7 of 7 items passed, 1200 s
+    PASS  lvs          10 of 10 items passed, 1240 s
+    PASS  drc          3 of 3 items passed, 1269 s
+    PASS  goals        12 of 12 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS bbc_eco1: 31 passed; not applicable: rebuilt, levels, faults
+    OWN CHECKS PASS
+
+g160-release-2 (``make LEVEL=bbc_160mhz release``, 2,232 s)::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  bench        15 of 15 items passed, 148 s
+    PASS  coverage     3 of 3 items passed, 186 s
+    PASS  electrical   19 of 19 items passed, 469 s
+    PASS  slack        42 of 42 items passed, 533 s
+    PASS  equiv        6 of 6 items passed, 812 s
+    PASS  clocks       16 of 16 items passed, 905 s
+    PASS  routing      6 of 6 items passed, 1117 s
+    PASS  power        4 of 4 items passed, 1237 s
+    PASS  gatesim      22 of 22 items passed, 1269 s
+    PASS  rtl          7 of 7 items passed, 1585 s
+    PASS  ir           2 of 2 items passed, 1594 s
+    PASS  mutants      2 of 2 items passed, 1632 s
+    PASS  lvs          10 of 10 items passed, 1780 s
+    PASS  drc          3 of 3 items passed, 1802 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS bbc_160mhz: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    OWN CHECKS PASS
+
+Each run rebuilt its layout with the database, DEF and GDS equal to its
+release digests (``runs/release_1.3.sha256`` for ``bbc`` and ``bbc8``, and
+the DEF and GDS of the ``bbc`` that ``bbc_eco1`` starts from, whose
+database matches them too (``sha256sum --check`` after the run); ``runs/release_1.4.sha256`` for
+the grade) and proved the routed netlist equal to the RTL with the
+register copies folded (EQUIVALENT, exit 0: 127 copies at ``bbc``, 212 at
+``bbc8``, 167 at the grade), the revision's equal to the patched copy with
+the spare flops named from its record. The own checks passed at every
+level: scan shift through all nine chains (traced lengths 1,231 or 1,232 at
+``bbc`` and the revision, 1,617 or 1,618 at ``bbc8``, 1,236 or 1,237 at the
+grade, and 178 in clk_ring), the four-state checks on the RTL and the final
+netlist, TopMetal2, the pins and outline against release 1.2, the
+revision's GDS base layers against release 1.3's, and the clocks at slow
+and fast. The record check held every main figure to the rows of runs
+r13-bbc, r13-bbc8, eco1-sig and g160-sig in ``runs/signoff.csv``, which
+stay as they are.
+
+The grade is signed off: its enable run passes on the RTL and on both
+netlists at 6.25 ns, and coverage (lines 99.435%, branches 98.098%) and
+mutants (28 of 30 and 17 of 20; survivors 28, 29, 100, 101 and 105, those
+of ``bbc``) are counted over all eleven bench runs. These equal run
+er-g160's measurement and the lower bounds of run g160-ten.
+
+The released levels' bench now runs the new enable case at 7.142 ns. No
+figure of ``bbc``, ``bbc8`` or ``bbc_eco1`` in the sign-off reports moved
+against release 1.4's runs release-7, bbc8-release-5 and eco1-release-3:
+every figure is equal but the simulator's time. Their coverage and mutant
+counts are unchanged (``bbc``: 28 of 30, 17 of 20; ``bbc8``: 27 of 30, 17
+of 20; ``bbc_eco1``: 28 of 30, 17 of 20).
+
+Every file that the four runs hand off is byte for byte release 1.4's
+build of the same level: the final database, DEF, GDS and netlist, the
+LEF, slow and fast Liberty, SPEF, netlist and SDC by mode of the views,
+and the clone stage's record. ``runs/release_1.4.1.sha256`` holds their
+digests; ``sha256sum --check`` on it passes in each clone. The layout
+pictures are those committed. The clone records of ``bbc`` and ``bbc8`` in
+``runs/`` had kept release 1.2's tables; they now hold these runs' tables.
+The grade's latency record (``runs/latency.rst``) is read from this run's
+logs.
+
+Left out, as for release 1.4: the kit's extra DRC rules (runs/drc_extra.rst;
+the layouts are those that ran them), density and fill, scan capture and
+ATPG, and the NW.b1 markers inside the SRAM footprints.

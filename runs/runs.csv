@@ -92,3 +92,11 @@ er-g160,ce5d55f,bench and gate level,,,,,,,,the same clone with the enable rows 
 er-bbc,ce5d55f,bench and gate level,,,,,,,,the same clone with signoff/bbc.toml on bbc rebuilt and held to runs/release_1.3.sha256: bench 15 of 15 and gatesim 22 of 22 pass; coverage 99.435% and 98.098%; mutants 28 of 30 and 17 of 20 with release 1.3's survivors; bench logs equal to CI's at 8bad9d5
 er-eco1,ce5d55f,bench and gate level,,,,,,,,the same clone with signoff/bbc_eco1.toml --only design+bench+gatesim; hold patch applied to the copy without offsets: bench 16 of 16 and gatesim 24 of 24 pass; bench logs equal to CI's at 8bad9d5
 er-units,ce5d55f,unit benches,,,,,,,,the same clone: tests/model_check.sh (every case folder the model's) and the unit benches (tests/units/run.sh; ring unit bench 10 runs; tests/eco/units.sh with the copy's hold case) pass
+bbc8-release-6a,a7e2eab,sign-off,,,,,,,,release 1.4.1: make LEVEL=bbc8 release from a clean clone: layout rebuilt to runs/release_1.3.sha256 and EQUIVALENT; the sign-off process was killed by the kernel for lack of memory after its sdc group (1232 s) with two other sign-off runs beside it; no verdict; counts as failed and was rerun from its stage as bbc8-release-6
+eco1-release-4a,a7e2eab,sign-off,,,,,,,,release 1.4.1: make LEVEL=bbc_eco1 release from a clean clone: bbc rebuilt (DEF and GDS OK); revision made and EQUIVALENT to the patched copy; the sign-off stage had just begun when it was stopped with SIGTERM to free memory (9 GB left with four sign-off runs); rerun from its stage as eco1-release-4
+release-8,a7e2eab,sign-off,0.528,0.000,0.091,,0,1058176,66.2,release 1.4.1: make release from a clean clone: bbc of release 1.3 rebuilt byte for byte (runs/release_1.3.sha256); EQUIVALENT (127 copies folded); SIGNOFF PASS under the release bars (30 passed; bench 15 of 15 with the new enable case at 7.142 ns); own checks pass; no figure moved against release-7; 2180 s
+bbc8-release-6,a7e2eab,sign-off,0.588,0.000,0.098,,0,1385347,66.2,release 1.4.1: make LEVEL=bbc8 release rerun from the sign-off stage in the clone of bbc8-release-6a (digests checked again): SIGNOFF PASS under the release bars (30 passed); own checks pass; no figure moved against bbc8-release-5; 1585 s
+eco1-release-4,a7e2eab,sign-off,0.528,0.000,0.091,,0,1058176,66.2,release 1.4.1: make LEVEL=bbc_eco1 release rerun from the sign-off stage in the clone of eco1-release-4a: SIGNOFF PASS under the release bars with frozen (31 passed; bench 16 of 16); own checks pass with the GDS base layers equal; no figure moved against eco1-release-3; 1385 s
+g160-release-2,a7e2eab,sign-off,0.354,0.000,0.108,,0,1103774,68.4,release 1.4.1: make LEVEL=bbc_160mhz release from a clean clone: the grade rebuilt to runs/release_1.4.sha256; EQUIVALENT (167 copies folded); SIGNOFF PASS under the release bars (30 passed; bench 15 of 15; gatesim 22 of 22; coverage 99.435% and 98.098%; mutants 28 of 30 and 17 of 20); own checks pass; hand-off views byte for byte release 1.4's (runs/release_1.4.1.sha256); 2232 s
+g160-reset-2,a7e2eab,reset slack,,,,,,,,make LEVEL=bbc_160mhz reset-slack in the clone of g160-release-2: core reset slack at route +2.469 ns (func) and +1.749 ns at a gate's enable (shift); at placement +1.391 and +1.658; after the tree +2.456 and +1.477
+ci-a7e2eab,a7e2eab,CI,,,,,,,,.ci/run on a clean clone with an empty HOME: pass in 813 s; the grade's bench 15 of 15 with the enable run passing; bench logs of bbc bbc8 and bbc_eco1 equal to those of er-bbc bw-bbc8 and er-eco1 once paths and the simulator's time lines are removed

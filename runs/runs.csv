@@ -100,3 +100,4 @@ eco1-release-4,a7e2eab,sign-off,0.528,0.000,0.091,,0,1058176,66.2,release 1.4.1:
 g160-release-2,a7e2eab,sign-off,0.354,0.000,0.108,,0,1103774,68.4,release 1.4.1: make LEVEL=bbc_160mhz release from a clean clone: the grade rebuilt to runs/release_1.4.sha256; EQUIVALENT (167 copies folded); SIGNOFF PASS under the release bars (30 passed; bench 15 of 15; gatesim 22 of 22; coverage 99.435% and 98.098%; mutants 28 of 30 and 17 of 20); own checks pass; hand-off views byte for byte release 1.4's (runs/release_1.4.1.sha256); 2232 s
 g160-reset-2,a7e2eab,reset slack,,,,,,,,make LEVEL=bbc_160mhz reset-slack in the clone of g160-release-2: core reset slack at route +2.469 ns (func) and +1.749 ns at a gate's enable (shift); at placement +1.391 and +1.658; after the tree +2.456 and +1.477
 ci-a7e2eab,a7e2eab,CI,,,,,,,,.ci/run on a clean clone with an empty HOME: pass in 813 s; the grade's bench 15 of 15 with the enable run passing; bench logs of bbc bbc8 and bbc_eco1 equal to those of er-bbc bw-bbc8 and er-eco1 once paths and the simulator's time lines are removed
+ci-e1e007e,e1e007e,CI,,,,,,,,.ci/run on a clean clone with an empty HOME after the release 1.4.1 records: pass in 902 s

@@ -5,12 +5,9 @@
 # bbc is the six-channel macro, bbc8 the eight-channel derivative, built from
 # the same sources and scripts with LEVEL=bbc8. Each level has its own build
 # folder, design description and sign-off configuration.
-# bbc_eco1 is the metal revision of bbc: its RTL is a copy of the sources
-# with eco/hold.patch applied, and its layout starts from bbc's routed
-# database. bbc_160mhz is the 160 MHz grade of bbc: the same RTL and
-# synthesized netlist, laid out to its own constraints and level file.
+# bbc_160mhz is the 160 MHz grade of bbc: the same RTL and synthesized
+# netlist, laid out to its own constraints and level file.
 LEVEL       ?= bbc
-COPY        :=
 SYNTH_FROM  :=
 FUNC_SDC    := constraints/bbc_func.sdc
 SHIFT_SDC   := constraints/bbc_shift.sdc
@@ -25,12 +22,6 @@ TOP         := bbc8
 FLOW        := build/bbc8
 DESIGN_JSON := designs/bbc8.json
 LEVEL_TCL   := flow/bbc8.tcl
-else ifeq ($(LEVEL),bbc_eco1)
-TOP         := bbc
-FLOW        := build/eco1
-DESIGN_JSON := design.json
-LEVEL_TCL   :=
-COPY        := build/eco1/src/
 else ifeq ($(LEVEL),bbc_160mhz)
 TOP         := bbc
 FLOW        := build/g160
@@ -41,10 +32,9 @@ FUNC_SDC    := constraints/bbc_160mhz_func.sdc
 SHIFT_SDC   := constraints/bbc_160mhz_shift.sdc
 FLOW_SDC    := constraints/bbc_160mhz_flow.sdc
 else
-$(error LEVEL is bbc, bbc8, bbc_eco1 or bbc_160mhz, not $(LEVEL))
+$(error LEVEL is bbc, bbc8 or bbc_160mhz, not $(LEVEL))
 endif
-# The layout scripts' level: bbc8 and bbc_160mhz have level files, the
-# metal revision runs them as bbc.
+# The layout scripts' level: bbc8 and bbc_160mhz have level files.
 FLOW_LEVEL  := $(if $(LEVEL_TCL),$(LEVEL),$(TOP))
 # The constraints that the layout stages repair to: the func mode's, unless
 # the level gives the flow its own.
@@ -55,8 +45,8 @@ PINS_REFERENCE := tests/cases/pins/$(TOP)_r12.txt
 PYTHON      ?= python3
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 design_list = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join($(1)))')
-RTL_FILES   := $(addprefix $(COPY),$(call design_list,d["files"]))
-RTL_INCLUDE := $(addprefix $(COPY),$(call design_list,d["inc"]))
+RTL_FILES   := $(call design_list,d["files"])
+RTL_INCLUDE := $(call design_list,d["inc"])
 RTL_DEFINES := $(shell $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join("%s=%s" % item for item in (d.get("defines") or {}).items()))')
 
 KIT         := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -75,23 +65,21 @@ include tests/tests.mk
 
 .DELETE_ON_ERROR:
 
-.PHONY: all ci ci-bbc ci-bbc8 eco-copy synth floorplan pdn place repair clone cts route final gds views picture equiv equiv-clone equiv-final \
-        early check-floorplan reset-slack class-list class-list-base signoff release drc-extra clean-flow FORCE
+.PHONY: all ci ci-bbc ci-bbc8 synth floorplan pdn place repair clone cts route final gds views picture equiv equiv-clone equiv-final \
+        early check-floorplan reset-slack class-list signoff release drc-extra clean-flow FORCE
 all: place
 
 # CI
 # Both levels side by side on their own cores: each through placement with
 # the placed netlist proved, and the sign-off command's checks of the
-# sources. The checks of the model and the schedule run once. The metal
-# revision's copy follows bbc: its bench and unit benches on the RTL. The
-# 160 MHz grade follows too, through placement with the placed netlist
-# proved, and its bench at 6.25 ns, the enable run included; its coverage,
-# mutants and gate-level runs are left to the release run.
+# sources. The checks of the model and the schedule run once. The 160 MHz
+# grade follows bbc, through placement with the placed netlist proved, and
+# its bench at 6.25 ns; its coverage, mutants and gate-level runs are left
+# to the release run.
 ci:
 	$(MAKE) -j2 ci-bbc ci-bbc8
 ci-bbc:
 	$(MAKE) LEVEL=bbc $(LEVEL_CI) $(CI_TARGETS)
-	$(MAKE) LEVEL=bbc_eco1 eco-ci
 	$(MAKE) LEVEL=bbc_160mhz $(LEVEL_CI) SIGNOFF_CI_CHECKS=lock,design,bench
 ci-bbc8:
 	$(MAKE) LEVEL=bbc8 CPUS=0-6 THREADS=7 $(LEVEL_CI)
@@ -104,19 +92,6 @@ define stamp
 	@sha256sum $(filter-out FORCE,$^) > $@.$$$$ && \
 	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 endef
-
-# COPY OF THE REVISION
-# The frozen sources with the hold patch applied, and the copy's design
-# description for the sign-off command.
-ifeq ($(LEVEL),bbc_eco1)
-$(FLOW)/copy.stamp: design.json eco/hold.patch scripts/eco_copy.sh \
-                    $(wildcard rtl/*.sv rtl/*.svh tb/*.sv model/*.py model/*.hex tests/units/*.sv tests/units/*.sh) FORCE
-	$(stamp)
-$(FLOW)/design.json: $(FLOW)/copy.stamp
-	bash scripts/eco_copy.sh $(FLOW)
-$(RTL_FILES): $(FLOW)/design.json
-eco-copy: $(FLOW)/design.json
-endif
 
 # SYNTHESIS
 ifneq ($(SYNTH_FROM),)
@@ -143,8 +118,6 @@ endif
 synth: $(FLOW)/synth/$(TOP).v
 
 # LAYOUT
-# The layout scripts know the six- and eight-channel tops; the metal
-# revision runs them as bbc.
 FLOW_ENV = LEVEL=$(FLOW_LEVEL) FLOW_RESULTS=$(FLOW)/layout NETLIST=$(FLOW)/synth/$(TOP).v FLOW_SDC=$(FLOW_SDC)
 FLOW_COMMON := flow/config.tcl $(LEVEL_TCL) flow/setup.tcl $(sort $(FUNC_SDC) $(FLOW_SDC))
 
@@ -153,8 +126,6 @@ define layout_stage
 	$(FLOW_ENV) $(LAYOUT_CMD) flow/$(1).tcl > $(FLOW)/layout/$(1).log 2>&1 \
 	  || (tail -20 $(FLOW)/layout/$(1).log; exit 1)
 endef
-
-ifneq ($(LEVEL),bbc_eco1)
 
 $(FLOW)/floorplan.stamp: $(FLOW)/synth/$(TOP).v $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl FORCE
 	$(stamp)
@@ -203,27 +174,6 @@ $(FLOW)/layout/final.odb: $(FLOW)/final.stamp
 	$(call layout_stage,eco)
 	@head -4 $(FLOW)/layout/final_timing.rpt
 
-else
-# METAL REVISION
-# The start is bbc's routed layout of release 1.3, rebuilt from the frozen
-# sources and held to the digests in its release record; a mismatch stops
-# the revision. The revision stage joins spare cells and routes again.
-BASE_FLOW := build/flow
-$(FLOW)/layout/start.odb: runs/release_1.3.sha256 FORCE
-	$(MAKE) LEVEL=bbc final gds
-	grep " $(BASE_FLOW)/layout/final\.\(def\|gds\)$$" runs/release_1.3.sha256 | sha256sum --check --strict
-	@mkdir -p $(@D) $(FLOW)/start
-	cmp -s $(BASE_FLOW)/layout/final.odb $@ || cp $(BASE_FLOW)/layout/final.odb $@
-	cmp -s $(BASE_FLOW)/layout/final.def $(FLOW)/start/final.def || cp $(BASE_FLOW)/layout/final.def $(FLOW)/start/final.def
-	cmp -s $(BASE_FLOW)/layout/final.gds $(FLOW)/start/final.gds || cp $(BASE_FLOW)/layout/final.gds $(FLOW)/start/final.gds
-
-$(FLOW)/final.stamp: $(FLOW)/layout/start.odb $(FLOW_COMMON) flow/metal_eco.tcl flow/report_timing.tcl flow/report_clocks.tcl FORCE
-	$(stamp)
-$(FLOW)/layout/final.odb: $(FLOW)/final.stamp
-	$(call layout_stage,metal_eco)
-	@grep "^eco:" $(FLOW)/layout/metal_eco.log
-	@head -4 $(FLOW)/layout/final_timing.rpt
-endif
 
 # GDS AND PICTURE
 $(FLOW)/layout/final.gds: $(FLOW)/layout/final.odb scripts/merge_gds.py
@@ -292,18 +242,11 @@ equiv-clone: $(FLOW)/equiv_clone/passed
 
 # The routed netlist against the RTL: fill cells, which have no pins, are
 # left out, and the register copies folded into their originals as above.
-# In the metal revision each spare flop in use takes the name of its
-# register from the revision's record.
 $(FLOW)/equiv_final.stamp: $(FLOW)/layout/final.odb $(FLOW)/synth/$(TOP).v $(RTL_FILES) tools/tools.mk tools/remove_ports.py \
-                             scripts/fold_copies.py scripts/name_spares.py FORCE
+                             scripts/fold_copies.py FORCE
 	$(stamp)
 $(FLOW)/equiv_final/passed: $(FLOW)/equiv_final.stamp
 	grep -v -E '^ *sg13g2_fill_[0-9]+ [A-Za-z0-9_]+ \(\);$$' $(FLOW)/layout/final.v > $(FLOW)/layout/final_nofill.v
-ifeq ($(LEVEL),bbc_eco1)
-	$(PYTHON) scripts/name_spares.py $(FLOW)/layout/metal_eco.rpt $(FLOW)/layout/final_nofill.v $(FLOW)/synth/$(TOP).v \
-	  > $(FLOW)/layout/final_named.v
-	mv $(FLOW)/layout/final_named.v $(FLOW)/layout/final_nofill.v
-endif
 	$(PYTHON) scripts/fold_copies.py $(FLOW)/layout/final_nofill.v > $(FLOW)/layout/final_folded.v
 	$(call equiv_run,$(FLOW)/equiv_final,$(FLOW)/layout/final_folded.v,$(FLOW)/synth/stages)
 	touch $@
@@ -329,9 +272,6 @@ reset-slack: $(FLOW)/layout/final.odb $(VIEWS)/$(TOP).spef
 # The grade's run record lists the failing endpoints of clk_core by class
 # at placement, after the clock tree and after routing: setup at slow, hold
 # at fast and slow, one corner a session (scripts/class_list.tcl).
-# class-list-base does the same on the base level's routed layout of
-# release 1.3, rebuilt and held to its digests, with the grade's
-# constraints and that layout's extracted parasitics.
 # Placement and the clock tree are read from the flow's databases in the
 # flow's own session, with its parasitic estimate; the routed layout from
 # its DEF and extracted parasitics.
@@ -351,16 +291,6 @@ class-list: $(FLOW)/layout/final.odb $(VIEWS)/$(TOP).spef
 	$(call class_run,$(FLOW)/layout/final.def,$(SHIFT_SDC),slow,setup,final,$(VIEWS)/$(TOP).spef,$(FLOW)/classes/final_shift_setup_slow.rpt)
 	$(call class_run,$(FLOW)/layout/final.def,$(SHIFT_SDC),fast,hold,final,$(VIEWS)/$(TOP).spef,$(FLOW)/classes/final_shift_hold_fast.rpt)
 
-ifneq ($(SYNTH_FROM),)
-BASE_CLASSES := $(FLOW)/classes_base
-class-list-base: runs/release_1.3.sha256
-	$(MAKE) LEVEL=$(TOP) final gds $(SYNTH_FROM)/views/$(TOP).spef
-	grep " $(SYNTH_FROM)/layout/final\.\(odb\|def\|gds\)$$" runs/release_1.3.sha256 | sha256sum --check --strict
-	@mkdir -p $(BASE_CLASSES)
-	$(foreach corner_check,slow:setup fast:hold slow:hold,$(call class_run,$(SYNTH_FROM)/layout/final.def,$(FUNC_SDC),$(word 1,$(subst :, ,$(corner_check))),$(word 2,$(subst :, ,$(corner_check))),final,$(SYNTH_FROM)/views/$(TOP).spef,$(BASE_CLASSES)/final_$(word 2,$(subst :, ,$(corner_check)))_$(word 1,$(subst :, ,$(corner_check))).rpt))
-	$(call class_run,$(SYNTH_FROM)/layout/final.def,$(SHIFT_SDC),slow,setup,final,$(SYNTH_FROM)/views/$(TOP).spef,$(BASE_CLASSES)/final_shift_setup_slow.rpt)
-	$(call class_run,$(SYNTH_FROM)/layout/final.def,$(SHIFT_SDC),fast,hold,final,$(SYNTH_FROM)/views/$(TOP).spef,$(BASE_CLASSES)/final_shift_hold_fast.rpt)
-endif
 
 check-floorplan: $(FLOW)/layout/place.odb
 	LEVEL=$(FLOW_LEVEL) DEF=$(FLOW)/layout/place.def openroad -no_splash -exit scripts/check_floorplan.tcl
@@ -378,9 +308,9 @@ define signoff_run
 	signoff run $(CONFIG) $(1) > $(FLOW)/$@.log 2>&1 || status=1; \
 	grep -E "^(PASS|FAIL|ERROR|N/A|OPEN) |^SIGNOFF" $(FLOW)/$@.log; \
 	grep -q "^SIGNOFF PASS" $(FLOW)/$@.log || { echo "$@: no SIGNOFF PASS, see $(FLOW)/$@.log"; status=1; }; \
-	LEVEL=$(FLOW_LEVEL) FUNC_SDC=$(FUNC_SDC) TOP=$(TOP) DESIGN_JSON=$(if $(COPY),$(FLOW)/design.json,$(DESIGN_JSON)) RTL_DIR=$(RTL_INCLUDE) OWN=$(FLOW)/own bash tests/own_checks.sh --netlist $(FLOW)/layout/final.v --def $(FLOW)/layout/final.def \
+	LEVEL=$(FLOW_LEVEL) FUNC_SDC=$(FUNC_SDC) TOP=$(TOP) DESIGN_JSON=$(DESIGN_JSON) RTL_DIR=$(RTL_INCLUDE) OWN=$(FLOW)/own bash tests/own_checks.sh --netlist $(FLOW)/layout/final.v --def $(FLOW)/layout/final.def \
 	  --gds $(FLOW)/layout/final.gds --routed $(FLOW)/layout/final.def --spef $(VIEWS)/$(TOP).spef \
-	  --lef $(VIEWS)/$(TOP).lef --pins $(PINS_REFERENCE) $(if $(COPY),--base-gds $(FLOW)/start/final.gds) \
+	  --lef $(VIEWS)/$(TOP).lef --pins $(PINS_REFERENCE) \
 	  > $(FLOW)/own_checks.log 2>&1 || status=1; \
 	grep -E "^== |OWN CHECKS" $(FLOW)/own_checks.log; \
 	exit $$status
@@ -389,14 +319,12 @@ endef
 signoff: synth views picture
 	$(call signoff_run,)
 
-# A release of bbc or bbc8 rebuilds release 1.3's layout, one of
-# bbc_160mhz release 1.4's: its database, DEF and GDS must match the
-# digests in the release record byte for byte.
-RELEASE_DIGESTS := $(if $(filter bbc_160mhz,$(LEVEL)),runs/release_1.4.sha256,runs/release_1.3.sha256)
+# A release rebuilds release 2.0's layout of its level: the database, DEF
+# and GDS must match the digests recorded when the layout was made, byte
+# for byte.
+RELEASE_DIGESTS := runs/release_2.0_layout.sha256
 release: synth views picture equiv-final
-ifneq ($(LEVEL),bbc_eco1)
 	grep " $(FLOW)/layout/final\.\(odb\|def\|gds\)$$" $(RELEASE_DIGESTS) | sha256sum --check --strict
-endif
 	$(call signoff_run,--release)
 
 clean-flow:

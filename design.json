@@ -43,7 +43,8 @@
       "+test=errors",
       "+test=enable",
       "+test=lowlevel",
-      "+test=lowlevel +case=sums"
+      "+test=lowlevel +case=sums",
+      "+test=hold"
     ]
   },
   "spec": "doc/plan.rst",

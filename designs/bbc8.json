@@ -70,7 +70,8 @@
       "+test=errors +case=errors_ch8",
       "+test=enable +case=enable_ch8",
       "+test=lowlevel +case=lowlevel_ch8",
-      "+test=lowlevel +case=sums_ch8"
+      "+test=lowlevel +case=sums_ch8",
+      "+test=hold +case=hold_ch8"
     ]
   },
   "spec": "doc/plan.rst",

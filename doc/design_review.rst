@@ -10,7 +10,8 @@ what breaks between six and eight channels in the derivative ``bbc8``.
 Later rounds reviewed the area and power recovery of release 1.2, the
 spare cells and metal revision of releases 1.3 and 1.3.1, and the 160 MHz
 grade of release 1.4, and one finding came later from that grade's
-sign-off run. Each finding
+sign-off run. The last round reviewed the servo hold in every level of
+release 2.0. Each finding
 below changed the plan or the specification, and each has a test or a run
 that covers it.
 
@@ -598,6 +599,92 @@ with the revised bench every bench, gate-level, coverage and mutant check
 of the grade passed on it (run bw-full, a measurement). That change is
 finding 31. It stood as a patch with the generator's schedule check until
 the specification's locked case took it, and release 1.4.1 holds it.
+
+The servo hold in every level
+-----------------------------
+
+The plan's section on the servo hold in every level (release 2.0) was
+reviewed as first written, with the locked files and release 1.4.1's
+sources, scripts and records. Figures marked estimate are arithmetic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 32
+     - Neither the hold RTL nor the bench that tests it could land first:
+       the released bench masked a ``control`` read to 0x7 and writes
+       random data to every writable register, so the hold RTL fails it
+       unless all six random bit-3 values are 0 (about 1 in 64,
+       estimate), the patched bench fails on the old RTL, and a changed
+       locked bench takes no pending row
+     - high
+     - The lock took the patched bench first; one commit merges the hold
+       into the RTL, model, bench and unit bench, copies the bench and the
+       limits from the lock, adds the hold cases, and takes ``bbc_eco1``
+       out of the Makefile, CI and sign-off configurations
+     - ``signoff lock`` (LOCK PASS) and CI on that commit; the bench at
+       ``bbc``, ``bbc8`` and the grade with the hold as its twelfth run
+       (runs hold-sig6, hold-sig8, and CI)
+   * - 33
+     - The eight-channel hold case could not be written (the LO list had
+       six entries), and holding channels 0 to 2 alone would leave slot 3
+       of each sideband unit and the east unit never held at eight
+       channels, where a stuck-at-0 mutant would survive
+     - medium
+     - ``case_hold`` takes eight LO values; at eight channels it holds
+       channel 3 from the start and channel 7 (slot 3 of the east unit)
+       from the start, cleared twice and set twice around bursts of its
+       own. The generator refuses a case in which a held channel reads no
+       threshold that a run without the hold would show
+     - ``hold_ch8`` at ``bbc8`` (run hold-sig8, 12 runs passed);
+       ``tests/model_check.sh`` sees the check refuse the six-channel case
+       without the hold bits of its events and ``hold_ch8`` with a model
+       in which channel 7 ignores its hold; ``make hold-mutants`` plants
+       a slot-3 fault at eight channels
+   * - 34
+     - A parasitic fit from the slow comparison alone would make the fast
+       corner worse: scaled to slow, the flow's single set of wires would
+       read about 1.25 times sign-off's fast extraction (estimate), and a
+       residual taken at slow would remove the ECO's hold margin
+     - medium
+     - The comparison and the fit are made per corner, the residual is
+       given on ``bbc8``, which the fit does not use, the setup margin
+       comes from the slow residual and the hold margins from the fast
+       one, and the fast Liberty view is written from the fast corner's
+       parasitics
+     - the correlation record (``runs/parasitics.rst``, runs par-bbc,
+       par-g160, par-bbc8); sign-off hold at fast on the three release
+       2.0 layouts
+   * - 35
+     - The area and power goals stood only in the levels' own sign-off
+       configurations, which the lock does not compare, and the room
+       under them after release 1.4.1 is 4,884, 4,172 and 12,226 um2
+       against about 1,300 and 1,700 um2 for the hold (estimate)
+     - medium
+     - The goals are in each level's locked limits, and each level's area
+       budget for the hold, the tie cells and the repair is set against
+       the room before its layout runs
+     - sign-off goals of the three release 2.0 layouts under the locked
+       limits (``runs/release_2_0.rst``)
+   * - 36
+     - A tie cell beside its loads contradicts the shared macro ties: at
+       the 11.24 um pin pitch a group of eight spans about 79 um, so a
+       check with a distance of a few rows fails on every such group
+       (about 48 nets at ``bbc``, estimate)
+     - medium
+     - The check's distance is stated per kind of load (five rows, 18.9
+       um, for standard cells; half the group's span plus 18.9 um for
+       macro pins); the shared tie moves to the middle of its group; the
+       tie cells count in the area budget
+     - ``make check-ties`` and the own checks on the three final layouts;
+       the check seen failing on release 1.4.1's grade layout (146
+       failing nets, ``runs/release_2_0.rst``)
 
 Surviving mutants
 -----------------

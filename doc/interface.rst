@@ -15,15 +15,15 @@ latency. Only the width of ``sb_data``, the channel and sideband addresses
 of the register map and the channel count in the status register differ.
 H stands for CHANNELS/2 below.
 
-Release 1.3.1 adds ``bbc_eco1``, a metal revision of the six-channel
-``bbc``. At the ports and in the registers it differs from ``bbc`` only in
-bit 3 of ``control``, the servo hold (section Servo hold).
+The third macro, ``bbc_160mhz``, is the six-channel ``bbc`` with clk_core
+at 160 MHz (6.25 ns) and the sampler at 40 Msps. Its ports, registers and
+function are those of ``bbc``, and every time in clk_core cycles stays as
+given here, so times in seconds scale with the clock.
 
-Release 1.4 adds ``bbc_160mhz``, the six-channel ``bbc`` of release 1.3
-with clk_core at 160 MHz (6.25 ns) and the sampler at 40 Msps. Its ports,
-registers and function are those of ``bbc`` release 1.3, bit 3 of
-``control`` included, and every time in clk_core cycles stays as given
-here, so times in seconds scale with the clock.
+From release 2.0 every level has the servo hold, bit 3 of ``control``
+(section Servo hold). Before it, only ``bbc_eco1`` of release 1.3.1, a
+metal revision of the six-channel ``bbc``, had it. The table at the end of
+section Register ring gives the bit by level and release.
 
 Ports
 -----
@@ -316,11 +316,11 @@ and the status register have the same addresses in both.
        tick word, together with a phase restart
    * - 0x08 + c
      - ``control``
-     - 3, 4 in ``bbc_eco1``
+     - 4
      - RW
      - IF select c mod 4, enable 1, hold 0
-     - bits 1:0 IF select, bit 2 channel enable, bit 3 servo hold
-       (``bbc_eco1`` only); take effect at the next word
+     - bits 1:0 IF select, bit 2 channel enable, bit 3 servo hold; take
+       effect at the next word
    * - 0x10 + s
      - ``target``
      - 8
@@ -397,9 +397,10 @@ The bits of ``control`` differ by level and release:
    :header-rows: 1
 
    * - bit
-     - ``bbc`` and ``bbc8``, releases up to 1.3; ``bbc_160mhz``, release
-       1.4
-     - ``bbc_eco1``, release 1.3.1
+     - ``bbc`` and ``bbc8``, releases up to 1.3; ``bbc_160mhz``, releases
+       1.4 and 1.4.1
+     - ``bbc_eco1``, release 1.3.1; ``bbc``, ``bbc8`` and ``bbc_160mhz``
+       from release 2.0
    * - 1:0
      - IF select
      - IF select
@@ -413,9 +414,9 @@ The bits of ``control`` differ by level and release:
      - ignored on a write, read 0
      - ignored on a write, read 0
 
-A host that sets bit 3 when it writes ``control`` runs the servos on
-release 1.3 and stops them on release 1.3.1, so a host that serves both
-writes bit 3 only to hold.
+A host that sets bit 3 when it writes ``control`` runs the servos on the
+releases in the first column and stops them on those in the second, so a
+host that serves both writes bit 3 only to hold.
 
 Channel enable, NCO and servo
 -----------------------------
@@ -433,7 +434,7 @@ high; before that the thresholds keep their reset value and the sums are 0.
 Servo hold
 ----------
 
-This section applies to ``bbc_eco1`` only. A geodetic station keeps the
+A geodetic station keeps the
 quantizer thresholds constant through a scan, so that the sample statistics
 that the correlator's amplitude correction assumes do not drift within it.
 It sets ``hold`` at the start of the scan and clears it after the end.

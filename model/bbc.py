@@ -41,6 +41,7 @@ class Config:
         self.step_written = [False] * channels
         self.select = [c % 4 for c in range(channels)]
         self.enable = [True] * channels
+        self.hold = [False] * channels
         self.target = [DEFAULT_TARGET] * (2 * channels)
 
     def write(self, address, data):
@@ -51,6 +52,7 @@ class Config:
         elif CONTROL <= address < CONTROL + channels:
             self.select[address - CONTROL] = data & 3
             self.enable[address - CONTROL] = bool(data & 4)
+            self.hold[address - CONTROL] = bool(data & 8)
         elif TARGET <= address < TARGET + 2 * channels:
             self.target[address - TARGET] = data & 0xFF
         else:
@@ -214,7 +216,9 @@ def last_word(sample_count):
 def run(channels, cfg_writes, stream, events=(), variant=(3, 160)):
     """Run the data path.
 
-    events: (line, address, data) writes applied at output word line + 7.
+    events: (line, address, data) writes applied at output word line + 7. A
+    fourth item, the cycle in the frame at which the testbench starts the
+    write, leaves the model unchanged.
     variant: (words, samples) after the event word at which the write is
     seen by the output side and by the mixer (the specification leaves it
     free within a window).
@@ -231,7 +235,7 @@ def run(channels, cfg_writes, stream, events=(), variant=(3, 160)):
     # control and target changes at their effect points
     in_changes = [dict() for _ in range(channels)]
     out_changes = {}
-    for line, address, data in events:
+    for line, address, data, *_ in events:
         word = line + TICK_WORD
         out_word = word + variant[0]
         in_sample = FRAME_WORDS * (word - TICK_WORD) + variant[1]
@@ -240,6 +244,7 @@ def run(channels, cfg_writes, stream, events=(), variant=(3, 160)):
             in_changes[channel].setdefault(in_sample, []).extend(
                 [("enable", bool(data & 4)), ("select", data & 3)])
             out_changes.setdefault(out_word, []).append(("enable", channel, bool(data & 4)))
+            out_changes.setdefault(out_word, []).append(("hold", channel, bool(data & 8)))
         elif TARGET <= address < TARGET + 2 * channels:
             out_changes.setdefault(out_word, []).append(("target", address - TARGET, data & 0xFF))
         else:
@@ -256,6 +261,7 @@ def run(channels, cfg_writes, stream, events=(), variant=(3, 160)):
 
     sidebands = 2 * channels
     enable = list(config.enable)
+    hold = list(config.hold)
     target = list(config.target)
     servo = [SERVO_RESET] * sidebands
     sums = [[0, 0] for _ in range(sidebands)]
@@ -269,11 +275,15 @@ def run(channels, cfg_writes, stream, events=(), variant=(3, 160)):
     tick_words = []
     thresholds = [[] for _ in range(sidebands)]
     values = [[] for _ in range(sidebands)]
+    moves = [[] for _ in range(sidebands)]     # the servo would change at this word without hold
     enables = []
+    holds = []
     for word in range(TICK_WORD, final + 1):
         for kind, index, value in out_changes.get(word, ()):
             if kind == "enable":
                 enable[index] = value
+            elif kind == "hold":
+                hold[index] = value
             else:
                 target[index] = value
         _, tick, diode = samples[FRAME_WORDS * (word - TICK_WORD)]
@@ -304,15 +314,21 @@ def run(channels, cfg_writes, stream, events=(), variant=(3, 160)):
             for k, value in enumerate(sideband_values(delayed, hilbert)):
                 s = 2 * channel + k
                 values[s].append(value)
+                moved = False
                 if enable[channel]:
                     code = quantize(value, servo[s] >> 6)
                     data |= code << (4 * channel + 2 * k)
                     if running:
-                        servo[s] = servo_update(servo[s], code, target[s])
+                        update = servo_update(servo[s], code, target[s])
+                        moved = update != servo[s]
+                        if not hold[channel]:
+                            servo[s] = update
                         reduced = value >> 9
                         sums[s][int(diode)] = (sums[s][int(diode)] + reduced * reduced) & SUM_MASK
                 thresholds[s].append(servo[s] >> 6)
+                moves[s].append(moved)
         enables.append(list(enable))
+        holds.append(list(hold))
         words.append((int(tick), int(running), data))
 
     result = Result()
@@ -324,7 +340,9 @@ def run(channels, cfg_writes, stream, events=(), variant=(3, 160)):
     result.tick_words = tick_words
     result.thresholds = thresholds
     result.values = values
+    result.moves = moves
     result.enables = enables
+    result.holds = holds
     result.stage_figures = stage_figures
     result.first_word = TICK_WORD
     return result

@@ -123,7 +123,7 @@ def saturating_burst(step, word, path):
 # EXPECTED REGISTERS AND MASK
 
 def event_words(events):
-    return [(line + TICK_WORD, address, data) for line, address, data in events]
+    return [(line + TICK_WORD, address, data) for line, address, data, *_ in events]
 
 
 def certainty(result, events):
@@ -138,9 +138,21 @@ def certainty(result, events):
     for channel in range(channels):
         enable = result.config.enable[channel]
         timeline = []
+        hold_timeline = []
+        control = (result.config.select[channel], enable, result.config.hold[channel])
+        last_control = -math.inf
         for word, address, data in event_words(events):
             if address == bbc.CONTROL + channel:
-                timeline.append((word, bool(data & 4)))
+                if word <= last_control + EVENT_WINDOW:
+                    raise ValueError(f"control writes of channel {channel} at words {last_control} and {word} overlap")
+                last_control = word
+                written = (data & 3, bool(data & 4), bool(data & 8))
+                # A write that keeps the IF select and the enable acts on the servo hold alone.
+                if written[:2] != control[:2]:
+                    timeline.append((word, written[1], control[2] and written[2]))
+                if written[2] != control[2]:
+                    hold_timeline.append(word)
+                control = written
             elif address in (bbc.TARGET + 2 * channel, bbc.TARGET + 2 * channel + 1):
                 s = address - bbc.TARGET
                 for q in range(word, first + words):
@@ -150,9 +162,10 @@ def certainty(result, events):
         servo_certain_until = first + words
         windows = set()
         state = {}
-        for word, value in timeline:
+        for word, value, held in timeline:
             windows.update(range(word, word + EVENT_WINDOW + 1))
-            servo_certain_until = min(servo_certain_until, word)
+            if not held:
+                servo_certain_until = min(servo_certain_until, word)
             low = FRAME_WORDS * (word - TICK_WORD) + EVENT_SAMPLES[0]
             high = FRAME_WORDS * (word - TICK_WORD) + EVENT_SAMPLES[1]
             if any(low <= n <= high for n in tick_samples):
@@ -162,6 +175,17 @@ def certainty(result, events):
             data_certain_from = restart + 14 if value else math.inf
             state[word + EVENT_WINDOW + 1] = value
         data_uncertain_from = timeline[0][0] if timeline else math.inf
+
+        # Where the hold lands does not matter when neither servo of the
+        # channel would move in the words in which it can land.
+        for word in hold_timeline:
+            span = range(word, word + EVENT_WINDOW + 1)
+            quiet = (word < servo_certain_until
+                     and all(q < data_uncertain_from or q >= data_certain_from for q in span)
+                     and not any(result.moves[2 * channel + k][q - first] for q in span for k in (0, 1)
+                                 if q - first < words))
+            if not quiet:
+                servo_certain_until = min(servo_certain_until, word)
         for q in range(first, first + words):
             enable = state.get(q, enable)
             index = q - first
@@ -237,8 +261,13 @@ def word_mask(result, events):
 
 def check_variants(channels, cfg, stream, events, nominal, masks, entries):
     """Every compared bit and register must hold wherever in its window an event lands."""
-    for variant in ((1, EVENT_SAMPLES[0]), (1, EVENT_SAMPLES[1]),
-                    (EVENT_WINDOW, EVENT_SAMPLES[0]), (EVENT_WINDOW, EVENT_SAMPLES[1])):
+    variants = [(1, EVENT_SAMPLES[0]), (1, EVENT_SAMPLES[1]),
+                (EVENT_WINDOW, EVENT_SAMPLES[0]), (EVENT_WINDOW, EVENT_SAMPLES[1])]
+
+    # A hold acts on the servos at one word, so every word of the window is tried.
+    if any(holds != nominal.holds[0] for holds in nominal.holds):
+        variants += [(words, EVENT_SAMPLES[0]) for words in range(2, EVENT_WINDOW)]
+    for variant in variants:
         other = bbc.run(channels, cfg, stream, events, variant)
         for index, (a, b) in enumerate(zip(nominal.words, other.words)):
             if a[:2] != b[:2] or (a[2] ^ b[2]) & masks[index]:
@@ -258,6 +287,36 @@ def check_variants(channels, cfg, stream, events, nominal, masks, entries):
 
 # CASE WRITER
 
+class CaseRefused(Exception):
+    """A case that the generator does not write."""
+
+
+def check_hold_shown(name, channels, cfg, stream, events, result, entries):
+    """Every channel that a control write holds must read a threshold that no run without the hold shows."""
+    control = range(bbc.CONTROL, bbc.CONTROL + channels)
+    writes = cfg + [(address, data) for _, address, data, *_ in events]
+    held = sorted({address - bbc.CONTROL for address, data in writes if address in control and data & 8})
+    if not held:
+        return
+    free_cfg = [(address, data & ~8 if address in control else data) for address, data in cfg]
+    free_events = [(line, address, data & ~8 if address in control else data, *offset)
+                   for line, address, data, *offset in events]
+    free = bbc.run(channels, free_cfg, stream, free_events)
+
+    # A read shows the hold when its value is none of those that the free run takes while the read can run.
+    shown = set()
+    for tick, address, value in entries:
+        if bbc.THRESHOLD <= address < bbc.THRESHOLD + 2 * channels:
+            word = result.tick_words[tick] - result.first_word
+            following = result.tick_words[tick + 1] - result.first_word
+            if value not in free.thresholds[address - bbc.THRESHOLD][word - 2:following + 3]:
+                shown.add((address - bbc.THRESHOLD) // 2)
+    for channel in held:
+        if channel not in shown:
+            raise CaseRefused(f"{name}: channel {channel} is held, but none of its threshold reads differs "
+                              "from a run without the hold")
+
+
 def write_case(root, name, description, channels, cfg, stream, events=(), reads=(), notes=()):
     started = time.time()
     reads = sorted(reads, key=lambda read: read[0])
@@ -268,6 +327,7 @@ def write_case(root, name, description, channels, cfg, stream, events=(), reads=
     full = (1 << (4 * channels)) - 1
     if events:
         check_variants(channels, cfg, stream, events, result, masks, entries)
+    check_hold_shown(name, channels, cfg, stream, events, result, entries)
 
     folder = root / name
     folder.mkdir(parents=True, exist_ok=True)
@@ -293,8 +353,9 @@ def write_case(root, name, description, channels, cfg, stream, events=(), reads=
         f"tick_lines = {' '.join(str(word - TICK_WORD) for word in result.tick_words)}",
         f"first_valid_line = {FIRST_VALID_WORD - TICK_WORD}",
     ]
-    for line, address, data in events:
-        meta.append(f"event = word {line} write {address:02x} {data:012x}")
+    for line, address, data, *offset in events:
+        start = f" offset {offset[0]}" if offset else ""
+        meta.append(f"event = word {line}{start} write {address:02x} {data:012x}")
     if events:
         meta.append(f"event_window = {EVENT_WINDOW}")
     meta.extend(notes)
@@ -474,13 +535,93 @@ def case_sums(root, channels):
                 raise ValueError(f"sums: power sum {d} of sideband {s} does not carry out of its low half")
 
 
+def case_hold(root, channels):
+    # Channel 0 is held from the start against a tone in its band. Channel 1
+    # has target 0 on both sidebands, so that its servos move only on the
+    # tone bursts. Its hold is set and cleared where the servos rest, at
+    # several cycles of the frame, and a burst comes in every stretch with
+    # and without the hold. Channel 2 is held while disabled, and enabled
+    # with the hold set. At eight channels channel 3 is held from the start
+    # as well, and channel 7, in slot 3 of the east sideband unit, is held
+    # from the start and then cleared and set like channel 1 around bursts
+    # of its own.
+    stream = Stream(seed=83, frames=420, tick_frames=32, lead=2)
+    workload_signals(stream)
+    stream.tones[0] = [(40, 0.1013, 0.3)]
+    stream.noise[0] = 10.0
+    lo = [0.0900, 0.2000, 0.0400, 0.3600, 0.1400, 0.2300, 0.4450, 0.4000]
+    select = [0, 0, 1, 1, 2, 3, 2, 0]
+    bursts = [(lo[1] + 0.02, word, 25, stream.rng) for word in (75, 165, 265, 360)]
+    if channels == 8:
+        # Channel 7's bursts draw their noise apart, so that the stream noise stays that of six channels.
+        noise = random.Random(89)
+        bursts += [(lo[7] + 0.02, word, length, noise) for word, length in ((58, 15), (103, 19), (234, 25), (292, 13))]
+    for frequency, word, length, rng in bursts:
+        first = FRAME_WORDS * word
+        stream.bursts.append((0, first, [round(50 * math.cos(2 * math.pi * frequency * n) + rng.gauss(0.0, 10.0))
+                                         for n in range(first, first + FRAME_WORDS * length)]))
+    cfg = workload_cfg(channels, lo, select)
+    cfg.append((bbc.CONTROL + 0, 8 | 4 | select[0]))
+    cfg.append((bbc.CONTROL + 2, 8 | select[2]))
+    cfg.append((bbc.TARGET + 2, 0))
+    cfg.append((bbc.TARGET + 3, 0))
+    if channels == 8:
+        cfg.append((bbc.CONTROL + 3, 8 | 4 | select[3]))
+        cfg.append((bbc.CONTROL + 7, 8 | 4 | select[7]))
+        cfg.append((bbc.TARGET + 14, 0))
+        cfg.append((bbc.TARGET + 15, 0))
+
+    # (line, address, data, cycle offset of the write's start)
+    run_1 = 4 | select[1]
+    events = [(20, bbc.CONTROL + 2, select[2], 3),
+              (50, bbc.CONTROL + 1, 8 | run_1, 0),
+              (70, bbc.CONTROL + 2, 8 | select[2], 27),
+              (100, bbc.CONTROL + 2, 8 | 4 | select[2], 14),
+              (130, bbc.CONTROL + 1, run_1, 11),
+              (225, bbc.CONTROL + 1, 8 | run_1, 22),
+              (310, bbc.CONTROL + 1, run_1, 31),
+              (345, bbc.CONTROL + 1, 8 | run_1, 6)]
+    reads = [(0, "status", ()), (1, "threshold", (0, 1, 2, 3)), (2, "threshold", (2, 3)),
+             (3, "threshold", (2, 3)), (4, "threshold", (2, 3, 4, 5)), (5, "power", (2, 3)),
+             (6, "threshold", (0, 1, 2)), (7, "threshold", (2, 3)), (8, "threshold", (2, 3, 4, 5)),
+             (9, "threshold", (2, 3)), (10, "threshold", (2, 3)), (11, "threshold", (0, 1, 2, 3, 4, 5))]
+    description = ("servo hold on channel 0 from the start, set three times and cleared twice on channel 1 around "
+                   "tone bursts with the writes started at cycles 0 to 31 of the frame, and on channel 2 cleared "
+                   "and set while it is disabled, then enabled with the hold set")
+    if channels == 8:
+        run_7 = 4 | select[7]
+        events += [(94, bbc.CONTROL + 7, run_7, 19),
+                   (140, bbc.CONTROL + 7, 8 | run_7, 5),
+                   (261, bbc.CONTROL + 7, run_7, 29),
+                   (330, bbc.CONTROL + 7, 8 | run_7, 13)]
+        events.sort()
+        reads += [(1, "threshold", (14, 15)), (2, "threshold", (6, 7, 14, 15)), (4, "threshold", (14, 15)),
+                  (5, "threshold", (14, 15)), (7, "threshold", (6, 7, 14, 15)), (9, "threshold", (6, 7)),
+                  (11, "threshold", (14, 15))]
+        description += (", on channel 3 from the start, and on channel 7 from the start, cleared twice and set "
+                        "twice around bursts of its own")
+    notes = ["event_rule = the write starts the given number of cycles after the strobe cycle of expect line N "
+             "and must complete within event_window words"]
+    lines = stream.build()
+    result = write_case(root, case_name("hold", channels), description, channels, cfg, lines, events, reads, notes)
+
+    # Every threshold read must be answered.
+    entries = expected_registers(result, events, result.input.framing_cycle, len(lines), reads)
+    answered = {(tick, address) for tick, address, _ in entries}
+    for tick, kind, sidebands in reads:
+        for s in sidebands if kind == "threshold" else ():
+            if (tick, bbc.THRESHOLD + s) not in answered:
+                raise ValueError(f"hold: threshold {s} moves or is left open around tick {tick}")
+
+
 def channel_cases(function):
     return {case_name(function.__name__[len("case_"):], channels):
             (lambda root, channels=channels: function(root, channels)) for channels in CHANNEL_COUNTS}
 
 
 CASES = {**channel_cases(case_workload), **channel_cases(case_servo), **channel_cases(case_errors),
-         **channel_cases(case_enable), **channel_cases(case_lowlevel), **channel_cases(case_sums)}
+         **channel_cases(case_enable), **channel_cases(case_lowlevel), **channel_cases(case_sums),
+         **channel_cases(case_hold)}
 
 
 def main():
@@ -498,12 +639,12 @@ def main():
     root = pathlib.Path(sys.argv[1]) if len(sys.argv) > 1 else pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
     names = sys.argv[2:] or list(CASES)
     for name in names:
-        # A case is written to a scratch folder and takes its place only when its ring schedule fits.
+        # A case is written to a scratch folder and takes its place only when it is not refused.
         with tempfile.TemporaryDirectory() as scratch:
-            CASES[name](pathlib.Path(scratch))
             try:
+                CASES[name](pathlib.Path(scratch))
                 check_ring_schedule(pathlib.Path(scratch) / name)
-            except ScheduleRefused as refusal:
+            except CaseRefused as refusal:
                 sys.exit(f"refused, {root / name} left as it was: {refusal}")
             shutil.rmtree(root / name, ignore_errors=True)
             shutil.copytree(pathlib.Path(scratch) / name, root / name)
@@ -522,7 +663,7 @@ WINDOW_RING_CYCLES = 17.75
 CASE_PERIOD_NS = {6: 6.25, 8: 7.142}
 
 
-class ScheduleRefused(Exception):
+class ScheduleRefused(CaseRefused):
     """A case folder whose reads and event writes do not fit, or that holds no case to check."""
 
 

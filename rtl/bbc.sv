@@ -71,6 +71,7 @@ module bbc #(
   logic [CHANNELS-1:0]     cfg_step_write;
   logic [2*CHANNELS-1:0]   cfg_if_sel;
   logic [CHANNELS-1:0]     cfg_enable;
+  logic [CHANNELS-1:0]     cfg_hold;
   logic [16*CHANNELS-1:0]  cfg_target;
   logic [32*CHANNELS-1:0]  threshold;
   logic [192*CHANNELS-1:0] power;
@@ -112,6 +113,7 @@ module bbc #(
     .cfg_step_write   (cfg_step_write),
     .cfg_if_sel       (cfg_if_sel),
     .cfg_enable       (cfg_enable),
+    .cfg_hold         (cfg_hold),
     .cfg_target       (cfg_target),
     .threshold        (threshold),
     .power            (power),
@@ -378,6 +380,7 @@ module bbc #(
     .eng_valid     (eng_valid),
     .eng_diode     (eng_diode),
     .enable        (cfg_enable[H-1:0]),
+    .hold          (cfg_hold[H-1:0]),
     .target        (cfg_target[16*H-1:0]),
     .nibbles       (nibbles[4*H-1:0]),
     .out_strobe    (),
@@ -401,6 +404,7 @@ module bbc #(
     .eng_valid     (eng_valid),
     .eng_diode     (eng_diode),
     .enable        (cfg_enable[CHANNELS-1:H]),
+    .hold          (cfg_hold[CHANNELS-1:H]),
     .target        (cfg_target[16*CHANNELS-1:16*H]),
     .nibbles       (nibbles[4*CHANNELS-1:4*H]),
     .out_strobe    (out_strobe),

@@ -16,6 +16,7 @@ module bbc_regs #(
   output logic [CHANNELS-1:0]     cfg_step_write,
   output logic [2*CHANNELS-1:0]   cfg_if_sel,
   output logic [CHANNELS-1:0]     cfg_enable,
+  output logic [CHANNELS-1:0]     cfg_hold,
   output logic [16*CHANNELS-1:0]  cfg_target,
   input  logic [32*CHANNELS-1:0]  threshold,
   input  logic [192*CHANNELS-1:0] power,
@@ -124,6 +125,7 @@ module bbc_regs #(
       for (int c = 0; c < CHANNELS; c++) begin
         cfg_if_sel[2*c +: 2] <= 2'(c % 4);
         cfg_enable[c]        <= 1'b1;
+        cfg_hold[c]          <= 1'b0;
         cfg_step_write[c]    <= 1'b0;
       end
     end else begin
@@ -132,6 +134,7 @@ module bbc_regs #(
         if (write_strobe && address == 8'(8 + c)) begin
           cfg_if_sel[2*c +: 2] <= data[1:0];
           cfg_enable[c]        <= data[2];
+          cfg_hold[c]          <= data[3];
         end
       end
     end
@@ -205,7 +208,7 @@ module bbc_regs #(
 
   // READ SELECT, FIRST STAGE
   logic [31:0] select_step;
-  logic [2:0]  select_control;
+  logic [3:0]  select_control;
   logic [7:0]  select_target;
   logic [15:0] select_threshold;
   logic [47:0] select_power;
@@ -221,7 +224,7 @@ module bbc_regs #(
     for (int c = 0; c < CHANNELS; c++) begin
       if (address[2:0] == 3'(c)) begin
         select_step    <= cfg_step[32*c +: 32];
-        select_control <= {cfg_enable[c], cfg_if_sel[2*c +: 2]};
+        select_control <= {cfg_hold[c], cfg_enable[c], cfg_if_sel[2*c +: 2]};
       end
     end
     for (int s = 0; s < SIDEBANDS; s++) begin

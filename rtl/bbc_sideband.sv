@@ -15,6 +15,7 @@ module bbc_sideband #(
   input  logic                     eng_diode,
 
   input  logic [CHANNELS-1:0]      enable,
+  input  logic [CHANNELS-1:0]      hold,           // servo hold, sampled in the settle cycle
   input  logic [16*CHANNELS-1:0]   target,         // sideband 2c+k in bits 8(2c+k)+7:8(2c+k)
 
   output logic [4*CHANNELS-1:0]    nibbles,
@@ -124,7 +125,7 @@ module bbc_sideband #(
     logic clk_engine;      // eng_strobe
     logic clk_word;        // s2_strobe
     logic clk_step;        // run
-    logic clk_servo;       // settle
+    logic clk_servo;       // settle, unless held
     logic clk_snapshot;    // snapshot
 
     bbc_bank_gate u_engine_gate (
@@ -158,7 +159,7 @@ module bbc_sideband #(
     bbc_bank_gate u_servo_gate (
       .clk         (clk_gated[c]),
       .rst_n       (rst_n),
-      .load        (settle),
+      .load        (settle && !hold[c]),
       .test_enable (scan_en),
       .clk_gated   (clk_servo)
     );

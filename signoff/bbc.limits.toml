@@ -87,3 +87,14 @@ max = 0
 figure = "die_area_um2"
 min = 2122800
 max = 2123400
+
+# Area and power: release 1.2 recovered placed standard-cell area by at
+# least 10% and workload power by at least 5% against release 1.1; later
+# releases, the spare cells included, stay within them.
+[[goal]]
+figure = "cell_area_um2"
+max = 1063060
+
+[[goal]]
+figure = "power_mw"                 # typical-corner workload estimate
+max = 111.8

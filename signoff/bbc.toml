@@ -15,16 +15,6 @@ figure = "die_area_um2"
 min = 2122800
 max = 2123400
 
-# Release 1.2 recovers area and power against release 1.1 (1,181,180 um2 and 117.7 mW):
-# placed standard cells at least 10% and workload power at least 5% lower.
-[[goal]]
-figure = "cell_area_um2"
-max = 1063060
-
-[[goal]]
-figure = "power_mw"
-max = 111.8
-
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 

@@ -89,3 +89,14 @@ max = 0
 figure = "die_area_um2"
 min = 2781200
 max = 2781800
+
+# Area and power: release 1.2 recovered placed standard-cell area by at
+# least 10% and workload power by at least 5% against release 1.1; later
+# releases, the spare cells included, stay within them.
+[[goal]]
+figure = "cell_area_um2"
+max = 1389519
+
+[[goal]]
+figure = "power_mw"                 # typical-corner workload estimate
+max = 143.6

@@ -15,16 +15,6 @@ figure = "die_area_um2"
 min = 2781200
 max = 2781800
 
-# Release 1.2 recovers area and power against release 1.1 (1,543,910 um2 and 151.2 mW):
-# placed standard cells at least 10% and workload power at least 5% lower.
-[[goal]]
-figure = "cell_area_um2"
-max = 1389519
-
-[[goal]]
-figure = "power_mw"
-max = 143.6
-
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 

@@ -87,3 +87,14 @@ max = 0
 figure = "die_area_um2"
 min = 2122800
 max = 2123400
+
+# Area and power of the grade: placed standard-cell area at most 5% above
+# the 140 MHz macro's goal (1,063,060 um2), and workload power at most that
+# macro's goal scaled with the clock (111.8 mW x 7.142 / 6.25).
+[[goal]]
+figure = "cell_area_um2"
+max = 1116000
+
+[[goal]]
+figure = "power_mw"                 # typical-corner workload estimate
+max = 127.8

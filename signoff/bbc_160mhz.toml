@@ -1,5 +1,6 @@
-# The 160 MHz grade of the six-channel macro: release 1.3's RTL and
-# synthesized netlist, laid out in the outline of release 1.2 with its pins.
+# The 160 MHz grade of the six-channel macro: bbc's RTL and synthesized
+# netlist, laid out in the outline of release 1.2 with its pins. The die,
+# area and power goals are in the limits.
 include = "signoff/bbc_160mhz.limits.toml"
 design = "designs/bbc_160mhz.json"
 
@@ -10,18 +11,6 @@ gds = "build/g160/layout/final.gds"
 
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
-
-# The die goal of release 1.2's outline is in the limits. The grade's
-# budgets: placed standard cells at most 5% above the 140 MHz grade's goal
-# (1,063,060 um2), and workload power at most that grade's goal scaled with
-# the clock (111.8 mW x 7.142 / 6.25).
-[[goal]]
-figure = "cell_area_um2"
-max = 1116000
-
-[[goal]]
-figure = "power_mw"
-max = 127.8
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"

@@ -133,6 +133,7 @@ module bbc_tb;
   bit has_mask;
   int event_count;
   int event_word [16];
+  int event_offset [16];
   bit [7:0] event_address [16];
   bit [47:0] event_data [16];
 
@@ -163,6 +164,7 @@ module bbc_tb;
     int meta_channels;
     int value;
     int word;
+    int offset;
     bit [7:0] address;
     bit [47:0] data;
 
@@ -242,8 +244,16 @@ module bbc_tb;
         meta_words = value;
       else if ($sscanf(line, "channels = %d", value) == 1)
         meta_channels = value;
+      else if ($sscanf(line, "event = word %d offset %d write %h %h", word, offset, address, data) == 4 && event_count < 16) begin
+        event_word[event_count] = word;
+        event_offset[event_count] = offset;
+        event_address[event_count] = address;
+        event_data[event_count] = data;
+        event_count++;
+      end
       else if ($sscanf(line, "event = word %d write %h %h", word, address, data) == 3 && event_count < 16) begin
         event_word[event_count] = word;
+        event_offset[event_count] = 0;
         event_address[event_count] = address;
         event_data[event_count] = data;
         event_count++;
@@ -298,7 +308,7 @@ module bbc_tb;
     if (address < 8'h08)
       return 48'hFFFF_FFFF;
     if (address < 8'h10)
-      return 48'h7;
+      return 48'hF;
     if (address < 8'h20)
       return 48'hFF;
     if (address < 8'h30)
@@ -840,8 +850,8 @@ module bbc_tb;
   bit stream_done;
 
   // Reads every regs.hex entry after its output tick and before the next one, and starts every event
-  // write in the strobe cycle of its expect line. A read is held back when an event is due before it
-  // would end.
+  // write in the strobe cycle of its expect line, or as many cycles after it as the event's offset says.
+  // A read is held back when an event is due before it would end.
   //
   // A read takes at most 17.5 ring cycles from the call: up to one to the first falling edge of clk_ring,
   // then 16.5 to send its nine bytes and collect them after the ring's 8-cycle loop. The window adds a
@@ -852,7 +862,7 @@ module bbc_tb;
   int packet_core_cycles;
 
   function automatic int event_cycle(input int index);
-    return log_base + first_tick_log + 32 * event_word[index];
+    return log_base + first_tick_log + 32 * event_word[index] + event_offset[index];
   endfunction
 
   task automatic check_registers(input bit early_ticks);
@@ -1276,6 +1286,28 @@ module bbc_tb;
     print_figures();
   endtask
 
+  // Servo hold set and cleared during the stream. The hold is a configuration bit, so a ring reset
+  // keeps it and a core reset clears it.
+  task automatic run_hold();
+    load_case();
+    start_up();
+    apply_configuration();
+    if (event_count == 0)
+      fail("hold: the case lists no events");
+    run_case_stream(1'b0, 1'b1, case_name);
+    print_figures();
+    check_configuration();
+
+    ring_reset_pulse(reset_minimum_ns);
+    ring_idle(8 + RING_SYNC_SLACK);
+    check_configuration();
+
+    core_reset_pulse(reset_minimum_ns);
+    ring_idle(RING_SYNC_SLACK + 9);
+    wait_ready();
+    check_configuration();
+  endtask
+
   // Register map, status codes, hop counts and cut packets.
   task automatic run_ring();
     int live;
@@ -1615,6 +1647,7 @@ module bbc_tb;
       "ring_reset": run_ring_reset();
       "ring": run_ring();
       "resets": run_resets();
+      "hold": run_hold();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();

@@ -102,3 +102,70 @@ make_cases.main()' "$work/unmasked" enable > "$work/unmasked.log" 2>&1); then
     exit 1
 fi
 echo "PASS the event check rejects an enable case without a mask"
+
+# HOLD CHECK
+# The generator refuses a case in which a held channel reads no threshold that a run without the hold
+# would not show. Without the hold bits of its events the six-channel hold case holds channel 2 only
+# while it is disabled.
+if (cd model && python3 -c '
+import make_cases
+control = range(make_cases.bbc.CONTROL, make_cases.bbc.CONTROL + make_cases.CHANNELS)
+write_case = make_cases.write_case
+def unheld(root, name, description, channels, cfg, stream, events=(), *rest):
+    events = [(line, address, data & ~8 if address in control else data, *offset)
+              for line, address, data, *offset in events]
+    return write_case(root, name, description, channels, cfg, stream, events, *rest)
+make_cases.write_case = unheld
+make_cases.main()' "$work/unheld" hold > "$work/unheld.log" 2>&1); then
+    echo "FAIL the hold check accepts the hold case without the hold bits of its events"
+    exit 1
+fi
+grep -qxF "refused, $work/unheld/hold left as it was: hold: channel 2 is held, but none of its threshold reads differs from a run without the hold" "$work/unheld.log" || {
+    echo "FAIL the hold check refused the hold case without its hold events, but not with its message:"
+    cat "$work/unheld.log"
+    exit 1
+}
+echo "PASS the hold check refuses the hold case without the hold bits of its events ($(cat "$work/unheld.log"))"
+
+# a model in which channel 7, in slot 3 of the east sideband unit, ignores its hold
+if (cd model && python3 -c '
+import make_cases
+run = make_cases.bbc.run
+control = make_cases.bbc.CONTROL + 7
+def run_unheld(channels, cfg, stream, events=(), *variant):
+    cfg = [(address, data & ~8 if address == control else data) for address, data in cfg]
+    events = [(line, address, data & ~8 if address == control else data, *offset)
+              for line, address, data, *offset in events]
+    return run(channels, cfg, stream, events, *variant)
+make_cases.bbc.run = run_unheld
+make_cases.main()' "$work/unheld" hold_ch8 > "$work/unheld_ch8.log" 2>&1); then
+    echo "FAIL the hold check accepts hold_ch8 with a model in which channel 7 ignores its hold"
+    exit 1
+fi
+grep -qxF "refused, $work/unheld/hold_ch8 left as it was: hold_ch8: channel 7 is held, but none of its threshold reads differs from a run without the hold" "$work/unheld_ch8.log" || {
+    echo "FAIL the hold check refused hold_ch8 with channel 7 unheld, but not with its message:"
+    cat "$work/unheld_ch8.log"
+    exit 1
+}
+echo "PASS the hold check refuses hold_ch8 with channel 7 unheld ($(cat "$work/unheld_ch8.log"))"
+
+# a hold write moved into a tone burst lands where the servo moves, so the variant runs must refuse a
+# hold case whose mask compares every bit
+if (cd model && python3 -c '
+import make_cases
+write_case = make_cases.write_case
+def moved(root, name, description, channels, cfg, stream, events=(), reads=(), notes=()):
+    events = [(80,) + event[1:] if event[0] == 50 else event for event in events]
+    return write_case(root, name, description, channels, cfg, stream, events, (), notes)
+make_cases.write_case = moved
+make_cases.word_mask = lambda result, events: [(1 << 4 * result.channels) - 1] * len(result.words)
+make_cases.main()' "$work/unmasked" hold) > "$work/unmasked_hold.log" 2>&1; then
+    echo "FAIL the event check accepts a hold case without a mask"
+    exit 1
+fi
+grep -q "differs in compared bits" "$work/unmasked_hold.log" || {
+    echo "FAIL the hold case without a mask stopped for another reason:"
+    cat "$work/unmasked_hold.log"
+    exit 1
+}
+echo "PASS the event check rejects a hold case without a mask"

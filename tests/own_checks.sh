@@ -10,7 +10,6 @@ routed=""
 spef=""
 lef=""
 pins=""
-base_gds=""
 own=${OWN:-build/own}
 
 while [ $# -gt 0 ]; do
@@ -22,7 +21,6 @@ while [ $# -gt 0 ]; do
     --spef) spef=$2; shift 2 ;;
     --lef) lef=$2; shift 2 ;;
     --pins) pins=$2; shift 2 ;;
-    --base-gds) base_gds=$2; shift 2 ;;
     *) echo "own_checks: unknown argument $1"; exit 2 ;;
   esac
 done
@@ -88,14 +86,9 @@ clocks() {
   done
 }
 
-# Release 1.2's outline and pins stay, and a metal revision keeps every
-# base layer of the layout it starts from.
+# Release 1.2's outline and pins stay.
 pins() {
   need "$lef" "$pins" && python3 scripts/compare_pins.py "$lef" "$pins"
-}
-
-base_layers() {
-  need "$base_gds" "$gds" && "$PYTHON_EXE" scripts/compare_gds.py "$base_gds" "$gds"
 }
 
 run scan_shift scan_shift
@@ -104,9 +97,6 @@ run xcheck_netlist xcheck_netlist
 run topmetal2 topmetal2
 if [ -n "$pins" ]; then
   run pins pins
-fi
-if [ -n "$base_gds" ]; then
-  run base_layers base_layers
 fi
 if [ -n "$routed" ]; then
   run clocks clocks

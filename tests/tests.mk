@@ -30,15 +30,10 @@ unit-tests:
 	$(MAKE) -f tests/ring/Makefile
 	python3 tests/engine/run.py --channels 6
 
-# The metal revision's copy: the hold patch applied, its bench through the
-# sign-off command and its sideband unit benches with the hold.
-.PHONY: eco-ci eco-units eco-mutants
-eco-ci: eco-copy
-	$(MAKE) LEVEL=bbc_eco1 bench-signoff SIGNOFF_CI_CHECKS=lock,design,bench
-	$(MAKE) LEVEL=bbc_eco1 eco-units
-
-eco-units: eco-copy
-	THREADS=$(THREADS) $(PINNED) bash tests/eco/units.sh $(FLOW)
-
-eco-mutants: eco-copy
-	$(PINNED) python3 tests/eco/mutants.py $(FLOW)
+# Faults planted in the servo hold at six and eight channels, each to be
+# caught by the hold case, the ring, servo and workload runs or the sideband
+# unit benches. Outside CI: each level takes about half an hour.
+.PHONY: hold-mutants
+hold-mutants:
+	$(PINNED) python3 tests/hold/mutants.py build/hold_mutants --channels 6
+	$(PINNED) python3 tests/hold/mutants.py build/hold_mutants --channels 8

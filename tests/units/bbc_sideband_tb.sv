@@ -19,6 +19,7 @@ module bbc_sideband_tb;
   logic                     eng_valid = 1'b0;
   logic                     eng_diode = 1'b0;
   logic [CHANNELS-1:0]      enable = '1;
+  logic [CHANNELS-1:0]      hold = '0;
   logic [16*CHANNELS-1:0]   target = '0;
   logic [4*CHANNELS-1:0]    nibbles;
   logic                     out_strobe;
@@ -87,8 +88,10 @@ module bbc_sideband_tb;
   int saturated_low = 0;
   int frame_word = 0;
   int move_offset = 16;
+  int hold_offset = 16;
   bit enable_moved [32];
   bit target_moved [32];
+  bit hold_moved [32];
 
   function automatic logic [15:0] pick(int n);
     case ($urandom_range(0, 9))
@@ -132,6 +135,7 @@ module bbc_sideband_tb;
       flight.push_back(entry);
       frame_word = word;
       move_offset = (7 * word) % 32;
+      hold_offset = (11 * word + 5) % 32;
       word <= word + 1;
     end else begin
       eng_i <= $urandom;
@@ -162,6 +166,19 @@ module bbc_sideband_tb;
         enable_moved[move_offset] = 1'b1;
       end
     end
+    // The hold moves at its own offset. Channel 0 is held only now and
+    // then, so that its upper servo still reaches its limit.
+    if (cycle >= 10 && (cycle - 9) % 32 == hold_offset) begin
+      if (frame_word % 3 != 0) begin
+        int c;
+        c = $urandom_range(1, CHANNELS - 1);
+        hold[c] <= !hold[c];
+        hold_moved[hold_offset] = 1'b1;
+      end
+      if (frame_word % 1000 == 200 || frame_word % 1000 == 230) begin
+        hold[0] <= !hold[0];
+      end
+    end
   end
 
   // REFERENCE AND CHECK
@@ -174,22 +191,31 @@ module bbc_sideband_tb;
 
   // Each threshold, snapshot and nibble is compared with the model in every
   // cycle after the reset. A new snapshot shows in the cycle after
-  // out_strobe and a new threshold one cycle later.
+  // out_strobe and a new threshold one cycle later. The servo update of a
+  // word is kept back for that cycle, because the hold is taken in it.
   logic [CHANNELS-1:0]    sampled_enable = '1;
   logic [16*CHANNELS-1:0] sampled_target = '0;
+  logic [CHANNELS-1:0]    run_hold = '0;
   logic [3:0]             shown_nibbles [CHANNELS];
   int                     shown_servo [SIDEBANDS];
-  int                     next_servo [SIDEBANDS];
+  int                     pending_servo [SIDEBANDS];
+  bit                     pending [CHANNELS];
   logic [47:0]            shown_power [SIDEBANDS][2];
   int                     checked_cycles = 0;
+  int                     held_words = 0;
+  int                     hold_rises = 0;     // hold set between the update cycle and the next
+  int                     hold_falls = 0;
 
   initial begin
     for (int c = 0; c < CHANNELS; c++) begin
       shown_nibbles[c] = 4'd0;
     end
+    for (int c = 0; c < CHANNELS; c++) begin
+      pending[c] = 1'b0;
+    end
     for (int s = 0; s < SIDEBANDS; s++) begin
       shown_servo[s] = 1024 * 64;
-      next_servo[s] = 1024 * 64;
+      pending_servo[s] = 1024 * 64;
       shown_power[s][0] = '0;
       shown_power[s][1] = '0;
     end
@@ -208,6 +234,24 @@ module bbc_sideband_tb;
             errors++;
           end
         end
+      end
+    end
+
+    // The servos of a word that ran load now, unless held in this cycle.
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (pending[c]) begin
+        if (hold[c] && !run_hold[c]) hold_rises++;
+        if (!hold[c] && run_hold[c]) hold_falls++;
+        if (hold[c]) begin
+          held_words++;
+        end else begin
+          for (int k = 0; k < 2; k++) begin
+            servo[2 * c + k] = pending_servo[2 * c + k];
+            if (servo[2 * c + k] == 0) saturated_low++;
+            if (servo[2 * c + k] == 4194303) saturated_high++;
+          end
+        end
+        pending[c] = 1'b0;
       end
     end
 
@@ -260,21 +304,17 @@ module bbc_sideband_tb;
           share = int'(entry.target[8*s +: 8]);
           reduced = value >>> 9;
           if (entry.valid && entry.on[c]) begin
-            servo[s] += (code == 0 || code == 3) ? 256 - share : -share;
-            if (servo[s] < 0) begin
-              servo[s] = 0;
-              saturated_low++;
-            end
-            if (servo[s] > 4194303) begin
-              servo[s] = 4194303;
-              saturated_high++;
-            end
+            pending_servo[s] = servo[s] + ((code == 0 || code == 3) ? 256 - share : -share);
+            if (pending_servo[s] < 0) pending_servo[s] = 0;
+            if (pending_servo[s] > 4194303) pending_servo[s] = 4194303;
+            pending[c] = 1'b1;
             sum[s][entry.diode] += reduced * reduced;
           end
         end
         if (!entry.on[c]) want = 4'd0;
         shown_nibbles[c] = want;
       end
+      run_hold = hold;
     end
 
     if (cycle > 3) begin
@@ -288,8 +328,7 @@ module bbc_sideband_tb;
     end
 
     for (int s = 0; s < SIDEBANDS; s++) begin
-      shown_servo[s] = next_servo[s];
-      next_servo[s] = servo[s];
+      shown_servo[s] = servo[s];
       for (int d = 0; d < 2; d++) begin
         shown_power[s][d] = {channel_off[s / 2], incomplete, 6'(seconds), 40'(snap[s][d])};
       end
@@ -306,13 +345,17 @@ module bbc_sideband_tb;
       errors++;
     end
     for (int offset = 0; offset < 32; offset++) begin
-      if (!enable_moved[offset] || !target_moved[offset]) begin
-        $display("FAIL: frame offset %0d without an enable move (%0d) or a target move (%0d)", offset, enable_moved[offset], target_moved[offset]);
+      if (!enable_moved[offset] || !target_moved[offset] || !hold_moved[offset]) begin
+        $display("FAIL: frame offset %0d without an enable move (%0d), a target move (%0d) or a hold move (%0d)", offset, enable_moved[offset], target_moved[offset], hold_moved[offset]);
         errors++;
       end
     end
+    if (held_words == 0 || hold_rises == 0 || hold_falls == 0) begin
+      $display("FAIL: hold not exercised (held words %0d, set after the update cycle %0d, cleared after it %0d)", held_words, hold_rises, hold_falls);
+      errors++;
+    end
     if (errors == 0) begin
-      $display("UNIT PASS sideband CHANNELS=%0d GATE_OPEN=%0d words=%0d cycles=%0d", CHANNELS, GATE_OPEN, word, checked_cycles);
+      $display("UNIT PASS sideband CHANNELS=%0d GATE_OPEN=%0d words=%0d cycles=%0d held=%0d rises=%0d falls=%0d", CHANNELS, GATE_OPEN, word, checked_cycles, held_words, hold_rises, hold_falls);
     end else begin
       $display("UNIT FAIL sideband CHANNELS=%0d GATE_OPEN=%0d errors=%0d", CHANNELS, GATE_OPEN, errors);
       $fatal(1);

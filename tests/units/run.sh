@@ -40,6 +40,12 @@ for channels in 4 3; do
     run "sideband${channels}_gate$open" bbc_sideband_tb -GCHANNELS=$channels -GGATE_OPEN=$open \
       tests/units/bbc_sideband_tb.sv rtl/bbc_sideband.sv rtl/bbc_bank_gate.sv rtl/bbc_clock_gate.sv \
       "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v"
+    # A pass counts only with the servo hold exercised
+    if [ -f "$build/sideband${channels}_gate$open.log" ] && \
+       ! grep -q "^UNIT PASS sideband .* held=[1-9]" "$build/sideband${channels}_gate$open.log"; then
+      echo "UNIT FAIL sideband${channels}_gate$open: the servo hold was never exercised"
+      failed=1
+    fi
   done
 done
 

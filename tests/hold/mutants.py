@@ -15,12 +15,14 @@ MODELS = [os.path.join(KIT, "sg13g2_stdcell/verilog/sg13g2_udp.v"),
 RTL = ["bbc_sync.sv", "bbc_reset_sync.sv", "bbc_clock_gate.sv", "bbc_bank_gate.sv", "bbc_sram_64x64.sv",
        "bbc_input.sv", "bbc_nco.sv", "bbc_mixer.sv", "bbc_mac_lane.sv", "bbc_filter_group.sv",
        "bbc_schedule.sv", "bbc_sideband.sv", "bbc_output.sv", "bbc_regs.sv", "bbc_ring.sv", "bbc.sv"]
-BENCH_RUNS = ["+test=hold", "+test=ring", "+test=servo", "+test=workload"]
+BENCH_RUNS = {6: ["+test=hold", "+test=ring", "+test=servo", "+test=workload"],
+              8: ["+test=hold +case=hold_ch8", "+test=ring", "+test=servo +case=servo_ch8",
+                  "+test=workload +case=workload_ch8"]}
 UNIT_CHANNELS = [4, 3]
 
 # FAULTS IN THE HOLD LOGIC
-# Each is one edit of the copy's RTL, given as the text it replaces, which
-# must occur exactly once.
+# Each is one edit of the RTL, given as the text it replaces, which must
+# occur exactly once.
 GATE = "      .load        (settle && !hold[c]),\n"
 MUTANTS = [
     ("write_stuck_0", "rtl/bbc_regs.sv", "hold register never loads a 1",
@@ -65,6 +67,12 @@ MUTANTS = [
      "    .hold          (cfg_hold[CHANNELS-1:H]),\n", "    .hold          (cfg_hold[H-1:0]),\n"),
 ]
 
+# Slot 3 exists only with four channels a sideband unit.
+EIGHT_ONLY = [
+    ("slot_3_ignores_hold", "rtl/bbc_sideband.sv", "servo gate of slot 3 without the hold term",
+     GATE, "      .load        (settle && !(hold[c] && c != 3)),\n"),
+]
+
 
 def plant(source, target, mutant):
     name, path, _, old, new = mutant
@@ -78,7 +86,7 @@ def plant(source, target, mutant):
     file = os.path.join(target, path)
     text = open(file).read()
     if text.count(old) != 1:
-        sys.exit(f"ECO MUTANTS FAIL: the edit of {name} matches {text.count(old)} places in {path}")
+        sys.exit(f"HOLD MUTANTS FAIL: the edit of {name} matches {text.count(old)} places in {path}")
     open(file, "w").write(text.replace(old, new))
 
 
@@ -113,18 +121,18 @@ def unit_runs(copy, folder):
     return verdicts
 
 
-def bench_runs(copy, folder, cases):
+def bench_runs(copy, folder, cases, channels):
     objects = os.path.join(folder, "bench")
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
-               "-Wno-style", "-j", "4", "-DFUNCTIONAL", "--top-module", "bbc_tb",
+               "-Wno-style", "-j", "4", "-DFUNCTIONAL", "--top-module", "bbc_tb"] + (["-DBBC8"] if channels == 8 else []) + [
                "-I" + os.path.join(copy, "rtl"), "-I" + os.path.join(copy, "tb"), "--Mdir", objects, "-o", "bench"]
     command += MODELS + [os.path.join(copy, "rtl", name) for name in RTL]
     command += [os.path.join(copy, "tb", "bbc_port_checks.sv"), os.path.join(copy, "tb", "bbc_tb.sv")]
     if not build(command, objects + ".build.log"):
-        return {run: "build" for run in BENCH_RUNS}
+        return {run: "build" for run in BENCH_RUNS[channels]}
     verdicts = {}
-    for run in BENCH_RUNS:
-        log = os.path.join(folder, run.strip("+").replace("=", "_") + ".log")
+    for run in BENCH_RUNS[channels]:
+        log = os.path.join(folder, run.split()[0].strip("+").replace("=", "_") + ".log")
         try:
             with open(log, "w") as handle:
                 subprocess.run([os.path.join(objects, "bench")] + run.split() + ["+cases=" + cases, "+period_ns=7.142"],
@@ -138,31 +146,34 @@ def bench_runs(copy, folder, cases):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("out", nargs="?", default="build/eco1")
+    parser.add_argument("out", nargs="?", default="build/hold_mutants")
+    parser.add_argument("--channels", type=int, choices=(6, 8), default=6)
     parser.add_argument("--only", nargs="*", help="names of the mutants to plant")
     options = parser.parse_args()
-    out = os.path.abspath(os.path.join(ROOT, options.out))
-    source = os.path.join(out, "src")
+    channels = options.channels
+    work = os.path.abspath(os.path.join(ROOT, options.out, f"ch{channels}"))
+    source = ROOT
     cases = os.path.join(source, "tests", "cases")
-    if not os.path.isdir(os.path.join(cases, "hold")):
-        sys.exit(f"ECO MUTANTS FAIL: no copy with the hold case at {source}, run scripts/eco_copy.sh first")
-    work = os.path.join(out, "mutants")
+    case = "hold" if channels == 6 else "hold_ch8"
+    if not os.path.isdir(os.path.join(cases, case)):
+        sys.exit(f"HOLD MUTANTS FAIL: no case {case} in {cases}")
     os.makedirs(work, exist_ok=True)
 
-    chosen = [mutant for mutant in MUTANTS if not options.only or mutant[0] in options.only]
+    available = MUTANTS + (EIGHT_ONLY if channels == 8 else [])
+    chosen = [mutant for mutant in available if not options.only or mutant[0] in options.only]
     if options.only and len(chosen) != len(options.only):
-        sys.exit("ECO MUTANTS FAIL: unknown mutant in " + " ".join(options.only))
-    columns = [f"unit{channels}" for channels in UNIT_CHANNELS] + BENCH_RUNS
+        sys.exit("HOLD MUTANTS FAIL: unknown mutant in " + " ".join(options.only))
+    columns = [f"unit{count}" for count in UNIT_CHANNELS] + BENCH_RUNS[channels]
     rows = []
     survivors = []
-    for mutant in [("none", None, "the copy as patched", None, None)] + chosen:
+    for mutant in [("none", None, "the sources as they stand", None, None)] + chosen:
         name = mutant[0]
         started = time.time()
         folder = os.path.join(work, name)
         copy = os.path.join(folder, "src")
         plant(source, copy, mutant)
         verdicts = unit_runs(copy, folder)
-        verdicts.update(bench_runs(copy, folder, cases))
+        verdicts.update(bench_runs(copy, folder, cases, channels))
         failing = [column for column in columns if verdicts[column] != "pass"]
         if name == "none":
             outcome = "FAIL baseline" if failing else "pass"
@@ -177,7 +188,7 @@ def main():
         print(f"{name}: {outcome} ({', '.join(f'{column} {verdicts[column]}' for column in columns)}), "
               f"{time.time() - started:.0f} s", flush=True)
 
-    header = ["mutant"] + [column.lstrip("+") for column in columns] + ["verdict", "fault"]
+    header = ["mutant"] + [column.split()[0].lstrip("+") for column in columns] + ["verdict", "fault"]
     widths = [max(len(str(row[index])) for row in rows + [header]) for index in range(len(header))]
     table = "\n".join("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip()
                       for row in [header] + rows)
@@ -185,12 +196,12 @@ def main():
         handle.write(table + "\n")
     print(table)
     if rows[0][-2] != "pass" or any(row[-2].startswith("FAIL") for row in rows):
-        print("ECO MUTANTS FAIL: the baseline fails or an edit does not build")
+        print("HOLD MUTANTS FAIL: the baseline fails or an edit does not build")
         sys.exit(1)
     if survivors:
-        print(f"ECO MUTANTS FAIL: {len(survivors)} of {len(rows) - 1} survived: {', '.join(survivors)}")
+        print(f"HOLD MUTANTS FAIL: {len(survivors)} of {len(rows) - 1} survived: {', '.join(survivors)}")
         sys.exit(1)
-    print(f"ECO MUTANTS PASS: {len(rows) - 1} of {len(rows) - 1} caught")
+    print(f"HOLD MUTANTS PASS: {len(rows) - 1} of {len(rows) - 1} caught")
 
 
 if __name__ == "__main__":

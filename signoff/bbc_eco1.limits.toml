@@ -1,100 +1,0 @@
-# Baseband converter, metal revision 1 of the six-channel macro: release 1.3's
-# routed layout of bbc, changed on Metal1 to Metal5 and Via1 to Via4 only.
-kind = "block"
-kit = "ihp-sg13g2"
-cells = 66000                       # twice the planned 33,000; the size check allows 1.5 times this
-
-[limits]
-ir_drop_pct = 3.0                   # per rail
-
-[routing]
-top_layer = "Metal5"                # signals on Metal1 to Metal5
-top_supply_layer = "TopMetal1"      # grid on Metal5 and TopMetal1; TopMetal2 stays with the chip
-
-[timing]
-max_delay_ns = 7.0                  # crossings and asynchronous inputs settle within one core period
-
-# Clocks
-[[timing.clock]]
-name = ["clk_core"]
-modes = ["func"]
-period_ns = 7.142                   # 140 MHz
-uncertainty_ns = [0.05, 0.2]
-
-[[timing.clock]]
-name = ["clk_ring"]
-modes = ["func"]
-period_ns = 40.0                    # 25 MHz, asynchronous to clk_core
-uncertainty_ns = [0.05, 0.2]
-
-[[timing.clock]]
-name = ["*"]
-modes = ["shift"]
-period_ns = 40.0                    # scan shift at 25 MHz
-uncertainty_ns = [0.05, 0.2]
-
-# Port budgets
-[[timing.port]]
-name = ["smp_*"]
-modes = ["func"]
-input_ns = [0.0, 3.2]               # sampler, west edge
-
-[[timing.port]]
-name = ["sb_*"]
-modes = ["func"]
-output_ns = [0.0, 2.9]              # sideband output, east edge
-
-[[timing.port]]
-name = ["ring_*"]
-modes = ["func"]
-input_ns = [0.0, 18.0]              # register ring, north edge
-output_ns = [0.0, 18.0]
-
-[[timing.port]]
-name = ["*"]
-modes = ["func"]
-input_ns = [0.0, 3.2]               # other ports at the core budgets
-output_ns = [0.0, 2.9]
-
-[[timing.port]]
-name = ["*"]
-modes = ["shift"]
-input_ns = [0.0, 18.0]              # scan shift at 25 MHz
-output_ns = [0.0, 18.0]
-
-[[timing.port]]
-name = ["*"]
-driver = "sg13g2_buf_4"
-load_ff = 20.0
-
-# Throughput and latency, from the testbench's FIGURE lines
-[[goal]]
-figure = "bench_frame_cycles"       # cycles between output words in the workload run
-min = 32
-max = 32
-
-[[goal]]
-figure = "bench_max_latency_cycles" # sampler-to-output latency, every channel and run
-max = 650
-
-[[goal]]
-figure = "bench_max_latency_spread_cycles"  # latency difference between channels
-max = 0
-
-# Outline: release 1.2 fixed the die at 1,835.52 x 1,156.68 um (1.6:1 at 54%
-# starting utilization of its synthesis). Releases 1.3 and 1.3.1 hold it, with
-# the pins, so that they drop into a chip floorplan made for release 1.2.
-[[goal]]
-figure = "die_area_um2"
-min = 2122800
-max = 2123400
-
-# Metal-only revision: against the start database, release 1.3's layout of
-# bbc, which the configuration names, the base layers (every cell, fill cells
-# included, in its place), the ports, the pin shapes and order and the outline
-# stay as they are, and so do the shapes on the contact layer and on the grid's
-# top layers. Wires and vias on Metal1 to Metal5 may change.
-[frozen]
-keep = ["ports", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Cont", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "a metal-only revision of the released base layout on its spare cells"

@@ -1,96 +1,0 @@
-include = "signoff/bbc_eco1.limits.toml"
-design = "build/eco1/design.json"
-
-[files]
-synth = "build/eco1/synth/bbc.v"
-def = "build/eco1/layout/final.def"
-gds = "build/eco1/layout/final.gds"
-
-[platform]
-lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
-
-# The revision starts from release 1.3's routed layout of bbc, rebuilt by
-# make and checked against the digest in its release record.
-[frozen]
-start = "build/eco1/start/final.def"
-
-# Metal only: no cell is added, removed, resized or moved.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# Area and power goals of release 1.2, held by the revision.
-[[goal]]
-figure = "cell_area_um2"
-max = 1063060
-
-[[goal]]
-figure = "power_mw"
-max = 111.8
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/bbc_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/bbc_shift.sdc"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "ring_scan_in", "ring_scan_out"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n", "rst_ring_n"]
-modes = ["func"]
-reason = "both resets are asserted asynchronously and released through a reset synchronizer in their own domain"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_ring_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so the resets follow their pins during scan"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring.request"]
-reason = "ring request of a register write or read, two flops in clk_core"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.acknowledge", "u_regs.core_running"]
-reason = "core acknowledge and core-running flag, two flops each in clk_ring"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring.request_address", "u_ring.request_write", "u_ring.request_data"]
-reason = "held in clk_ring while the request is high, taken in clk_core on the accept that follows the request synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.read_data"]
-reason = "held in clk_core from the acknowledge on, taken in clk_ring only after the acknowledge synchronizer"
-
-# The release bar leaves the kit's extra rules out above 10,000 cells; the
-# main deck runs in tiles on every core, the extra decks on one core each,
-# which took over 45 minutes a deck on this die.
-[decks]
-extra_rules = false

@@ -66,7 +66,7 @@ include tests/tests.mk
 .DELETE_ON_ERROR:
 
 .PHONY: all ci ci-bbc ci-bbc8 synth floorplan pdn place repair clone cts route final gds views picture equiv equiv-clone equiv-final \
-        early check-floorplan reset-slack class-list signoff release drc-extra clean-flow FORCE
+        early check-floorplan check-ties reset-slack class-list signoff release drc-extra clean-flow FORCE
 all: place
 
 # CI
@@ -167,11 +167,13 @@ $(FLOW)/route.stamp: $(FLOW)/layout/cts.odb $(FLOW_COMMON) flow/route.tcl flow/c
 $(FLOW)/layout/route.odb: $(FLOW)/route.stamp
 	$(call layout_stage,route)
 
-$(FLOW)/final.stamp: $(FLOW)/layout/route.odb $(FLOW_COMMON) flow/eco.tcl flow/checks.tcl flow/report_timing.tcl \
-                     flow/report_clocks.tcl FORCE
+$(FLOW)/final.stamp: $(FLOW)/layout/route.odb $(FLOW_COMMON) flow/eco.tcl flow/eco_hold.tcl flow/final_report.tcl \
+                     flow/checks.tcl flow/report_timing.tcl flow/report_clocks.tcl FORCE
 	$(stamp)
 $(FLOW)/layout/final.odb: $(FLOW)/final.stamp
 	$(call layout_stage,eco)
+	$(call layout_stage,eco_hold)
+	$(call layout_stage,final_report)
 	@head -4 $(FLOW)/layout/final_timing.rpt
 
 
@@ -274,7 +276,7 @@ reset-slack: $(FLOW)/layout/final.odb $(VIEWS)/$(TOP).spef
 # at fast and slow, one corner a session (scripts/class_list.tcl).
 # Placement and the clock tree are read from the flow's databases in the
 # flow's own session, with its parasitic estimate; the routed layout from
-# its DEF and extracted parasitics.
+# its DEF and the extraction scaled to the corner.
 define class_run
 	LEVEL=$(FLOW_LEVEL) LAYOUT=$(1) SDC=$(2) CORNER=$(3) CHECK=$(4) STAGE=$(5) SPEF=$(6) REPORT=$(7) \
 	  $(if $(filter %.odb,$(1)),$(LAYOUT_CMD),$(PINNED) openroad -no_splash -exit) scripts/class_list.tcl \
@@ -282,18 +284,21 @@ define class_run
 	@head -3 $(7) | tail -2
 
 endef
-class-list: $(FLOW)/layout/final.odb $(VIEWS)/$(TOP).spef
+class-list: $(FLOW)/layout/final.odb
 	@mkdir -p $(FLOW)/classes
 	$(call class_run,$(FLOW)/layout/place.odb,$(FUNC_SDC),slow,setup,place,,$(FLOW)/classes/place_setup_slow.rpt)
 	$(call class_run,$(FLOW)/layout/cts.odb,$(FUNC_SDC),slow,setup,cts,,$(FLOW)/classes/cts_setup_slow.rpt)
 	$(call class_run,$(FLOW)/layout/cts.odb,$(FUNC_SDC),fast,hold,cts,,$(FLOW)/classes/cts_hold_fast.rpt)
-	$(foreach corner_check,slow:setup fast:hold slow:hold,$(call class_run,$(FLOW)/layout/final.def,$(FUNC_SDC),$(word 1,$(subst :, ,$(corner_check))),$(word 2,$(subst :, ,$(corner_check))),final,$(VIEWS)/$(TOP).spef,$(FLOW)/classes/final_$(word 2,$(subst :, ,$(corner_check)))_$(word 1,$(subst :, ,$(corner_check))).rpt))
-	$(call class_run,$(FLOW)/layout/final.def,$(SHIFT_SDC),slow,setup,final,$(VIEWS)/$(TOP).spef,$(FLOW)/classes/final_shift_setup_slow.rpt)
-	$(call class_run,$(FLOW)/layout/final.def,$(SHIFT_SDC),fast,hold,final,$(VIEWS)/$(TOP).spef,$(FLOW)/classes/final_shift_hold_fast.rpt)
+	$(foreach corner_check,slow:setup fast:hold slow:hold,$(call class_run,$(FLOW)/layout/final.def,$(FUNC_SDC),$(word 1,$(subst :, ,$(corner_check))),$(word 2,$(subst :, ,$(corner_check))),final,$(FLOW)/layout/final_$(word 1,$(subst :, ,$(corner_check))).spef,$(FLOW)/classes/final_$(word 2,$(subst :, ,$(corner_check)))_$(word 1,$(subst :, ,$(corner_check))).rpt))
+	$(call class_run,$(FLOW)/layout/final.def,$(SHIFT_SDC),slow,setup,final,$(FLOW)/layout/final_slow.spef,$(FLOW)/classes/final_shift_setup_slow.rpt)
+	$(call class_run,$(FLOW)/layout/final.def,$(SHIFT_SDC),fast,hold,final,$(FLOW)/layout/final_fast.spef,$(FLOW)/classes/final_shift_hold_fast.rpt)
 
 
 check-floorplan: $(FLOW)/layout/place.odb
 	LEVEL=$(FLOW_LEVEL) DEF=$(FLOW)/layout/place.def openroad -no_splash -exit scripts/check_floorplan.tcl
+
+check-ties: $(FLOW)/layout/final.odb
+	LEVEL=$(FLOW_LEVEL) DEF=$(FLOW)/layout/final.def $(PINNED) openroad -no_splash -exit scripts/check_ties.tcl
 
 # SIGN-OFF
 # Every result is brought up to date from the checkout first. Both the
@@ -316,8 +321,11 @@ define signoff_run
 	exit $$status
 endef
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
+# the figures.
+SIGNOFF_ARGS ?=
 signoff: synth views picture
-	$(call signoff_run,)
+	$(call signoff_run,$(SIGNOFF_ARGS))
 
 # A release rebuilds release 2.0's layout of its level: the database, DEF
 # and GDS must match the digests recorded when the layout was made, byte

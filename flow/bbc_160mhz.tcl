@@ -34,9 +34,14 @@ set setup_margin 0.1
 set reset_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 
 # ROUTED ECO
-# Port hold at fast read 0.06 ns worse at sign-off than in the flow, whose
-# session holds both corners, so the ECO's hold margin is 0.1 ns.
-set eco_hold_margin 0.1
+# Port hold at fast read 0.06 ns worse at sign-off than in release 1.4's
+# flow, whose only session held both corners, so its routed hold repair
+# kept 0.1 ns in hand. The pass with the fast corner alone now reads the
+# ports as sign-off does, and the fitted fast extraction reads hold 0.002
+# to 0.010 ns below sign-off, so the repair with both corners loaded keeps
+# 0.05 ns, as bbc and bbc8 did before the fit (1,463 hold buffers at 0.1 in
+# run r20c-g160 left the grade 1,558 um2 over its area goal).
+set eco_hold_margin 0.05
 
 # SRAM CLOCKS
 # The SRAM read is the grade's binding path: with the SRAM clock pins on

@@ -296,16 +296,40 @@ foreach candidate $candidates {
 
 # The inputs of the copies are joined last, once every load has its net:
 # the D pin of one register can be a load of another one's tree.
+# A tied pin gets a tie cell of its own beside the copy, because the
+# original's tie net is held and can be far away.
+set copy_ties 0
 foreach record $records {
   lassign $record inst loads slack_before copies
   foreach copy $copies {
     foreach iterm [$inst getITerms] {
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "Q" || [$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
-      [$copy findITerm $pin] connect [$iterm getNet]
+      set tie_master ""
+      foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} {
+          set tie_master [[$driver getInst] getMaster]
+        }
+      }
+      if {$tie_master eq ""} {
+        [$copy findITerm $pin] connect [$iterm getNet]
+        continue
+      }
+      incr copy_ties
+      set tie [odb::dbInst_create $block $tie_master "[$copy getName]_tie_$pin"]
+      set tie_net [odb::dbNet_create $block "[$copy getName]_tie_$pin"]
+      $tie setLocation {*}[$copy getLocation]
+      $tie setPlacementStatus PLACED
+      foreach output [$tie getITerms] {
+        if {[$output isOutputSignal]} { $output connect $tie_net }
+      }
+      [$copy findITerm $pin] connect $tie_net
+      $tie setDoNotTouch 1
+      $tie_net setDoNotTouch 1
     }
   }
 }
+puts "clone: $copy_ties tied pins of copies on tie cells of their own"
 
 # A copy's reset pin joins the leaf of the planned reset tree nearest to
 # the copy, not its original's leaf, which can be far away.
@@ -354,6 +378,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+tie_centre
 detailed_placement
 check_placement
 check_supplies
@@ -389,6 +414,7 @@ foreach record $records {
 close $report
 puts "clone: [llength $records] registers copied, $copy_count copies"
 
+tie_check_held $ties_read
 write_db $results/clone.odb
 write_verilog $results/clone.v
 source flow/report_timing.tcl

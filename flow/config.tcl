@@ -56,6 +56,20 @@ set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30
 
+# PARASITICS
+# Fitted by scripts/fit_parasitics.py to sign-off's extraction of release
+# 1.4.1's bbc and grade layouts (runs/parasitics.rst). Sign-off extracts
+# once and scales the capacitance by corner, and the flow does the same
+# with the fitted scales. The estimates before routing keep the platform's
+# one set of values: per-corner estimates cost 900 to 2,200 um2 of repair
+# at placement, which the area room does not hold, and every path is
+# repaired again on the extraction after routing.
+set extraction_scale {slow 1.057 fast 0.830}
+# The platform's estimate values put 0.002 into the technology's cut
+# layers, which the extraction reads in ohms. The kit's resistances are
+# put back before every extraction.
+set cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+
 # SCAN
 set scan_swap {
   sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
@@ -92,7 +106,16 @@ set cts_cluster_diameter 100
 set cts_max_skew 0.25
 set setup_margin 0.0
 set hold_margin 0.1
-set eco_hold_margin 0.05
+# With the fitted extraction the worst setup paths read 0.06 to 0.08 ns
+# better than at sign-off at slow, since long nets keep about 6% less
+# capacitance, so the routed repair keeps 0.1 ns in hand. The fitted fast
+# extraction reads hold 0.002 to 0.010 ns below sign-off, where the old
+# one read 0.011 to 0.015 above it, so the routed hold repair with both
+# corners loaded keeps 0.03 ns in hand instead of 0.05, and so does the
+# pass with the fast corner alone, which reads the ports as sign-off does.
+set eco_setup_margin 0.1
+set eco_hold_margin 0.03
+set eco_fast_hold_margin 0.03
 
 # SPARE CELLS
 # One cluster on each tile of the grid, and control clusters at the
@@ -145,6 +168,18 @@ set spare_path_margin 20.0
 
 # PLACEMENT
 set tie_fanout 8
+# A tie cell stands within five rows (Manhattan, pin to pin) of each
+# standard-cell load. Loads share a tie within three rows of their group's
+# middle, since later repairs move loads and legalization moves the tie
+# (with four rows, 157 loads at bbc ended beyond five). The routed repair
+# gives a load left beyond five rows a tie of its own.
+set tie_reach [expr {5 * 3.78}]
+set tie_group_reach [expr {3 * 3.78}]
+# A tie of SRAM pins stands at the middle of its group, and its farthest
+# pin may be half the group's span away plus this step from the pin edge
+# into the rows. The rows beside the pin edges are packed with the pin
+# registers, and legalization put a tie 22.3 um from its pins on bbc8.
+set tie_macro_step [expr {10 * 3.78}]
 set place_density 0.62
 set place_options {}
 # The synchronized core reset gets its own tree of equal depth, with the

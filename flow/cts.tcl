@@ -60,10 +60,12 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+tie_centre
 detailed_placement
 check_placement
 check_supplies
 
+tie_check_held $ties_read
 write_db $results/cts.odb
 write_def $results/cts.def
 source flow/report_timing.tcl

@@ -31,5 +31,6 @@ detailed_route -output_drc $results/route_drc.rpt -output_maze $results/route_ma
 check_antennas -report_file $results/route_antennas.rpt
 check_supplies
 
+tie_check_held $ties_read
 write_db $results/route.odb
 write_def $results/route.def

@@ -256,6 +256,9 @@ proc chain_tail {port net} {
   if {$driver ne "" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
     set input [[$driver getInst] findITerm A]
     set old [$input getNet]
+    # The buffer held its own tie cell until now; that tie is removed once
+    # it has no load.
+    if {$old ne "NULL"} { $old setDoNotTouch 0 }
     $input connect $net
     if {$old ne "NULL" && $old ne $net} { lappend ::scan_old_nets [$old getName] }
     return

@@ -33,12 +33,15 @@ switch $view {
     write_abstract_lef -bloat_occupied_layers $::env(VIEW_FILE)
   }
   lib {
-    extract_parasitics -ext_model_file $rcx_rules
-    write_spef $results/views_${only_corner}.spef
-    read_spef $results/views_${only_corner}.spef
+    extract_corners views_$only_corner
     write_timing_model -corner $only_corner -library_name ${top}_$only_corner -cell_name $top $::env(VIEW_FILE)
   }
   spef {
+    # The hand-off SPEF holds the typical capacitance, from which sign-off
+    # scales each corner.
+    dict for {layer ohms} $cut_resistance {
+      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
     extract_parasitics -ext_model_file $rcx_rules
     write_spef $::env(VIEW_FILE)
   }

@@ -86,6 +86,16 @@ clocks() {
   done
 }
 
+# Every constant input on a tie cell of its value beside it, and no
+# buffer or inverter on a tie net.
+ties() {
+  need "$def" || return 1
+  LEVEL=${LEVEL:-bbc} DEF=$def taskset -c 0-3 openroad -no_splash -exit scripts/check_ties.tcl > "$own/ties.log" 2>&1
+  local status=$?
+  grep -E "^(FAIL |ties:)" "$own/ties.log" | head -40
+  [ $status -eq 0 ] && grep -q "^TIES PASS$" "$own/ties.log"
+}
+
 # Release 1.2's outline and pins stay.
 pins() {
   need "$lef" "$pins" && python3 scripts/compare_pins.py "$lef" "$pins"
@@ -95,6 +105,7 @@ run scan_shift scan_shift
 run xcheck_rtl xcheck_rtl
 run xcheck_netlist xcheck_netlist
 run topmetal2 topmetal2
+run ties ties
 if [ -n "$pins" ]; then
   run pins pins
 fi

@@ -317,7 +317,7 @@ foreach record $records {
       }
       incr copy_ties
       set tie [odb::dbInst_create $block $tie_master "[$copy getName]_tie_$pin"]
-      set tie_net [odb::dbNet_create $block "[$copy getName]_tie_$pin"]
+      set tie_net [odb::dbNet_create $block "[$copy getName]_tie_${pin}_net"]
       $tie setLocation {*}[$copy getLocation]
       $tie setPlacementStatus PLACED
       foreach output [$tie getITerms] {

@@ -118,7 +118,7 @@ if {$eco_pass eq "hold"} {
         $net setDoNotTouch 0
         set name "tie_split_[expr {$split_total + $split_count}]"
         set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-        set tie_net [odb::dbNet_create $block $name]
+        set tie_net [odb::dbNet_create $block "${name}_net"]
         [$tie findITerm [dict get $tie_output $master]] connect $tie_net
         foreach load $group {
           $load disconnect

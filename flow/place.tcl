@@ -53,7 +53,7 @@ foreach constant $constants {
   lassign $constant iterm master
   set name "tie_[string range $master 10 end]_$count"
   set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block "${name}_net"]
   [$tie findITerm [dict get $tie_output $master]] connect $net
   $iterm disconnect
   $iterm connect $net

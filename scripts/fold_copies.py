@@ -2,7 +2,8 @@
 
 A copy (q[3]_copy1 of q[3]) must be the same cell as its original, in any
 drive strength, with every input pin on the same signal, through buffers,
-delay cells and inverter pairs. The scan input is the exception: a copy stands in the
+delay cells and inverter pairs; pins on tie cells of one value count as
+the same signal. The scan input is the exception: a copy stands in the
 chain right after its original or another copy of it, so its SCD must come
 from the Q of one of these. The proof holds scan_en at 0, which keeps SCD
 out of every register's next state. Its loads are then moved to the
@@ -19,10 +20,15 @@ pin = re.compile(r"\.(\w+)\(\s*(\\\S+|[\w\[\]']+)\s*\)")
 
 cells = {}
 drivers = {}
+constants = {}
 for match in instance.finditer(text):
     master, name, body = match.groups()
     pins = dict(pin.findall(body))
     cells[name] = (master, pins, match.span())
+    if master == "sg13g2_tiehi" and "L_HI" in pins:
+        constants[pins["L_HI"]] = 1
+    if master == "sg13g2_tielo" and "L_LO" in pins:
+        constants[pins["L_LO"]] = 0
     if re.match(r"sg13g2_(buf_\d+|inv_\d+|dlygate4sd\d_1)$", master) and "A" in pins:
         output = pins.get("X") or pins.get("Y")
         drivers[output] = (pins["A"], master.startswith("sg13g2_inv"))
@@ -31,6 +37,8 @@ for match in instance.finditer(text):
 def source(net):
     inverted = False
     for _ in range(1000):
+        if net in constants:
+            return f"constant {constants[net] ^ inverted}", False
         if net not in drivers:
             return net, inverted
         net, odd = drivers[net]

@@ -68,23 +68,21 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count [expr {10 
 set worst [lrange [lsort -real -index 0 $worst] 0 [expr {$spare_worst_paths - 1}]]
 foreach item $worst {
   lassign $item slack path_end
-  set xs {}
-  set ys {}
+  # Each cell of the path gets its own box. A box around the whole path
+  # took in whole tiles where a path crosses the SRAM column.
+  set boxes 0
   foreach pin [[$path_end path] pins] {
     set inst [$pin instance]
     if {$inst eq "NULL"} continue
     set db_inst [$block findInst [get_full_name $inst]]
-    if {$db_inst eq "NULL"} continue
-    lassign [$db_inst getLocation] x y
-    lappend xs $x
-    lappend ys $y
+    if {$db_inst eq "NULL" || [[$db_inst getMaster] isBlock]} continue
+    set box [$db_inst getBBox]
+    lappend keepouts [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    incr boxes
   }
-  if {![llength $xs]} continue
-  set box [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
-    [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
-  lappend keepouts $box
-  puts [format "spares: keep-out %.0f %.0f %.0f %.0f um around the path to %s (slack %.3f ns)" \
-    {*}[lmap v $box {expr {$v / double($dbu)}}] [get_full_name [[$path_end path] pin]] [expr {$slack * 1e9}]]
+  puts [format "spares: keep-out around %d cells of the path to %s (slack %.3f ns)" \
+    $boxes [get_full_name [[$path_end path] pin]] [expr {$slack * 1e9}]]
 }
 
 # UNDO THE TRIAL

@@ -65,6 +65,7 @@ module ring_tb;
   wire [CHANNELS-1:0]    cfg_step_write;
   wire [2*CHANNELS-1:0]  cfg_if_sel;
   wire [CHANNELS-1:0]    cfg_enable;
+  wire [CHANNELS-1:0]    cfg_hold;
   wire [16*CHANNELS-1:0] cfg_target;
 
   logic [32*CHANNELS-1:0]  threshold;
@@ -118,6 +119,7 @@ module ring_tb;
     .cfg_step_write   (cfg_step_write),
     .cfg_if_sel       (cfg_if_sel),
     .cfg_enable       (cfg_enable),
+    .cfg_hold         (cfg_hold),
     .cfg_target       (cfg_target),
     .threshold        (threshold),
     .power            (power),
@@ -150,7 +152,7 @@ module ring_tb;
 
   // REFERENCE REGISTERS
   logic [31:0] step_ref    [CHANNELS];
-  logic [2:0]  control_ref [CHANNELS];
+  logic [3:0]  control_ref [CHANNELS];
   logic [7:0]  target_ref  [SIDEBANDS];
   logic [15:0] counter_ref [4];
   int          step_writes [CHANNELS];
@@ -162,7 +164,7 @@ module ring_tb;
   function automatic void reset_reference();
     for (int c = 0; c < CHANNELS; c++) begin
       step_ref[c]    = 32'd0;
-      control_ref[c] = {1'b1, 2'(c % 4)};
+      control_ref[c] = {2'b01, 2'(c % 4)};
     end
     for (int s = 0; s < SIDEBANDS; s++) begin
       target_ref[s] = 8'd82;
@@ -209,7 +211,7 @@ module ring_tb;
 
   function automatic void write_reference(input int a, input logic [47:0] data);
     if (a < CHANNELS) step_ref[a] = data[31:0];
-    if (a >= 8 && a < 8 + CHANNELS) control_ref[a-8] = data[2:0];
+    if (a >= 8 && a < 8 + CHANNELS) control_ref[a-8] = data[3:0];
     if (a >= 16 && a < 16 + SIDEBANDS) target_ref[a-16] = data[7:0];
   endfunction
 
@@ -219,11 +221,12 @@ module ring_tb;
   logic [32*CHANNELS-1:0] last_step;
   logic [2*CHANNELS-1:0]  last_if_sel;
   logic [CHANNELS-1:0]    last_enable;
+  logic [CHANNELS-1:0]    last_hold;
   logic [16*CHANNELS-1:0] last_target;
 
   always @(posedge clk_core) begin
     if (core_rst_n && !allow_change &&
-        (cfg_step !== last_step || cfg_if_sel !== last_if_sel || cfg_enable !== last_enable ||
+        (cfg_step !== last_step || cfg_if_sel !== last_if_sel || cfg_enable !== last_enable || cfg_hold !== last_hold ||
          cfg_target !== last_target)) begin
       fail_check("configuration changed outside a write");
     end
@@ -238,13 +241,14 @@ module ring_tb;
     last_step   <= cfg_step;
     last_if_sel <= cfg_if_sel;
     last_enable <= cfg_enable;
+    last_hold   <= cfg_hold;
     last_target <= cfg_target;
   end
 
   task automatic check_configuration();
     for (int c = 0; c < CHANNELS; c++) begin
       if (cfg_step[32*c +: 32] !== step_ref[c]) fail_check($sformatf("step %0d is %h", c, cfg_step[32*c +: 32]));
-      if ({cfg_enable[c], cfg_if_sel[2*c +: 2]} !== control_ref[c]) fail_check($sformatf("control %0d", c));
+      if ({cfg_hold[c], cfg_enable[c], cfg_if_sel[2*c +: 2]} !== control_ref[c]) fail_check($sformatf("control %0d", c));
     end
     for (int s = 0; s < SIDEBANDS; s++) begin
       if (cfg_target[8*s +: 8] !== target_ref[s]) fail_check($sformatf("target %0d", s));

@@ -101,3 +101,22 @@ g160-release-2,a7e2eab,sign-off,0.354,0.000,0.108,,0,1103774,68.4,release 1.4.1:
 g160-reset-2,a7e2eab,reset slack,,,,,,,,make LEVEL=bbc_160mhz reset-slack in the clone of g160-release-2: core reset slack at route +2.469 ns (func) and +1.749 ns at a gate's enable (shift); at placement +1.391 and +1.658; after the tree +2.456 and +1.477
 ci-a7e2eab,a7e2eab,CI,,,,,,,,.ci/run on a clean clone with an empty HOME: pass in 813 s; the grade's bench 15 of 15 with the enable run passing; bench logs of bbc bbc8 and bbc_eco1 equal to those of er-bbc bw-bbc8 and er-eco1 once paths and the simulator's time lines are removed
 ci-e1e007e,e1e007e,CI,,,,,,,,.ci/run on a clean clone with an empty HOME after the release 1.4.1 records: pass in 902 s
+hold-sig6,c346650,bench,,,,,,,,signoff run signoff/bbc.toml --only design+bench on the hold RTL before the first landing: 16 of 16 (12 runs with the hold case at 7.142 ns); the same on the grade at 6.25 ns 16 of 16
+hold-sig8,c346650,bench and mutants,,,,,,,,signoff/bbc8.toml --only design+bench: 16 of 16 with hold_ch8; --only design+bench+mutants: 27 of 30 (bar 26) and control 17 of 20 (bar 14)
+hold-mut,07b0bea,hold mutants,,,,,,,,make hold-mutants (tests/hold/mutants.py): 13 of 13 faults in the hold logic caught at six channels and 14 of 14 at eight with the slot-3 fault; the step-gate and run-cycle faults are caught only by the sideband unit benches
+par-bbc,a7e2eab,parasitic comparison,,,,,,,,release 1.4.1 bbc: sign-off over flow per net: extraction C 1.058 slow and 0.831 fast; R 5.79 (cut resistance 0.002 ohm in the flow); fitted 1.001/1.001 and R 1.004; worst setup slow sign-off 0.528 flow 0.728 fitted 0.591; hold fast 0.091 0.102 0.081 (runs/parasitics.rst)
+par-g160,a7e2eab,parasitic comparison,,,,,,,,release 1.4.1 grade: extraction C 1.056 slow 0.830 fast; R 5.76; fitted setup 0.364 against 0.354 and hold 0.103 against 0.108
+par-bbc8,a7e2eab,parasitic residual,,,,,,,,release 1.4.1 bbc8 with the fit of bbc and the grade: C 1.000 slow and 1.001 fast; R 1.004; setup 0.669 against 0.588; hold 0.096 against 0.098; input port hold at fast 0.148 against 0.147 with the fast corner alone
+par-est1,c346650,repair,0.425,0.000,-0.685,,,991891,,bbc placement and repair with fitted per-corner estimates (fitted R and C); movable area +2622 um2 against the platform values on the same RTL; bbc8 +2074
+par-est2,c346650,repair,0.787,0.000,-0.582,,,991473,,bbc with per-corner estimate capacitance and the platform's resistance: +2204 um2; bbc8 +911; not taken
+ties-bbc,73ccb38,final,0.316,0.000,0.101,,,,,tie change on release 1.4.1's RTL: 827 tie cells 6002 um2 against 300 ties and 309 repeaters on tie nets 4539 um2; no repair touched a tie net; 5 nets beyond their distance at final before the split
+r20a-bbc,c346650,final,0.335,0.000,0.103,,,1063255,,first layout of the hold RTL: 738 routed hold buffers at 0.05 ns; placed cells 195 um2 over the goal (flow changes in the working tree; committed in d943075 with the margins of r20c and r20d)
+r20a-bbc8,c346650,final,0.367,0.000,0.091,,,1390360,,841 um2 over the goal (flow changes in the working tree; committed in d943075 with the margins of r20c and r20d)
+r20c-g160,c346650,final,0.071,0.000,0.110,,,1117558,,grade with a 0.1 ns routed hold margin: 1463 + 1152 hold buffers in the two passes; 1558 um2 over the goal (flow changes in the working tree; committed in d943075 with the margins of r20c and r20d)
+r20d-g160,c346650,final,0.102,0.000,0.083,,,1112887,,grade with 0.05 ns in the pass with both corners (flow changes in the working tree; committed in d943075 with the margins of r20c and r20d)
+sig2-bbc,d943075,sign-off,0.395,,0.086,,0,1060125,,SIGNOFF FAIL: routed netlist unreadable to the sign-off netlist reader (tie net and cell of one name); 597 tie nets without parasitics; own check pins failed (94 pins moved by place_pins)
+r20e-bbc,4eef599,final,0.579,0.000,0.081,,,1056842,,pins from release 1.2's reference and tie nets named apart: SIGNOFF PASS at bbc and bbc8 (29 passed each) but 42 and 57 spare clusters
+r20f-bbc,7f502f1,final,0.505,0.000,0.087,,,1058864,66.3,release 2.0 layout of bbc: 44 clusters; 863 tie cells; ties checked
+r20f-bbc8,7f502f1,final,0.341,0.000,0.080,,,1387118,,release 2.0 layout of bbc8: 59 clusters; 1087 tie cells
+r20f-g160,7f502f1,final,0.140,0.000,0.052,,,1101217,,release 2.0 layout of the grade: 44 clusters; 879 tie cells
+ci-7f502f1,7f502f1,CI,,,,,,,,.ci/run failed in the ring unit bench: its register reference had a 3-bit control (fixed in 07b0bea)

@@ -628,9 +628,11 @@ sources, scripts and records. Figures marked estimate are arithmetic.
        into the RTL, model, bench and unit bench, copies the bench and the
        limits from the lock, adds the hold cases, and takes ``bbc_eco1``
        out of the Makefile, CI and sign-off configurations
-     - ``signoff lock`` (LOCK PASS) and CI on that commit; the bench at
-       ``bbc``, ``bbc8`` and the grade with the hold as its twelfth run
-       (runs hold-sig6, hold-sig8, and CI)
+     - ``signoff lock`` (LOCK PASS); the bench at ``bbc``, ``bbc8`` and
+       the grade with the hold as its twelfth run (runs hold-sig6,
+       hold-sig8). The ring unit bench's register reference still held a
+       3-bit ``control`` after that commit and failed in CI on 7f502f1;
+       with it fixed, CI passed on 07b0bea (run ci-07b0bea)
    * - 33
      - The eight-channel hold case could not be written (the LO list had
        six entries), and holding channels 0 to 2 alone would leave slot 3
@@ -659,8 +661,13 @@ sources, scripts and records. Figures marked estimate are arithmetic.
        one, and the fast Liberty view is written from the fast corner's
        parasitics
      - the correlation record (``runs/parasitics.rst``, runs par-bbc,
-       par-g160, par-bbc8); sign-off hold at fast on the three release
-       2.0 layouts
+       par-g160, par-bbc8: capacitance 1.000 at both corners on ``bbc8``
+       after the fit, resistance 1.004); on the release 2.0 layouts the
+       flow's single-corner reading against sign-off is setup 0.506
+       against 0.559 ns and hold 0.087 against 0.097 ns at ``bbc``, and
+       input port hold at fast agrees within 0.012 ns at every level;
+       sign-off hold at fast +0.097, +0.085 and +0.075 ns (runs sig3-bbc,
+       sig3-bbc8, sig3-g160)
    * - 35
      - The area and power goals stood only in the levels' own sign-off
        configurations, which the lock does not compare, and the room
@@ -671,7 +678,9 @@ sources, scripts and records. Figures marked estimate are arithmetic.
        budget for the hold, the tie cells and the repair is set against
        the room before its layout runs
      - sign-off goals of the three release 2.0 layouts under the locked
-       limits (``runs/release_2_0.rst``)
+       limits: 1,058,864, 1,387,118 and 1,101,217 um2 and 84.3, 108.4 and
+       95.4 mW (runs sig3-bbc, sig3-bbc8, sig3-g160); the budget and the
+       runs that overran it first are in ``runs/release_2_0.rst``
    * - 36
      - A tie cell beside its loads contradicts the shared macro ties: at
        the 11.24 um pin pitch a group of eight spans about 79 um, so a
@@ -682,9 +691,11 @@ sources, scripts and records. Figures marked estimate are arithmetic.
        um, for standard cells; half the group's span plus 18.9 um for
        macro pins); the shared tie moves to the middle of its group; the
        tie cells count in the area budget
-     - ``make check-ties`` and the own checks on the three final layouts;
-       the check seen failing on release 1.4.1's grade layout (146
-       failing nets, ``runs/release_2_0.rst``)
+     - ``make check-ties`` and the own checks on the three final layouts
+       (863, 1,087 and 879 tie cells, no repeater on a tie net); the check
+       seen failing on release 1.4.1's grade layout with 52 failing nets,
+       an inverter on the tie-high net among them, and on its ``bbc`` and
+       ``bbc8`` with 52 and 65 (``runs/release_2_0.rst``)
 
 Surviving mutants
 -----------------

@@ -361,6 +361,71 @@ is a drop-in replacement for ``bbc``:
 The figures are those of ``g160-release-2`` and ``release-8`` and of the
 clock report (``scripts/report_clocks.tcl``) in their own checks.
 
+Changes in release 2.0
+----------------------
+
+Release 2.0 gives every level the servo hold, bit 3 of ``control`` (the
+interface note, section Servo hold), in all layers. For a new chip,
+``bbc`` 2.0 takes the place of ``bbc_eco1``, the metal revision of release
+1.3.1: the function at the ports and registers is the same, and a chip
+already on release 1.3's masks keeps ``bbc_eco1`` as release 1.4.1 builds
+it. The dies, outlines, pins (positions, layers, shapes and order, placed
+from release 1.2's abstract and compared with it by the own checks), the
+supply grid and its pins are unchanged at every level, so a chip floorplan
+made for release 1.2 takes release 2.0 as it is.
+
+The layouts are new, so the timing views, the netlist, the SPEF and the
+clock figures are renewed. The slow and fast Liberty views are each written
+in a session that loads only their corner, from an extraction scaled to
+that corner as sign-off scales its own, and the hand-off SPEF holds the
+typical capacitance. The chip balances its sampler and formatter registers
+to the new mean arrivals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``bbc``
+     - ``bbc8``
+     - ``bbc_160mhz``
+   * - ``clk_core`` insertion at the registers, slow (clock report)
+     - 2.204 to 2.630 ns
+     - 2.534 to 2.899 ns
+     - 1.965 to 2.343 ns
+   * - ``clk_core`` insertion at the registers, fast
+     - 0.960 to 1.236 ns
+     - 1.107 to 1.367 ns
+     - 0.906 to 1.143 ns
+   * - ``clk_core`` insertion at the SRAMs, slow
+     - 2.118 to 2.249 ns
+     - 2.543 to 2.754 ns
+     - 1.664 to 2.009 ns
+   * - ``clk_ring`` insertion at the registers, slow
+     - 0.689 to 0.716 ns
+     - 0.731 to 0.749 ns
+     - 0.521 to 0.534 ns
+   * - mean ``clk_core`` arrival in sign-off, slow and fast (release
+       1.4.1)
+     - 2.340 and 0.924 ns (2.277 and 0.896)
+     - 2.668 and 1.070 ns (2.399 and 0.956)
+     - 2.079 and 0.883 ns (1.821 and 0.801)
+   * - port register skew (release 1.4.1)
+     - 0.109 ns (0.111)
+     - 0.151 ns (0.116)
+     - 0.157 ns (0.102)
+   * - workload power, typical estimate (release 1.4.1)
+     - 84.3 mW (84.5)
+     - 108.4 mW (107.9)
+     - 95.4 mW (95.8)
+   * - ``control`` bit 3
+     - ``hold``, reset 0, read back
+     - ``hold``
+     - ``hold``
+
+The figures are those of the sign-off runs sig3-bbc, sig3-bbc8 and
+sig3-g160 and of the clock report in their own checks, on the layouts
+that the release runs rebuilt byte for byte (``runs/release.rst``).
+
 Abstract
 --------
 

@@ -69,9 +69,12 @@ shared their original's scan input.
 
 In release 1.3 the stage listed 67 broadcast registers and gave 64 of them
 127 copies; no lane control register was copied. Release 1.4.1's release
-run ``release-8`` rebuilt that layout byte for byte, and the table at the
-end is its clone stage's record (until release 1.4.1 this file held release
-1.2's table).
+run ``release-8`` rebuilt that layout byte for byte.
+
+In release 2.0 the stage listed 69 registers, and the table at the end is
+the clone stage's record of release run release-9 (commit 210adbf), which
+rebuilt the release layout byte for byte; release 1.3's table stood here
+from release 1.4.1 until then.
 
 The table below is written by the clone stage itself
 (``clones.rst`` in the layout build folder) and copied here unchanged.
@@ -88,472 +91,486 @@ copy.
      - loads after
      - Q slack after (ns)
      - D slack after (ns)
-   * - ``u_schedule.clear_count[6]``
-     - 27
-     - 3.359
+   * - ``u_schedule.eng_strobe``
+     - 12
+     - 4.311
      - 0
-     - 27
-     - 3.480
-     - 4.252
+     - 12
+     - 4.231
+     - 2.726
+   * - ``u_schedule.engi_select``
+     - 15
+     - 2.936
+     - 0
+     - 15
+     - 2.386
+     - 2.906
    * - ``u_schedule.lane01_c[0]``
      - 7
-     - 4.523
+     - 4.504
      - 2
      - 3, 2, 2
-     - 4.489, 5.601, 5.557
-     - 2.270
+     - 4.455, 5.347, 5.606
+     - 2.259
    * - ``u_schedule.lane01_c[1]``
      - 7
-     - 4.495
+     - 4.785
      - 2
      - 3, 2, 2
-     - 4.577, 5.566, 5.533
-     - 2.428
-   * - ``u_schedule.lane01_coef[0]``
-     - 7
-     - 4.932
-     - 2
-     - 3, 2, 2
-     - 4.933, 5.215, 5.559
-     - 2.643
+     - 4.544, 5.338, 5.612
+     - 2.165
    * - ``u_schedule.lane01_coef[10]``
      - 7
-     - 4.611
+     - 4.382
      - 2
      - 3, 2, 2
-     - 4.739, 5.228, 5.289
-     - 2.613
+     - 4.185, 5.563, 5.669
+     - 2.242
    * - ``u_schedule.lane01_coef[11]``
+     - 7
+     - 4.572
+     - 2
+     - 3, 2, 2
+     - 4.347, 5.462, 5.605
+     - 2.864
+   * - ``u_schedule.lane01_coef[12]``
+     - 7
+     - 4.584
+     - 2
+     - 3, 2, 2
+     - 4.519, 5.541, 5.280
+     - 2.138
+   * - ``u_schedule.lane01_coef[13]``
+     - 7
+     - 5.296
+     - 2
+     - 3, 2, 2
+     - 4.619, 5.418, 5.520
+     - 2.606
+   * - ``u_schedule.lane01_coef[1]``
      - 7
      - 4.747
      - 2
      - 3, 2, 2
-     - 5.324, 5.259, 5.391
-     - 2.514
-   * - ``u_schedule.lane01_coef[12]``
-     - 7
-     - 4.831
-     - 2
-     - 3, 2, 2
-     - 4.749, 5.242, 5.361
-     - 2.900
-   * - ``u_schedule.lane01_coef[13]``
-     - 7
-     - 4.605
-     - 2
-     - 3, 2, 2
-     - 5.370, 5.234, 5.465
-     - 2.939
+     - 4.182, 5.306, 5.367
+     - 2.138
    * - ``u_schedule.lane01_coef[3]``
      - 7
-     - 4.627
+     - 4.750
      - 2
      - 3, 2, 2
-     - 4.709, 5.406, 5.554
-     - 3.299
+     - 4.445, 5.585, 5.464
+     - 2.480
+   * - ``u_schedule.lane01_coef[4]``
+     - 3
+     - 4.594
+     - 1
+     - 2, 1
+     - 4.055, 5.887
+     - 1.943
    * - ``u_schedule.lane01_coef[5]``
-     - 7
-     - 5.371
-     - 2
-     - 3, 2, 2
-     - 5.299, 5.278, 5.288
-     - 3.077
-   * - ``u_schedule.lane01_coef[6]``
-     - 7
-     - 4.977
-     - 2
-     - 3, 2, 2
-     - 5.331, 5.254, 5.547
-     - 3.131
-   * - ``u_schedule.lane01_coef[7]``
-     - 7
-     - 4.952
-     - 2
-     - 3, 2, 2
-     - 4.079, 5.269, 5.587
-     - 2.973
-   * - ``u_schedule.lane01_coef[8]``
-     - 7
-     - 4.506
-     - 2
-     - 3, 2, 2
-     - 4.390, 5.218, 5.525
-     - 2.457
-   * - ``u_schedule.lane01_coef[9]``
-     - 7
-     - 4.463
-     - 2
-     - 3, 2, 2
-     - 5.146, 5.249, 5.525
-     - 2.915
-   * - ``u_schedule.lane01_comp``
-     - 7
-     - 5.282
-     - 2
-     - 3, 2, 2
-     - 5.118, 5.543, 5.516
-     - 2.938
-   * - ``u_schedule.lane01_first``
-     - 7
-     - 4.626
-     - 2
-     - 3, 2, 2
-     - 5.052, 5.389, 5.936
-     - 2.658
-   * - ``u_schedule.lane01_last``
-     - 7
-     - 4.780
-     - 2
-     - 3, 2, 2
-     - 3.758, 5.442, 5.626
-     - 2.594
-   * - ``u_schedule.lane01_op``
-     - 7
-     - 4.839
-     - 2
-     - 3, 2, 2
-     - 4.513, 5.701, 5.706
-     - 2.582
-   * - ``u_schedule.lane01_sub``
-     - 7
-     - 4.601
-     - 2
-     - 3, 2, 2
-     - 4.830, 5.536, 6.063
-     - 3.151
-   * - ``u_schedule.lane01_x[0]``
-     - 7
-     - 4.655
-     - 2
-     - 3, 2, 2
-     - 3.990, 4.708, 5.263
-     - 2.634
-   * - ``u_schedule.lane01_x[1]``
-     - 7
-     - 4.556
-     - 2
-     - 3, 2, 2
-     - 4.452, 5.375, 5.435
-     - 2.775
-   * - ``u_schedule.lane01_x[2]``
-     - 7
-     - 4.718
-     - 2
-     - 3, 2, 2
-     - 4.385, 5.294, 5.718
-     - 2.682
-   * - ``u_schedule.lane01_y``
      - 7
      - 4.765
      - 2
      - 3, 2, 2
-     - 4.510, 5.378, 5.727
-     - 2.234
-   * - ``u_schedule.lane2_c[0]``
-     - 4
-     - 5.609
-     - 2
-     - 2, 1, 1
-     - 5.176, 6.082, 6.139
-     - 4.301
-   * - ``u_schedule.lane2_c[1]``
-     - 4
-     - 5.498
-     - 2
-     - 2, 1, 1
-     - 4.551, 6.093, 6.173
-     - 2.186
-   * - ``u_schedule.lane2_coef[0]``
-     - 4
-     - 5.292
-     - 2
-     - 2, 1, 1
-     - 4.567, 5.780, 6.150
-     - 3.015
-   * - ``u_schedule.lane2_coef[10]``
-     - 4
-     - 5.436
-     - 2
-     - 2, 1, 1
-     - 4.552, 5.790, 5.939
-     - 2.460
-   * - ``u_schedule.lane2_coef[11]``
-     - 4
-     - 5.374
-     - 2
-     - 2, 1, 1
-     - 4.749, 5.847, 6.154
-     - 2.744
-   * - ``u_schedule.lane2_coef[12]``
-     - 4
-     - 5.301
-     - 2
-     - 2, 1, 1
-     - 4.531, 5.833, 6.207
-     - 2.552
-   * - ``u_schedule.lane2_coef[13]``
-     - 4
-     - 5.389
-     - 2
-     - 2, 1, 1
-     - 4.633, 5.861, 6.184
-     - 2.593
-   * - ``u_schedule.lane2_coef[1]``
-     - 4
-     - 5.417
-     - 2
-     - 2, 1, 1
-     - 4.599, 5.859, 6.184
-     - 2.701
-   * - ``u_schedule.lane2_coef[2]``
-     - 4
-     - 5.331
-     - 2
-     - 2, 1, 1
-     - 4.622, 5.876, 6.155
-     - 2.498
-   * - ``u_schedule.lane2_coef[3]``
-     - 4
-     - 5.336
-     - 2
-     - 2, 1, 1
-     - 4.728, 5.792, 6.169
-     - 2.452
-   * - ``u_schedule.lane2_coef[4]``
-     - 4
-     - 5.390
-     - 2
-     - 2, 1, 1
-     - 4.797, 5.872, 5.996
-     - 2.534
-   * - ``u_schedule.lane2_coef[5]``
-     - 4
-     - 5.416
-     - 2
-     - 2, 1, 1
-     - 4.699, 5.890, 6.129
-     - 2.654
-   * - ``u_schedule.lane2_coef[6]``
-     - 4
-     - 5.235
-     - 2
-     - 2, 1, 1
-     - 4.490, 5.834, 6.179
-     - 2.767
-   * - ``u_schedule.lane2_coef[7]``
-     - 4
-     - 5.618
-     - 2
-     - 2, 1, 1
-     - 5.203, 6.154, 6.059
-     - 2.473
-   * - ``u_schedule.lane2_coef[8]``
-     - 4
-     - 5.334
-     - 2
-     - 2, 1, 1
-     - 4.675, 5.759, 6.152
-     - 2.862
-   * - ``u_schedule.lane2_coef[9]``
-     - 4
-     - 5.263
-     - 2
-     - 2, 1, 1
-     - 4.577, 5.785, 6.164
-     - 2.374
-   * - ``u_schedule.lane2_comp[0]``
-     - 4
-     - 5.293
-     - 2
-     - 2, 1, 1
-     - 4.879, 5.564, 6.093
-     - 2.921
-   * - ``u_schedule.lane2_comp[1]``
-     - 4
-     - 4.781
-     - 2
-     - 2, 1, 1
-     - 4.586, 5.590, 6.062
-     - 2.672
-   * - ``u_schedule.lane2_first``
-     - 4
-     - 5.449
-     - 2
-     - 2, 1, 1
-     - 4.699, 6.081, 6.177
-     - 2.141
-   * - ``u_schedule.lane2_last``
-     - 4
-     - 5.598
-     - 2
-     - 2, 1, 1
-     - 5.157, 6.146, 6.106
-     - 2.711
-   * - ``u_schedule.lane2_op``
-     - 4
-     - 5.393
-     - 2
-     - 2, 1, 1
-     - 4.673, 6.054, 6.171
-     - 2.885
-   * - ``u_schedule.lane2_x[0]``
-     - 4
-     - 5.457
-     - 2
-     - 2, 1, 1
-     - 5.013, 5.604, 5.955
-     - 4.068
-   * - ``u_schedule.lane2_x[1]``
-     - 4
-     - 5.502
-     - 2
-     - 2, 1, 1
-     - 4.807, 5.694, 5.918
-     - 2.225
-   * - ``u_schedule.lane2_y``
-     - 4
-     - 5.366
-     - 2
-     - 2, 1, 1
-     - 4.647, 6.069, 6.158
-     - 2.654
-   * - ``u_schedule.sram_a_address[0]``
-     - 3
-     - 5.557
-     - 2
-     - 1, 1, 1
-     - 5.257, 5.204, 5.970
-     - 1.288
-   * - ``u_schedule.sram_a_address[1]``
-     - 3
-     - 5.556
-     - 2
-     - 1, 1, 1
-     - 5.302, 5.218, 5.988
-     - 1.506
-   * - ``u_schedule.sram_a_address[2]``
-     - 3
-     - 4.963
-     - 2
-     - 1, 1, 1
-     - 5.291, 5.216, 5.318
-     - 1.311
-   * - ``u_schedule.sram_a_address[3]``
-     - 3
-     - 4.804
-     - 2
-     - 1, 1, 1
-     - 5.320, 5.177, 5.246
-     - 1.222
-   * - ``u_schedule.sram_a_address[4]``
-     - 3
-     - 5.478
-     - 2
-     - 1, 1, 1
-     - 5.299, 5.231, 5.102
-     - 1.497
-   * - ``u_schedule.sram_a_address[5]``
-     - 3
+     - 4.767, 5.304, 5.391
+     - 2.158
+   * - ``u_schedule.lane01_coef[6]``
+     - 7
      - 5.373
      - 2
-     - 1, 1, 1
-     - 5.294, 5.215, 5.160
-     - 2.541
-   * - ``u_schedule.sram_a_enable``
-     - 3
-     - 3.963
-     - 2
-     - 1, 1, 1
-     - 5.114, 5.277, 5.419
-     - 2.436
-   * - ``u_schedule.sram_a_read``
-     - 5
-     - 4.748
-     - 2
-     - 3, 1, 1
-     - 5.277, 5.203, 5.221
-     - 2.919
-   * - ``u_schedule.sram_a_write``
-     - 3
-     - 4.834
-     - 2
-     - 1, 1, 1
-     - 5.218, 5.170, 5.200
-     - 2.258
-   * - ``u_schedule.sram_b_address[0]``
-     - 3
-     - 4.425
-     - 2
-     - 1, 1, 1
-     - 4.904, 5.404, 5.399
-     - 1.584
-   * - ``u_schedule.sram_b_address[1]``
-     - 3
-     - 4.915
-     - 2
-     - 1, 1, 1
-     - 5.353, 5.385, 5.111
-     - 1.499
-   * - ``u_schedule.sram_b_address[2]``
-     - 3
-     - 4.953
-     - 2
-     - 1, 1, 1
-     - 5.288, 5.427, 5.454
-     - 1.313
-   * - ``u_schedule.sram_b_address[3]``
-     - 3
+     - 3, 2, 2
+     - 4.436, 5.306, 5.478
+     - 2.920
+   * - ``u_schedule.lane01_coef[7]``
+     - 7
      - 5.272
      - 2
+     - 3, 2, 2
+     - 4.741, 5.276, 5.515
+     - 3.532
+   * - ``u_schedule.lane01_coef[8]``
+     - 7
+     - 5.337
+     - 2
+     - 3, 2, 2
+     - 4.343, 5.296, 5.587
+     - 2.767
+   * - ``u_schedule.lane01_coef[9]``
+     - 3
+     - 4.629
+     - 1
+     - 2, 1
+     - 4.212, 5.881
+     - 1.938
+   * - ``u_schedule.lane01_comp``
+     - 7
+     - 4.275
+     - 2
+     - 3, 2, 2
+     - 4.116, 5.224, 5.367
+     - 2.361
+   * - ``u_schedule.lane01_first``
+     - 7
+     - 4.216
+     - 2
+     - 3, 2, 2
+     - 4.333, 5.394, 5.440
+     - 2.614
+   * - ``u_schedule.lane01_last``
+     - 7
+     - 4.874
+     - 2
+     - 3, 2, 2
+     - 4.315, 5.580, 5.386
+     - 3.243
+   * - ``u_schedule.lane01_op``
+     - 7
+     - 4.593
+     - 2
+     - 3, 2, 2
+     - 4.792, 5.463, 5.651
+     - 3.558
+   * - ``u_schedule.lane01_sub``
+     - 7
+     - 4.488
+     - 2
+     - 3, 2, 2
+     - 4.677, 4.618, 5.442
+     - 2.627
+   * - ``u_schedule.lane01_x[0]``
+     - 7
+     - 4.531
+     - 2
+     - 3, 2, 2
+     - 4.395, 5.394, 5.602
+     - 2.901
+   * - ``u_schedule.lane01_x[1]``
+     - 7
+     - 4.492
+     - 2
+     - 3, 2, 2
+     - 4.450, 5.293, 5.361
+     - 2.568
+   * - ``u_schedule.lane01_x[2]``
+     - 7
+     - 4.464
+     - 2
+     - 3, 2, 2
+     - 4.772, 5.251, 5.491
+     - 2.202
+   * - ``u_schedule.lane01_y``
+     - 7
+     - 4.444
+     - 2
+     - 3, 2, 2
+     - 4.631, 4.668, 5.622
+     - 2.709
+   * - ``u_schedule.lane2_c[0]``
+     - 4
+     - 5.626
+     - 2
+     - 2, 1, 1
+     - 5.553, 5.861, 5.960
+     - 2.376
+   * - ``u_schedule.lane2_c[1]``
+     - 4
+     - 5.546
+     - 2
+     - 2, 1, 1
+     - 5.192, 5.830, 5.872
+     - 2.261
+   * - ``u_schedule.lane2_coef[0]``
+     - 4
+     - 5.218
+     - 2
+     - 2, 1, 1
+     - 4.391, 6.127, 5.458
+     - 2.486
+   * - ``u_schedule.lane2_coef[10]``
+     - 4
+     - 5.532
+     - 2
+     - 2, 1, 1
+     - 4.915, 6.151, 6.212
+     - 2.323
+   * - ``u_schedule.lane2_coef[11]``
+     - 4
+     - 5.248
+     - 2
+     - 2, 1, 1
+     - 4.470, 6.183, 6.083
+     - 2.603
+   * - ``u_schedule.lane2_coef[12]``
+     - 4
+     - 5.631
+     - 2
+     - 2, 1, 1
+     - 5.054, 6.205, 6.147
+     - 2.378
+   * - ``u_schedule.lane2_coef[13]``
+     - 4
+     - 5.565
+     - 2
+     - 2, 1, 1
+     - 4.977, 6.163, 6.155
+     - 2.326
+   * - ``u_schedule.lane2_coef[1]``
+     - 4
+     - 5.603
+     - 2
+     - 2, 1, 1
+     - 5.074, 6.137, 5.968
+     - 1.996
+   * - ``u_schedule.lane2_coef[2]``
+     - 4
+     - 5.203
+     - 2
+     - 2, 1, 1
+     - 4.345, 6.144, 6.089
+     - 2.461
+   * - ``u_schedule.lane2_coef[3]``
+     - 4
+     - 5.214
+     - 2
+     - 2, 1, 1
+     - 4.262, 6.161, 6.048
+     - 2.947
+   * - ``u_schedule.lane2_coef[4]``
+     - 4
+     - 5.237
+     - 2
+     - 2, 1, 1
+     - 4.388, 6.201, 6.116
+     - 2.478
+   * - ``u_schedule.lane2_coef[5]``
+     - 4
+     - 5.662
+     - 2
+     - 2, 1, 1
+     - 5.140, 6.226, 6.156
+     - 2.068
+   * - ``u_schedule.lane2_coef[6]``
+     - 4
+     - 5.207
+     - 2
+     - 2, 1, 1
+     - 4.353, 6.150, 5.607
+     - 2.484
+   * - ``u_schedule.lane2_coef[7]``
+     - 4
+     - 5.499
+     - 2
+     - 2, 1, 1
+     - 4.852, 6.189, 6.156
+     - 2.436
+   * - ``u_schedule.lane2_coef[8]``
+     - 4
+     - 5.321
+     - 2
+     - 2, 1, 1
+     - 4.565, 6.151, 5.663
+     - 2.850
+   * - ``u_schedule.lane2_coef[9]``
+     - 4
+     - 5.190
+     - 2
+     - 2, 1, 1
+     - 4.464, 6.149, 6.129
+     - 2.606
+   * - ``u_schedule.lane2_comp[0]``
+     - 4
+     - 4.995
+     - 2
+     - 2, 1, 1
+     - 4.532, 5.521, 5.722
+     - 3.399
+   * - ``u_schedule.lane2_comp[1]``
+     - 4
+     - 4.454
+     - 2
+     - 2, 1, 1
+     - 4.522, 5.497, 5.958
+     - 3.393
+   * - ``u_schedule.lane2_first``
+     - 4
+     - 5.473
+     - 2
+     - 2, 1, 1
+     - 4.930, 5.644, 5.927
+     - 2.362
+   * - ``u_schedule.lane2_last``
+     - 4
+     - 5.467
+     - 2
+     - 2, 1, 1
+     - 5.007, 6.214, 6.114
+     - 3.398
+   * - ``u_schedule.lane2_op``
+     - 4
+     - 5.458
+     - 2
+     - 2, 1, 1
+     - 5.044, 6.036, 6.248
+     - 3.132
+   * - ``u_schedule.lane2_x[0]``
+     - 4
+     - 5.558
+     - 2
+     - 2, 1, 1
+     - 5.285, 5.709, 5.924
+     - 2.286
+   * - ``u_schedule.lane2_x[1]``
+     - 4
+     - 5.558
+     - 2
+     - 2, 1, 1
+     - 5.106, 5.958, 5.966
+     - 2.243
+   * - ``u_schedule.lane2_y``
+     - 4
+     - 5.531
+     - 2
+     - 2, 1, 1
+     - 5.050, 6.215, 6.124
+     - 2.705
+   * - ``u_schedule.ready``
+     - 3
+     - 2.418
+     - 0
+     - 3
+     - 1.949
+     - 6.174
+   * - ``u_schedule.sram_a_address[0]``
+     - 3
+     - 4.986
+     - 2
      - 1, 1, 1
-     - 5.457, 5.409, 5.066
-     - 1.256
-   * - ``u_schedule.sram_b_address[4]``
+     - 5.345, 5.196, 5.235
+     - 2.022
+   * - ``u_schedule.sram_a_address[1]``
+     - 3
+     - 4.549
+     - 2
+     - 1, 1, 1
+     - 5.338, 5.155, 5.234
+     - 1.996
+   * - ``u_schedule.sram_a_address[2]``
      - 3
      - 5.379
      - 2
      - 1, 1, 1
-     - 4.962, 5.419, 5.196
-     - 1.393
-   * - ``u_schedule.sram_b_address[5]``
+     - 5.328, 5.213, 5.189
+     - 1.786
+   * - ``u_schedule.sram_a_address[3]``
      - 3
-     - 5.698
-     - 1
-     - 2, 1
-     - 4.925, 5.187
-     - 2.536
-   * - ``u_schedule.sram_b_data_select[0]``
-     - 8
-     - 2.024
-     - 0
-     - 8
-     - 2.230
-     - 3.635
-   * - ``u_schedule.sram_b_data_select[1]``
-     - 9
-     - 1.832
-     - 0
-     - 9
-     - 2.082
-     - 3.690
-   * - ``u_schedule.sram_b_enable``
-     - 3
-     - 5.045
+     - 5.669
      - 2
      - 1, 1, 1
-     - 5.195, 5.403, 5.497
-     - 2.298
-   * - ``u_schedule.sram_b_read``
+     - 5.241, 5.192, 5.413
+     - 1.764
+   * - ``u_schedule.sram_a_address[4]``
+     - 3
+     - 4.475
+     - 2
+     - 1, 1, 1
+     - 5.346, 5.244, 5.139
+     - 1.778
+   * - ``u_schedule.sram_a_address[5]``
+     - 3
+     - 5.520
+     - 2
+     - 1, 1, 1
+     - 5.072, 5.198, 5.421
+     - 2.938
+   * - ``u_schedule.sram_a_enable``
+     - 3
+     - 4.446
+     - 2
+     - 1, 1, 1
+     - 5.350, 5.214, 5.035
+     - 2.821
+   * - ``u_schedule.sram_a_read``
      - 5
-     - 4.762
+     - 4.287
      - 2
      - 3, 1, 1
-     - 5.337, 5.052, 5.091
-     - 2.814
-   * - ``u_schedule.sram_b_write``
+     - 5.366, 5.217, 5.093
+     - 2.556
+   * - ``u_schedule.sram_a_write``
      - 3
-     - 3.335
+     - 3.134
      - 2
      - 1, 1, 1
-     - 4.725, 5.431, 5.378
-     - 2.749
+     - 5.281, 5.238, 5.378
+     - 3.231
+   * - ``u_schedule.sram_b_address[0]``
+     - 3
+     - 6.066
+     - 2
+     - 1, 1, 1
+     - 5.423, 5.403, 5.877
+     - 2.004
+   * - ``u_schedule.sram_b_address[1]``
+     - 3
+     - 5.541
+     - 2
+     - 1, 1, 1
+     - 5.356, 5.421, 5.096
+     - 1.626
+   * - ``u_schedule.sram_b_address[2]``
+     - 3
+     - 4.995
+     - 2
+     - 1, 1, 1
+     - 5.325, 5.407, 5.469
+     - 1.720
+   * - ``u_schedule.sram_b_address[3]``
+     - 3
+     - 6.009
+     - 2
+     - 1, 1, 1
+     - 4.968, 5.410, 5.284
+     - 1.408
+   * - ``u_schedule.sram_b_address[4]``
+     - 3
+     - 6.085
+     - 2
+     - 1, 1, 1
+     - 4.968, 5.423, 5.365
+     - 2.061
+   * - ``u_schedule.sram_b_address[5]``
+     - 3
+     - 6.017
+     - 2
+     - 1, 1, 1
+     - 5.395, 5.201, 5.427
+     - 2.934
+   * - ``u_schedule.sram_b_data_select[1]``
+     - 8
+     - 2.267
+     - 0
+     - 8
+     - 2.132
+     - 3.578
+   * - ``u_schedule.sram_b_enable``
+     - 3
+     - 4.208
+     - 2
+     - 1, 1, 1
+     - 5.356, 5.467, 5.777
+     - 3.427
+   * - ``u_schedule.sram_b_read``
+     - 5
+     - 4.536
+     - 2
+     - 3, 1, 1
+     - 5.080, 5.436, 5.368
+     - 2.639
+   * - ``u_schedule.sram_b_write``
+     - 3
+     - 4.773
+     - 2
+     - 1, 1, 1
+     - 5.185, 5.417, 5.117
+     - 3.208

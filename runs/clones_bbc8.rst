@@ -42,9 +42,12 @@ copy kept at least 1.107 ns, and the copies' D wires at least 1.294 ns.
 In release 1.3 the stage listed 78 registers: 67 broadcast registers of
 ``u_schedule``, 65 of them with 190 copies, and 11 lane control registers
 with 2 copies each, 212 copies in all. Release 1.4.1's release run
-``bbc8-release-6`` rebuilt that layout byte for byte, and the table at the
-end is its clone stage's record (until release 1.4.1 this file held release
-1.2's table).
+``bbc8-release-6`` rebuilt that layout byte for byte.
+
+In release 2.0 the stage listed 76 registers, and the table at the end is
+the clone stage's record of release run bbc8-release-7 (commit 210adbf),
+which rebuilt the release layout byte for byte; release 1.3's table stood
+here from release 1.4.1 until then.
 
 The table below is written by the clone stage itself (``clones.rst`` in
 ``build/bbc8/layout``) and copied here unchanged. Loads and slack after are
@@ -60,549 +63,535 @@ given for the original first, then for each copy.
      - loads after
      - Q slack after (ns)
      - D slack after (ns)
-   * - ``g_group[0].u_group.g_mouth[0].u_lane.read_select_2[0]``
+   * - ``g_group[0].u_group.g_mouth[1].u_lane.read_select_2[1]``
      - 36
-     - 0.983
+     - 0.989
      - 2
-     - 12, 12, 12
-     - 2.428, 1.535, 2.948
-     - 5.123
-   * - ``g_group[0].u_group.g_mouth[0].u_lane.read_select_2[1]``
+     - 18, 8, 10
+     - 1.211, 1.082, 1.221
+     - 5.187
+   * - ``g_group[1].u_group.g_mouth[0].comp``
+     - 34
+     - 0.988
+     - 2
+     - 4, 14, 14
+     - 1.036, 1.763, 2.536
+     - 5.306
+   * - ``g_group[1].u_group.g_mouth[0].u_lane.read_select_2[0]``
+     - 36
+     - 0.932
+     - 2
+     - 13, 8, 15
+     - 1.913, 1.398, 2.204
+     - 5.283
+   * - ``g_group[1].u_group.g_mouth[0].u_lane.read_select_2[1]``
+     - 36
+     - 0.911
+     - 2
+     - 13, 8, 15
+     - 1.911, 1.222, 2.090
+     - 5.203
+   * - ``g_group[1].u_group.u_lane2.read_select_2[0]``
      - 36
      - 0.991
      - 2
-     - 12, 12, 12
-     - 2.324, 1.534, 2.849
-     - 4.988
-   * - ``g_group[0].u_group.g_mouth[1].u_lane.read_select_2[0]``
-     - 36
-     - 0.955
-     - 2
-     - 10, 14, 12
-     - 2.010, 1.205, 1.099
-     - 5.089
-   * - ``g_group[0].u_group.g_mouth[1].u_lane.read_select_2[1]``
-     - 36
-     - 0.888
-     - 2
-     - 19, 5, 12
-     - 1.426, 1.550, 1.094
-     - 4.871
-   * - ``g_group[1].u_group.g_mouth[0].u_lane.read_select_2[1]``
-     - 36
-     - 0.843
-     - 2
-     - 14, 12, 10
-     - 2.343, 1.601, 2.203
-     - 5.146
-   * - ``g_group[1].u_group.u_lane2.read_select_2[0]``
-     - 36
-     - 0.909
-     - 2
-     - 12, 12, 12
-     - 2.315, 1.564, 3.512
-     - 4.562
-   * - ``g_group[2].u_group.g_mouth[0].u_lane.read_select_2[0]``
-     - 36
-     - 0.941
-     - 2
-     - 12, 14, 10
-     - 1.458, 2.748, 2.583
-     - 5.527
-   * - ``g_group[3].u_group.g_mouth[1].u_lane.read_select_2[0]``
-     - 27
-     - 0.959
-     - 2
-     - 10, 5, 12
-     - 1.467, 2.223, 1.740
-     - 4.316
-   * - ``g_group[3].u_group.g_mouth[1].u_lane.read_select_2[1]``
-     - 36
-     - 0.904
-     - 2
-     - 12, 12, 12
-     - 3.186, 1.957, 1.713
-     - 4.980
-   * - ``g_group[3].u_group.u_lane2.select_3[0]``
-     - 25
-     - 0.992
-     - 2
-     - 7, 8, 10
-     - 2.153, 3.153, 1.636
-     - 5.907
-   * - ``g_group[3].u_group.u_lane2.select_3[3]``
-     - 25
-     - 0.907
-     - 2
-     - 10, 8, 7
-     - 1.756, 3.140, 1.797
-     - 5.868
+     - 15, 11, 10
+     - 2.112, 2.088, 2.453
+     - 4.515
+   * - ``g_group[3].u_group.g_mouth[1].comp``
+     - 38
+     - 0.994
+     - 3
+     - 1, 4, 12, 13
+     - 0.862, 1.193, 1.021, 1.589
+     - 5.657
    * - ``u_schedule.clear_count[6]``
-     - 18
-     - 2.419
+     - 30
+     - 3.365
      - 0
-     - 18
-     - 1.611
-     - 4.376
+     - 30
+     - 2.590
+     - 3.421
+   * - ``u_schedule.engi_select``
+     - 32
+     - 2.318
+     - 0
+     - 32
+     - 2.348
+     - 2.975
    * - ``u_schedule.lane01_c[0]``
      - 9
-     - 5.302
+     - 4.471
      - 3
      - 3, 2, 2, 2
-     - 4.572, 5.506, 5.323, 5.385
-     - 2.543
+     - 4.419, 5.274, 5.383, 5.268
+     - 2.645
    * - ``u_schedule.lane01_c[1]``
      - 9
-     - 5.277
+     - 4.260
      - 3
      - 3, 2, 2, 2
-     - 4.339, 5.514, 4.998, 5.293
-     - 2.648
+     - 4.312, 5.325, 4.605, 5.308
+     - 2.443
+   * - ``u_schedule.lane01_coef[0]``
+     - 2
+     - 4.072
+     - 0
+     - 2
+     - 4.072
+     - 2.958
    * - ``u_schedule.lane01_coef[10]``
-     - 5
-     - 3.693
-     - 2
-     - 3, 1, 1
-     - 4.787, 5.470, 5.522
-     - 2.642
+     - 9
+     - 4.372
+     - 3
+     - 3, 2, 2, 2
+     - 4.255, 5.474, 5.421, 5.560
+     - 2.714
    * - ``u_schedule.lane01_coef[11]``
-     - 5
-     - 3.458
-     - 2
-     - 3, 1, 1
-     - 4.190, 5.403, 5.154
-     - 1.577
+     - 4
+     - 4.768
+     - 1
+     - 3, 1
+     - 3.966, 5.521
+     - 2.016
    * - ``u_schedule.lane01_coef[12]``
      - 9
-     - 3.857
+     - 4.206
      - 3
      - 3, 2, 2, 2
-     - 4.892, 5.283, 5.484, 5.371
-     - 2.748
+     - 4.370, 5.447, 5.580, 5.435
+     - 2.571
    * - ``u_schedule.lane01_coef[13]``
      - 9
-     - 3.799
+     - 4.597
      - 3
      - 3, 2, 2, 2
-     - 5.194, 5.289, 5.488, 5.395
-     - 2.755
+     - 3.974, 5.483, 5.648, 5.463
+     - 2.820
    * - ``u_schedule.lane01_coef[1]``
-     - 5
-     - 3.360
-     - 2
-     - 3, 1, 1
-     - 4.472, 5.631, 5.390
-     - 2.400
+     - 4
+     - 4.419
+     - 1
+     - 2, 2
+     - 4.190, 5.829
+     - 3.320
    * - ``u_schedule.lane01_coef[2]``
-     - 5
-     - 3.132
-     - 2
-     - 3, 1, 1
-     - 4.491, 5.450, 5.158
-     - 2.274
-   * - ``u_schedule.lane01_coef[3]``
-     - 9
-     - 4.619
-     - 3
-     - 3, 2, 2, 2
-     - 5.195, 5.233, 5.348, 5.313
-     - 2.910
+     - 4
+     - 4.692
+     - 1
+     - 3, 1
+     - 4.240, 5.661
+     - 3.195
    * - ``u_schedule.lane01_coef[4]``
-     - 5
-     - 3.200
-     - 2
-     - 3, 1, 1
-     - 4.505, 5.457, 5.348
-     - 2.259
+     - 4
+     - 4.600
+     - 1
+     - 3, 1
+     - 5.080, 5.510
+     - 3.181
    * - ``u_schedule.lane01_coef[5]``
      - 9
-     - 3.771
+     - 4.524
      - 3
      - 3, 2, 2, 2
-     - 5.099, 5.246, 5.363, 5.320
-     - 2.462
+     - 4.991, 5.439, 4.259, 5.279
+     - 2.333
    * - ``u_schedule.lane01_coef[6]``
      - 9
-     - 4.351
+     - 4.602
      - 3
      - 3, 2, 2, 2
-     - 4.798, 5.249, 5.391, 5.385
-     - 2.893
+     - 5.044, 5.451, 5.108, 5.316
+     - 2.828
    * - ``u_schedule.lane01_coef[7]``
      - 9
-     - 2.929
+     - 4.832
      - 3
      - 3, 2, 2, 2
-     - 5.096, 5.375, 4.876, 5.276
-     - 2.734
+     - 4.351, 5.127, 5.370, 5.554
+     - 2.445
    * - ``u_schedule.lane01_coef[8]``
      - 9
-     - 3.406
+     - 4.529
      - 3
      - 3, 2, 2, 2
-     - 4.770, 5.280, 5.399, 5.409
-     - 2.294
+     - 4.360, 5.462, 5.535, 5.435
+     - 2.340
    * - ``u_schedule.lane01_coef[9]``
      - 9
-     - 4.547
+     - 4.403
      - 3
      - 3, 2, 2, 2
-     - 5.183, 5.270, 5.403, 5.374
-     - 2.720
+     - 4.918, 5.381, 4.742, 5.285
+     - 2.445
    * - ``u_schedule.lane01_comp``
      - 9
-     - 5.193
+     - 5.142
      - 3
-     - 3, 2, 2, 2
-     - 3.927, 5.390, 5.053, 5.215
-     - 2.149
+     - 3, 5, 2, 4
+     - 4.882, 5.385, 5.217, 5.284
+     - 2.461
    * - ``u_schedule.lane01_first``
      - 9
-     - 5.113
+     - 5.005
      - 3
      - 3, 2, 2, 2
-     - 4.247, 5.269, 5.376, 5.497
-     - 3.025
+     - 4.555, 5.270, 5.412, 5.226
+     - 2.263
    * - ``u_schedule.lane01_last``
      - 9
-     - 4.283
+     - 5.197
      - 3
      - 3, 2, 2, 2
-     - 4.657, 5.131, 5.293, 5.499
-     - 3.057
+     - 4.413, 5.417, 5.455, 5.458
+     - 2.721
    * - ``u_schedule.lane01_sub``
      - 9
-     - 4.941
+     - 4.633
      - 3
      - 3, 2, 2, 2
-     - 4.201, 5.438, 5.539, 5.568
-     - 2.657
+     - 4.594, 5.416, 5.626, 5.447
+     - 3.074
    * - ``u_schedule.lane01_x[0]``
      - 9
      - 5.187
      - 3
      - 3, 2, 2, 2
-     - 4.291, 5.311, 4.975, 5.321
-     - 2.422
-   * - ``u_schedule.lane01_x[1]``
-     - 9
-     - 4.664
-     - 3
-     - 3, 2, 2, 2
-     - 4.355, 5.027, 5.609, 5.648
-     - 2.775
+     - 4.406, 5.357, 5.484, 5.235
+     - 2.970
    * - ``u_schedule.lane01_x[2]``
      - 9
-     - 5.276
+     - 4.109
      - 3
      - 3, 2, 2, 2
-     - 4.568, 5.608, 5.576, 5.325
-     - 2.559
+     - 4.419, 5.573, 5.324, 5.305
+     - 2.633
    * - ``u_schedule.lane01_y``
      - 9
-     - 4.597
+     - 4.733
      - 3
      - 3, 2, 2, 2
-     - 4.757, 4.967, 5.552, 5.742
-     - 2.685
+     - 4.712, 4.573, 5.374, 5.564
+     - 2.502
    * - ``u_schedule.lane2_c[0]``
      - 5
-     - 5.326
+     - 5.336
      - 3
      - 2, 1, 1, 1
-     - 4.871, 5.517, 6.188, 5.867
-     - 4.871
+     - 4.953, 5.615, 6.117, 5.937
+     - 3.772
    * - ``u_schedule.lane2_c[1]``
      - 5
-     - 5.287
+     - 5.285
      - 3
      - 2, 1, 1, 1
-     - 3.945, 5.528, 6.210, 5.943
-     - 1.442
+     - 5.392, 5.606, 6.134, 5.882
+     - 3.613
    * - ``u_schedule.lane2_coef[0]``
      - 5
-     - 4.604
+     - 5.364
      - 3
      - 2, 1, 1, 1
-     - 4.201, 5.513, 5.965, 5.666
-     - 2.627
+     - 4.808, 6.114, 5.863, 5.987
+     - 2.792
    * - ``u_schedule.lane2_coef[10]``
      - 5
-     - 5.193
+     - 5.476
      - 3
      - 2, 1, 1, 1
-     - 5.042, 5.633, 6.017, 5.847
-     - 2.215
+     - 4.368, 5.940, 6.058, 6.050
+     - 2.721
    * - ``u_schedule.lane2_coef[11]``
      - 5
-     - 4.830
+     - 5.225
      - 3
      - 2, 1, 1, 1
-     - 4.623, 5.540, 6.006, 5.497
-     - 3.053
+     - 4.773, 6.041, 5.987, 5.938
+     - 2.952
    * - ``u_schedule.lane2_coef[12]``
      - 5
-     - 5.205
+     - 5.317
      - 3
      - 2, 1, 1, 1
-     - 5.104, 5.722, 5.907, 5.771
-     - 2.205
+     - 5.109, 5.743, 6.019, 5.889
+     - 3.107
    * - ``u_schedule.lane2_coef[13]``
      - 5
-     - 5.329
+     - 5.488
      - 3
      - 2, 1, 1, 1
-     - 4.099, 5.728, 6.048, 5.493
-     - 1.469
+     - 4.380, 5.733, 6.238, 6.085
+     - 2.654
    * - ``u_schedule.lane2_coef[1]``
      - 5
-     - 5.241
+     - 5.493
      - 3
      - 2, 1, 1, 1
-     - 4.671, 5.613, 6.079, 5.767
-     - 1.860
+     - 4.407, 6.117, 5.905, 6.033
+     - 2.747
    * - ``u_schedule.lane2_coef[2]``
+     - 5
+     - 5.235
+     - 3
+     - 2, 1, 1, 1
+     - 4.588, 6.051, 5.667, 5.784
+     - 2.505
+   * - ``u_schedule.lane2_coef[3]``
+     - 5
+     - 4.794
+     - 3
+     - 2, 1, 1, 1
+     - 4.306, 6.049, 5.476, 5.824
+     - 3.211
+   * - ``u_schedule.lane2_coef[4]``
+     - 5
+     - 5.146
+     - 3
+     - 2, 1, 1, 1
+     - 4.889, 6.046, 5.899, 5.982
+     - 2.866
+   * - ``u_schedule.lane2_coef[5]``
+     - 5
+     - 5.518
+     - 3
+     - 2, 1, 1, 1
+     - 4.469, 6.021, 6.012, 5.919
+     - 2.775
+   * - ``u_schedule.lane2_coef[6]``
+     - 5
+     - 5.431
+     - 3
+     - 2, 1, 1, 1
+     - 4.935, 5.697, 6.228, 6.059
+     - 2.824
+   * - ``u_schedule.lane2_coef[7]``
+     - 5
+     - 5.064
+     - 3
+     - 2, 1, 1, 1
+     - 4.871, 5.937, 6.062, 6.059
+     - 1.969
+   * - ``u_schedule.lane2_coef[8]``
+     - 5
+     - 5.494
+     - 3
+     - 2, 1, 1, 1
+     - 4.457, 5.752, 6.229, 6.077
+     - 2.701
+   * - ``u_schedule.lane2_coef[9]``
+     - 5
+     - 5.131
+     - 3
+     - 2, 1, 1, 1
+     - 4.699, 5.703, 6.233, 6.100
+     - 3.145
+   * - ``u_schedule.lane2_comp[0]``
+     - 5
+     - 5.222
+     - 3
+     - 2, 1, 1, 1
+     - 4.310, 5.354, 5.767, 5.423
+     - 2.762
+   * - ``u_schedule.lane2_comp[1]``
+     - 5
+     - 5.215
+     - 3
+     - 2, 1, 1, 1
+     - 4.435, 5.339, 5.772, 5.594
+     - 2.932
+   * - ``u_schedule.lane2_first``
+     - 5
+     - 5.485
+     - 3
+     - 2, 1, 1, 1
+     - 4.587, 5.422, 6.222, 5.952
+     - 2.378
+   * - ``u_schedule.lane2_last``
      - 5
      - 5.172
      - 3
      - 2, 1, 1, 1
-     - 4.983, 5.594, 6.030, 5.757
-     - 2.173
-   * - ``u_schedule.lane2_coef[3]``
-     - 5
-     - 4.599
-     - 3
-     - 2, 1, 1, 1
-     - 4.335, 5.563, 5.972, 5.712
-     - 2.954
-   * - ``u_schedule.lane2_coef[4]``
-     - 5
-     - 4.733
-     - 3
-     - 2, 1, 1, 1
-     - 4.566, 5.618, 5.951, 5.327
-     - 2.247
-   * - ``u_schedule.lane2_coef[5]``
-     - 5
-     - 5.497
-     - 3
-     - 2, 1, 1, 1
-     - 4.468, 5.566, 5.962, 5.740
-     - 1.712
-   * - ``u_schedule.lane2_coef[6]``
-     - 5
-     - 4.728
-     - 3
-     - 2, 1, 1, 1
-     - 4.396, 5.647, 5.918, 5.355
-     - 2.858
-   * - ``u_schedule.lane2_coef[7]``
-     - 5
-     - 4.765
-     - 3
-     - 2, 1, 1, 1
-     - 4.272, 5.595, 6.045, 5.707
-     - 2.184
-   * - ``u_schedule.lane2_coef[8]``
-     - 5
-     - 5.495
-     - 3
-     - 2, 1, 1, 1
-     - 4.796, 5.614, 5.975, 5.804
-     - 2.371
-   * - ``u_schedule.lane2_coef[9]``
-     - 5
-     - 4.833
-     - 3
-     - 2, 1, 1, 1
-     - 4.416, 5.595, 6.018, 5.786
-     - 2.902
-   * - ``u_schedule.lane2_comp[0]``
-     - 5
-     - 4.544
-     - 3
-     - 2, 1, 1, 1
-     - 4.212, 5.764, 5.537, 5.683
-     - 2.835
-   * - ``u_schedule.lane2_comp[1]``
-     - 5
-     - 4.800
-     - 3
-     - 2, 1, 1, 1
-     - 4.246, 5.775, 5.437, 5.668
-     - 2.921
-   * - ``u_schedule.lane2_first``
-     - 5
-     - 5.447
-     - 3
-     - 2, 1, 1, 1
-     - 4.888, 5.345, 6.132, 5.778
-     - 1.981
-   * - ``u_schedule.lane2_last``
-     - 5
-     - 5.279
-     - 3
-     - 2, 1, 1, 1
-     - 4.621, 5.670, 6.225, 6.003
-     - 2.756
+     - 5.058, 5.801, 6.127, 5.948
+     - 2.424
    * - ``u_schedule.lane2_op``
      - 5
-     - 5.458
+     - 5.197
      - 3
      - 2, 1, 1, 1
-     - 4.787, 6.103, 5.326, 5.723
-     - 3.103
+     - 4.803, 5.744, 6.150, 5.962
+     - 2.523
    * - ``u_schedule.lane2_x[0]``
      - 5
-     - 5.189
+     - 5.277
      - 3
      - 2, 1, 1, 1
-     - 4.743, 5.620, 5.998, 5.786
-     - 4.743
+     - 4.854, 5.582, 6.078, 5.902
+     - 3.712
    * - ``u_schedule.lane2_x[1]``
-     - 5
-     - 5.201
      - 3
-     - 2, 1, 1, 1
-     - 4.511, 5.944, 5.691, 5.870
-     - 1.743
+     - 5.198
+     - 1
+     - 2, 1
+     - 4.886, 6.001
+     - 3.298
    * - ``u_schedule.lane2_y``
      - 5
-     - 5.408
+     - 5.245
      - 3
      - 2, 1, 1, 1
-     - 4.878, 5.733, 6.207, 6.029
-     - 1.998
+     - 5.152, 5.620, 6.112, 5.912
+     - 3.729
    * - ``u_schedule.sram_a_address[0]``
      - 4
-     - 5.042
+     - 4.910
      - 3
      - 1, 1, 1, 1
-     - 5.311, 5.405, 4.678, 5.225
-     - 1.795
+     - 5.300, 5.393, 4.627, 5.304
+     - 2.048
    * - ``u_schedule.sram_a_address[1]``
      - 4
-     - 4.867
+     - 4.895
      - 3
      - 1, 1, 1, 1
-     - 5.327, 5.410, 4.646, 5.225
-     - 1.770
+     - 5.389, 5.047, 5.399, 5.368
+     - 1.736
    * - ``u_schedule.sram_a_address[2]``
      - 4
-     - 4.577
+     - 4.848
      - 3
      - 1, 1, 1, 1
-     - 5.415, 4.707, 5.175, 5.276
-     - 1.663
+     - 5.025, 5.202, 4.953, 5.351
+     - 1.582
    * - ``u_schedule.sram_a_address[3]``
      - 4
-     - 5.824
+     - 4.901
      - 3
      - 1, 1, 1, 1
-     - 5.018, 5.173, 5.378, 5.380
-     - 1.518
+     - 5.134, 5.355, 5.386, 4.784
+     - 1.396
    * - ``u_schedule.sram_a_address[4]``
      - 4
-     - 4.982
+     - 5.341
      - 3
      - 1, 1, 1, 1
-     - 5.277, 5.191, 4.693, 5.352
-     - 1.508
+     - 5.114, 5.201, 5.423, 5.364
+     - 1.478
    * - ``u_schedule.sram_a_address[5]``
      - 4
-     - 5.283
+     - 4.889
      - 3
      - 1, 1, 1, 1
-     - 4.814, 5.164, 5.404, 5.309
-     - 2.372
-   * - ``u_schedule.sram_a_data_select[1]``
+     - 4.433, 5.369, 5.172, 5.282
+     - 2.081
+   * - ``u_schedule.sram_a_data_select[0]``
      - 9
-     - 1.529
+     - 1.764
      - 0
      - 9
-     - 1.758
-     - 3.283
+     - 1.984
+     - 3.587
+   * - ``u_schedule.sram_a_data_select[1]``
+     - 5
+     - 1.750
+     - 0
+     - 5
+     - 1.923
+     - 3.674
    * - ``u_schedule.sram_a_enable``
      - 4
-     - 4.938
+     - 4.407
      - 3
      - 1, 1, 1, 1
-     - 5.314, 5.410, 4.727, 5.410
-     - 2.269
+     - 5.321, 5.204, 5.434, 5.071
+     - 2.990
    * - ``u_schedule.sram_a_read``
      - 6
-     - 3.809
+     - 5.159
      - 3
      - 3, 1, 1, 1
-     - 5.057, 5.188, 5.426, 5.430
-     - 2.727
+     - 5.185, 5.233, 5.376, 5.501
+     - 2.618
    * - ``u_schedule.sram_a_write``
      - 4
-     - 3.744
+     - 3.925
      - 3
      - 1, 1, 1, 1
-     - 5.183, 5.207, 5.424, 5.436
-     - 2.734
+     - 5.326, 5.434, 4.693, 5.394
+     - 2.969
    * - ``u_schedule.sram_b_address[0]``
      - 4
-     - 5.927
+     - 5.868
      - 3
      - 1, 1, 1, 1
-     - 5.250, 5.193, 5.386, 5.442
-     - 1.709
+     - 5.108, 5.163, 5.400, 5.439
+     - 2.248
    * - ``u_schedule.sram_b_address[1]``
      - 4
-     - 5.343
+     - 6.011
      - 3
      - 1, 1, 1, 1
-     - 5.206, 5.171, 5.426, 5.482
-     - 1.584
+     - 5.079, 5.441, 5.410, 5.486
+     - 1.949
    * - ``u_schedule.sram_b_address[2]``
      - 4
-     - 5.933
+     - 4.908
      - 3
      - 1, 1, 1, 1
-     - 5.401, 5.402, 4.630, 5.382
-     - 1.426
+     - 5.101, 5.423, 5.429, 5.421
+     - 1.713
    * - ``u_schedule.sram_b_address[3]``
      - 4
-     - 5.295
+     - 4.807
      - 3
      - 1, 1, 1, 1
-     - 4.961, 5.169, 5.393, 5.380
-     - 1.382
+     - 5.213, 5.174, 5.395, 5.428
+     - 1.640
    * - ``u_schedule.sram_b_address[4]``
      - 4
-     - 5.942
+     - 5.150
      - 3
      - 1, 1, 1, 1
-     - 5.286, 5.414, 5.042, 5.142
-     - 1.468
+     - 5.090, 5.208, 5.412, 5.419
+     - 1.880
    * - ``u_schedule.sram_b_address[5]``
      - 4
-     - 5.235
+     - 5.065
      - 3
      - 1, 1, 1, 1
-     - 5.530, 5.391, 4.670, 5.277
-     - 2.366
+     - 4.864, 5.159, 5.389, 5.253
+     - 2.086
+   * - ``u_schedule.sram_b_data_select[0]``
+     - 7
+     - 1.951
+     - 0
+     - 7
+     - 1.951
+     - 3.641
+   * - ``u_schedule.sram_b_data_select[1]``
+     - 7
+     - 1.816
+     - 0
+     - 7
+     - 1.841
+     - 3.575
    * - ``u_schedule.sram_b_enable``
      - 4
-     - 4.907
+     - 3.656
      - 3
      - 1, 1, 1, 1
-     - 5.487, 5.426, 5.158, 5.251
-     - 3.022
+     - 5.357, 5.429, 4.318, 5.160
+     - 3.301
    * - ``u_schedule.sram_b_read``
      - 6
-     - 5.094
+     - 5.088
      - 3
      - 3, 1, 1, 1
-     - 5.404, 5.446, 5.171, 5.368
-     - 2.435
+     - 5.384, 5.418, 4.089, 5.395
+     - 2.650
    * - ``u_schedule.sram_b_write``
      - 4
-     - 4.936
+     - 5.010
      - 3
      - 1, 1, 1, 1
-     - 5.251, 5.195, 5.404, 5.446
-     - 2.093
+     - 5.308, 5.432, 4.712, 5.413
+     - 3.021

@@ -222,3 +222,10 @@ ring_reset, servo) and in 32 of the 44 gate-level runs on each netlist
 (the same eight, four starts each): all 53 lines on the RTL and 212 on
 each netlist read 526 cycles, and all 45 runs that print the figures give
 a spread of 0 and a frame of 32 cycles.
+
+In release 2.0 every level runs twelve bench runs, the hold case the
+twelfth. The release runs release-9, bbc8-release-7 and g160-release-3
+(clean clones of commit 210adbf) printed a channel's latency 59, 79 and
+59 times on the RTL and 472, 632 and 472 times in the gate-level runs on
+the synthesized and final netlists; every line reads 526 cycles, and
+every run that prints the figures gives a spread of 0.

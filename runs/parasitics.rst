@@ -236,6 +236,37 @@ Margins
   report (``flow/final_report.tcl``) loads both corners again. The fast
   Liberty view runs with the fast corner alone, as before.
 
+On release 2.0's layouts
+------------------------
+
+The release layouts (runs r20f, flow of commit 7f502f1) were timed in the
+flow's way, one corner a session with the fitted extraction (``make
+class-list``), and by sign-off (runs sig3-bbc, sig3-bbc8, sig3-g160):
+
+=============  ========================  ========================
+level          setup at slow (ns)        hold at fast (ns)
+               flow / sign-off           flow / sign-off
+=============  ========================  ========================
+``bbc``        0.506 / 0.559             0.087 / 0.097
+``bbc8``       0.342 / 0.436             0.079 / 0.085
+grade          0.140 / 0.327             0.052 / 0.075
+=============  ========================  ========================
+
+The fitted flow now reads both checks below sign-off, by 0.05 to 0.09 ns
+for setup at ``bbc`` and ``bbc8`` and 0.006 to 0.023 ns for hold, where
+release 1.4.1's flow read setup up to 0.2 ns above sign-off. At the grade
+the flow reads setup 0.187 ns below sign-off; its worst endpoints were not
+compared path by path, so the cause (the timer's handling of the common
+clock path under OCV is one candidate) is open. Input port hold at fast,
+read in one session from the flow's fast copy and from sign-off's fast
+SPEF on the same layout, differs by 0.008 ns at ``bbc``, 0.012 ns at
+``bbc8`` and under 0.001 ns at the grade. The flow's final report
+(``flow/final_report.tcl``) loads both corners and reads the same or a
+little lower (0.505, 0.341 and 0.140 ns at slow). With the flow reading
+below sign-off, the routed setup margin of 0.1 ns, set from release
+1.4.1's residual, is more than these layouts need; it stays for this
+release; no level's routed repair had a path under it.
+
 Not compared
 ------------
 

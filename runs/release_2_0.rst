@@ -103,3 +103,78 @@ Release 1.4.1's figures are in brackets. The final setup reads lower than
 before because the extraction now carries the kit's via resistance.
 Register copies: 69, 76 and 92 registers copied (67, 78 and 88 in release
 1.4.1), with their records in each build's ``clones.rst``.
+
+Sign-off
+--------
+
+``make LEVEL=... signoff SIGNOFF_ARGS=--record`` on the r20f layouts (runs
+sig3-bbc, sig3-bbc8, sig3-g160) gave SIGNOFF PASS at every level, 29
+passed each, with the record written, and OWN CHECKS PASS (scan shift,
+four-state runs, TopMetal2, ties, pins against release 1.2, clock report).
+Against release 1.4.1's release runs (release-8, bbc8-release-6,
+g160-release-2):
+
+==============================  ===================  ===================  ===================
+figure                          ``bbc``              ``bbc8``             grade
+==============================  ===================  ===================  ===================
+setup, func, slow               +0.559 (+0.528)      +0.436 (+0.588)      +0.327 (+0.354)
+setup, shift, slow              +1.129 (+1.439)      +1.378 (+1.200)      +1.243 (+1.456)
+hold, fast                      +0.097 (+0.091)      +0.085 (+0.098)      +0.075 (+0.108)
+hold, slow                      +0.224 (+0.241)      +0.130 (+0.279)      +0.124 (+0.318)
+port skew                       0.109 (0.111)        0.151 (0.116)        0.157 (0.102)
+placed cells, um2               1,058,864            1,387,118            1,101,217
+                                (1,058,176)          (1,385,347)          (1,103,774)
+workload power, mW              84.28 (84.48)        108.40 (107.90)      95.36 (95.81)
+IR drop                         0.118% (0.147%)      0.146% (0.170%)      0.114% (0.141%)
+register skew, slow (clock      0.426 (0.394)        0.365 (0.453)        0.379 (0.283)
+report)
+mutants, all and control        28/30, 17/20         27/30, 17/20         28/30, 17/20
+coverage, lines and branches    99.435%, 98.098%     99.435%, 98.098%     99.435%, 98.098%
+==============================  ===================  ===================  ===================
+
+Release 1.4.1's figures are in brackets. The hold figures at slow came down
+because the routed repair now keeps 0.03 ns at fast in place of 0.05 and
+0.1, which costs fewer delay cells, and each level keeps at least 0.075 ns
+at fast. The surviving mutants are those listed in the design review
+(section Surviving mutants) with their numbers moved by the new draw:
+28, 29, 101, 102 and 106 at ``bbc`` and the grade; 1, 30, 31, 99, 104 and
+111 at ``bbc8``.
+
+Ties
+----
+
+``scripts/check_ties.tcl`` on the release layouts and on release 1.4.1's:
+
+=============  ============================  =================================
+level          release 2.0 (r20f)            release 1.4.1
+=============  ============================  =================================
+``bbc``        863 ties, 6,263 um2; passes   300 ties, 2,177 um2; 52 nets fail
+``bbc8``       1,087 ties, 7,889 um2; passes 400 ties, 2,903 um2; 65 nets fail
+grade          879 ties, 6,379 um2; passes   52 nets fail, among them
+                                             ``FAIL _34212_: _67744_
+                                             (sg13g2_tiehi) drives
+                                             rebuffer215/A (sg13g2_inv_8)``
+=============  ============================  =================================
+
+In the release layouts the farthest standard-cell load is 18.9 um or less
+from its tie (limit 18.9 um), no tie net drives a buffer or inverter, and
+no stage after placement changed a tie net (each stage compares them).
+
+Not done
+--------
+
+- Reset slack (``make reset-slack``) was not rerun on the new layouts; the
+  sign-off slack check holds the 7.0 and 6.0 ns bounds and reset recovery.
+- The kit's extra DRC decks (``make drc-extra``) were not run on the new
+  layouts.
+- ``bbc``'s register skew is 0.426 ns against the 0.40 ns aim; no attempt
+  was made to bring it down.
+
+Release runs
+------------
+
+Release 2.0 is commit 210adbf. ``make release`` on clean clones of it
+rebuilt the three r20f layouts byte for byte, proved the routed netlists
+equal to the RTL and gave SIGNOFF PASS under the release bars with the
+record compared and OWN CHECKS PASS (runs release-9, bbc8-release-7 and
+g160-release-3, ``runs/release.rst``).

@@ -120,3 +120,10 @@ r20f-bbc,7f502f1,final,0.505,0.000,0.087,,,1058864,66.3,release 2.0 layout of bb
 r20f-bbc8,7f502f1,final,0.341,0.000,0.080,,,1387118,,release 2.0 layout of bbc8: 59 clusters; 1087 tie cells
 r20f-g160,7f502f1,final,0.140,0.000,0.052,,,1101217,,release 2.0 layout of the grade: 44 clusters; 879 tie cells
 ci-7f502f1,7f502f1,CI,,,,,,,,.ci/run failed in the ring unit bench: its register reference had a 3-bit control (fixed in 07b0bea)
+sig3-bbc,7f502f1,sign-off,0.559,0.000,0.097,,0,1058864,66.3,make signoff SIGNOFF_ARGS=--record on r20f: SIGNOFF PASS (29 passed; record written); own checks pass with ties; power 84.28 mW; IR 0.118%
+sig3-bbc8,7f502f1,sign-off,0.436,0.000,0.085,,0,1387118,66.2,the same at bbc8: SIGNOFF PASS (29 passed); power 108.40 mW; IR 0.146%; register skew 0.365 ns
+sig3-g160,7f502f1,sign-off,0.327,0.000,0.075,,0,1101217,68.3,the same at the grade (6.25 ns): SIGNOFF PASS (29 passed); power 95.36 mW; IR 0.114%
+ci-07b0bea,07b0bea,CI,,,,,,,,.ci/run on a clean clone with an empty HOME: pass in 1062 s (other runs shared the machine); each level's bench 16 of 16 with the hold run
+release-9,210adbf,sign-off,0.559,0.000,0.097,,0,1058864,66.3,release 2.0: make release from a clean clone: layout byte for byte to runs/release_2.0_layout.sha256; EQUIVALENT (128 copies folded); SIGNOFF PASS under the release bars (30 passed; record 18 of 18); own checks pass; 2080 s
+bbc8-release-7,210adbf,sign-off,0.436,0.000,0.085,,0,1387118,66.2,release 2.0 bbc8: the same; EQUIVALENT (192 copies folded); SIGNOFF PASS (30 passed); 2700 s
+g160-release-3,210adbf,sign-off,0.327,0.000,0.075,,0,1101217,68.3,release 2.0 grade: the same; EQUIVALENT (174 copies folded); SIGNOFF PASS (30 passed; bench 16 of 16; gatesim 24 of 24); 2280 s

@@ -16,6 +16,7 @@ LATENCY_MIN = 436                     # group delay, no output can come earlier
 LATENCY_MAX = 650                     # the specification's bound
 EVENT_WINDOW = 6                      # words in which an event write must complete
 EVENT_SAMPLES = (109, 211)            # mixer effect of an event, samples after the event word's centre
+BENCH_EVENTS = 16                     # event lines that the bench reads; it drops any after these
 READ_MARGIN = 16
 
 
@@ -319,6 +320,8 @@ def check_hold_shown(name, channels, cfg, stream, events, result, entries):
 
 def write_case(root, name, description, channels, cfg, stream, events=(), reads=(), notes=()):
     started = time.time()
+    if len(events) > BENCH_EVENTS:
+        raise CaseRefused(f"{name}: {len(events)} events, and the bench reads only the first {BENCH_EVENTS}")
     reads = sorted(reads, key=lambda read: read[0])
     result = bbc.run(channels, cfg, stream, events)
     framing = result.input.framing_cycle

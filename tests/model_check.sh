@@ -169,3 +169,22 @@ grep -q "differs in compared bits" "$work/unmasked_hold.log" || {
     exit 1
 }
 echo "PASS the event check rejects a hold case without a mask"
+
+# the bench reads at most 16 events of a case, so the generator must refuse a case with more
+if (cd model && python3 -c '
+import make_cases
+write_case = make_cases.write_case
+def doubled(root, name, description, channels, cfg, stream, events=(), *rest):
+    events = list(events) + [(line + 1, *rest_of_event) for line, *rest_of_event in events]
+    return write_case(root, name, description, channels, cfg, stream, events, *rest)
+make_cases.write_case = doubled
+make_cases.main()' "$work/doubled" hold_ch8 > "$work/doubled.log" 2>&1); then
+    echo "FAIL the generator accepts hold_ch8 with its events doubled to 24"
+    exit 1
+fi
+grep -qxF "refused, $work/doubled/hold_ch8 left as it was: hold_ch8: 24 events, and the bench reads only the first 16" "$work/doubled.log" || {
+    echo "FAIL hold_ch8 with 24 events stopped without the event-count message:"
+    cat "$work/doubled.log"
+    exit 1
+}
+echo "PASS the generator refuses a case with more events than the bench reads"

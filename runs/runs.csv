@@ -127,3 +127,4 @@ ci-07b0bea,07b0bea,CI,,,,,,,,.ci/run on a clean clone with an empty HOME: pass i
 release-9,210adbf,sign-off,0.559,0.000,0.097,,0,1058864,66.3,release 2.0: make release from a clean clone: layout byte for byte to runs/release_2.0_layout.sha256; EQUIVALENT (128 copies folded); SIGNOFF PASS under the release bars (30 passed; record 18 of 18); own checks pass; 2080 s
 bbc8-release-7,210adbf,sign-off,0.436,0.000,0.085,,0,1387118,66.2,release 2.0 bbc8: the same; EQUIVALENT (192 copies folded); SIGNOFF PASS (30 passed); 2700 s
 g160-release-3,210adbf,sign-off,0.327,0.000,0.075,,0,1101217,68.3,release 2.0 grade: the same; EQUIVALENT (174 copies folded); SIGNOFF PASS (30 passed; bench 16 of 16; gatesim 24 of 24); 2280 s
+ci-e79ff09,e79ff09,CI,,,,,,,,.ci/run on a clean clone with an empty HOME: pass in 754 s; each level's bench 16 of 16

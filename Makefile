@@ -16,7 +16,7 @@ ifeq ($(LEVEL),bbc)
 TOP         := bbc
 FLOW        := build/flow
 DESIGN_JSON := design.json
-LEVEL_TCL   :=
+LEVEL_TCL   := flow/bbc.tcl
 else ifeq ($(LEVEL),bbc8)
 TOP         := bbc8
 FLOW        := build/bbc8
@@ -34,8 +34,7 @@ FLOW_SDC    := constraints/bbc_160mhz_flow.sdc
 else
 $(error LEVEL is bbc, bbc8 or bbc_160mhz, not $(LEVEL))
 endif
-# The layout scripts' level: bbc8 and bbc_160mhz have level files.
-FLOW_LEVEL  := $(if $(LEVEL_TCL),$(LEVEL),$(TOP))
+FLOW_LEVEL  := $(LEVEL)
 # The constraints that the layout stages repair to: the func mode's, unless
 # the level gives the flow its own.
 FLOW_SDC    := $(or $(FLOW_SDC),$(FUNC_SDC))
@@ -52,8 +51,11 @@ RTL_DEFINES := $(shell $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN_J
 KIT         := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 TECH_LEF    := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 SRAM_MASTER := RM_IHPSG13_1P_64x64_c2_bm_bist
-SLOW_LIBS   := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-               $(KIT)/sg13g2_sram/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib
+# One Liberty release for every corner (flow/libraries.txt)
+LIBERTY     := flow/libraries.txt
+LIBERTY_ROOT := $(subst $$PDK_ROOT,$(PDK_ROOT),$(shell sed -n 's/^root  *//p' $(LIBERTY)))
+liberty      = $(addprefix $(LIBERTY_ROOT)/,$(shell sed -n 's/^$(1)  *//p' $(LIBERTY)))
+SLOW_LIBS   := $(call liberty,slow)
 DONT_USE    := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dlygate* \
                sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
 SYNTH_SDC   := constraints/bbc_synth.sdc
@@ -66,7 +68,7 @@ include tests/tests.mk
 .DELETE_ON_ERROR:
 
 .PHONY: all ci ci-bbc ci-bbc8 synth floorplan pdn place repair clone cts route final gds views picture equiv equiv-clone equiv-final \
-        early check-floorplan check-ties reset-slack class-list signoff release drc-extra clean-flow FORCE
+        early check-floorplan check-libraries check-ties reset-slack class-list signoff release drc-extra clean-flow FORCE
 all: place
 
 # CI
@@ -103,7 +105,7 @@ $(FLOW)/synth/$(TOP).v: FORCE
 	cmp -s $(SYNTH_FROM)/synth/$(TOP).v $@ || \
 	  { rm -rf $(@D)/stages && cp -r $(SYNTH_FROM)/synth/stages $(@D)/stages && cp $(SYNTH_FROM)/synth/$(TOP).v $@; }
 else
-$(FLOW)/synth.stamp: $(RTL_FILES) $(DESIGN_JSON) $(SYNTH_SCRIPT) tools/tools.mk $(FUNC_SDC) $(SYNTH_SDC) FORCE
+$(FLOW)/synth.stamp: $(RTL_FILES) $(DESIGN_JSON) $(SYNTH_SCRIPT) tools/tools.mk $(LIBERTY) $(FUNC_SDC) $(SYNTH_SDC) FORCE
 	$(stamp)
 
 $(FLOW)/synth/$(TOP).v: $(FLOW)/synth.stamp
@@ -119,7 +121,7 @@ synth: $(FLOW)/synth/$(TOP).v
 
 # LAYOUT
 FLOW_ENV = LEVEL=$(FLOW_LEVEL) FLOW_RESULTS=$(FLOW)/layout NETLIST=$(FLOW)/synth/$(TOP).v FLOW_SDC=$(FLOW_SDC)
-FLOW_COMMON := flow/config.tcl $(LEVEL_TCL) flow/setup.tcl $(sort $(FUNC_SDC) $(FLOW_SDC))
+FLOW_COMMON := flow/config.tcl $(LIBERTY) $(LEVEL_TCL) flow/setup.tcl $(sort $(FUNC_SDC) $(FLOW_SDC))
 
 define layout_stage
 	@mkdir -p $(FLOW)/layout
@@ -223,7 +225,7 @@ route: $(FLOW)/layout/route.odb
 final: $(FLOW)/layout/final.odb
 
 # CHECKS
-$(FLOW)/equiv.stamp: $(FLOW)/layout/place.odb $(RTL_FILES) tools/tools.mk tools/remove_ports.py FORCE
+$(FLOW)/equiv.stamp: $(FLOW)/layout/place.odb $(RTL_FILES) tools/tools.mk $(LIBERTY) tools/remove_ports.py FORCE
 	$(stamp)
 $(FLOW)/equiv/passed: $(FLOW)/equiv.stamp
 	$(call equiv_run,$(FLOW)/equiv,$(FLOW)/layout/place.v,$(FLOW)/synth/stages)
@@ -233,7 +235,7 @@ equiv: $(FLOW)/equiv/passed
 # The checker does not pair register copies with the RTL. Each copy is
 # held to its original pin by pin and folded into it, and the folded
 # netlist is proved against the RTL.
-$(FLOW)/equiv_clone.stamp: $(FLOW)/layout/clone.odb $(RTL_FILES) tools/tools.mk tools/remove_ports.py \
+$(FLOW)/equiv_clone.stamp: $(FLOW)/layout/clone.odb $(RTL_FILES) tools/tools.mk $(LIBERTY) tools/remove_ports.py \
                              scripts/fold_copies.py FORCE
 	$(stamp)
 $(FLOW)/equiv_clone/passed: $(FLOW)/equiv_clone.stamp
@@ -244,7 +246,7 @@ equiv-clone: $(FLOW)/equiv_clone/passed
 
 # The routed netlist against the RTL: fill cells, which have no pins, are
 # left out, and the register copies folded into their originals as above.
-$(FLOW)/equiv_final.stamp: $(FLOW)/layout/final.odb $(FLOW)/synth/$(TOP).v $(RTL_FILES) tools/tools.mk tools/remove_ports.py \
+$(FLOW)/equiv_final.stamp: $(FLOW)/layout/final.odb $(FLOW)/synth/$(TOP).v $(RTL_FILES) tools/tools.mk $(LIBERTY) tools/remove_ports.py \
                              scripts/fold_copies.py FORCE
 	$(stamp)
 $(FLOW)/equiv_final/passed: $(FLOW)/equiv_final.stamp
@@ -297,6 +299,9 @@ class-list: $(FLOW)/layout/final.odb
 check-floorplan: $(FLOW)/layout/place.odb
 	LEVEL=$(FLOW_LEVEL) DEF=$(FLOW)/layout/place.def openroad -no_splash -exit scripts/check_floorplan.tcl
 
+check-libraries:
+	python3 scripts/check_libraries.py signoff/bbc.toml signoff/bbc8.toml signoff/bbc_160mhz.toml
+
 check-ties: $(FLOW)/layout/final.odb
 	LEVEL=$(FLOW_LEVEL) DEF=$(FLOW)/layout/final.def $(PINNED) openroad -no_splash -exit scripts/check_ties.tcl
 
@@ -309,6 +314,7 @@ check-ties: $(FLOW)/layout/final.odb
 define signoff_run
 	@grep -q '^def = "$(FLOW)/layout/final.def"$$' $(CONFIG) || \
 	  { echo "$@: $(CONFIG) does not read $(FLOW)"; exit 1; }
+	python3 scripts/check_libraries.py $(CONFIG)
 	@status=0; \
 	signoff run $(CONFIG) $(1) > $(FLOW)/$@.log 2>&1 || status=1; \
 	grep -E "^(PASS|FAIL|ERROR|N/A|OPEN) |^SIGNOFF" $(FLOW)/$@.log; \
@@ -327,12 +333,13 @@ SIGNOFF_ARGS ?=
 signoff: synth views picture
 	$(call signoff_run,$(SIGNOFF_ARGS))
 
-# A release rebuilds release 2.0's layout of its level: the database, DEF
-# and GDS must match the digests recorded when the layout was made, byte
-# for byte.
-RELEASE_DIGESTS := runs/release_2.0_layout.sha256
+# A release rebuilds its level's layout: the database, DEF and GDS must
+# match the digests recorded in the level's own file when the layout was
+# made, byte for byte. A change for one level renews only that file.
+LAYOUT_DIGESTS := runs/layout_$(LEVEL).sha256
 release: synth views picture equiv-final
-	grep " $(FLOW)/layout/final\.\(odb\|def\|gds\)$$" $(RELEASE_DIGESTS) | sha256sum --check --strict
+	test "$$(grep -c " $(FLOW)/layout/final\.\(odb\|def\|gds\)$$" $(LAYOUT_DIGESTS))" = 3
+	sha256sum --check --strict $(LAYOUT_DIGESTS)
 	$(call signoff_run,--release)
 
 clean-flow:

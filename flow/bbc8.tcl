@@ -30,3 +30,9 @@ set layer_adjustments {Metal2 0.3 Metal3 0.15 Metal4 0.1 Metal5 0.1}
 set spare_grid {9 6}
 set spare_control_clusters 5
 set spare_spacing 150.0
+
+# AREA BUDGET
+# Placed cell area still to come after each stage, from release 2.0's
+# layout: the clock tree with its repairs after placement, the antenna
+# diodes, then the routed repair.
+set area_growth {clone 72582 cts 3155 route 3144 eco 7 final 0}

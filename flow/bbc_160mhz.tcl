@@ -53,3 +53,9 @@ set eco_hold_margin 0.05
 # 0.26 ns ahead of their pin registers, one 0.02 ns behind where only one
 # level was free, and the reads had 0.34 ns or more.
 set cts_sram_clock_levels 2
+
+# AREA BUDGET
+# Placed cell area still to come after each stage, from release 2.0's
+# layout: the clock tree with its repairs after placement, the antenna
+# diodes, then the routed repair.
+set area_growth {clone 52245 cts 79 route 79 eco 21 final 0}

@@ -60,3 +60,46 @@ proc check_supplies {} {
     check_power_grid -net $net
   }
 }
+
+# AREA BUDGET
+# Placed standard-cell area, fill left out, as sign-off counts it. The
+# growth still to come after a stage is the level's figure from its last
+# release (area_growth); a layout whose predicted area is over the locked
+# goal stops where stop is set.
+proc cell_area {} {
+  set block [ord::get_db_block]
+  set square [expr {double([$block getDbUnitsPerMicron]) ** 2}]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match sg13g2_fill_* [$master getName]]} continue
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / $square}]
+  }
+  return $area
+}
+
+proc area_goal {} {
+  set path signoff/$::env(LEVEL).limits.toml
+  set file [open $path]
+  set text [read $file]
+  close $file
+  if {![regexp {figure = "cell_area_um2"[^[]*?\nmax = ([0-9.]+)\s} $text -> goal]} {
+    error "area: no cell_area_um2 goal in $path"
+  }
+  return $goal
+}
+
+proc area_budget {stage {stop 0}} {
+  global area_growth
+  set area [cell_area]
+  set goal [area_goal]
+  set predicted [expr {$area + [dict get $area_growth $stage]}]
+  puts [format "area: %s %.0f um2, %.0f to come, predicted %.0f um2 against the goal of %.0f (room %.0f)" \
+    $stage $area [dict get $area_growth $stage] $predicted $goal [expr {$goal - $predicted}]]
+  if {$predicted > $goal} {
+    if {$stop} {
+      error "area: predicted [format %.0f $predicted] um2 after $stage is over the goal of [format %.0f $goal] um2"
+    }
+    puts "area: predicted over the goal after $stage"
+  }
+}

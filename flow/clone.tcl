@@ -413,6 +413,7 @@ foreach record $records {
 }
 close $report
 puts "clone: [llength $records] registers copied, $copy_count copies"
+area_budget clone
 
 tie_check_held $ties_read
 write_db $results/clone.odb

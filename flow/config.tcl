@@ -4,10 +4,20 @@ set tech_lef     $kit_root/sg13g2_stdcell/lef/sg13g2_tech.lef
 set cell_lef     $kit_root/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set sram_master  RM_IHPSG13_1P_64x64_c2_bm_bist
 set sram_lef     $kit_root/sg13g2_sram/lef/$sram_master.lef
-set corners {
-  slow {sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib}
-  fast {sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib}
+# Liberty files by corner, full paths, from the one release setting
+set liberty_file [open flow/libraries.txt]
+foreach line [split [read $liberty_file] \n] {
+  if {[regexp {^\s*(#|$)} $line]} continue
+  set liberty([lindex $line 0]) [lrange $line 1 end]
 }
+close $liberty_file
+set liberty_release [lindex $liberty(release) 0]
+set liberty_root [string map [list {$PDK_ROOT} $::env(PDK_ROOT)] [lindex $liberty(root) 0]]
+set corners {}
+foreach corner {slow fast} {
+  dict set corners $corner [lmap lib $liberty($corner) {string cat $liberty_root/ $lib}]
+}
+set typical_libs [lmap lib $liberty(typical) {string cat $liberty_root/ $lib}]
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 
 # FLOORPLAN
@@ -196,9 +206,11 @@ set reset_repeater_pitch 350.0
 set max_placed_utilization 70.0
 
 # LEVEL
-# The eight-channel derivative takes its own outline, macro column and
-# limits from its level file.
+# Every level has a file of its own for what differs from the settings
+# above: the eight-channel derivative its outline and macro column, the
+# grade its timing settings, bbc its clock tree. A change meant for one
+# level goes there, so the other levels' layouts stay as they are.
 set top bbc
-if {[info exists ::env(LEVEL)] && $::env(LEVEL) ne "bbc"} {
+if {[info exists ::env(LEVEL)]} {
   source flow/$::env(LEVEL).tcl
 }

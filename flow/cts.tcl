@@ -64,6 +64,7 @@ tie_centre
 detailed_placement
 check_placement
 check_supplies
+area_budget cts
 
 tie_check_held $ties_read
 write_db $results/cts.odb

@@ -187,8 +187,10 @@ check_supplies
 
 tie_check_held $ties_read
 if {$eco_pass eq "repair"} {
+  area_budget eco 1
   write_db $results/eco.odb
 } else {
+  area_budget final
   write_db $results/final.odb
   write_def $results/final.def
   write_verilog $results/final.v

@@ -26,6 +26,7 @@ global_connect
 check_placement
 
 # DETAILED ROUTE
+area_budget route 1
 detailed_route -output_drc $results/route_drc.rpt -output_maze $results/route_maze.log \
   -verbose 1
 check_antennas -report_file $results/route_antennas.rpt

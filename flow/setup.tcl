@@ -10,7 +10,7 @@ read_lef $sram_lef
 define_corners {*}[dict keys $corners]
 dict for {corner libs} $corners {
   foreach lib $libs {
-    read_liberty -corner $corner $kit_root/$lib
+    read_liberty -corner $corner $lib
   }
 }
 

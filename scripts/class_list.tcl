@@ -23,7 +23,7 @@ if {![dict exists $corners $corner]} {
   error "class_list: no corner $corner"
 }
 foreach lib [dict get $corners $corner] {
-  read_liberty $kit_root/$lib
+  read_liberty $lib
 }
 if {[string match *.odb $::env(LAYOUT)]} {
   read_db $::env(LAYOUT)

@@ -10,7 +10,7 @@ read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
 foreach lib [dict get $corners $corner] {
-  read_liberty $kit_root/$lib
+  read_liberty $lib
 }
 
 # LAYOUT

@@ -8,7 +8,7 @@ read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
 foreach lib [dict get $corners slow] {
-  read_liberty $kit_root/$lib
+  read_liberty $lib
 }
 read_def $::env(LAYOUT)
 read_sdc $::env(SDC)

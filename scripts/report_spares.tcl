@@ -7,8 +7,9 @@ source flow/config.tcl
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
-read_liberty $kit_root/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-read_liberty $kit_root/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib
+foreach lib $typical_libs {
+  read_liberty $lib
+}
 read_def $::env(LAYOUT)
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]

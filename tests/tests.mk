@@ -2,14 +2,19 @@
 
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: model-check schedule-check bench-signoff unit-tests unit-benches ring-bench
-CI_TARGETS += model-check schedule-check unit-benches ring-bench
+.PHONY: model-check schedule-check bench-signoff unit-tests unit-benches ring-bench script-checks
+CI_TARGETS += model-check schedule-check unit-benches ring-bench script-checks
 
 model-check:
 	bash tests/model_check.sh
 
 schedule-check:
 	sh tests/schedule_check.sh
+
+# The project's own check scripts against their good and bad cases.
+script-checks:
+	bash tests/libraries_check.sh
+	sh tests/liberty_check.sh
 
 bench-signoff:
 	$(PINNED) signoff run $(CONFIG) --only $(SIGNOFF_CI_CHECKS) --out build/ci/signoff_$(LEVEL)

@@ -7,9 +7,12 @@ netlist=$layout/final.v
 def=$layout/final.def
 gds=$layout/final.gds
 routed=""
-spef=""
+spef_slow=""
+spef_fast=""
+shift_sdc=${SHIFT_SDC:-constraints/bbc_shift.sdc}
 lef=""
 pins=""
+views=build/flow/views
 own=${OWN:-build/own}
 
 while [ $# -gt 0 ]; do
@@ -18,18 +21,22 @@ while [ $# -gt 0 ]; do
     --def) def=$2; shift 2 ;;
     --gds) gds=$2; shift 2 ;;
     --routed) routed=$2; shift 2 ;;
-    --spef) spef=$2; shift 2 ;;
+    --spef-slow) spef_slow=$2; shift 2 ;;
+    --spef-fast) spef_fast=$2; shift 2 ;;
+    --shift-sdc) shift_sdc=$2; shift 2 ;;
     --lef) lef=$2; shift 2 ;;
     --pins) pins=$2; shift 2 ;;
+    --views) views=$2; shift 2 ;;
     *) echo "own_checks: unknown argument $1"; exit 2 ;;
   esac
 done
 
-# The clock report needs a routed layout. Without an explicit one it takes
-# the final DEF if the flow has reached it.
+# The clock report needs a routed layout and its extraction at each corner.
+# Without an explicit one it takes the final DEF if the flow has reached it.
 if [ -z "$routed" ] && [ -f "$layout/final.def" ]; then
   routed=$layout/final.def
-  [ -f "$layout/final.spef" ] && spef=$layout/final.spef
+  spef_slow=$layout/final_slow.spef
+  spef_fast=$layout/final_fast.spef
 fi
 
 failed=()
@@ -75,15 +82,25 @@ topmetal2() {
       --lef "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef"
 }
 
+# Each corner reads its own extraction, in both modes.
 clocks() {
-  need "$routed" $spef || return 1
-  local corner
+  local func_sdc=${FUNC_SDC:-constraints/bbc_func.sdc}
+  need "$routed" "$spef_slow" "$spef_fast" "$func_sdc" "$shift_sdc" || return 1
+  local corner mode spef sdc log status=0
   for corner in slow fast; do
-    CORNER=$corner LAYOUT=$routed SPEF=$spef SDC=${FUNC_SDC:-constraints/bbc_func.sdc} \
-      taskset -c 0-3 openroad -no_splash -exit scripts/report_clocks.tcl > "$own/clocks_$corner.log" 2>&1
-    grep -E "^(clocks:|  )" "$own/clocks_$corner.log"
-    grep -q "^CLOCKS PASS$" "$own/clocks_$corner.log" || return 1
+    spef=$spef_slow
+    [ $corner = fast ] && spef=$spef_fast
+    for mode in func shift; do
+      sdc=$func_sdc
+      [ $mode = shift ] && sdc=$shift_sdc
+      log=$own/clocks_${corner}_$mode.log
+      CORNER=$corner MODE=$mode LAYOUT=$routed SPEF=$spef SDC=$sdc \
+        taskset -c 0-3 openroad -no_splash -exit scripts/report_clocks.tcl > "$log" 2>&1
+      grep -E "^(clocks:|CLOCKS)" "$log"
+      grep -q "^CLOCKS PASS$" "$log" || status=1
+    done
   done
+  return $status
 }
 
 # Every constant input on a tie cell of its value beside it, and no
@@ -96,6 +113,11 @@ ties() {
   [ $status -eq 0 ] && grep -q "^TIES PASS$" "$own/ties.log"
 }
 
+# Every port that a mode times has an arc in that mode's models.
+views() {
+  python3 scripts/check_views.py --views "$views" --top "${TOP:-bbc}"
+}
+
 # Release 1.2's outline and pins stay.
 pins() {
   need "$lef" "$pins" && python3 scripts/compare_pins.py "$lef" "$pins"
@@ -106,6 +128,7 @@ run xcheck_rtl xcheck_rtl
 run xcheck_netlist xcheck_netlist
 run topmetal2 topmetal2
 run ties ties
+run views views
 if [ -n "$pins" ]; then
   run pins pins
 fi

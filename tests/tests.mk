@@ -15,6 +15,7 @@ schedule-check:
 script-checks:
 	bash tests/libraries_check.sh
 	sh tests/liberty_check.sh
+	bash tests/view_check.sh
 
 bench-signoff:
 	$(PINNED) signoff run $(CONFIG) --only $(SIGNOFF_CI_CHECKS) --out build/ci/signoff_$(LEVEL)

@@ -36,3 +36,15 @@ set spare_spacing 150.0
 # layout: the clock tree with its repairs after placement, the antenna
 # diodes, then the routed repair.
 set area_growth {clone 72582 cts 3155 route 3144 eco 7 final 0}
+
+# ROUTED MARGINS
+# Each margin is the largest optimistic residual of any endpoint class
+# between the flow's extraction and sign-off's, timed with the same
+# Liberty on release 2.0's layout (runs/correlation.rst), rounded up.
+# The flow repairs one session with the scan enable free, so the setup
+# margin serves both modes; shift paths keep over 1 ns at sign-off.
+# Setup at slow: 0.219 ns on the group logic's long nets. Hold: 0.011 ns
+# at fast and 0.024 at slow, on the reads after the SRAMs.
+set eco_setup_margin 0.22
+set eco_hold_margin 0.03
+set eco_fast_hold_margin 0.03

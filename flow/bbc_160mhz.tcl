@@ -33,15 +33,17 @@ set setup_margin 0.1
 # second level and a buf_2 at its first. Both trees start one size up.
 set reset_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 
-# ROUTED ECO
-# Port hold at fast read 0.06 ns worse at sign-off than in release 1.4's
-# flow, whose only session held both corners, so its routed hold repair
-# kept 0.1 ns in hand. The pass with the fast corner alone now reads the
-# ports as sign-off does, and the fitted fast extraction reads hold 0.002
-# to 0.010 ns below sign-off, so the repair with both corners loaded keeps
-# 0.05 ns, as bbc and bbc8 did before the fit (1,463 hold buffers at 0.1 in
-# run r20c-g160 left the grade 1,558 um2 over its area goal).
+# ROUTED MARGINS
+# Each margin is at least the largest optimistic residual of any endpoint
+# class between the flow's extraction and sign-off's, timed with the same
+# Liberty on release 2.0's layout (runs/correlation.rst). Setup at slow:
+# 0.105 ns on the register file's selects (0.136 in shift, where the
+# paths keep over 1 ns). Hold: 0.013 ns at fast and 0.027 at slow. The
+# pass with both corners keeps release 2.0's 0.05 ns (1,463 hold buffers
+# at 0.1 in run r20c-g160 left the grade 1,558 um2 over its area goal).
+set eco_setup_margin 0.11
 set eco_hold_margin 0.05
+set eco_fast_hold_margin 0.03
 
 # SRAM CLOCKS
 # The SRAM read is the grade's binding path: with the SRAM clock pins on

@@ -116,16 +116,10 @@ set cts_cluster_diameter 100
 set cts_max_skew 0.25
 set setup_margin 0.0
 set hold_margin 0.1
-# With the fitted extraction the worst setup paths read 0.06 to 0.08 ns
-# better than at sign-off at slow, since long nets keep about 6% less
-# capacitance, so the routed repair keeps 0.1 ns in hand. The fitted fast
-# extraction reads hold 0.002 to 0.010 ns below sign-off, where the old
-# one read 0.011 to 0.015 above it, so the routed hold repair with both
-# corners loaded keeps 0.03 ns in hand instead of 0.05, and so does the
-# pass with the fast corner alone, which reads the ports as sign-off does.
-set eco_setup_margin 0.1
-set eco_hold_margin 0.03
-set eco_fast_hold_margin 0.03
+# The routed margins (eco_setup_margin, eco_hold_margin for the pass with
+# both corners, eco_fast_hold_margin for the pass with the fast corner
+# alone) are each level's own, set in its level file from the flow's
+# residual against sign-off by endpoint class.
 
 # SPARE CELLS
 # One cluster on each tile of the grid, and control clusters at the

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Compare the flow's parasitics with sign-off's, net by net, and fit per-corner layer values."""
+"""Compare the flow's parasitics with sign-off's, net by net and by net class, and fit per-corner layer values."""
 
 import argparse
 import math
@@ -212,9 +212,10 @@ def length_bin(length):
     return "?"
 
 
-def ratio_table(title, pairs, routing):
+def ratio_table(title, pairs, routing, sums=False):
     print(f"\n{title}")
-    print(f"  {'group':<14} {'nets':>6} {'C med':>7} {'C p10':>7} {'C p90':>7} {'R med':>7} {'R p10':>7} {'R p90':>7}")
+    print(f"  {'group':<14} {'nets':>6} {'C med':>7} {'C p10':>7} {'C p90':>7} {'R med':>7} {'R p10':>7} {'R p90':>7}"
+          + (f" {'C sum':>7} {'R sum':>7}" if sums else ""))
     groups = defaultdict(list)
     for name, reference, measured in pairs:
         net = routing[name]
@@ -231,7 +232,13 @@ def ratio_table(title, pairs, routing):
         r_ratio = [m["res"] / r["res"] for r, m in rows if r["res"] > 0 and m["res"] > 0]
         c_line = "{:7.3f} {:7.3f} {:7.3f}".format(*percentiles(c_ratio)) if c_ratio else "      -       -       -"
         r_line = "{:7.3f} {:7.3f} {:7.3f}".format(*percentiles(r_ratio)) if r_ratio else "      -       -       -"
-        print(f"  {group:<14} {len(rows):>6} {c_line} {r_line}")
+        sum_line = ""
+        if sums:
+            # Ratio of the group's summed values, which the large nets dominate.
+            c_sum = sum(m["total"] for r, m in rows) / sum(r["total"] for r, m in rows)
+            r_sum = sum(m["res"] for r, m in rows) / max(sum(r["res"] for r, m in rows), 1e-30)
+            sum_line = f" {c_sum:7.3f} {r_sum:7.3f}"
+        print(f"  {group:<14} {len(rows):>6} {c_line} {r_line}{sum_line}")
 
 
 def fit_layers(names, routing, spef, layers, cuts):
@@ -253,7 +260,10 @@ def fit_layers(names, routing, spef, layers, cuts):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="routed layout (final.def)")
-    parser.add_argument("--flow", required=True, help="the flow's post-route extraction (final.spef)")
+    parser.add_argument("--flow", help="the flow's post-route extraction (final.spef)")
+    parser.add_argument("--flow-slow", help="the flow's slow copy of its extraction (final_slow.spef), "
+                        "compared with sign-off's slow SPEF by net class")
+    parser.add_argument("--flow-fast", help="the flow's fast copy (final_fast.spef), compared with sign-off's fast SPEF")
     parser.add_argument("--slow", required=True, help="sign-off's slow corner SPEF")
     parser.add_argument("--fast", required=True, help="sign-off's fast corner SPEF")
     parser.add_argument("--estimate", action="append", default=[], metavar="NAME=SPEF",
@@ -264,10 +274,18 @@ def main():
     parser.add_argument("--wire-rc", nargs=2, type=float, metavar=("RES", "CAP"),
                         help="the placement estimate's set_wire_rc -signal values, scaled by the placement ratio")
     args = parser.parse_args()
+    by_corner = args.flow_slow is not None or args.flow_fast is not None
+    if by_corner and (args.flow_slow is None or args.flow_fast is None):
+        parser.error("--flow-slow and --flow-fast go together")
+    if args.flow is None and not by_corner:
+        parser.error("give --flow, or --flow-slow and --flow-fast")
+    if args.flow is None and (args.fit or args.estimate or args.wire_rc):
+        parser.error("--fit, --estimate and --wire-rc need --flow")
 
     try:
         routing = read_def(args.def_file)
-        flow = read_spef(args.flow)
+        flow = read_spef(args.flow) if args.flow else None
+        flow_corner = {"slow": read_spef(args.flow_slow), "fast": read_spef(args.flow_fast)} if by_corner else {}
         signoff = {"slow": read_spef(args.slow), "fast": read_spef(args.fast)}
         estimates = {}
         for item in args.estimate:
@@ -282,11 +300,15 @@ def main():
     # NETS
     print("read:")
     print(f"  {args.def_file}: {len(routing)} nets")
-    print(f"  {args.flow}: {len(flow)} nets (flow extraction)")
+    if flow is not None:
+        print(f"  {args.flow}: {len(flow)} nets (flow extraction)")
+    for corner, spef in flow_corner.items():
+        print(f"  {getattr(args, 'flow_' + corner)}: {len(spef)} nets (flow {corner})")
     for corner in ("slow", "fast"):
         print(f"  {getattr(args, corner)}: {len(signoff[corner])} nets (sign-off {corner})")
     for label, spef in estimates.items():
         print(f"  {label}: {len(spef)} nets")
+    flows = ([flow] if flow is not None else []) + list(flow_corner.values())
     left_out = defaultdict(int)
     names = []
     for name, net in routing.items():
@@ -296,11 +318,11 @@ def main():
             left_out["no routed wire"] += 1
         elif sum(net["length"].values()) < args.min_length:
             left_out[f"shorter than {args.min_length:g} um"] += 1
-        elif name not in flow:
+        elif any(name not in spef for spef in flows):
             left_out["not in the flow's SPEF"] += 1
         elif name not in signoff["slow"] or name not in signoff["fast"]:
             left_out["not in a sign-off SPEF"] += 1
-        elif flow[name]["total"] <= 0 or signoff["slow"][name]["total"] <= 0:
+        elif any(spef[name]["total"] <= 0 for spef in flows) or signoff["slow"][name]["total"] <= 0:
             left_out["no capacitance"] += 1
         else:
             names.append(name)
@@ -310,6 +332,27 @@ def main():
     if len(names) < args.min_nets:
         print(f"fit_parasitics: {len(names)} nets compared, fewer than {args.min_nets}", file=sys.stderr)
         return 1
+
+    # RATIOS BY CORNER
+    # Clock nets (the trees of both clocks, USE CLOCK in the DEF) apart from
+    # signal nets, each corner's copy against sign-off's at that corner.
+    if by_corner:
+        classes = {"signal": [n for n in names if routing[n]["use"] != "CLOCK"],
+                   "clock": [n for n in names if routing[n]["use"] == "CLOCK"]}
+        for label, group in classes.items():
+            print(f"{label} nets: {len(group)}")
+            if not group:
+                print(f"fit_parasitics: no {label} nets compared", file=sys.stderr)
+                return 1
+        roots = [n for n in ("clk_core", "clk_ring") if n in classes["clock"]]
+        print(f"clock roots compared: {' '.join(roots) or 'none'}")
+        for corner in ("slow", "fast"):
+            for label, group in classes.items():
+                pairs = [(n, flow_corner[corner][n], signoff[corner][n]) for n in group]
+                ratio_table(f"sign-off {corner} / flow {corner} extraction, {label} nets "
+                            "(C total = ground + coupling, R = sum of resistors)", pairs, routing, sums=True)
+    if flow is None:
+        return 0
 
     # RATIOS
     for corner in ("slow", "fast"):

@@ -16,6 +16,8 @@ script-checks:
 	bash tests/libraries_check.sh
 	sh tests/liberty_check.sh
 	bash tests/view_check.sh
+	bash tests/correlation_check.sh
+	bash tests/cases/trace/check.sh compare
 
 bench-signoff:
 	$(PINNED) signoff run $(CONFIG) --only $(SIGNOFF_CI_CHECKS) --out build/ci/signoff_$(LEVEL)

@@ -10,8 +10,8 @@ what breaks between six and eight channels in the derivative ``bbc8``.
 Later rounds reviewed the area and power recovery of release 1.2, the
 spare cells and metal revision of releases 1.3 and 1.3.1, and the 160 MHz
 grade of release 1.4, and one finding came later from that grade's
-sign-off run. The last round reviewed the servo hold in every level of
-release 2.0. Each finding
+sign-off run. Later rounds reviewed the servo hold in every level of
+release 2.0 and the one timing basis of release 2.1. Each finding
 below changed the plan or the specification, and each has a test or a run
 that covers it.
 
@@ -696,6 +696,84 @@ sources, scripts and records. Figures marked estimate are arithmetic.
        seen failing on release 1.4.1's grade layout with 52 failing nets,
        an inverter on the tie-high net among them, and on its ``bbc`` and
        ``bbc8`` with 52 and 65 (``runs/release_2_0.rst``)
+
+One timing basis for flow, views and sign-off
+---------------------------------------------
+
+The plan's section on one timing basis (release 2.1) was reviewed as
+first written, with both Liberty releases on the machine and release
+2.0's records, flow settings, view, routed-repair and clock-report
+scripts, own checks, sign-off configurations and integration notes. No
+timing tool was run for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 37
+     - The Liberty views leave the shift mode out: both are written from
+       the functional constraints, so the chip never times the scan
+       inputs against the macro's clock insertion in shift
+     - high
+     - Models at slow and fast for func and for shift, each from its own
+       corner's extraction and mode's constraints; a check that fails on
+       a port timed in a mode without an arc in that mode's models
+     - ``scripts/check_views.py`` in the own checks of every level
+       (97, 105 and 97 timed ports, each with arcs in both modes); seen
+       failing on release 2.0's views, which have no shift models. Release
+       2.0's func models did carry the scan inputs' arcs, because the views
+       took the flow's freed scan enable; the views now read their mode's
+       constraints alone (``runs/release_2_1.rst``)
+   * - 38
+     - The views and the clock figures mixed a change of basis with a
+       change of layout: the hand-off SPEF was the unscaled typical
+       extraction, clock nets were never compared, and ``bbc``'s skew was
+       read from that SPEF at slow
+     - high
+     - The clock report, the library change and the views ran first on
+       release 2.0's layouts; clock nets joined the extraction comparison;
+       the skew attempts count from the figure on the new basis
+     - runs cor-sig-bbc, cor-sig-bbc8 and sig-g160-kit (sign-off timing
+       with 0.1.4), clk-basis and views-basis on release 2.0's layouts: skew
+       0.433, 0.386 and 0.397 ns at slow; ``runs/correlation.rst`` with
+       clock and signal nets apart
+   * - 39
+     - A margin set from the worst endpoint alone leaves other classes
+       short
+     - high
+     - Each routed margin is at least the largest optimistic residual of
+       any endpoint class at its corner and mode, measured with the chosen
+       library
+     - runs cor-bbc, cor-bbc8 and cor-g160 (``runs/correlation.rst``):
+       setup at slow 0.246,
+       0.219 and 0.105 ns (0.251, 0.219, 0.136 in shift), hold 0.007 to
+       0.013 ns at fast and 0.021 to 0.027 at slow; margins 0.25, 0.22 and
+       0.11 ns for setup, 0.03 (0.05) for hold; sign-off hold at every
+       level in the release runs
+   * - 40
+     - Reading the area at placement comes too early: release 2.0's first
+       layouts overran the room in the routed hold repair
+     - medium
+     - Budget per stage from release 2.0's growth after placement, the
+       clock tree, global routing and the routed pass with both corners;
+       a layout predicted over its goal stops before detailed routing
+     - the flow's area lines in every level's logs, the stop seen on
+       ``tests/cases/area/over_goal.tcl``; sign-off's area goal at every
+       level (``runs/release_2_1.rst``)
+   * - 41
+     - A layout meant to be kept was re-laid by any shared change, since
+       ``bbc`` had no level file and one digest file served all levels
+     - medium
+     - ``bbc`` has ``flow/bbc.tcl``; a change for one level goes into its
+       own file; ``make release`` checks ``runs/layout_<level>.sha256``
+     - runs relay0-bbc8 and relay0-g160 rebuilt release 2.0's layouts byte
+       for byte after the shared changes; the release runs of all three
+       levels from clean clones against their own digests
 
 Surviving mutants
 -----------------

@@ -1,16 +1,92 @@
 Baseband converter integration notes
 ====================================
 
-``bbc`` is delivered as one flat hard macro of 1,937.28 x 1,220.94 um with
-six channels. A chip that needs eight channels takes ``bbc8`` instead, whose
-differences are in the section The eight-channel macro at the end. It needs two clocks, two resets and one supply pair, and it
-has no analog pins. These notes give what the chip needs to place, feed,
-clock, test and time it. The ports, ring packets and registers are in the
+``bbc`` is delivered as one flat hard macro with six channels, ``bbc8``
+with eight, and ``bbc_160mhz`` is ``bbc`` closed at 160 MHz in the same
+die. Each needs two clocks, two resets and one supply pair, and none has an
+analog pin. These notes give what the chip needs to place, feed, clock,
+test and time a macro. The ports, ring packets and registers are in the
 interface note, and the reasons behind the numbers are in the plan.
 
-Unless another run is named, the figures come from the release run
-``release-1`` (runs/release.rst) and from the project's own checks of that
-run, on the layout that ``make release`` rebuilt from the release commit.
+The table gives release 2.1, the current release. Its figures come from
+the sign-off runs sig4-bbc, sig4-bbc8 and sig4-g160 and from the own clock
+report of each corner's extraction on those layouts. The sections after
+the changes of each release keep the figures of the release they were
+written for where this table has newer ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``bbc``
+     - ``bbc8``
+     - ``bbc_160mhz``
+   * - die
+     - 1,835.52 x 1,156.68 um
+     - 2,102.40 x 1,323.00 um
+     - 1,835.52 x 1,156.68 um
+   * - pins (west, east, north), placed as release 1.2's abstract
+     - 37, 26, 40
+     - 37, 34, 40
+     - 37, 26, 40
+   * - ``clk_core``, ``clk_ring``
+     - 7.142 ns, 40 ns; 40 ns both in shift
+     - 7.142 ns, 40 ns; 40 ns both in shift
+     - 6.25 ns, 40 ns; 40 ns both in shift
+   * - corners
+     - slow 1.08 V 125 C, typical 1.20 V 25 C, fast 1.32 V -40 C (SRAM
+       model -55 C)
+     - the same
+     - the same
+   * - Liberty release of flow, views and sign-off
+     - kit tree 0.1.4
+     - kit tree 0.1.4
+     - kit tree 0.1.4
+   * - ``clk_core`` insertion at the registers, slow and fast (min / mean
+       / max)
+     - 2.286 / 2.443 / 2.597 ns, 0.941 / 1.003 / 1.079 ns
+     - 2.593 / 2.757 / 2.979 ns, 1.025 / 1.113 / 1.248 ns
+     - 2.005 / 2.173 / 2.402 ns, 0.861 / 0.929 / 1.054 ns
+   * - ``clk_core`` insertion at the SRAMs, slow
+     - 2.379 to 2.530 ns
+     - 2.602 to 2.836 ns
+     - 1.702 to 2.059 ns
+   * - ``clk_ring`` insertion at the registers, slow and fast
+     - 0.698 to 0.729 ns, 0.286 to 0.296 ns
+     - 0.742 to 0.760 ns, 0.300 to 0.310 ns
+     - 0.528 to 0.542 ns, 0.225 to 0.236 ns
+   * - mean ``clk_core`` arrival in sign-off, slow and fast (the port
+       budgets count from it)
+     - 2.349 and 0.959 ns
+     - 2.667 and 1.070 ns
+     - 2.078 and 0.882 ns
+   * - setup slack at slow, func and shift
+     - +0.204 and +1.201 ns
+     - +0.264 and +1.357 ns
+     - +0.172 and +1.166 ns
+   * - hold slack at fast and slow
+     - +0.054 and +0.200 ns
+     - +0.080 and +0.119 ns
+     - +0.048 and +0.100 ns
+   * - port register skew
+     - 0.125 ns
+     - 0.151 ns
+     - 0.157 ns
+   * - workload power, typical estimate
+     - 85.1 mW
+     - 109.4 mW
+     - 96.4 mW
+   * - static IR drop
+     - 0.171%
+     - 0.147%
+     - 0.115%
+   * - views (``make views``, ``build/<level>/views``)
+     - ``bbc.lef``, ``bbc.v``, ``bbc_slow_func.lib``,
+       ``bbc_fast_func.lib``, ``bbc_slow_shift.lib``,
+       ``bbc_fast_shift.lib``, ``bbc_slow.spef``, ``bbc_fast.spef``,
+       ``bbc_func.sdc``, ``bbc_shift.sdc``
+     - the same with ``bbc8``
+     - the same as ``bbc``, in ``build/g160/views``
 
 Changes in release 1.2
 ----------------------
@@ -426,6 +502,45 @@ The figures are those of the sign-off runs sig3-bbc, sig3-bbc8 and
 sig3-g160 and of the clock report in their own checks, on the layouts
 that the release runs rebuilt byte for byte (``runs/release.rst``).
 
+Changes in release 2.1
+----------------------
+
+Release 2.1 changes no function, die, pin or supply grid. It puts every
+view and the sign-off on the kit tree's Liberty release 0.1.4, which the
+flow already read, and renews the timing views. A chip that took release
+2.0's views must read these again:
+
+- Liberty models by mode. ``<top>_slow.lib`` and ``<top>_fast.lib`` are
+  replaced by ``<top>_slow_func.lib`` and ``<top>_fast_func.lib`` for
+  functional operation and ``<top>_slow_shift.lib`` and
+  ``<top>_fast_shift.lib`` for scan shift. Each was written with only its
+  corner loaded, from that corner's extraction and its mode's constraints,
+  without the port drivers. Time setup with the slow model and hold with
+  the fast one, each with its mode's SDC. The two modes differ mainly at
+  ``rst_core_n`` and ``rst_ring_n``, which test mode takes past their
+  synchronizers.
+- SPEF by corner. ``<top>.spef`` (the typical extraction) is replaced by
+  ``<top>_slow.spef`` and ``<top>_fast.spef``, the flow's extraction with
+  the capacitance scaled to the corner (1.057 at slow, 0.830 at fast) and
+  written under ``*C_UNIT 1 PF``.
+- The SDC views hold their mode's constraints alone. Release 2.0's func
+  SDC view carried the flow's false path from ``scan_en``, and its shift
+  view the func input delays on ``scan_en`` and ``test_mode``.
+- ``scan_en`` and ``test_mode`` have no arc in any model, since each mode
+  holds them constant. The chip must keep them static within a mode.
+- Every view begins with a comment naming its corner, mode, Liberty
+  release and source run. The fast views also say that the SRAM's fast
+  model is characterized at -55 C and the standard cells' at -40 C; the
+  kit has no SRAM model at -40 C.
+- With 0.1.4 the timer takes the top of each input pin's capacitance
+  range for late paths and the bottom for early ones. A chip timed with
+  the layout tool platform's 0.1.3 copies would read setup about 0.15 to
+  0.17 ns better at slow than these figures, and hold a little better.
+- ``bbc`` has a new clock tree, built to a tighter skew limit, so its
+  netlist, GDS, insertion delays and mean arrivals are new (table at the
+  top). ``bbc8`` and ``bbc_160mhz`` keep release 2.0's layouts byte for
+  byte; only their views and figures are renewed.
+
 Abstract
 --------
 
@@ -709,18 +824,18 @@ Hand-off views
    * - LEF abstract
      - ``make views``
      - ``build/flow/views/bbc.lef``
-   * - Liberty, slow (1.08 V, 125 C)
+   * - Liberty, func, slow (1.08 V, 125 C) and fast (1.32 V, -40 C)
      - ``make views``
-     - ``build/flow/views/bbc_slow.lib``
-   * - Liberty, fast (1.32 V, -40 C)
+     - ``build/flow/views/bbc_slow_func.lib``, ``bbc_fast_func.lib``
+   * - Liberty, shift, slow and fast
      - ``make views``
-     - ``build/flow/views/bbc_fast.lib``
+     - ``build/flow/views/bbc_slow_shift.lib``, ``bbc_fast_shift.lib``
    * - netlist
      - ``make views``
      - ``build/flow/views/bbc.v``
-   * - SPEF
+   * - SPEF, slow and fast
      - ``make views``
-     - ``build/flow/views/bbc.spef``
+     - ``build/flow/views/bbc_slow.spef``, ``bbc_fast.spef``
    * - SDC, functional and shift
      - ``make views``
      - ``build/flow/views/bbc_func.sdc``, ``bbc_shift.sdc``
@@ -728,15 +843,18 @@ Hand-off views
      - committed
      - ``runs/latency.rst``, ``runs/clones.rst``
 
-The chip should time setup with the slow model and hold with the fast one.
-Each model was written in a session of its own, with only its corner's
-libraries and the block's extracted parasitics loaded, and from the
-functional constraints without the driving cells, so that no driver of the
-slow library is counted into its arcs. Both carry setup and hold arcs on
-the inputs, clock-to-output arcs on the outputs and the insertion delay of
-both clocks. The SPEF is one
-extraction with the kit's rules, which are nominal only, for a flat chip
-timing run.
+The chip times functional operation with the func models and scan shift
+with the shift models, setup with the slow model and hold with the fast
+one, each with its mode's SDC and its corner's SPEF for a flat run. Each
+model was written in a session of its own, with only its corner's
+libraries and that corner's extraction loaded, from its mode's
+constraints without the driving cells, so that no driver of the slow
+library is counted into its arcs. In both modes every data input carries
+setup and hold arcs and every data output a clock-to-output arc, and the
+models carry the insertion delay of both clocks (``make check-views``
+fails on a timed port without an arc). The SPEFs are the flow's one
+extraction with the kit's rules, which are nominal only, scaled to each
+corner as sign-off scales its own.
 
 Open for the chip
 -----------------
@@ -839,8 +957,9 @@ of the plan (section Reset tree).
 
 The views are built with ``LEVEL=bbc8`` under ``build/bbc8``:
 ``make LEVEL=bbc8 gds`` gives ``build/bbc8/layout/final.gds``, and ``make
-LEVEL=bbc8 views`` gives ``bbc8.lef``, ``bbc8_slow.lib``,
-``bbc8_fast.lib``, ``bbc8.v``, ``bbc8.spef``, ``bbc8_func.sdc`` and
+LEVEL=bbc8 views`` gives ``bbc8.lef``, ``bbc8_slow_func.lib``,
+``bbc8_fast_func.lib``, ``bbc8_slow_shift.lib``, ``bbc8_fast_shift.lib``,
+``bbc8.v``, ``bbc8_slow.spef``, ``bbc8_fast.spef``, ``bbc8_func.sdc`` and
 ``bbc8_shift.sdc`` in ``build/bbc8/views``, each written as for ``bbc``.
 The latency and clone records are ``runs/latency.rst`` and
 ``runs/clones_bbc8.rst``.

@@ -128,3 +128,16 @@ release-9,210adbf,sign-off,0.559,0.000,0.097,,0,1058864,66.3,release 2.0: make r
 bbc8-release-7,210adbf,sign-off,0.436,0.000,0.085,,0,1387118,66.2,release 2.0 bbc8: the same; EQUIVALENT (192 copies folded); SIGNOFF PASS (30 passed); 2700 s
 g160-release-3,210adbf,sign-off,0.327,0.000,0.075,,0,1101217,68.3,release 2.0 grade: the same; EQUIVALENT (174 copies folded); SIGNOFF PASS (30 passed; bench 16 of 16; gatesim 24 of 24); 2280 s
 ci-e79ff09,e79ff09,CI,,,,,,,,.ci/run on a clean clone with an empty HOME: pass in 754 s; each level's bench 16 of 16
+relay0-bbc8,1030293,route,0.341,0.000,0.080,,,1387118,66.2,release 2.1: bbc8 rebuilt after the Liberty setting, level files and area budget; final.odb and final.def byte for byte to release 2.0's digests
+relay0-bbc,1030293,route,0.505,0.000,0.087,,,1058864,66.3,release 2.1: bbc rebuilt after the same shared changes; byte for byte to release 2.0's digests
+relay0-g160,1030293,route,0.140,0.000,0.052,,,1101217,68.3,release 2.1: grade rebuilt after the same shared changes; byte for byte to release 2.0's digests
+cor-sig-bbc,4d02340,sign-off,0.391,0.000,0.089,,,1058864,66.3,release 2.0's bbc layout with Liberty 0.1.4 at every corner (--only timing); 0.559 on 0.1.3
+cor-sig-bbc8,4d02340,sign-off,0.264,0.000,0.080,,,1387118,66.2,release 2.0's bbc8 layout with Liberty 0.1.4 (--only timing); 0.436 on 0.1.3
+sig-g160-kit,4d02340,sign-off,0.172,0.000,0.048,,,1101217,68.3,release 2.0's grade layout with Liberty 0.1.4 (--only timing); 0.327 on 0.1.3; the gap to the flow traced to the capacitance ranges (runs/grade_gap.rst)
+skew1-bbc,9d33866,route,0.311,0.000,0.057,,,1056182,66.1,bbc clock tree skew limit 0.15 ns: register skew at slow 0.311 ns on its own extraction (0.433 on release 2.0's tree); no routed hold buffers
+relay1-bbc8,9d33866,route,0.341,0.000,0.080,,,1387118,66.2,bbc8 rebuilt with the routed margins in its level file; byte for byte to release 2.0's digests
+sig4-bbc8,9d33866,sign-off,0.264,0.000,0.080,,0,1387118,66.2,release 2.1 bbc8: SIGNOFF PASS (29 passed) with --record; own checks pass (views 105 ports; clocks 4 sessions)
+sig4-bbc,9d33866,sign-off,0.204,0.000,0.054,,0,1056182,66.1,release 2.1 bbc (attempt 1's layout): SIGNOFF PASS (29 passed) with --record; own checks pass; skew 0.311
+cor21-bbc,57071ee,sign-off,0.204,0.000,0.054,,,1056182,66.1,class residuals on bbc's 2.1 layout against sig4-bbc's extraction: setup +0.244 (margin 0.25), hold +0.008 fast and +0.025 slow (margin 0.03)
+sig4-g160,da8ae2e,sign-off,0.172,0.000,0.048,,0,1101217,68.3,release 2.1 grade from a clean clone: layout byte for byte to release 2.0's digests; SIGNOFF PASS (29 passed) with --record; own checks pass
+reset-21,9d33866,sign-off,,,,,,,,make reset-slack on the release 2.1 layouts: final func and shift +2.489 and +1.449 (bbc), +2.384 and +1.562 (bbc8), +2.071 and +1.253 ns (grade)

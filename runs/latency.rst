@@ -229,3 +229,9 @@ twelfth. The release runs release-9, bbc8-release-7 and g160-release-3
 59 times on the RTL and 472, 632 and 472 times in the gate-level runs on
 the synthesized and final netlists; every line reads 526 cycles, and
 every run that prints the figures gives a spread of 0.
+
+In release 2.1 the release runs release-10, bbc8-release-8 and
+g160-release-4 (clean clones of commit 1c43d77) printed a channel's latency
+59, 79 and 59 times on the RTL and 472, 632 and 472 times in the gate-level
+runs on the synthesized and final netlists; every line reads 526 cycles,
+and no run printed a spread other than 0.

@@ -141,3 +141,14 @@ sig4-bbc,9d33866,sign-off,0.204,0.000,0.054,,0,1056182,66.1,release 2.1 bbc (att
 cor21-bbc,57071ee,sign-off,0.204,0.000,0.054,,,1056182,66.1,class residuals on bbc's 2.1 layout against sig4-bbc's extraction: setup +0.244 (margin 0.25), hold +0.008 fast and +0.025 slow (margin 0.03)
 sig4-g160,da8ae2e,sign-off,0.172,0.000,0.048,,0,1101217,68.3,release 2.1 grade from a clean clone: layout byte for byte to release 2.0's digests; SIGNOFF PASS (29 passed) with --record; own checks pass
 reset-21,9d33866,sign-off,,,,,,,,make reset-slack on the release 2.1 layouts: final func and shift +2.489 and +1.449 (bbc), +2.384 and +1.562 (bbc8), +2.071 and +1.253 ns (grade)
+bbc8-release-8,1c43d77,sign-off,0.264,0.000,0.080,,0,1387118,66.2,release 2.1 bbc8: make release from a clean clone; layout byte for byte to runs/layout_bbc8.sha256; EQUIVALENT (192 copies folded); SIGNOFF PASS under the release bars (30 passed; record 18 of 18); own checks pass; the first run's sign-off was killed for memory and the stage rerun once in the same clone; 3280 s
+g160-release-4,1c43d77,sign-off,0.172,0.000,0.048,,0,1101217,68.3,release 2.1 grade: the same; EQUIVALENT (174 copies folded); SIGNOFF PASS (30 passed); 3003 s
+release-10,1c43d77,sign-off,0.204,0.000,0.054,,0,1056182,66.1,release 2.1 bbc: the same; EQUIVALENT (128 copies folded); SIGNOFF PASS (30 passed; record 18 of 18); own checks pass; 2617 s
+drc-extra-bbc8-21,1c43d77,sign-off,,,,,0,1387118,,the kit's extra DRC decks on bbc8's release layout: PASS drc 3 of 3 in 6238 s; 1548 NW.b1 markers, all inside the SRAM footprints
+drc-extra-g160-21,1c43d77,sign-off,,,,,0,1101217,,the kit's extra DRC decks on the grade's release layout: PASS drc 3 of 3 in 9889 s (one core for the extra rules); 1032 NW.b1 markers, all inside the SRAM footprints
+clk-basis,20c1d34,sign-off,,,,,,,,own clock report by corner and mode on release 2.0's layouts, each corner's own extraction: register skew at slow 0.433 (bbc), 0.386 (bbc8), 0.397 ns (grade); grade's worst clock pin 0.386 ns against 0.75
+views-basis,20c1d34,sign-off,,,,,,,,views by corner and mode on release 2.0's layouts; check_views passes at every level (97, 105, 97 timed ports); fails on release 2.0's views (no shift models)
+cor-bbc,da8ae2e,sign-off,0.391,,0.089,,,1058864,,class residuals on release 2.0's bbc with Liberty 0.1.4: setup +0.246 func (+0.251 shift), hold +0.007 fast, +0.021 slow
+cor-bbc8,da8ae2e,sign-off,0.264,,0.080,,,1387118,,class residuals on release 2.0's bbc8: setup +0.219, hold +0.011 fast, +0.024 slow
+cor-g160,da8ae2e,sign-off,0.172,,0.048,,,1101217,,class residuals on release 2.0's grade: setup +0.105 func (+0.136 shift), hold +0.013 fast, +0.027 slow
+trace-g160,da8ae2e,sign-off,0.140,,,,,1101217,,grade setup gap traced path by path: capacitance ranges +0.204 ns, extraction -0.017, the rest 0 (runs/grade_gap.rst)

@@ -29,12 +29,13 @@ for case in "$work"/cases/*; do
     echo "PASS tests/cases/$name"
 done
 
-# every case folder is the model's, but for the schedule checker's tables
-# and the release 1.2 pin references of scripts/compare_pins.py
+# every case folder is the model's, but for the schedule checker's tables,
+# the release 1.2 pin references of scripts/compare_pins.py and the inputs
+# of the project's own check scripts
+not_cases="schedule pins area clocks correlation liberty libraries trace views"
 for case in tests/cases/*; do
     name=$(basename "$case")
-    [ "$name" = schedule ] && continue
-    [ "$name" = pins ] && continue
+    case " $not_cases " in *" $name "*) continue ;; esac
     [ -d "$work/cases/$name" ] || {
         echo "FAIL tests/cases/$name is not written by the model"
         exit 1
@@ -48,8 +49,7 @@ echo "PASS no case folder outside the model's"
 cases=""
 for case in tests/cases/*; do
     name=$(basename "$case")
-    [ "$name" = schedule ] && continue
-    [ "$name" = pins ] && continue
+    case " $not_cases " in *" $name "*) continue ;; esac
     cases="$cases $case"
 done
 # shellcheck disable=SC2086

@@ -152,3 +152,5 @@ cor-bbc,da8ae2e,sign-off,0.391,,0.089,,,1058864,,class residuals on release 2.0'
 cor-bbc8,da8ae2e,sign-off,0.264,,0.080,,,1387118,,class residuals on release 2.0's bbc8: setup +0.219, hold +0.011 fast, +0.024 slow
 cor-g160,da8ae2e,sign-off,0.172,,0.048,,,1101217,,class residuals on release 2.0's grade: setup +0.105 func (+0.136 shift), hold +0.013 fast, +0.027 slow
 trace-g160,da8ae2e,sign-off,0.140,,,,,1101217,,grade setup gap traced path by path: capacitance ranges +0.204 ns, extraction -0.017, the rest 0 (runs/grade_gap.rst)
+ci-747e443,747e443,CI,,,,,,,,.ci/run on a clean clone with an empty HOME: FAIL in the model check ('tests/cases/area is not written by the model'); the guard took the own check scripts' inputs for stray cases
+ci-539d2e7,539d2e7,CI,,,,,,,,.ci/run on a clean clone with an empty HOME: pass in 721 s; script checks (libraries, Liberty comparison, views, class residuals, traces) pass

@@ -288,21 +288,25 @@ Every extra deck ended with "Number of DRC errors for maximum rule set: 0",
 the front and back tables had no marker, and the well table wrote the same
 1,032 NW.b1 markers inside the SRAM footprints as ``bbc``.
 
-Release 2.1 (runs drc-extra-bbc8-21, drc-extra-g160-21)
--------------------------------------------------------
+Release 2.1 (runs drc-extra-bbc-21, drc-extra-bbc8-21, drc-extra-g160-21)
+--------------------------------------------------------------------------
 
 ``bbc8`` and the grade keep release 2.0's layouts, whose GDS the release
-runs bbc8-release-8 and g160-release-4 rebuilt byte for byte. ``make
+runs bbc8-release-8 and g160-release-4 rebuilt byte for byte, and
+``bbc``'s layout is the one that release-10 rebuilt byte for byte. ``make
 LEVEL=bbc8 drc-extra`` ran on four cores and ``make LEVEL=bbc_160mhz
 drc-extra`` on two, beside the sign-off and release runs; with two cores
-the command ran the kit's extra rules as one deck on one core::
+the command ran the kit's extra rules as one deck on one core. ``make
+drc-extra`` for ``bbc`` ran on seven cores after a first start on one core
+had been stopped to free memory for the release runs::
 
+    PASS  drc          3 of 3 items passed, 3883 s     (bbc)
     PASS  drc          3 of 3 items passed, 6238 s     (bbc8)
     PASS  drc          3 of 3 items passed, 9889 s     (grade)
             note: black boxes, not checked inside: RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
             note: density was not checked
 
 Every extra deck ended with "Number of DRC errors for maximum rule set: 0",
-the front and back tables had no marker, and the well tables wrote 1,548
-and 1,032 NW.b1 markers, every one inside an SRAM footprint (marker boxes
+the front and back tables had no marker, and the well tables wrote 1,032,
+1,548 and 1,032 NW.b1 markers, every one inside an SRAM footprint (marker boxes
 compared with the macros' places in the DEF), as in the earlier releases.

@@ -220,6 +220,22 @@ costs setup and puts the routed hold repair out of work, so hold at fast
 falls to +0.054 ns, which the flow read as +0.057 ns. The IR drop at
 ``bbc`` rises with the larger tree, far under the 3% limit.
 
+Release runs
+------------
+
+``make release`` on clean clones of commit 1c43d77 (runs release-10,
+bbc8-release-8, g160-release-4, ``runs/release.rst``) rebuilt every layout
+byte for byte against its level's digests, proved the routed netlists
+EQUIVALENT and gave SIGNOFF PASS under the release bars, 30 passed each
+with the record compared, and OWN CHECKS PASS. Their figures equal those
+of the sign-off runs above. ``bbc8``'s first run lost its sign-off to the
+out-of-memory killer and was run once more from that stage. The kit's
+extra DRC decks passed on all three release layouts, the NW.b1 markers of
+the well tables all inside the SRAM footprints (``runs/drc_extra.rst``).
+CI failed on 747e443 in the model check's case-folder guard, which took the
+own check scripts' new inputs for stray cases, and passed on 539d2e7 after
+the guard learnt them (721 s).
+
 Not done
 --------
 

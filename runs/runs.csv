@@ -154,3 +154,4 @@ cor-g160,da8ae2e,sign-off,0.172,,0.048,,,1101217,,class residuals on release 2.0
 trace-g160,da8ae2e,sign-off,0.140,,,,,1101217,,grade setup gap traced path by path: capacitance ranges +0.204 ns, extraction -0.017, the rest 0 (runs/grade_gap.rst)
 ci-747e443,747e443,CI,,,,,,,,.ci/run on a clean clone with an empty HOME: FAIL in the model check ('tests/cases/area is not written by the model'); the guard took the own check scripts' inputs for stray cases
 ci-539d2e7,539d2e7,CI,,,,,,,,.ci/run on a clean clone with an empty HOME: pass in 721 s; script checks (libraries, Liberty comparison, views, class residuals, traces) pass
+drc-extra-bbc-21,1c43d77,sign-off,,,,,0,1056182,,the kit's extra DRC decks on bbc's release layout: PASS drc 3 of 3 in 3883 s on seven cores; 1032 NW.b1 markers, all inside the SRAM footprints

@@ -155,3 +155,4 @@ trace-g160,da8ae2e,sign-off,0.140,,,,,1101217,,grade setup gap traced path by pa
 ci-747e443,747e443,CI,,,,,,,,.ci/run on a clean clone with an empty HOME: FAIL in the model check ('tests/cases/area is not written by the model'); the guard took the own check scripts' inputs for stray cases
 ci-539d2e7,539d2e7,CI,,,,,,,,.ci/run on a clean clone with an empty HOME: pass in 721 s; script checks (libraries, Liberty comparison, views, class residuals, traces) pass
 drc-extra-bbc-21,1c43d77,sign-off,,,,,0,1056182,,the kit's extra DRC decks on bbc's release layout: PASS drc 3 of 3 in 3883 s on seven cores; 1032 NW.b1 markers, all inside the SRAM footprints
+relay1-bbc,9d33866,route,0.311,0.000,0.057,,,1056182,66.1,bbc rebuilt with the routed margins in its level file (make reset-slack); final.odb and final.def byte for byte to runs/layout_bbc.sha256; core reset slack final +2.489 func and +1.449 ns shift

@@ -6,7 +6,8 @@
 # the same sources and scripts with LEVEL=bbc8. Each level has its own build
 # folder, design description and sign-off configuration.
 # bbc_160mhz is the 160 MHz grade of bbc: the same RTL and synthesized
-# netlist, laid out to its own constraints and level file.
+# netlist, laid out to its own constraints and level file. bbc_tall is the
+# six-channel converter with its own top, in bbc's die turned a quarter.
 LEVEL       ?= bbc
 SYNTH_FROM  :=
 FUNC_SDC    := constraints/bbc_func.sdc
@@ -31,15 +32,23 @@ SYNTH_FROM  := build/flow
 FUNC_SDC    := constraints/bbc_160mhz_func.sdc
 SHIFT_SDC   := constraints/bbc_160mhz_shift.sdc
 FLOW_SDC    := constraints/bbc_160mhz_flow.sdc
+else ifeq ($(LEVEL),bbc_tall)
+TOP         := bbc_tall
+FLOW        := build/tall
+DESIGN_JSON := designs/bbc_tall.json
+LEVEL_TCL   := flow/bbc_tall.tcl
+FUNC_SDC    := constraints/bbc_tall_func.sdc
+SHIFT_SDC   := constraints/bbc_tall_shift.sdc
 else
-$(error LEVEL is bbc, bbc8 or bbc_160mhz, not $(LEVEL))
+$(error LEVEL is bbc, bbc8, bbc_160mhz or bbc_tall, not $(LEVEL))
 endif
 FLOW_LEVEL  := $(LEVEL)
 # The constraints that the layout stages repair to: the func mode's, unless
 # the level gives the flow its own.
 FLOW_SDC    := $(or $(FLOW_SDC),$(FUNC_SDC))
 CONFIG      := signoff/$(LEVEL).toml
-PINS_REFERENCE := tests/cases/pins/$(TOP)_r12.txt
+# Pins as release 1.2 placed them; the tall level's own from its first layout.
+PINS_REFERENCE := $(if $(filter bbc_tall,$(LEVEL)),tests/cases/pins/bbc_tall_r22.txt,tests/cases/pins/$(TOP)_r12.txt)
 
 PYTHON      ?= python3
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
@@ -319,7 +328,7 @@ check-floorplan: $(FLOW)/layout/place.odb
 	LEVEL=$(FLOW_LEVEL) DEF=$(FLOW)/layout/place.def openroad -no_splash -exit scripts/check_floorplan.tcl
 
 check-libraries:
-	python3 scripts/check_libraries.py signoff/bbc.toml signoff/bbc8.toml signoff/bbc_160mhz.toml
+	python3 scripts/check_libraries.py signoff/bbc.toml signoff/bbc8.toml signoff/bbc_160mhz.toml signoff/bbc_tall.toml
 
 check-ties: $(FLOW)/layout/final.odb
 	LEVEL=$(FLOW_LEVEL) DEF=$(FLOW)/layout/final.def $(PINNED) openroad -no_splash -exit scripts/check_ties.tcl

@@ -1,11 +1,15 @@
 // Digital baseband converter: mixers, decimating filters and sideband quantizers for CHANNELS channels.
 //
-// One source serves both hard macros: bbc at six channels, and the
-// eight-channel derivative bbc8, whose build defines BBC8. Instance paths
-// below the top are the same in both.
+// One source serves every hard macro: bbc at six channels, the
+// eight-channel derivative bbc8, whose build defines BBC8, and the
+// six-channel bbc_tall for a tall outline, whose build defines BBC_TALL.
+// Instance paths below the top are the same in all.
 `ifdef BBC8
 module bbc8 #(
   parameter int CHANNELS = 8
+`elsif BBC_TALL
+module bbc_tall #(
+  parameter int CHANNELS = 6
 `else
 module bbc #(
   parameter int CHANNELS = 6

@@ -4,7 +4,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-python3 scripts/check_libraries.py signoff/bbc.toml signoff/bbc8.toml signoff/bbc_160mhz.toml || exit 1
+python3 scripts/check_libraries.py signoff/bbc.toml signoff/bbc8.toml signoff/bbc_160mhz.toml signoff/bbc_tall.toml || exit 1
 
 output=$(python3 scripts/check_libraries.py tests/cases/libraries/platform_fast.toml)
 status=$?

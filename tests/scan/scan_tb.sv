@@ -20,6 +20,8 @@ module scan_tb;
 
 `ifdef BBC8
   bbc8 dut (
+`elsif BBC_TALL
+  bbc_tall dut (
 `else
   bbc dut (
 `endif

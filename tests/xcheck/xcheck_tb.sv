@@ -29,6 +29,8 @@ module xcheck_tb #(
 
 `ifdef BBC8
   bbc8 dut (
+`elsif BBC_TALL
+  bbc_tall dut (
 `else
   bbc dut (
 `endif

@@ -1,0 +1,1 @@
+set top bbc_tall

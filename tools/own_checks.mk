@@ -13,7 +13,7 @@ TOP     ?= bbc
 # The level's top name and channel count, for the RTL and the benches.
 LEVEL_DEFINES = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join("+define+%s=%s" % item for item in (d.get("defines") or {}).items()))')
 RTL_CHANNELS = $(if $(findstring BBC8,$(LEVEL_DEFINES)),8,6)
-TOP_DEFINE = $(if $(filter bbc8,$(TOP)),+define+BBC8)
+TOP_DEFINE = $(if $(filter bbc8,$(TOP)),+define+BBC8)$(if $(filter bbc_tall,$(TOP)),+define+BBC_TALL)
 
 KIT        := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_MODELS := +define+FUNCTIONAL \

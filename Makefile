@@ -199,9 +199,10 @@ $(FLOW)/layout/final.png: $(FLOW)/layout/final.gds scripts/layout_picture.py
 # Each view is written in a session of its own: the timing models one corner
 # and one mode at a time, each from its corner's own extraction and its
 # mode's constraints, and the SPEF of each corner from the flow's extraction
-# at that corner. Every view starts with a comment that names its corner,
-# mode, Liberty release and source run; a release run sets VIEW_SOURCE to
-# name itself.
+# at that corner. Every view starts with a comment that names its level,
+# corner, mode, Liberty release and source run; a release run sets
+# VIEW_SOURCE to name itself. View files and Liberty libraries are named by
+# level, since the grade shares its top with bbc.
 VIEWS := $(FLOW)/views
 VIEW_SOURCE ?= $(LEVEL) $(shell git describe --always --dirty)
 define view
@@ -209,36 +210,37 @@ define view
 	VIEW=$(1) VIEW_FILE=$@ VIEW_SOURCE="$(VIEW_SOURCE)" VIEW_SCRATCH=$(FLOW)/layout $(2) $(FLOW_ENV) \
 	  $(LAYOUT_CMD) flow/views.tcl > $(@:%=%.log) 2>&1 || (tail -20 $(@:%=%.log); exit 1)
 endef
-$(VIEWS)/$(TOP).lef: $(FLOW)/layout/final.odb flow/views.tcl
+$(VIEWS)/$(LEVEL).lef: $(FLOW)/layout/final.odb flow/views.tcl
 	$(call view,lef)
-$(VIEWS)/$(TOP)_slow_func.lib: $(FLOW)/layout/final.odb flow/views.tcl $(FUNC_SDC)
+$(VIEWS)/$(LEVEL)_slow_func.lib: $(FLOW)/layout/final.odb flow/views.tcl $(FUNC_SDC)
 	$(call view,lib,CORNER=slow MODE=func MODE_SDC=$(FUNC_SDC))
-$(VIEWS)/$(TOP)_fast_func.lib: $(FLOW)/layout/final.odb flow/views.tcl $(FUNC_SDC)
+$(VIEWS)/$(LEVEL)_fast_func.lib: $(FLOW)/layout/final.odb flow/views.tcl $(FUNC_SDC)
 	$(call view,lib,CORNER=fast MODE=func MODE_SDC=$(FUNC_SDC))
-$(VIEWS)/$(TOP)_slow_shift.lib: $(FLOW)/layout/final.odb flow/views.tcl $(SHIFT_SDC)
+$(VIEWS)/$(LEVEL)_slow_shift.lib: $(FLOW)/layout/final.odb flow/views.tcl $(SHIFT_SDC)
 	$(call view,lib,CORNER=slow MODE=shift MODE_SDC=$(SHIFT_SDC))
-$(VIEWS)/$(TOP)_fast_shift.lib: $(FLOW)/layout/final.odb flow/views.tcl $(SHIFT_SDC)
+$(VIEWS)/$(LEVEL)_fast_shift.lib: $(FLOW)/layout/final.odb flow/views.tcl $(SHIFT_SDC)
 	$(call view,lib,CORNER=fast MODE=shift MODE_SDC=$(SHIFT_SDC))
-$(VIEWS)/$(TOP)_slow.spef: $(FLOW)/layout/final.odb flow/views.tcl
+$(VIEWS)/$(LEVEL)_slow.spef: $(FLOW)/layout/final.odb flow/views.tcl
 	$(call view,spef,CORNER=slow)
-$(VIEWS)/$(TOP)_fast.spef: $(FLOW)/layout/final.odb flow/views.tcl
+$(VIEWS)/$(LEVEL)_fast.spef: $(FLOW)/layout/final.odb flow/views.tcl
 	$(call view,spef,CORNER=fast)
-$(VIEWS)/$(TOP).v: $(FLOW)/layout/final.odb flow/views.tcl
+$(VIEWS)/$(LEVEL).v: $(FLOW)/layout/final.odb flow/views.tcl
 	$(call view,verilog)
-$(VIEWS)/$(TOP)_func.sdc: $(FLOW)/layout/final.odb flow/views.tcl $(FUNC_SDC)
+$(VIEWS)/$(LEVEL)_func.sdc: $(FLOW)/layout/final.odb flow/views.tcl $(FUNC_SDC)
 	$(call view,sdc,MODE=func MODE_SDC=$(FUNC_SDC))
-$(VIEWS)/$(TOP)_shift.sdc: $(FLOW)/layout/final.odb flow/views.tcl $(SHIFT_SDC)
+$(VIEWS)/$(LEVEL)_shift.sdc: $(FLOW)/layout/final.odb flow/views.tcl $(SHIFT_SDC)
 	$(call view,sdc,MODE=shift MODE_SDC=$(SHIFT_SDC))
 
-VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.lef _slow_func.lib _fast_func.lib _slow_shift.lib _fast_shift.lib \
+VIEW_FILES := $(addprefix $(VIEWS)/$(LEVEL),.lef _slow_func.lib _fast_func.lib _slow_shift.lib _fast_shift.lib \
                 _slow.spef _fast.spef .v _func.sdc _shift.sdc)
 views: $(VIEW_FILES) $(FLOW)/layout/final.gds
 
 # Every port that a mode times has an arc in that mode's models at slow
-# and fast.
+# and fast, and every view's header names the level, corner and mode of its
+# file name.
 .PHONY: check-views
 check-views: $(VIEW_FILES)
-	$(PYTHON) scripts/check_views.py --views $(VIEWS) --top $(TOP)
+	$(PYTHON) scripts/check_views.py --views $(VIEWS) --level $(LEVEL) --top $(TOP)
 
 gds: $(FLOW)/layout/final.gds
 picture: $(FLOW)/layout/final.png
@@ -289,10 +291,10 @@ early: $(FLOW)/layout/place.odb
 
 # The core reset's worst slack in both modes at placement, after the clock
 # tree and after routing, for the run record.
-reset-slack: $(FLOW)/layout/final.odb $(VIEWS)/$(TOP)_slow.spef
+reset-slack: $(FLOW)/layout/final.odb $(VIEWS)/$(LEVEL)_slow.spef
 	@for stage in place cts final; do \
 	  for mode in func shift; do \
-	    spef=; [ $$stage = final ] && spef=$(VIEWS)/$(TOP)_slow.spef; \
+	    spef=; [ $$stage = final ] && spef=$(VIEWS)/$(LEVEL)_slow.spef; \
 	    sdc=$(SHIFT_SDC); [ $$mode = func ] && sdc=$(FUNC_SDC); \
 	    LEVEL=$(FLOW_LEVEL) STAGE=$$stage LAYOUT=$(FLOW)/layout/$$stage.def SDC=$$sdc SPEF=$$spef \
 	      $(PINNED) openroad -no_splash -exit scripts/report_reset.tcl > $(FLOW)/layout/reset_$${stage}_$$mode.log 2>&1; \
@@ -350,7 +352,7 @@ define signoff_run
 	LEVEL=$(FLOW_LEVEL) FUNC_SDC=$(FUNC_SDC) TOP=$(TOP) DESIGN_JSON=$(DESIGN_JSON) RTL_DIR=$(RTL_INCLUDE) OWN=$(FLOW)/own bash tests/own_checks.sh --netlist $(FLOW)/layout/final.v --def $(FLOW)/layout/final.def \
 	  --gds $(FLOW)/layout/final.gds --routed $(FLOW)/layout/final.def \
 	  --spef-slow $(FLOW)/layout/final_slow.spef --spef-fast $(FLOW)/layout/final_fast.spef --shift-sdc $(SHIFT_SDC) \
-	  --lef $(VIEWS)/$(TOP).lef --views $(VIEWS) --pins $(PINS_REFERENCE) \
+	  --lef $(VIEWS)/$(LEVEL).lef --views $(VIEWS) --pins $(PINS_REFERENCE) \
 	  > $(FLOW)/own_checks.log 2>&1 || status=1; \
 	grep -E "^== |OWN CHECKS" $(FLOW)/own_checks.log; \
 	exit $$status

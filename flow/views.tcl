@@ -2,6 +2,10 @@
 # model or SPEF, and MODE and MODE_SDC the mode of a timing model or SDC.
 set view $::env(VIEW)
 set view_file $::env(VIEW_FILE)
+if {![info exists ::env(LEVEL)] || $::env(LEVEL) eq ""} {
+  error "views: LEVEL does not name the level"
+}
+set level $::env(LEVEL)
 if {![info exists ::env(VIEW_SOURCE)] || $::env(VIEW_SOURCE) eq ""} {
   error "views: VIEW_SOURCE does not name the source run"
 }
@@ -10,8 +14,8 @@ if {$view in {lib spef}} {
 }
 
 # HEADER
-# Each view starts with a comment naming its corner, mode, Liberty release
-# and source run. The tool's own first lines follow it.
+# Each view starts with a comment naming its level, corner, mode, Liberty
+# release and source run. The tool's own first lines follow it.
 proc view_header {style lines} {
   switch $style {
     liberty { return "/*\n[join [lmap line $lines {string cat " * " $line}] \n]\n */\n" }
@@ -21,8 +25,8 @@ proc view_header {style lines} {
 }
 
 proc header_lines {} {
-  global only_corner liberty_release
-  set lines {}
+  global level only_corner liberty_release
+  set lines [list "Level: $level"]
   if {[info exists only_corner]} {
     lappend lines "Corner: $only_corner"
   }
@@ -149,7 +153,7 @@ switch $view {
   lib {
     set extraction views_${only_corner}_$mode
     extract_corners $extraction
-    write_timing_model -corner $only_corner -library_name ${top}_${only_corner}_$mode -cell_name $top $view_file
+    write_timing_model -corner $only_corner -library_name ${level}_${only_corner}_$mode -cell_name $top $view_file
     put_header liberty $view_file
     file delete $scratch/$extraction.spef $scratch/${extraction}_$only_corner.spef
   }

@@ -178,6 +178,7 @@ def read_sdc(path, ports):
 def read_liberty(path, top):
     """Timing groups of the cell top: {pin: [(timing_type, related pins)]}."""
     library = None
+    cells = []
     stack = []
     arcs = {}
     timing = None
@@ -216,6 +217,8 @@ def read_liberty(path, top):
                 kind, argument = group.group(1), group.group(2).strip('"')
                 if kind == "library":
                     library = argument
+                if kind == "cell":
+                    cells.append(argument)
                 if kind == "timing":
                     timing = {"type": "combinational", "related": []}
                 stack.append((kind, argument))
@@ -240,7 +243,87 @@ def read_liberty(path, top):
         raise ViewError(f"{path}: ends inside a group or comment")
     if library is None:
         raise ViewError(f"{path}: no library group")
+    if top not in cells:
+        raise ViewError(f"{path}: no cell {top}")
     return library, arcs
+
+
+# HEADERS
+# Each view opens with a comment that names what its file name says. The
+# Liberty release and the source run are named in every view.
+NAMED = {
+    "lib": ("Level", "Corner", "Mode"),
+    "spef": ("Level", "Corner"),
+    "sdc": ("Level", "Mode"),
+    "lef": ("Level",),
+    "v": ("Level",),
+}
+HEADER_KEYS = ("Level", "Corner", "Mode", "Liberty", "Source")
+COMMENT_MARKS = {"spef": "//", "v": "//", "sdc": "#", "lef": "#"}
+
+
+def header_lines(path, kind):
+    """The opening comment of a view, without its comment marks."""
+    lines = []
+    with open(path) as file:
+        if kind == "lib":
+            first = file.readline()
+            if first.strip() != "/*":
+                raise ViewError(f"{path}: does not open with a header comment")
+            for number, line in enumerate(file, 2):
+                text = line.rstrip("\n")
+                if text.strip() == "*/":
+                    return lines
+                if not text.startswith(" *"):
+                    unparsed(path, number, line)
+                lines.append(text[2:].strip())
+            raise ViewError(f"{path}: header comment does not end")
+        mark = COMMENT_MARKS[kind]
+        for line in file:
+            if not line.startswith(mark):
+                break
+            lines.append(line[len(mark):].strip())
+    if not lines:
+        raise ViewError(f"{path}: does not open with a header comment")
+    return lines
+
+
+def header_problems(path, kind, expected):
+    """What is wrong with a view's header: expected maps Level, Corner and Mode to the file name's."""
+    found = {}
+    problems = []
+    for text in header_lines(path, kind):
+        match = re.match(r"([A-Z]\w*):\s*(.*?)\s*$", text)
+        if not match or match.group(1) not in HEADER_KEYS:
+            continue
+        key, value = match.groups()
+        if key in found:
+            problems.append(f"header has two {key} lines")
+        elif not value:
+            problems.append(f"header line {key} is empty")
+        found[key] = value
+    for key in HEADER_KEYS:
+        wanted = key in NAMED[kind] or key in ("Liberty", "Source")
+        if key not in found:
+            if wanted:
+                problems.append(f"header has no {key} line")
+        elif not wanted:
+            problems.append(f"header names {key.lower()} {found[key]}, which a .{kind} view does not carry")
+        elif key in expected and found[key] != expected[key]:
+            problems.append(f"header names {key.lower()} {found[key]}, the file name {expected[key]}")
+    return found, problems
+
+
+def spef_design(path):
+    """The design that a SPEF names, read from the lines ahead of its name map."""
+    with open(path) as file:
+        for line in file:
+            words = line.split()
+            if words[:1] == ["*DESIGN"] and len(words) == 2:
+                return words[1].strip('"')
+            if words[:1] and words[0] in ("*NAME_MAP", "*PORTS", "*D_NET"):
+                break
+    raise ViewError(f"{path}: no *DESIGN line ahead of the nets")
 
 
 def port_arcs(port, direction, arcs):
@@ -277,37 +360,110 @@ def compact(names):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Fails on a port timed in a mode without an arc in that mode's models.")
+    parser = argparse.ArgumentParser(description="Fails on a view whose header differs from its file name, and on a port "
+                                                 "timed in a mode without an arc in that mode's models.")
     parser.add_argument("--views", required=True, type=Path, help="folder of the hand-off views")
-    parser.add_argument("--top", required=True)
+    parser.add_argument("--level", required=True, help="level that names the view files and Liberty libraries")
+    parser.add_argument("--top", required=True, help="top module, the cell of the views")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
     parser.add_argument("--ports", type=Path, help="Verilog or LEF with the ports (default: the views' Verilog)")
     arguments = parser.parse_args()
+    level = arguments.level
+    top = arguments.top
+    views = arguments.views
+    if not re.fullmatch(r"\w+", level):
+        print(f"views: no level given or not a name: '{level}'")
+        print("VIEWS FAIL (1 failed)")
+        return 1
 
     failures = 0
-    ports_file = arguments.ports or arguments.views / f"{arguments.top}.v"
-    try:
-        ports = read_ports(ports_file, arguments.top)
-    except FileNotFoundError:
-        print(f"views: missing {ports_file}")
-        print("VIEWS FAIL")
-        return 1
-    except (OSError, ViewError) as error:
-        print(f"views: {error}")
-        print("VIEWS FAIL")
-        return 1
-    inputs = sum(1 for direction in ports.values() if direction == "input")
-    print(f"views: {ports_file}: {len(ports)} ports ({inputs} inputs, {len(ports) - inputs} outputs and inouts)")
 
+    def header(label, path, kind, corner=None, mode=None):
+        """Reports a view's header; False where the view is missing or unreadable."""
+        nonlocal failures
+        expected = {"Level": level}
+        if corner:
+            expected["Corner"] = corner
+        if mode:
+            expected["Mode"] = mode
+        try:
+            found, problems = header_problems(path, kind, expected)
+        except FileNotFoundError:
+            print(f"{label}: missing {path}")
+            failures += 1
+            return False
+        except (OSError, ViewError) as error:
+            print(f"{label}: {error}")
+            failures += 1
+            return False
+        for problem in problems:
+            print(f"{label}: {path}: {problem}")
+        failures += len(problems)
+        if not problems:
+            named = ", ".join(f"{key.lower()} {found[key]}" for key in NAMED[kind])
+            print(f"{label}: {path}: header names {named}")
+        return True
+
+    # NETLIST, ABSTRACT AND PARASITICS
+    netlist = views / f"{level}.v"
+    if header("netlist", netlist, "v"):
+        try:
+            netlist_ports = verilog_ports(netlist, top)
+        except (OSError, ViewError) as error:
+            print(f"netlist: {error}")
+            failures += 1
+            netlist_ports = None
+    else:
+        netlist_ports = None
+    ports_file = arguments.ports or netlist
+    ports = netlist_ports
+    if arguments.ports:
+        ports = None
+        try:
+            ports = read_ports(ports_file, top)
+        except FileNotFoundError:
+            print(f"views: missing {ports_file}")
+            failures += 1
+        except (OSError, ViewError) as error:
+            print(f"views: {error}")
+            failures += 1
+    if ports is not None:
+        inputs = sum(1 for direction in ports.values() if direction == "input")
+        print(f"views: {ports_file}: {len(ports)} ports ({inputs} inputs, {len(ports) - inputs} outputs and inouts)")
+
+    abstract = views / f"{level}.lef"
+    if header("abstract", abstract, "lef"):
+        try:
+            lef_ports(abstract, top)
+        except (OSError, ViewError) as error:
+            print(f"abstract: {error}")
+            failures += 1
+
+    for corner in arguments.corners:
+        parasitics = views / f"{level}_{corner}.spef"
+        if header(f"parasitics {corner}", parasitics, "spef", corner=corner):
+            try:
+                design = spef_design(parasitics)
+            except (OSError, ViewError) as error:
+                print(f"parasitics {corner}: {error}")
+                failures += 1
+                continue
+            if design != top:
+                print(f"parasitics {corner}: {parasitics}: design {design}, expected {top}")
+                failures += 1
+
+    # MODES
+    if ports is None:
+        print("views: no ports read, so no mode is checked")
+        print(f"VIEWS FAIL ({failures} failed)")
+        return 1
     for mode in arguments.modes:
-        sdc = arguments.views / f"{arguments.top}_{mode}.sdc"
+        sdc = views / f"{level}_{mode}.sdc"
+        if not header(mode, sdc, "sdc", mode=mode):
+            continue
         try:
             timed, clock_ports, held = read_sdc(sdc, ports)
-        except FileNotFoundError:
-            print(f"{mode}: missing {sdc}")
-            failures += 1
-            continue
         except (OSError, ViewError) as error:
             print(f"{mode}: {error}")
             failures += 1
@@ -319,19 +475,20 @@ def main():
         print(f"{mode}: timed inputs {compact(timed_inputs)}")
         print(f"{mode}: timed outputs {compact(timed_outputs)}")
         for corner in arguments.corners:
-            model = arguments.views / f"{arguments.top}_{corner}_{mode}.lib"
-            try:
-                library, arcs = read_liberty(model, arguments.top)
-            except FileNotFoundError:
-                print(f"{mode} {corner}: missing {model}")
-                failures += 1
+            model = views / f"{level}_{corner}_{mode}.lib"
+            if not header(f"{mode} {corner}", model, "lib", corner=corner, mode=mode):
                 continue
+            try:
+                library, arcs = read_liberty(model, top)
             except (OSError, ViewError) as error:
                 print(f"{mode} {corner}: {error}")
                 failures += 1
                 continue
+            if library != f"{level}_{corner}_{mode}":
+                print(f"{mode} {corner}: {model}: library {library}, expected {level}_{corner}_{mode}")
+                failures += 1
             if not arcs:
-                print(f"{mode} {corner}: {model}: no timing arcs of cell {arguments.top}")
+                print(f"{mode} {corner}: {model}: no timing arcs of cell {top}")
                 failures += 1
                 continue
             count = sum(len(groups) for groups in arcs.values())

@@ -113,9 +113,14 @@ ties() {
   [ $status -eq 0 ] && grep -q "^TIES PASS$" "$own/ties.log"
 }
 
-# Every port that a mode times has an arc in that mode's models.
+# Every port that a mode times has an arc in that mode's models, and every
+# view's header names the level, corner and mode of its file name.
 views() {
-  python3 scripts/check_views.py --views "$views" --top "${TOP:-bbc}"
+  if [ -z "${LEVEL:-}" ]; then
+    echo "views: LEVEL is not set"
+    return 1
+  fi
+  python3 scripts/check_views.py --views "$views" --level "${LEVEL}" --top "${TOP:-bbc}"
 }
 
 # Release 1.2's outline and pins stay.

@@ -1,4 +1,11 @@
-library (toy_fast_func) {
+/*
+ * Level: toy_grade
+ * Corner: fast
+ * Mode: func
+ * Liberty: kit tree, release 0.1.4
+ * Source: view check case
+ */
+library (toy_grade_slow_func) {
   delay_model : table_lookup;
   time_unit : "1ns";
   capacitive_load_unit (1,pF);
@@ -60,6 +67,16 @@ library (toy_fast_func) {
           }
           fall_constraint (scalar) {
             values ("0.3");
+          }
+        }
+        timing () {
+          related_pin : "clk";
+          timing_type : hold_rising;
+          rise_constraint (scalar) {
+            values ("0.1");
+          }
+          fall_constraint (scalar) {
+            values ("0.1");
           }
         }
       }

@@ -1,4 +1,12 @@
-library (toy_slow_func) {
+/*
+ * Level: toy_grade
+ * Corner: fast
+ * Mode: func
+ * Liberty: kit tree, release 0.1.4
+ * Source: view check case
+ * The SRAM's fast model is characterized at -55 C, the standard cells' at -40 C.
+ */
+library (toy_grade_fast_func) {
   delay_model : table_lookup;
   time_unit : "1ns";
   capacitive_load_unit (1,pF);
@@ -60,16 +68,6 @@ library (toy_slow_func) {
           }
           fall_constraint (scalar) {
             values ("0.3");
-          }
-        }
-        timing () {
-          related_pin : "clk";
-          timing_type : hold_rising;
-          rise_constraint (scalar) {
-            values ("0.1");
-          }
-          fall_constraint (scalar) {
-            values ("0.1");
           }
         }
       }

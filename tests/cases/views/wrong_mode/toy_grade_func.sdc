@@ -1,3 +1,7 @@
+# Level: toy_grade
+# Mode: shift
+# Liberty: kit tree, release 0.1.4
+# Source: view check case
 current_design toy
 create_clock -name clk -period 10.0000 [get_ports {clk}]
 set_clock_uncertainty -setup 0.2000 clk

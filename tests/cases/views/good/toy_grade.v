@@ -1,3 +1,6 @@
+// Level: toy_grade
+// Liberty: kit tree, release 0.1.4
+// Source: view check case
 module toy (clk,
     rst_n,
     test_mode,

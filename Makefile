@@ -143,7 +143,7 @@ $(FLOW)/floorplan.stamp: $(FLOW)/synth/$(TOP).v $(FLOW_COMMON) flow/floorplan.tc
 $(FLOW)/layout/floorplan.odb: $(FLOW)/floorplan.stamp
 	$(call layout_stage,floorplan)
 
-$(FLOW)/pdn.stamp: $(FLOW)/layout/floorplan.odb $(FLOW_COMMON) flow/pdn.tcl FORCE
+$(FLOW)/pdn.stamp: $(FLOW)/layout/floorplan.odb $(FLOW_COMMON) flow/pdn.tcl flow/sram_straps.tcl FORCE
 	$(stamp)
 $(FLOW)/layout/pdn.odb: $(FLOW)/pdn.stamp
 	$(call layout_stage,pdn)
@@ -325,6 +325,16 @@ class-list: $(FLOW)/layout/final.odb
 	$(call class_run,$(FLOW)/layout/final.def,$(SHIFT_SDC),slow,setup,final,$(FLOW)/layout/final_slow.spef,$(FLOW)/classes/final_shift_setup_slow.rpt)
 	$(call class_run,$(FLOW)/layout/final.def,$(SHIFT_SDC),fast,hold,final,$(FLOW)/layout/final_fast.spef,$(FLOW)/classes/final_shift_hold_fast.rpt)
 
+
+# FLOORPLAN TRIAL
+# The placed and cloned layout taken through a global route in the class
+# list's own session: overflow and wire length in its log, the endpoints
+# under 1.5 ns of setup slack at slow by class with ideal clocks.
+.PHONY: trial-route
+trial-route: $(FLOW)/layout/clone.odb
+	@mkdir -p $(FLOW)/trial
+	SLACK_MAX=1.5 $(call class_run,$(FLOW)/layout/clone.odb,$(FUNC_SDC),slow,setup,groute,,$(FLOW)/trial/groute_setup_slow.rpt)
+	@grep -E "GRT-9038|GRT-0018" $(FLOW)/trial/groute_setup_slow.log | tail -2
 
 check-floorplan: $(FLOW)/layout/place.odb
 	LEVEL=$(FLOW_LEVEL) DEF=$(FLOW)/layout/place.def openroad -no_splash -exit scripts/check_floorplan.tcl

@@ -78,8 +78,10 @@ proc cell_area {} {
   return $area
 }
 
+# A trial floorplan of a level reads that level's limits (limits_level).
 proc area_goal {} {
-  set path signoff/$::env(LEVEL).limits.toml
+  set level [expr {[info exists ::limits_level] ? $::limits_level : $::env(LEVEL)}]
+  set path signoff/$level.limits.toml
   set file [open $path]
   set text [read $file]
   close $file

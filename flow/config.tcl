@@ -33,8 +33,13 @@ set sram_channel 150.0
 set sram_gap     2.0
 # Rows stay 2.5 um clear of a macro's pin edges: the standard cells'
 # NWell reaches 0.39 um past their row, the macro's PWell ends 0.225 um
-# inside its edge, and NW.b1 asks for 1.8 um of PWell between them.
+# inside its edge, and NW.b1 asks for 1.8 um of PWell between them. The
+# keep-out is given in the macro's own frame, its short ends first and its
+# long edges second, and the floorplan turns it with the macro.
 set sram_halo    {10.08 2.5}
+# The macros stand in one column in R0 and MX, or turned in one row in R90
+# and MXR90 (flow/floorplan.tcl).
+set sram_arrangement column
 set sram_name_regexp {g_group\[(\d+)\]\.u_group\.u_sram_([ab])}
 set pin_sides {
   left   {smp_data[*] smp_valid smp_tick smp_diode clk_core rst_core_n}

@@ -19,15 +19,21 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -pitch $tm1_pitch -
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # SRAM GRID
-# Metal5 straps run east to west over each macro and cross its Metal4
-# supply pins (VDD! in the lower part, VDDARRAY! in the upper part, VSS!
-# over the full height), so the pitch puts both nets over both parts.
-define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE -halo {0 0}
-add_pdn_stripe -grid sram -layer Metal5 -width $m5_width -pitch $m5_pitch -offset $m5_offset
-add_pdn_connect -grid sram -layers {Metal4 Metal5}
-add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+# Metal5 straps run east to west over each upright macro and cross its
+# Metal4 supply pins (VDD! in the lower part, VDDARRAY! in the upper part,
+# VSS! over the full height), so the pitch puts both nets over both parts.
+# Turned macros get straps of their own after the core grid.
+if {$sram_arrangement eq "column"} {
+  define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE -halo {0 0}
+  add_pdn_stripe -grid sram -layer Metal5 -width $m5_width -pitch $m5_pitch -offset $m5_offset
+  add_pdn_connect -grid sram -layers {Metal4 Metal5}
+  add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+}
 
 pdngen
+if {$sram_arrangement eq "row"} {
+  source flow/sram_straps.tcl
+}
 
 # CHECKS
 foreach net {VDD VSS} {

@@ -137,7 +137,8 @@ proc tie_check_held {before} {
 # Repairs and legalization move the loads of a held tie, so every stage
 # moves each tie cell of the logic back to the middle of its loads before
 # its last legalization. Only the cell moves: its net and loads stay. A
-# tie of macro pins keeps its row beside the pin edge.
+# tie of macro pins keeps its row (or, beside a turned macro, its column)
+# next to the pin edge.
 proc tie_centre {} {
   set moved 0
   foreach inst [tie_cells] {
@@ -162,7 +163,11 @@ proc tie_centre {} {
     set master [$inst getMaster]
     set x [expr {round(($u + $v) / 2 - [$master getWidth] / 2)}]
     set y [expr {round(($u - $v) / 2 - [$master getHeight] / 2)}]
-    if {$macro} { set y [lindex [$inst getLocation] 1] }
+    if {$macro && $::sram_arrangement eq "row"} {
+      set x [lindex [$inst getLocation] 0]
+    } elseif {$macro} {
+      set y [lindex [$inst getLocation] 1]
+    }
     $inst setLocation $x $y
     incr moved
   }

@@ -44,15 +44,30 @@ puts [format "spares: register file centroid (%.1f, %.1f) um over %d flops" \
 # Reset pins are left out, since the reset tree is built later.
 set keepouts {}
 set pin_band [expr {round($spare_pin_keepout * $dbu)}]
+# The keep-out at a macro's short ends and the band beside its pin edge
+# are set in the macro's own frame: pins down in R0, up in MX, east in R90
+# and west in MXR90.
 set halo_x [expr {round([lindex $sram_halo 0] * $dbu)}]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
+  set band [expr {$spare_in_channels ? $pin_band : round($sram_channel * $dbu)}]
+  set orient [$inst getOrient]
+  if {$orient in {R90 MXR90}} {
+    set y0 [expr {[$box yMin] - $halo_x}]
+    set y1 [expr {[$box yMax] + $halo_x}]
+    lappend keepouts [list [$box xMin] $y0 [$box xMax] $y1]
+    if {$orient eq "R90"} {
+      lappend keepouts [list [$box xMax] $y0 [expr {[$box xMax] + $band}] $y1]
+    } else {
+      lappend keepouts [list [expr {[$box xMin] - $band}] $y0 [$box xMin] $y1]
+    }
+    continue
+  }
   set x0 [expr {[$box xMin] - $halo_x}]
   set x1 [expr {[$box xMax] + $halo_x}]
   lappend keepouts [list $x0 [$box yMin] $x1 [$box yMax]]
-  set band [expr {$spare_in_channels ? $pin_band : round($sram_channel * $dbu)}]
-  if {[$inst getOrient] eq "R0"} {
+  if {$orient eq "R0"} {
     lappend keepouts [list $x0 [expr {[$box yMin] - $band}] $x1 [$box yMin]]
   } else {
     lappend keepouts [list $x0 [$box yMax] $x1 [expr {[$box yMax] + $band}]]

@@ -7,9 +7,13 @@
 #   SDC     the mode's constraints
 #   CORNER  slow or fast (one corner in a session)
 #   CHECK   setup or hold
-#   STAGE   place (ideal clocks, placement parasitics) or a later stage
+#   STAGE   place (ideal clocks, placement parasitics), groute (ideal
+#           clocks, a global route of the database in this session, its
+#           parasitics) or a later stage
 #   SPEF    the extracted parasitics of a routed layout (optional)
 #   REPORT  the file to write
+#   SLACK_MAX  list endpoints under this slack in ns, not only failing
+#           ones (optional, for a floorplan trial)
 # Every endpoint under zero slack gets exactly one class, the last by its
 # register's name. A corner it doesn't know, a layout with no timed path or
 # no SRAM, an SRAM with no read and a pin register with no onward path stop
@@ -32,15 +36,26 @@ if {[string match *.odb $::env(LAYOUT)]} {
 }
 # After the clock tree, the port budgets follow the built tree's mean
 # arrival, as in sign-off.
-if {$::env(STAGE) ne "place"} {
+set ideal [expr {$::env(STAGE) in {place groute}}]
+if {!$ideal} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(SDC)
-if {$::env(STAGE) ne "place"} {
+if {!$ideal} {
   set_propagated_clock [all_clocks]
 }
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
+} elseif {$::env(STAGE) eq "groute"} {
+  # A floorplan trial: the flow's layers and adjustments, then the class
+  # list on the global route's parasitics.
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  dict for {layer share} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $share
+  }
+  global_route -congestion_report_file [file rootname $::env(REPORT)]_congestion.rpt -verbose
+  estimate_parasitics -global_routing
 } else {
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
   estimate_parasitics -placement
@@ -119,8 +134,9 @@ proc path_class {path_end} {
 
 # FAILING ENDPOINTS
 set classes {}
+set slack_max [expr {[info exists ::env(SLACK_MAX)] ? $::env(SLACK_MAX) : 0.0}]
 set path_ends [find_timing_paths -path_delay $min_max -group_path_count 200000 -endpoint_path_count 1 \
-  -slack_max 0.0 -sort_by_slack]
+  -slack_max $slack_max -sort_by_slack]
 set worst_all ""
 foreach path_end $path_ends {
   set slack [$path_end slack]
@@ -147,7 +163,11 @@ if {![llength $timed]} {
 # One path for each path group: the worst of them.
 set worst_timed [tcl::mathfunc::min {*}[lmap path_end $timed {$path_end slack}]]
 puts $out [format "worst %s slack: %s ns" $check [sta::format_time $worst_timed 3]]
-puts $out [format "failing endpoints: %d" [llength $path_ends]]
+if {$slack_max == 0.0} {
+  puts $out [format "failing endpoints: %d" [llength $path_ends]]
+} else {
+  puts $out [format "endpoints under %s ns: %d" $slack_max [llength $path_ends]]
+}
 set order {sram_read after_read pre_add product clock_gate sideband bounds reset_recovery sram_input}
 set names [concat [lmap name $order {expr {[dict exists $classes $name] ? $name : [continue]}}] \
   [lsort [lmap name [dict keys $classes] {expr {$name in $order ? [continue] : $name}}]]]
@@ -179,7 +199,7 @@ if {$check eq "setup"} {
     # The clock's arrival at the SRAM's clock pin: zero with ideal clocks,
     # else the pin's latest rising arrival (a property in ns, where path
     # times are in seconds).
-    if {$::env(STAGE) eq "place"} {
+    if {$ideal} {
       set sram_arrival 0.0
     } else {
       set sram_arrival [expr {[get_property $clock_pin arrival_max_rise] * 1e-9}]

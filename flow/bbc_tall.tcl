@@ -49,13 +49,18 @@ set spare_spacing 150.0
 set cts_max_skew 0.15
 
 # AREA BUDGET
-# Placed cell area still to come after each stage, from bbc's release 2.1
-# layout until this level's own layout gives its growth.
-set area_growth {clone 52723 cts 2929 route 2918 eco 15 final 0}
+# Placed cell area still to come after each stage, from the level's first
+# routed layout (run tall-1): the clock tree with its repairs after
+# placement, the antenna diodes, then the routed repair.
+set area_growth {clone 47653 cts 1431 route 1426 eco 0 final 0}
 
 # ROUTED MARGINS
-# bbc's margins until this layout's own class residuals against sign-off
-# set them.
-set eco_setup_margin 0.25
+# Each margin is the largest optimistic residual of any endpoint class
+# between the flow's extraction and sign-off's on the level's first routed
+# layout (run cor-tall), rounded up. Setup at slow: 0.153 ns on the
+# register file's selects in func, 0.152 in shift. Hold: 0.003 ns at fast
+# and 0.015 at slow; both hold margins stay at 0.03 ns, as at the other
+# levels.
+set eco_setup_margin 0.16
 set eco_hold_margin 0.03
 set eco_fast_hold_margin 0.03

@@ -10,6 +10,7 @@ done
 JOBS=${JOBS:-1}
 case $LEVEL in
   bbc|bbc8) constraints=constraints/bbc ;;
+  bbc_tall) constraints=constraints/bbc_tall ;;
   bbc_160mhz) constraints=constraints/bbc_160mhz ;;
   *) echo "class_residual: unknown level $LEVEL" >&2; exit 1 ;;
 esac

@@ -86,7 +86,10 @@ all: place
 # sources. The checks of the model and the schedule run once. The 160 MHz
 # grade follows bbc, through placement with the placed netlist proved, and
 # its bench at 6.25 ns; its coverage, mutants and gate-level runs are left
-# to the release run.
+# to the release run. The tall level follows bbc8 through placement with
+# the floorplan check and its failing case, and the sign-off command's
+# checks of the sources without the bench, which the locked bench cannot
+# build for its top.
 ci:
 	$(MAKE) -j2 ci-bbc ci-bbc8
 ci-bbc:
@@ -94,6 +97,7 @@ ci-bbc:
 	$(MAKE) LEVEL=bbc_160mhz $(LEVEL_CI) SIGNOFF_CI_CHECKS=lock,design,bench
 ci-bbc8:
 	$(MAKE) LEVEL=bbc8 CPUS=0-6 THREADS=7 $(LEVEL_CI)
+	$(MAKE) LEVEL=bbc_tall CPUS=0-6 THREADS=7 $(LEVEL_CI) floorplan-check SIGNOFF_CI_CHECKS=lock,design
 
 # CONTENT STAMPS
 # A stage runs again only when the content of one of its inputs changes.
@@ -335,6 +339,12 @@ trial-route: $(FLOW)/layout/clone.odb
 	@mkdir -p $(FLOW)/trial
 	SLACK_MAX=1.5 $(call class_run,$(FLOW)/layout/clone.odb,$(FUNC_SDC),slow,setup,groute,,$(FLOW)/trial/groute_setup_slow.rpt)
 	@grep -E "GRT-9038|GRT-0018" $(FLOW)/trial/groute_setup_slow.log | tail -2
+
+# The floorplan check fails on a copy of the placed design without the
+# turned macros' VSS strap vias.
+.PHONY: floorplan-check
+floorplan-check: $(FLOW)/layout/place.odb
+	sh tests/floorplan_check.sh $(FLOW)/layout/place.def build/ci/floorplan_check
 
 check-floorplan: $(FLOW)/layout/place.odb
 	LEVEL=$(FLOW_LEVEL) DEF=$(FLOW)/layout/place.def openroad -no_splash -exit scripts/check_floorplan.tcl

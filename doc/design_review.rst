@@ -775,6 +775,84 @@ timing tool was run for the review.
        for byte after the shared changes; the release runs of all three
        levels from clean clones against their own digests
 
+A derivative in a tall outline
+-----------------------------
+
+The plan's section on the tall level (release 2.2) was reviewed as first
+written, with the SRAM and technology LEFs, release 2.1's floorplan, grid,
+level and bench files and its records. No flow was run for the review;
+positions were worked in core coordinates with the row centred.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 42
+     - The locked bench cannot build the tall top: it instantiates
+       ``bbc8`` under ``BBC8`` and ``bbc`` otherwise, and setting ``BBC8``
+       builds eight channels
+     - high
+     - The tall top has a define of its own (``BBC_TALL``) in the top's
+       source; the bench's design line gains one branch for it as a patch
+       against the locked bench (patches/bbc_tb_tall.patch), applied on a
+       scratch clone until the lock takes it
+     - the patch on a scratch clone: lock, design and bench at all four
+       levels (design and bench pass, bench figures of ``bbc_tall`` equal
+       to ``bbc``'s), coverage and mutants at ``bbc_tall`` (99.4% lines,
+       28 of 30 and 17 of 20 mutants, as at ``bbc``); without the patch the
+       tall bench does not build; the bench items and gate-level runs of
+       run sig-tall-1 (``runs/bbc_tall.rst``)
+   * - 43
+     - Two turned SRAMs get TopMetal1 straps of one net only: a turned
+       macro is 64.36 um wide and the straps of each net repeat every
+       75.6 um, and the macro grid's Metal5 straps stop at the macro edge
+     - high
+     - Each macro's Metal5 straps run across its back keep-out and, at a
+       pair standing back to back, onto the other macro, where the same
+       net's straps meet; the row is placed so that both end macros reach
+       both nets; the floorplan check counts both nets' pin vias and
+       TopMetal1 vias on every macro
+     - the floorplan check on every placed design of the level, seen
+       failing on a copy without the VSS strap vias
+       (tests/floorplan_check.sh, in CI); sign-off's macros and grid items
+       in runs trial-sig-tall and sig-tall-1; IR drop in sig-tall-1
+   * - 44
+     - The core margins were off the site and row grid, so the core would
+       snap to 2,360 sites by 478 rows or every cell would sit off the
+       tracks
+     - high
+     - Margins of whole sites and rows: 11.52 um west, 11.88 um east,
+       11.34 um south, 13.56 um north; die, core, sites and rows unchanged
+     - the floorplan check holds die, core and margins and their track
+       grid on every placed design of the level (core 1,133.28 x
+       1,810.62 um, die 1,156.68 x 1,835.52 um); sign-off's die goals
+   * - 45
+     - Macro B in R270 reverses its bit order, and about 128 nets more run
+       the length of every channel
+     - medium
+     - A in R90 (DEF W) and B in MXR90 (DEF FW), both with bit 0 at the
+       south end
+     - the floorplan check holds the orientations and finds bit 0 south of
+       bit 63 on every macro; the crossing count and both global-route
+       trials (runs tall-1 and col-1)
+   * - 46
+     - Keep-outs and the spare cells' pin band were set in die axes, so
+       the channels would narrow to 129.84 um of rows, the mouths keep
+       2.5 um and the spare band lie across the north mouths
+     - medium
+     - Keep-outs and the pin band in the macro's own frame: 2.5 um beside
+       the long edges, 10.08 um at the short ends, the band beside the pin
+       edges inside the channels
+     - the floorplan check (no cell in a keep-out, no spare in a band) on
+       every placed design of the level; the spare record in
+       ``runs/bbc_tall.rst``; global route of tall-1 with no overflow, its
+       tightest area 107% in the middle channel
+
 Surviving mutants
 -----------------
 

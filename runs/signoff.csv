@@ -47,3 +47,19 @@ bbc_160mhz,setup_slack_ns,0.172419
 bbc_160mhz,synth_cells,43700
 bbc_160mhz,timed_endpoints,59140
 bbc_160mhz,wire_length_um,3.70186e+06
+bbc_tall,bench_frame_cycles,32
+bbc_tall,bench_latency_cycles,526
+bbc_tall,bench_latency_spread_cycles,0
+bbc_tall,cell_area_um2,1.05119e+06
+bbc_tall,core_area_um2,2.05194e+06
+bbc_tall,die_area_um2,2.12311e+06
+bbc_tall,excepted_endpoints,18308
+bbc_tall,exceptions,16
+bbc_tall,hold_slack_ns,0.082857
+bbc_tall,max_delays_ns,7
+bbc_tall,period_ns,7.142
+bbc_tall,power_mw,82.1874
+bbc_tall,setup_slack_ns,0.957164
+bbc_tall,synth_cells,43700
+bbc_tall,timed_endpoints,58872
+bbc_tall,wire_length_um,3.21929e+06

@@ -356,6 +356,5 @@ to the reference, and the clock report at both corners and modes.
 The worst setup path is an SRAM read into its pin register (group 0,
 macro B, bit 0), and the worst hold an SRAM data input at fast. The worst
 VSS drop lies at a clock leaf buffer in the east strip, level with the
-row. The tall outline gives more slack than ``bbc``'s landscape die
-because the row keeps each group's lanes in its own channel between its
-two macros, and the sampler and output words short.
+row. The tall layout has 12% less wire than ``bbc``'s and 0.75 ns more
+setup slack; the gain was not traced path by path.

@@ -776,7 +776,7 @@ timing tool was run for the review.
        levels from clean clones against their own digests
 
 A derivative in a tall outline
------------------------------
+------------------------------
 
 The plan's section on the tall level (release 2.2) was reviewed as first
 written, with the SRAM and technology LEFs, release 2.1's floorplan, grid,

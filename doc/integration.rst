@@ -2,15 +2,19 @@ Baseband converter integration notes
 ====================================
 
 ``bbc`` is delivered as one flat hard macro with six channels, ``bbc8``
-with eight, and ``bbc_160mhz`` is ``bbc`` closed at 160 MHz in the same
-die. Each needs two clocks, two resets and one supply pair, and none has an
+with eight, ``bbc_160mhz`` is ``bbc`` closed at 160 MHz in the same die,
+and ``bbc_tall`` is ``bbc`` as a macro of its own in ``bbc``'s die turned a
+quarter, for a slot taller than wide. Each needs two clocks, two resets and one supply pair, and none has an
 analog pin. These notes give what the chip needs to place, feed, clock,
 test and time a macro. The ports, ring packets and registers are in the
 interface note, and the reasons behind the numbers are in the plan.
 
-The table gives release 2.1, the current release. Its figures come from
-the sign-off runs sig4-bbc, sig4-bbc8 and sig4-g160 and from the own clock
-report of each corner's extraction on those layouts. The sections after
+The table gives release 2.1, the current release, and ``bbc_tall``,
+which release 2.2 adds. Its figures come from the sign-off runs sig4-bbc,
+sig4-bbc8, sig4-g160 and sig-tall-1 and from the own clock report of each
+corner's extraction on those layouts. ``bbc_tall`` is signed off on a
+scratch clone whose testbench carries the branch for its top, which the
+locked bench does not yet have (``runs/bbc_tall.rst``). The sections after
 the changes of each release keep the figures of the release they were
 written for where this table has newer ones.
 
@@ -21,24 +25,30 @@ written for where this table has newer ones.
      - ``bbc``
      - ``bbc8``
      - ``bbc_160mhz``
+     - ``bbc_tall``
    * - die
      - 1,835.52 x 1,156.68 um
      - 2,102.40 x 1,323.00 um
      - 1,835.52 x 1,156.68 um
+     - 1,156.68 x 1,835.52 um
    * - pins (west, east, north), placed as release 1.2's abstract
      - 37, 26, 40
      - 37, 34, 40
      - 37, 26, 40
+     - 37, 26, 40, placed by the level's own data flow (section Changes in release 2.2)
    * - ``clk_core``, ``clk_ring``
      - 7.142 ns, 40 ns; 40 ns both in shift
      - 7.142 ns, 40 ns; 40 ns both in shift
      - 6.25 ns, 40 ns; 40 ns both in shift
+     - 7.142 ns, 40 ns; 40 ns both in shift
    * - corners
      - slow 1.08 V 125 C, typical 1.20 V 25 C, fast 1.32 V -40 C (SRAM
        model -55 C)
      - the same
      - the same
+     - the same
    * - Liberty release of flow, views and sign-off
+     - kit tree 0.1.4
      - kit tree 0.1.4
      - kit tree 0.1.4
      - kit tree 0.1.4
@@ -47,46 +57,107 @@ written for where this table has newer ones.
      - 2.286 / 2.443 / 2.597 ns, 0.941 / 1.003 / 1.079 ns
      - 2.593 / 2.757 / 2.979 ns, 1.025 / 1.113 / 1.248 ns
      - 2.005 / 2.173 / 2.402 ns, 0.861 / 0.929 / 1.054 ns
+     - 2.101 / 2.197 / 2.324 ns, 0.828 / 0.881 / 0.928 ns
    * - ``clk_core`` insertion at the SRAMs, slow
      - 2.379 to 2.530 ns
      - 2.602 to 2.836 ns
      - 1.702 to 2.059 ns
+     - 2.145 to 2.211 ns
    * - ``clk_ring`` insertion at the registers, slow and fast
      - 0.698 to 0.729 ns, 0.286 to 0.296 ns
      - 0.742 to 0.760 ns, 0.300 to 0.310 ns
      - 0.528 to 0.542 ns, 0.225 to 0.236 ns
+     - 0.616 to 0.627 ns, 0.251 to 0.258 ns
    * - mean ``clk_core`` arrival in sign-off, slow and fast (the port
        budgets count from it)
      - 2.349 and 0.959 ns
      - 2.667 and 1.070 ns
      - 2.078 and 0.882 ns
+     - 2.110 and 0.841 ns
    * - setup slack at slow, func and shift
      - +0.204 and +1.201 ns
      - +0.264 and +1.357 ns
      - +0.172 and +1.166 ns
+     - +0.957 and +2.512 ns
    * - hold slack at fast and slow
      - +0.054 and +0.200 ns
      - +0.080 and +0.119 ns
      - +0.048 and +0.100 ns
+     - +0.083 and +0.211 ns
    * - port register skew
      - 0.125 ns
      - 0.151 ns
      - 0.157 ns
+     - 0.042 ns
    * - workload power, typical estimate
      - 85.1 mW
      - 109.4 mW
      - 96.4 mW
+     - 82.2 mW
    * - static IR drop
      - 0.171%
      - 0.147%
      - 0.115%
+     - 0.197%
    * - views (``make views``, ``build/<level>/views``)
      - ``bbc.lef``, ``bbc.v``, ``bbc_slow_func.lib``,
        ``bbc_fast_func.lib``, ``bbc_slow_shift.lib``,
        ``bbc_fast_shift.lib``, ``bbc_slow.spef``, ``bbc_fast.spef``,
        ``bbc_func.sdc``, ``bbc_shift.sdc``
      - the same with ``bbc8``
-     - the same as ``bbc``, in ``build/g160/views``
+     - the same with ``bbc_160mhz``, in ``build/g160/views``; Liberty
+       libraries ``bbc_160mhz_<corner>_<mode>``, cell ``bbc``
+     - the same with ``bbc_tall``, in ``build/tall/views``; cell
+       ``bbc_tall``
+
+Changes in release 2.2
+----------------------
+
+Release 2.2 adds ``bbc_tall`` and changes no layout of the other levels:
+``bbc``, ``bbc8`` and ``bbc_160mhz`` rebuild release 2.1's databases, DEF
+and GDS byte for byte (run relay-22). Every view now begins with a
+``Level:`` line beside its corner, mode, Liberty release and source run,
+and the view files and Liberty libraries carry the level in their names. A
+chip must read again:
+
+- the grade's views, which are now ``bbc_160mhz_slow_func.lib`` and so
+  on, with the libraries named ``bbc_160mhz_<corner>_<mode>`` in place of
+  ``bbc_<corner>_<mode>``, so that the grade and ``bbc`` can be read in one
+  session. The cell stays ``bbc`` and every arc is unchanged;
+- nothing else of ``bbc`` or ``bbc8``: their views differ from release
+  2.1's only in the added header line.
+
+``bbc_tall`` is the six-channel converter bit for bit (RTL, bench figures,
+registers, ring, latency 526 cycles), with the cell name ``bbc_tall`` and
+its own views. Against ``bbc`` it differs in:
+
+- the die, 1,156.68 x 1,835.52 um, with the core 11.52 um from the west
+  edge, 11.88 um from the east, 11.34 um from the south and 13.56 um from
+  the north;
+- the pin places along the same edges (names, layers and 0.2 x 0.72 um
+  shapes stay):
+
+  ================================================  ======  =====================
+  pins                                              edge    place (um)
+  ================================================  ======  =====================
+  ``clk_core``                                      west    y 872.34
+  ``smp_data[31:0]``, ``smp_valid``, ``smp_tick``,  west    y 903.42 to 931.98
+  ``smp_diode``
+  ``rst_core_n``                                    west    y 963.06
+  ``sb_data[23:0]``, ``sb_valid``, ``sb_tick``      east    y 896.70 to 938.70
+  ring, ``clk_ring``, ``rst_ring_n``, ring scan     north   x 169.92 to 190.08
+  ``scan_in[7:0]``                                  north   x 87.84 to 1,068.96
+  ``scan_out[7:0]``, ``scan_en``, ``test_mode``     north   x 574.08 to 582.72
+  ================================================  ======  =====================
+
+  Each pin's exact shape is in ``bbc_tall.lef`` and in
+  tests/cases/pins/bbc_tall_r22.txt;
+- the supply straps: 15 VSS and 15 VDD TopMetal1 straps, 2.2 um wide,
+  from y = 11.12 to 1,822.59 um, VSS first at x = 24.02 um and VDD 37.8 um
+  east of each, 75.6 um apart per net; the same rules for the chip's
+  TopMetal2 grid as at ``bbc``;
+- its clock insertion and timing figures (table above). The views are
+  written as at the other levels, per corner and mode.
 
 Changes in release 1.2
 ----------------------

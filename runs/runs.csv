@@ -128,7 +128,7 @@ release-9,210adbf,sign-off,0.559,0.000,0.097,,0,1058864,66.3,release 2.0: make r
 bbc8-release-7,210adbf,sign-off,0.436,0.000,0.085,,0,1387118,66.2,release 2.0 bbc8: the same; EQUIVALENT (192 copies folded); SIGNOFF PASS (30 passed); 2700 s
 g160-release-3,210adbf,sign-off,0.327,0.000,0.075,,0,1101217,68.3,release 2.0 grade: the same; EQUIVALENT (174 copies folded); SIGNOFF PASS (30 passed; bench 16 of 16; gatesim 24 of 24); 2280 s
 ci-e79ff09,e79ff09,CI,,,,,,,,.ci/run on a clean clone with an empty HOME: pass in 754 s; each level's bench 16 of 16
-relay0-bbc8,1030293,route,0.341,0.000,0.080,,,1387118,66.2,release 2.1: bbc8 rebuilt after the Liberty setting, level files and area budget; final.odb and final.def byte for byte to release 2.0's digests
+relay0-bbc8,1030293,route,0.341,0.000,0.080,,,1387118,66.2,release 2.1: bbc8 rebuilt after the Liberty setting; level files and area budget; final.odb and final.def byte for byte to release 2.0's digests
 relay0-bbc,1030293,route,0.505,0.000,0.087,,,1058864,66.3,release 2.1: bbc rebuilt after the same shared changes; byte for byte to release 2.0's digests
 relay0-g160,1030293,route,0.140,0.000,0.052,,,1101217,68.3,release 2.1: grade rebuilt after the same shared changes; byte for byte to release 2.0's digests
 cor-sig-bbc,4d02340,sign-off,0.391,0.000,0.089,,,1058864,66.3,release 2.0's bbc layout with Liberty 0.1.4 at every corner (--only timing); 0.559 on 0.1.3
@@ -138,21 +138,31 @@ skew1-bbc,9d33866,route,0.311,0.000,0.057,,,1056182,66.1,bbc clock tree skew lim
 relay1-bbc8,9d33866,route,0.341,0.000,0.080,,,1387118,66.2,bbc8 rebuilt with the routed margins in its level file; byte for byte to release 2.0's digests
 sig4-bbc8,9d33866,sign-off,0.264,0.000,0.080,,0,1387118,66.2,release 2.1 bbc8: SIGNOFF PASS (29 passed) with --record; own checks pass (views 105 ports; clocks 4 sessions)
 sig4-bbc,9d33866,sign-off,0.204,0.000,0.054,,0,1056182,66.1,release 2.1 bbc (attempt 1's layout): SIGNOFF PASS (29 passed) with --record; own checks pass; skew 0.311
-cor21-bbc,57071ee,sign-off,0.204,0.000,0.054,,,1056182,66.1,class residuals on bbc's 2.1 layout against sig4-bbc's extraction: setup +0.244 (margin 0.25), hold +0.008 fast and +0.025 slow (margin 0.03)
+cor21-bbc,57071ee,sign-off,0.204,0.000,0.054,,,1056182,66.1,class residuals on bbc's 2.1 layout against sig4-bbc's extraction: setup +0.244 (margin 0.25); hold +0.008 fast and +0.025 slow (margin 0.03)
 sig4-g160,da8ae2e,sign-off,0.172,0.000,0.048,,0,1101217,68.3,release 2.1 grade from a clean clone: layout byte for byte to release 2.0's digests; SIGNOFF PASS (29 passed) with --record; own checks pass
-reset-21,9d33866,sign-off,,,,,,,,make reset-slack on the release 2.1 layouts: final func and shift +2.489 and +1.449 (bbc), +2.384 and +1.562 (bbc8), +2.071 and +1.253 ns (grade)
+reset-21,9d33866,sign-off,,,,,,,,make reset-slack on the release 2.1 layouts: final func and shift +2.489 and +1.449 (bbc); +2.384 and +1.562 (bbc8); +2.071 and +1.253 ns (grade)
 bbc8-release-8,1c43d77,sign-off,0.264,0.000,0.080,,0,1387118,66.2,release 2.1 bbc8: make release from a clean clone; layout byte for byte to runs/layout_bbc8.sha256; EQUIVALENT (192 copies folded); SIGNOFF PASS under the release bars (30 passed; record 18 of 18); own checks pass; the first run's sign-off was killed for memory and the stage rerun once in the same clone; 3280 s
 g160-release-4,1c43d77,sign-off,0.172,0.000,0.048,,0,1101217,68.3,release 2.1 grade: the same; EQUIVALENT (174 copies folded); SIGNOFF PASS (30 passed); 3003 s
 release-10,1c43d77,sign-off,0.204,0.000,0.054,,0,1056182,66.1,release 2.1 bbc: the same; EQUIVALENT (128 copies folded); SIGNOFF PASS (30 passed; record 18 of 18); own checks pass; 2617 s
-drc-extra-bbc8-21,1c43d77,sign-off,,,,,0,1387118,,the kit's extra DRC decks on bbc8's release layout: PASS drc 3 of 3 in 6238 s; 1548 NW.b1 markers, all inside the SRAM footprints
-drc-extra-g160-21,1c43d77,sign-off,,,,,0,1101217,,the kit's extra DRC decks on the grade's release layout: PASS drc 3 of 3 in 9889 s (one core for the extra rules); 1032 NW.b1 markers, all inside the SRAM footprints
-clk-basis,20c1d34,sign-off,,,,,,,,own clock report by corner and mode on release 2.0's layouts, each corner's own extraction: register skew at slow 0.433 (bbc), 0.386 (bbc8), 0.397 ns (grade); grade's worst clock pin 0.386 ns against 0.75
-views-basis,20c1d34,sign-off,,,,,,,,views by corner and mode on release 2.0's layouts; check_views passes at every level (97, 105, 97 timed ports); fails on release 2.0's views (no shift models)
-cor-bbc,da8ae2e,sign-off,0.391,,0.089,,,1058864,,class residuals on release 2.0's bbc with Liberty 0.1.4: setup +0.246 func (+0.251 shift), hold +0.007 fast, +0.021 slow
-cor-bbc8,da8ae2e,sign-off,0.264,,0.080,,,1387118,,class residuals on release 2.0's bbc8: setup +0.219, hold +0.011 fast, +0.024 slow
-cor-g160,da8ae2e,sign-off,0.172,,0.048,,,1101217,,class residuals on release 2.0's grade: setup +0.105 func (+0.136 shift), hold +0.013 fast, +0.027 slow
-trace-g160,da8ae2e,sign-off,0.140,,,,,1101217,,grade setup gap traced path by path: capacitance ranges +0.204 ns, extraction -0.017, the rest 0 (runs/grade_gap.rst)
+drc-extra-bbc8-21,1c43d77,sign-off,,,,,0,1387118,,the kit's extra DRC decks on bbc8's release layout: PASS drc 3 of 3 in 6238 s; 1548 NW.b1 markers; all inside the SRAM footprints
+drc-extra-g160-21,1c43d77,sign-off,,,,,0,1101217,,the kit's extra DRC decks on the grade's release layout: PASS drc 3 of 3 in 9889 s (one core for the extra rules); 1032 NW.b1 markers; all inside the SRAM footprints
+clk-basis,20c1d34,sign-off,,,,,,,,own clock report by corner and mode on release 2.0's layouts; each corner's own extraction: register skew at slow 0.433 (bbc); 0.386 (bbc8); 0.397 ns (grade); grade's worst clock pin 0.386 ns against 0.75
+views-basis,20c1d34,sign-off,,,,,,,,views by corner and mode on release 2.0's layouts; check_views passes at every level (97; 105; 97 timed ports); fails on release 2.0's views (no shift models)
+cor-bbc,da8ae2e,sign-off,0.391,,0.089,,,1058864,,class residuals on release 2.0's bbc with Liberty 0.1.4: setup +0.246 func (+0.251 shift); hold +0.007 fast; +0.021 slow
+cor-bbc8,da8ae2e,sign-off,0.264,,0.080,,,1387118,,class residuals on release 2.0's bbc8: setup +0.219; hold +0.011 fast; +0.024 slow
+cor-g160,da8ae2e,sign-off,0.172,,0.048,,,1101217,,class residuals on release 2.0's grade: setup +0.105 func (+0.136 shift); hold +0.013 fast; +0.027 slow
+trace-g160,da8ae2e,sign-off,0.140,,,,,1101217,,grade setup gap traced path by path: capacitance ranges +0.204 ns; extraction -0.017; the rest 0 (runs/grade_gap.rst)
 ci-747e443,747e443,CI,,,,,,,,.ci/run on a clean clone with an empty HOME: FAIL in the model check ('tests/cases/area is not written by the model'); the guard took the own check scripts' inputs for stray cases
-ci-539d2e7,539d2e7,CI,,,,,,,,.ci/run on a clean clone with an empty HOME: pass in 721 s; script checks (libraries, Liberty comparison, views, class residuals, traces) pass
-drc-extra-bbc-21,1c43d77,sign-off,,,,,0,1056182,,the kit's extra DRC decks on bbc's release layout: PASS drc 3 of 3 in 3883 s on seven cores; 1032 NW.b1 markers, all inside the SRAM footprints
+ci-539d2e7,539d2e7,CI,,,,,,,,.ci/run on a clean clone with an empty HOME: pass in 721 s; script checks (libraries; Liberty comparison; views; class residuals; traces) pass
+drc-extra-bbc-21,1c43d77,sign-off,,,,,0,1056182,,the kit's extra DRC decks on bbc's release layout: PASS drc 3 of 3 in 3883 s on seven cores; 1032 NW.b1 markers; all inside the SRAM footprints
 relay1-bbc,9d33866,route,0.311,0.000,0.057,,,1056182,66.1,bbc rebuilt with the routed margins in its level file (make reset-slack); final.odb and final.def byte for byte to runs/layout_bbc.sha256; core reset slack final +2.489 func and +1.449 ns shift
+synth-tall,c3064e0,synthesis,,,,,,,54.0,bbc_tall synthesized: equal to bbc's netlist but for the module name; 43706 cells; 9859 registers; 1108503 um2 with the SRAMs; 54.0% of the tall core
+tall-1,c20ad1b,global route,0.955,0.000,,0,,1003532,,row of turned SRAMs taken to the clone stage and a global route with ideal clocks (make trial-route): no overflow at the end; 4164315 um of wire; tightest area 107% in the middle channel
+col-1,c20ad1b,global route,-0.123,-0.123,,688,,1015206,,column of upright SRAMs in the tall core (flow/bbc_tall_column.tcl): 688 tracks of overflow (Metal3 417; Metal5 249); 5120260 um of wire; area predicted 4869 um2 over the goal; not taken
+trial-sig-tall,c20ad1b,sign-off,,,,,0,1051185,66.0,first routed layout of bbc_tall (tall-1): sign-off's grid; macros; antenna; routing and DRC checks pass; router 0 violations after seven iterations
+sig-timing-tall,c20ad1b,sign-off,0.957,0.000,0.083,,,1051185,,sign-off timing on tall-1's layout for its extraction; the flow's report had +0.962 and +0.081
+cor-tall,c20ad1b,sign-off,,,,,,,,class residuals of tall-1 against sign-off: setup at slow +0.153 func and +0.152 shift; hold +0.003 fast and +0.015 slow; margins 0.16 and 0.03
+tall-2,4704391,route,0.962,0.000,0.081,,0,1051185,66.0,bbc_tall with its own margins and area growth (8 threads); same layout as sig-tall-1's clone (4 threads) byte for byte; skew 0.223 ns at slow; core reset slack final +3.980 func and +2.637 shift
+relay-22,ed8ee6b,route,,,,,,,,bbc; bbc8 and the grade rebuilt on a clean clone after the shared flow changes for the tall level: database; DEF and GDS byte for byte to runs/layout_<level>.sha256 at all three
+sig-tall-1,91ec010,sign-off,0.957,0.000,0.083,,0,1051185,,make LEVEL=bbc_tall signoff SIGNOFF_ARGS=--record on a clean clone with patches/bbc_tb_tall.patch: 28 passed; lock failed on the patched bench; OWN CHECKS PASS; 82.19 mW; IR 0.197%
+equiv-tall,b46d5c0,equivalence,,,,,,,,make LEVEL=bbc_tall equiv-final on tall-2's routed netlist: 116 copies folded; EQUIVALENT

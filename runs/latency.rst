@@ -235,3 +235,11 @@ g160-release-4 (clean clones of commit 1c43d77) printed a channel's latency
 59, 79 and 59 times on the RTL and 472, 632 and 472 times in the gate-level
 runs on the synthesized and final netlists; every line reads 526 cycles,
 and no run printed a spread other than 0.
+
+In release 2.2 the tall level ``bbc_tall`` runs the same twelve bench
+runs with the bench's branch for its top (patches/bbc_tb_tall.patch). Its
+sign-off run sig-tall-1 (a clean clone of commit 91ec010 with the patch)
+printed a channel's latency 59 times on the RTL and 472 times in the
+gate-level runs on the synthesized and final netlists; every line reads
+526 cycles, and every one of the 54 runs that print the figures gives a
+spread of 0, as at ``bbc``.

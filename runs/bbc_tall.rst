@@ -355,7 +355,7 @@ to the reference, and the clock report at both corners and modes.
 
 The worst setup path is an SRAM read into its pin register (group 0,
 macro B, bit 0), and the worst hold an SRAM data input at fast. The worst
-VSS drop lies at a filler cell in the east strip, level with the row.
+VSS drop lies at a clock leaf buffer in the east strip, level with the row.
 Sign-off's voltage lists name standard-cell terminals only, none of the
 macros; among cells over the row's width and height (the channels beside
 the macros) the worst drop is 1.18 mV on VDD, at a hold buffer in

@@ -166,3 +166,4 @@ tall-2,4704391,route,0.962,0.000,0.081,,0,1051185,66.0,bbc_tall with its own mar
 relay-22,ed8ee6b,route,,,,,,,,bbc; bbc8 and the grade rebuilt on a clean clone after the shared flow changes for the tall level: database; DEF and GDS byte for byte to runs/layout_<level>.sha256 at all three
 sig-tall-1,91ec010,sign-off,0.957,0.000,0.083,,0,1051185,,make LEVEL=bbc_tall signoff SIGNOFF_ARGS=--record on a clean clone with patches/bbc_tb_tall.patch: 28 passed; lock failed on the patched bench; OWN CHECKS PASS; 82.19 mW; IR 0.197%
 equiv-tall,b46d5c0,equivalence,,,,,,,,make LEVEL=bbc_tall equiv-final on tall-2's routed netlist: 116 copies folded; EQUIVALENT
+ci-63d578a,63d578a,CI,,,,,,,,.ci/run on a clean clone with an empty HOME: pass in 925 s with the tall level after bbc8 (placement; equivalence; early check; floorplan check and its failing case; lock and design); the kit's extra DRC decks ran on seven cores beside it

@@ -362,3 +362,8 @@ the macros) the worst drop is 1.18 mV on VDD, at a hold buffer in
 channel 0 beside macro A of group 0 (the worst on the die), and 1.59 mV
 on VSS in channel 2. The tall layout has 12% less wire than ``bbc``'s and 0.75 ns more
 setup slack; the gain was not traced path by path.
+In the same clone, ``make LEVEL=<level> views check-views`` wrote the
+views of all three levels under their level's names, every view with its
+``Level:`` line, and the view check passed at each (97, 105 and 97 timed
+ports with an arc in both modes); the grade's libraries are now
+``bbc_160mhz_slow_func`` and so on, with the cell ``bbc``.

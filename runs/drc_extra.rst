@@ -310,3 +310,56 @@ Every extra deck ended with "Number of DRC errors for maximum rule set: 0",
 the front and back tables had no marker, and the well tables wrote 1,032,
 1,548 and 1,032 NW.b1 markers, every one inside an SRAM footprint (marker boxes
 compared with the macros' places in the DEF), as in the earlier releases.
+
+Release 2.2, the tall level (run drc-extra-tall)
+------------------------------------------------
+
+``make LEVEL=bbc_tall drc-extra`` on the layout of tall-2, which the
+sign-off run sig-tall-1 rebuilt byte for byte (runs/layout_bbc_tall.sha256).
+It ran on CPUs 8 to 14 beside that sign-off run and the CI run, and took
+2,743 s of wall time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - deck
+     - time
+     - markers
+   * - main deck: front end, back end, wells
+     - 411, 379 and 550 s
+     - 0, 0 and 1,548 (NW.b1, all inside SRAM footprints)
+   * - extra1 (LU.a)
+     - 647 s
+     - 0
+   * - extra2 (LU.d)
+     - 922 s
+     - 0
+   * - extra3 (LU.d1)
+     - 1,005 s
+     - 0
+   * - extra5 (metal, via, fill and slot rules)
+     - 550 s
+     - 0
+   * - extra0 (front-end rules)
+     - 2,540 s
+     - 0
+   * - extra4 (LU.c, LU.c1)
+     - 1,944 s
+     - 0
+
+::
+
+    PASS  drc          3 of 3 items passed, 2743 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+Every extra deck ended with "Number of DRC errors for maximum rule set: 0".
+The well table wrote 258 NW.b1 markers in each of the six SRAMs, all in
+the band along the macro's back edge (the west 18.92 um of each A in R90,
+the east 18.92 um of each B in MXR90), and none outside a footprint. At
+``bbc`` only the four macros that stand back to back with another one
+have them; here the two end macros of the row, whose back edges face
+rows about 2.9 um away, have them as well. Why the end macros now carry
+them was not traced. The command reads the SRAMs as black boxes, so the
+verdict counts 0 violations, and a chip DRC that runs the deck flat with
+the SRAM layout in will report these markers.

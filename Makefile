@@ -332,13 +332,13 @@ class-list: $(FLOW)/layout/final.odb
 
 # FLOORPLAN TRIAL
 # The placed and cloned layout taken through a global route in the class
-# list's own session: overflow and wire length in its log, the endpoints
-# under 1.5 ns of setup slack at slow by class with ideal clocks.
+# list's own session: overflow and wire length in its log
+# (groute_setup_slow.log), the endpoints under 1.5 ns of setup slack at
+# slow by class with ideal clocks in its report.
 .PHONY: trial-route
 trial-route: $(FLOW)/layout/clone.odb
 	@mkdir -p $(FLOW)/trial
 	SLACK_MAX=1.5 $(call class_run,$(FLOW)/layout/clone.odb,$(FUNC_SDC),slow,setup,groute,,$(FLOW)/trial/groute_setup_slow.rpt)
-	@grep -E "GRT-9038|GRT-0018" $(FLOW)/trial/groute_setup_slow.log | tail -2
 
 # The floorplan check fails on a copy of the placed design without the
 # turned macros' VSS strap vias.

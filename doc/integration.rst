@@ -153,9 +153,9 @@ its own views. Against ``bbc`` it differs in:
   Each pin's exact shape is in ``bbc_tall.lef`` and in
   tests/cases/pins/bbc_tall_r22.txt;
 - the supply straps: 15 VSS and 15 VDD TopMetal1 straps, 2.2 um wide,
-  from y = 11.12 to 1,822.59 um, VSS first at x = 24.02 um and VDD 37.8 um
-  east of each, 75.6 um apart per net; the same rules for the chip's
-  TopMetal2 grid as at ``bbc``;
+  VSS from y = 10.71 to 1,822.18 um and VDD from 11.12 to 1,822.59 um, VSS
+  first at x = 24.02 um and VDD 37.8 um east of each, 75.6 um apart per
+  net; the same rules for the chip's TopMetal2 grid as at ``bbc``;
 - its clock insertion and timing figures (table above). The views are
   written as at the other levels, per corner and mode.
 

@@ -35,6 +35,8 @@ relay-22                  bbc, bbc8 and the grade rebuilt on a clean clone
 sig-tall-1                ``make LEVEL=bbc_tall signoff SIGNOFF_ARGS=--record``
                           on a clean clone of commit 91ec010 with
                           patches/bbc_tb_tall.patch applied (4 threads)
+patched-bench             lock, design and bench at ``bbc``, ``bbc8`` and the
+                          grade in that clone, with the patch
 drc-extra-tall            ``make LEVEL=bbc_tall drc-extra`` on tall-2's layout
 ========================  ===================================================
 
@@ -278,6 +280,25 @@ The shared flow files changed (config, floorplan, grid, spares, tie
 placement, area checks). relay-22 rebuilt ``bbc``, ``bbc8`` and the grade
 on a clean clone, and ``sha256sum --check runs/layout_<level>.sha256``
 passed for the database, DEF and GDS of each.
+
+The bench patch at every level
+------------------------------
+
+In the clone of sig-tall-1, which carries the patch and lies beside the
+lock, ``signoff run signoff/<level>.toml --only lock,design,bench`` at
+``bbc``, ``bbc8`` and ``bbc_160mhz`` (run patched-bench) failed the lock
+alone, on the patched bench, and passed design (14 of 14) and bench (16 of
+16) at each. A first trial of the patch on a clone outside the project's
+folder (lock N/A there, since no lock stands beside it) gave the same
+bench figures at all four levels, and coverage and mutants at ``bbc_tall``
+equal to ``bbc``'s; without the patch the tall bench does not build.
+
+::
+
+  FAIL  lock         2 of 3 items passed, 0 s
+          fail files: 1 of 70 locked files are missing or changed: tb/bbc_tb.sv
+  PASS  design       14 of 14 items passed, 1 s
+  PASS  bench        16 of 16 items passed, 48 s
 
 Sign-off
 --------

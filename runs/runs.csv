@@ -170,3 +170,4 @@ ci-63d578a,63d578a,CI,,,,,,,,.ci/run on a clean clone with an empty HOME: pass i
 drc-extra-tall,b46d5c0,sign-off,,,,,0,1051185,,the kit's extra DRC decks on bbc_tall's layout: PASS drc 3 of 3 in 2743 s on seven cores; 1548 NW.b1 markers (258 in each of the six SRAMs at the back edge); all inside the SRAM footprints
 ci-ba2e5de,ba2e5de,CI,,,,,,,,.ci/run on a clean clone with an empty HOME: pass in 834 s with the tall level after bbc8; nothing else running on the machine
 patched-bench,91ec010,sign-off,,,,,,,,lock; design and bench at bbc; bbc8 and the grade in sig-tall-1's clone with patches/bbc_tb_tall.patch: lock fails on tb/bbc_tb.sv alone; design 14 of 14 and bench 16 of 16 pass at each
+ci-1848771,1848771,CI,,,,,,,,.ci/run on a clean clone with an empty HOME: pass in 820 s; the commits after ba2e5de change documents and records only

@@ -12,7 +12,10 @@ EQUIV_TOOL   := eqcheck
 # The checker refuses paths through links and inputs in its own folder, so
 # it runs in the real build folder with its inputs one folder below.
 # Scan is compared in functional mode: scan_en held at 0 and the scan
-# outputs left out of both sides.
+# outputs left out of both sides. With two clocks and free registers the
+# checker keeps its guard against new pulses on clocks, clears and
+# crossings only with crossings: best_effort; with the guard on alone it
+# ends without an answer, and with it off no pulse is looked for.
 SCAN_OUTPUTS := scan_out ring_scan_out
 
 define equiv_run
@@ -34,7 +37,8 @@ define equiv_run
 	  "golden_x: free" \
 	  "coarse_cells: true" \
 	  "clock: [clk_core, clk_ring]" \
-	  "control_rule: off" \
+	  "control_rule: on" \
+	  "crossings: best_effort" \
 	  "constants: {scan_en: 0, test_mode: 0}" \
 	  "reset: {rst_core_n: 0, rst_ring_n: 0}" \
 	  "reset_cycles: 4" \

@@ -130,7 +130,7 @@ Second round
        into the freshly reset registers after the release, or dropped
        without a report
      - medium
-     - The node cancels a pending request when the synchronized core-ready
+     - The node cancels a pending request when the synchronized core-running
        falls; the core ignores requests until it has seen the request low;
        a write is reported done only after its acknowledge
      - Ring unit test, write pending across a core reset; bench run
@@ -140,7 +140,7 @@ Second round
        a mixture of old bits and zeros with good status
      - medium
      - The read holding register has no reset; good status only if the
-       synchronized core-ready is still high after the capture
+       synchronized core-running is still high after the capture
      - Ring unit test, core reset swept over the cycles of a read
    * - 13
      - Servos and power sums have no defined start, so the first valid

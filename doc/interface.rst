@@ -18,7 +18,9 @@ H stands for CHANNELS/2 below.
 The third macro, ``bbc_160mhz``, is the six-channel ``bbc`` with clk_core
 at 160 MHz (6.25 ns) and the sampler at 40 Msps. Its ports, registers and
 function are those of ``bbc``, and every time in clk_core cycles stays as
-given here, so times in seconds scale with the clock.
+given here, so times in seconds scale with the clock. The fourth,
+``bbc_tall``, is ``bbc`` in a die turned a quarter under a cell name of its
+own, with the ports, registers and function of ``bbc``.
 
 From release 2.0 every level has the servo hold, bit 3 of ``control``
 (section Servo hold). Before it, only ``bbc_eco1`` of release 1.3.1, a
@@ -235,20 +237,19 @@ unchanged but for the hop count.
    * - 02
      - not available: the core was in reset, the node was busy, or a
        write or read did not complete in its slot; a write with this status
-       was not carried out, and read data is 0 (data bytes that had already
+       was not carried out, or acted only until the core reset that failed
+       it, and read data is 0 (data bytes that had already
        left when the node saw a core reset carry no valid value)
    * - 03
      - no such register: a write changes nothing, read data is 0
 
-Packets to the block must start at least 17 clk_ring cycles apart (start to
-start). A packet addressed to the node while it is still busy with the
-previous one gets status 02. A start flag in the middle of a packet ends the
-earlier packet: its remaining bytes are forwarded as they come, and no
-write of it is carried out. The write is requested once byte 7 has arrived,
-so a start flag on byte 8 comes too late to stop it. Between starts closer
-than 17 cycles, the bytes of the earlier packet that are still in the node
-leave unchanged, its status byte included. Where both 02 and 03 apply, the
-status is 02.
+Packets through the block, whatever their hop count, must start at least
+17 clk_ring cycles apart (start to start). A packet addressed to the node
+while it is still busy with the previous one gets status 02. A start flag
+ends the packet before it. Of that packet's bytes still in the node, all
+but the next to leave pass unchanged, its status byte included, so the host
+gets no answer. Its write is carried out only if its byte 7 arrived before
+the start flag. Where both 02 and 03 apply, the status is 02.
 
 The registers live in the clk_core domain. A write is carried out in
 clk_core after byte 7 has been received, and is reported as done only when
@@ -370,8 +371,8 @@ and the status register have the same addresses in both.
      - 8
      - RO
      -
-     - bit 0 ready, bit 1 framed, bits 7:4 CHANNELS (6 in ``bbc``, 8 in
-       ``bbc8``)
+     - bit 0 ready, bit 1 framed, bits 7:4 CHANNELS (8 in ``bbc8``, 6 at
+       the other levels)
 
 Requests that meet on one register or resource:
 
@@ -388,8 +389,9 @@ Requests that meet on one register or resource:
 - A write of a counter in the cycle where it counts: the write wins, and the
   count of that cycle is lost.
 - A packet while the core is in reset gets status 02. A write in flight
-  when the core reset is asserted is cancelled, reported with status 02, and
-  not carried out after the reset.
+  when the core reset is asserted is reported with status 02 and never
+  carried out after the reset. If the core had already carried it out, it
+  acted until the reset.
 
 The bits of ``control`` differ by level and release:
 
@@ -400,7 +402,7 @@ The bits of ``control`` differ by level and release:
      - ``bbc`` and ``bbc8``, releases up to 1.3; ``bbc_160mhz``, releases
        1.4 and 1.4.1
      - ``bbc_eco1``, release 1.3.1; ``bbc``, ``bbc8`` and ``bbc_160mhz``
-       from release 2.0
+       from release 2.0; ``bbc_tall``
    * - 1:0
      - IF select
      - IF select
@@ -423,10 +425,13 @@ Channel enable, NCO and servo
 
 The phase of channel c advances by ``step`` for every sample (every word
 slot, missing words included). The phase restarts at 0 on the tick word
-after the channel is enabled and on the tick word after a write of its
-step: that tick sample is mixed with phase 0. A disabled channel's phase,
-threshold and power sums hold their values, its ``sb_data`` nibble is 0000,
-and its snapshots are still taken and its sums cleared at every tick.
+after the channel's enable changes from 0 to 1 (rewriting enable 1 restarts
+nothing) and on the tick word after a write of its step: that tick sample
+is mixed with phase 0. A disabled channel's phase, threshold and power sums
+hold their values, its ``sb_data`` nibble is 0000, and its snapshots are
+still taken and its sums cleared at every tick. A restart that falls due
+while the channel is disabled still happens at the tick word, loading a
+pending step, and the phase then holds 0.
 
 The servos and power sums start at the first output word with ``sb_valid``
 high; before that the thresholds keep their reset value and the sums are 0.
@@ -521,7 +526,8 @@ pin.
        sampler input takes nothing. After release the SRAMs are cleared for
        64 cycles, then the core is ready and waits for a new input phase
        and tick. The ring keeps forwarding; packets to the node get status
-       02 until the core is out of reset
+       02 until the core is out of reset, and are answered as usual during
+       the clear
    * - ``rst_ring_n``
      - 4 clk_ring cycles (160 ns)
      - the ring node returns to idle; ``ring_dout`` and ``ring_dout_start``
@@ -530,7 +536,7 @@ pin.
        data path are not affected
 
 The minimum lengths cover the reset synchronizers of both domains and the
-core-ready synchronizer in clk_ring, so that the node always sees a core
+core-running synchronizer in clk_ring, so that the node always sees a core
 reset. No port accepts a transfer while the logic behind it is in reset.
 Both clocks must run during either reset, because the synchronizers between
 the domains have no reset and must keep sampling. A write that has already

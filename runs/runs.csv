@@ -171,3 +171,5 @@ drc-extra-tall,b46d5c0,sign-off,,,,,0,1051185,,the kit's extra DRC decks on bbc_
 ci-ba2e5de,ba2e5de,CI,,,,,,,,.ci/run on a clean clone with an empty HOME: pass in 834 s with the tall level after bbc8; nothing else running on the machine
 patched-bench,91ec010,sign-off,,,,,,,,lock; design and bench at bbc; bbc8 and the grade in sig-tall-1's clone with patches/bbc_tb_tall.patch: lock fails on tb/bbc_tb.sv alone; design 14 of 14 and bench 16 of 16 pass at each
 ci-1848771,1848771,CI,,,,,,,,.ci/run on a clean clone with an empty HOME: pass in 820 s; the commits after ba2e5de change documents and records only
+own-23,c68b325,sign-off,,,,,,,,the four layouts rebuilt byte for byte on a new machine; own checks PASS at each level; sign-off power and ir and clocks PASS at each (bbc_tall in a clone with the bench patch); power 85.05 / 109.44 / 96.35 / 82.19 mW with the split into clock network and registers and logic and SRAMs in runs/release_2_2.rst
+equiv-guard,c68b325,equivalence,,,,,,,,the equivalence checker's pulse guard on with crossings judged as a best effort: placed and folded clone and folded routed netlists of the four levels EQUIVALENT (12 proofs); guard on alone or with paired registers gave no answer on bbc's placed netlist

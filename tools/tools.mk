@@ -6,6 +6,11 @@ SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_CMD    := $(PINNED) gatesyn $(SYNTH_SCRIPT)
 LAYOUT_CMD   := $(PINNED) laypnr -threads $(THREADS) -no_splash -exit
 SIM_CMD      := poppy
+# Unit benches: compiled and run in one call on one thread, the top
+# named after it.
+UNIT_SIM     := $(SIM_CMD) sim --threads 1 --seed 1 --timescale 1ns/1ps --top
+# The engine bench names its own top.
+ENGINE_SIM   := $(SIM_CMD) sim --threads 4 --seed 1
 EQUIV_TOOL   := eqcheck
 
 # EQUIVALENCE

@@ -25,18 +25,18 @@ bench-signoff:
 # The mixer and sideband units at four and three channels a unit, the
 # halves of bbc8 and bbc.
 unit-benches:
-	THREADS=$(THREADS) UNITS_BUILD=build/units $(PINNED) bash tests/units/run.sh
+	UNIT_SIM="$(UNIT_SIM)" UNITS_BUILD=build/units $(PINNED) bash tests/units/run.sh
 
 # The ring node and register file at bbc's core period and at the 160 MHz
 # grade's (6.4 ring cycles a core cycle).
 ring-bench:
-	$(PINNED) $(MAKE) -f tests/ring/Makefile
+	$(PINNED) $(MAKE) -j4 -f tests/ring/Makefile UNIT_SIM="$(UNIT_SIM)"
 
 unit-tests:
 	sh tests/schedule_check.sh
-	bash tests/units/run.sh
-	$(MAKE) -f tests/ring/Makefile
-	python3 tests/engine/run.py --channels 6
+	UNIT_SIM="$(UNIT_SIM)" bash tests/units/run.sh
+	$(MAKE) -j4 -f tests/ring/Makefile UNIT_SIM="$(UNIT_SIM)"
+	FOUR_STATE_COMMAND="$(ENGINE_SIM)" python3 tests/engine/run.py --channels 6
 
 # Faults planted in the servo hold at six and eight channels, each to be
 # caught by the hold case, the ring, servo and workload runs or the sideband

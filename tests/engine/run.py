@@ -177,7 +177,7 @@ def main():
     parser.add_argument("--frames", type=int, default=400)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--mix-shift", type=int, default=0, help="delay the mixer timing (a bad input)")
-    parser.add_argument("--simulator", default="verilator", choices=("verilator", "four-state"))
+    parser.add_argument("--simulator", default="four-state", choices=("four-state", "verilator"))
     parser.add_argument("--four-state-command", default=os.environ.get("FOUR_STATE_COMMAND"),
                         help="command that compiles and runs a four-state simulation (see tools/)")
     parser.add_argument("--build", default=os.path.join(ROOT, "build/engine"))

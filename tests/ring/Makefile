@@ -1,5 +1,5 @@
 # Unit test of the ring node and the register file, run from the project root
-# with make -f tests/ring/Makefile.
+# by make ring-bench.
 
 BUILD    := build/ring
 CELLS    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -11,22 +11,24 @@ OFFSETS  := 0.0 1.7 3.6 5.3
 RUNS     := $(foreach offset,$(OFFSETS),$(BUILD)/core_offset_$(offset).log $(BUILD)/core_6.25_offset_$(offset).log) \
             $(BUILD)/slow_core.log $(BUILD)/core_6.25_slow_core.log
 
+# UNIT_SIM compiles and runs a bench in one call, its top named next.
+ifeq ($(strip $(UNIT_SIM)),)
+$(error UNIT_SIM is not set: run the ring bench through make ring-bench)
+endif
+RUN      = @mkdir -p $(BUILD) && $(UNIT_SIM) ring_tb $(SOURCES) $(1) > $@.part 2>&1 && mv $@.part $@ || (tail -20 $@.part; exit 1)
+
 .PHONY: all
 all: $(RUNS)
 	@grep -L "TEST PASS" $(RUNS) | sed 's/^/failed: /' | grep . && exit 1 || echo "ring unit test: $(words $(RUNS)) runs pass"
 
-$(BUILD)/obj/Vring_tb: $(SOURCES)
-	mkdir -p $(BUILD)
-	verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps --top-module ring_tb -Mdir $(BUILD)/obj $(SOURCES)
+$(BUILD)/core_offset_%.log: $(SOURCES)
+	$(call RUN,+core_offset=$* +seed=$(subst .,,$*))
 
-$(BUILD)/core_offset_%.log: $(BUILD)/obj/Vring_tb
-	$< +core_offset=$* +seed=$(subst .,,$*) > $@ 2>&1 || (tail -20 $@; exit 1)
+$(BUILD)/core_6.25_offset_%.log: $(SOURCES)
+	$(call RUN,+core_period=6.25 +core_offset=$* +seed=$(subst .,,$*))
 
-$(BUILD)/core_6.25_offset_%.log: $(BUILD)/obj/Vring_tb
-	$< +core_period=6.25 +core_offset=$* +seed=$(subst .,,$*) > $@ 2>&1 || (tail -20 $@; exit 1)
+$(BUILD)/slow_core.log: $(SOURCES)
+	$(call RUN,+slow_core)
 
-$(BUILD)/slow_core.log: $(BUILD)/obj/Vring_tb
-	$< +slow_core > $@ 2>&1 || (tail -20 $@; exit 1)
-
-$(BUILD)/core_6.25_slow_core.log: $(BUILD)/obj/Vring_tb
-	$< +core_period=6.25 +slow_core > $@ 2>&1 || (tail -20 $@; exit 1)
+$(BUILD)/core_6.25_slow_core.log: $(SOURCES)
+	$(call RUN,+core_period=6.25 +slow_core)

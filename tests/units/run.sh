@@ -4,7 +4,11 @@ cd "$(dirname "$0")/../.."
 
 build=${UNITS_BUILD:-build/units}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-threads=${THREADS:-4}
+# UNIT_SIM compiles and runs a bench in one call, its top named next
+if [ -z "${UNIT_SIM:-}" ]; then
+  echo "UNIT FAIL: UNIT_SIM is not set, run the unit benches through make unit-benches"
+  exit 1
+fi
 mkdir -p "$build"
 failed=0
 
@@ -13,13 +17,8 @@ run() {
   shift
   local top=$1
   shift
-  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Irtl -j "$threads" \
-      --Mdir "$build/$name" -o sim --top-module "$top" "$@" >"$build/$name.build.log" 2>&1; then
-    echo "UNIT FAIL $name: build, see $build/$name.build.log"
-    failed=1
-    return
-  fi
-  if ! "$build/$name/sim" >"$build/$name.log" 2>&1 || ! grep -q "^UNIT PASS" "$build/$name.log"; then
+  rm -f "$build/$name.log"
+  if ! $UNIT_SIM "$top" -Irtl "$@" >"$build/$name.log" 2>&1 || ! grep -q "^UNIT PASS" "$build/$name.log"; then
     echo "UNIT FAIL $name: see $build/$name.log"
     failed=1
     return

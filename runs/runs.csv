@@ -173,3 +173,5 @@ patched-bench,91ec010,sign-off,,,,,,,,lock; design and bench at bbc; bbc8 and th
 ci-1848771,1848771,CI,,,,,,,,.ci/run on a clean clone with an empty HOME: pass in 820 s; the commits after ba2e5de change documents and records only
 own-23,c68b325,sign-off,,,,,,,,the four layouts rebuilt byte for byte on a new machine; own checks PASS at each level; sign-off power and ir and clocks PASS at each (bbc_tall in a clone with the bench patch); power 85.05 / 109.44 / 96.35 / 82.19 mW with the split into clock network and registers and logic and SRAMs in runs/release_2_2.rst
 equiv-guard,c68b325,equivalence,,,,,,,,the equivalence checker's pulse guard on with crossings judged as a best effort: placed and folded clone and folded routed netlists of the four levels EQUIVALENT (12 proofs); guard on alone or with paired registers gave no answer on bbc's placed netlist
+ci-16b4f5b,16b4f5b,CI,,,,,,,,.ci/run on a clean clone with an empty HOME: pass in 955 s
+ci-03d1444,03d1444,CI,,,,,,,,.ci/run on a clean clone with an empty HOME on a new machine: pass in 558 s with the unit and ring and engine benches on the simulator

@@ -77,7 +77,7 @@ include tests/tests.mk
 .DELETE_ON_ERROR:
 
 .PHONY: all ci ci-bbc ci-bbc8 synth floorplan pdn place repair clone cts route final gds views picture equiv equiv-clone equiv-final \
-        early check-floorplan check-libraries check-ties reset-slack class-list signoff release drc-extra clean-flow FORCE
+        early check-floorplan check-libraries check-ties reset-slack class-list signoff release drc-extra drc-wells clean-flow FORCE
 all: place
 
 # CI
@@ -411,3 +411,10 @@ drc-extra: $(FLOW)/layout/final.gds
 	grep -q "^extra_rules = true" build/$(LEVEL)_extra.toml
 	signoff run build/$(LEVEL)_extra.toml --only drc --out $(DRC_EXTRA) > $(DRC_EXTRA).log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|ERROR|N/A|OPEN) |^SIGNOFF" $(DRC_EXTRA).log; exit $$status
+
+# THE WELLS INSIDE THE SRAMS
+# Sign-off reads the SRAMs as black boxes. This runs the kit's well rules on
+# the merged GDS with the SRAMs' own layout in, as a chip DRC would read it,
+# and fails on any marker (a few minutes on one core).
+drc-wells: $(FLOW)/layout/final.gds
+	$(KLAYOUT_PYTHON) scripts/drc_wells.py $< $(TOP) $(FLOW)/drc_wells

@@ -45,3 +45,9 @@ unit-tests:
 hold-mutants:
 	$(PINNED) python3 tests/hold/mutants.py build/hold_mutants --channels 6
 	$(PINNED) python3 tests/hold/mutants.py build/hold_mutants --channels 8
+
+# The well check (make drc-wells) against its cases. Outside CI: the kit's
+# runner needs the Python with the layout viewer's module.
+.PHONY: wells-check
+wells-check:
+	KLAYOUT_PYTHON="$(KLAYOUT_PYTHON)" bash tests/wells_check.sh

@@ -548,18 +548,12 @@ Open for the chip
   of all six on the release layouts found no marker outside the SRAMs
   (runs/drc_extra.rst; release 2.1's three layouts and ``bbc_tall`` in
   run drc-extra-tall).
-- The main DRC deck's well check writes NW.b1 markers inside the SRAM
-  footprints, 258 in each of the four back-to-back macros of ``bbc`` and
-  ``bbc_160mhz`` (1,032), of the six of ``bbc8`` and of all six turned
-  macros of ``bbc_tall`` (1,548 each). Each is a sliver of PWell 1.66 um
-  wide and 18.92 um tall in the macro's array band next to the 2 um gap.
-  The sign-off command reads the SRAMs as black boxes and does not count
-  them, and the record of the extra decks counts only what lies outside
-  them. A chip DRC that runs the kit's deck flat, with the SRAMs' layout
-  in, will see the same markers unless it treats the SRAMs as black boxes
-  too. It was not traced whether they come from the macro's own layout or
-  from the two macros' wells meeting across the gap, nor why the two end
-  macros of ``bbc_tall``'s row have them.
+- The kit's well rules, run on the merged GDS with the SRAMs' own layout
+  in (``make drc-wells``), write no marker at any level (run wells-1). The
+  sign-off command's DRC reads the SRAMs as black boxes; its well check
+  writes NW.b1 markers inside the footprints of the SRAMs that stand back
+  to back, and of the end macros of ``bbc_tall``'s row; its verdict does
+  not count them, and the kit's rules do not find them in the GDS.
 - The block has fill cells in every free site, but no metal fill. Density
   and fill were not checked in the block and are left to the chip.
 - The chip's ring, sampler and formatter logic must meet the port budgets

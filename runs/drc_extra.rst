@@ -244,7 +244,9 @@ none.
 A first attempt of this run and of the ``bbc8`` one was stopped after
 about ten minutes, when the machine ran short of memory during the release
 runs, and both were started again once the release runs of release 1.3 had
-ended. Release 1.3, eight channels (run drc-extra-bbc8-3)
+ended.
+
+Release 1.3, eight channels (run drc-extra-bbc8-3)
 --------------------------------------------------
 
 ``make LEVEL=bbc8 drc-extra`` on the release 1.3 layout of ``bbc8``, four
@@ -361,5 +363,53 @@ the east 18.92 um of each B in MXR90), and none outside a footprint. At
 have them; here the two end macros of the row, whose back edges face
 rows about 2.9 um away, have them as well. Why the end macros now carry
 them was not traced. The command reads the SRAMs as black boxes, so the
-verdict counts 0 violations, and a chip DRC that runs the deck flat with
-the SRAM layout in will report these markers.
+verdict counts 0 violations. The kit's well rules on the merged GDS, with
+the SRAM layout in, write none (next section).
+
+Release 2.2: the well rules on the merged GDS (run wells-1)
+-----------------------------------------------------------
+
+The NW.b1 markers of the runs above come from the sign-off command's DRC,
+which reads the SRAMs as black boxes. ``make drc-wells``
+(``scripts/drc_wells.py``) runs the kit's own DRC runner, KLayout 0.30.8,
+with only its well table on the merged GDS that ``make gds`` writes, in
+which each SRAM cell holds the kit's full layout (865,828 shapes, the same
+count as the kit's GDS of the macro). The four layouts were rebuilt on a
+new machine from commit ea260dc, byte for byte against their
+``runs/layout_<level>.sha256``, and each check ran on one core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - time
+     - markers
+   * - ``bbc``
+     - 220 s
+     - 0
+   * - ``bbc8``
+     - 303 s
+     - 0
+   * - ``bbc_160mhz``
+     - 210 s
+     - 0
+   * - ``bbc_tall``
+     - 223 s
+     - 0
+
+Each log shows the rule NW.b1 run. The same table on ``bbc``'s GDS in
+the runner's flat mode (366 s) also wrote no marker. On the kit's GDS of
+the SRAM alone, on two of them 2 um apart facing back edge to back edge
+(as the column stands them), pin edge to pin edge, and side by side at
+either end, and on windows of ``bbc``'s GDS around a back-to-back pair,
+an end macro's back edge and a group's channel, it wrote none either
+(these runs were made by hand with the same runner and table and are not
+kept as scripts). On
+two NWell boxes 1 um apart with no tie it wrote one NW.b1 marker, which
+is also the failing case of ``tests/wells_check.sh``.
+
+So neither the macro's own layout, nor two macros' wells across the 2 um
+gap, nor the cells around them break NW.b1 in the GDS that the chip
+receives: a chip DRC that reads the SRAMs' layout flat with the kit's
+deck finds none. Where the sign-off command's markers come from inside
+its black boxes was not looked into; its verdict counts none.

@@ -175,3 +175,4 @@ own-23,c68b325,sign-off,,,,,,,,the four layouts rebuilt byte for byte on a new m
 equiv-guard,c68b325,equivalence,,,,,,,,the equivalence checker's pulse guard on with crossings judged as a best effort: placed and folded clone and folded routed netlists of the four levels EQUIVALENT (12 proofs); guard on alone or with paired registers gave no answer on bbc's placed netlist
 ci-16b4f5b,16b4f5b,CI,,,,,,,,.ci/run on a clean clone with an empty HOME: pass in 955 s
 ci-03d1444,03d1444,CI,,,,,,,,.ci/run on a clean clone with an empty HOME on a new machine: pass in 558 s with the unit and ring and engine benches on the simulator
+wells-1,ea260dc,DRC,,,,,0,,,the kit's well rules on the merged GDS with the SRAMs' layout in (make drc-wells): 0 markers at bbc and bbc8 and bbc_160mhz and bbc_tall (220 to 303 s on one core each); flat mode at bbc 0; layouts rebuilt byte for byte on a new machine

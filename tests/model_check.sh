@@ -32,7 +32,7 @@ done
 # every case folder is the model's, but for the schedule checker's tables,
 # the release 1.2 pin references of scripts/compare_pins.py and the inputs
 # of the project's own check scripts
-not_cases="schedule pins area clocks correlation liberty libraries trace views"
+not_cases="schedule pins area clocks correlation liberty libraries trace views wells"
 for case in tests/cases/*; do
     name=$(basename "$case")
     case " $not_cases " in *" $name "*) continue ;; esac

@@ -386,7 +386,7 @@ Figures marked "estimate" are arithmetic from those files.
        ``make release`` and ``make LEVEL=bbc8 release``, runs release-5 and bbc8-release-3)
        and on ``bbc_eco1`` (run eco1-sig; the first revision failed the
        fanout limit on two nets and was redone with spare buffers,
-       runs/eco1.rst)
+       run record "Metal revision 1 of bbc, release 1.3.1")
    * - 24
      - [frozen] rejects any added or moved cell, so a long revision net
        that breaks the antenna rule has no cure, and the flow's repairs
@@ -458,7 +458,7 @@ Figures marked "estimate" are arithmetic from those files.
        clock-built trial
      - The class lists of runs g160-base and g160-t7 give every SRAM's
        read slack, clock offset, data time, setup, onward slack and pair
-       slack (runs/bbc_160mhz.rst): release 1.3's reads needed 5.99 to
+       slack (run record "The 160 MHz grade, release 1.4"): release 1.3's reads needed 5.99 to
        6.27 ns before the offset, with the SRAMs 0.08 to 0.25 ns late;
        release 1.4 hangs the SRAM clock pins two buffers up the tree
        (``cts_sram_clock_levels``), which clocks five of them 0.20 to
@@ -488,7 +488,7 @@ Figures marked "estimate" are arithmetic from those files.
      - Run g160-base: 101 endpoints fail on release 1.3's layout (worst
        -0.376 ns, total -8.592 ns), none of them a gate enable, a port, a
        bound or a recovery; the class list is renewed at placement, clock
-       tree and route of each trial (runs/bbc_160mhz.rst); trial 7 has no
+       tree and route of each trial (run record "The 160 MHz grade, release 1.4"); trial 7 has no
        failing endpoint after the clock tree and none of the 211 gate
        enables fails at any stage
    * - 29
@@ -576,7 +576,7 @@ the register checks of the full bench.
        6.0 to 7.142 ns on the RTL and at 6.25 ns on both netlists, seeds 1
        to 3; the grade's bench, gatesim, coverage (99.435% and 98.098%)
        and mutants (28 of 30, 17 of 20) pass; ``bbc`` and ``bbc_eco1``
-       keep their figures (runs/bench_window.rst). Closed in release
+       keep their figures (run record "The bench's ring-read window"). Closed in release
        1.4.1 (commit a7e2eab), where the case is the specification's:
        ``tests/model_check.sh`` runs the check on every case and sees it
        refuse release 1.4's list with its message; CI on a7e2eab passed
@@ -660,7 +660,7 @@ sources, scripts and records. Figures marked estimate are arithmetic.
        comes from the slow residual and the hold margins from the fast
        one, and the fast Liberty view is written from the fast corner's
        parasitics
-     - the correlation record (``runs/parasitics.rst``, runs par-bbc,
+     - the correlation record (run record "Parasitics of the flow against sign-off", runs par-bbc,
        par-g160, par-bbc8: capacitance 1.000 at both corners on ``bbc8``
        after the fit, resistance 1.004); on the release 2.0 layouts the
        flow's single-corner reading against sign-off is setup 0.506
@@ -680,7 +680,7 @@ sources, scripts and records. Figures marked estimate are arithmetic.
      - sign-off goals of the three release 2.0 layouts under the locked
        limits: 1,058,864, 1,387,118 and 1,101,217 um2 and 84.3, 108.4 and
        95.4 mW (runs sig3-bbc, sig3-bbc8, sig3-g160); the budget and the
-       runs that overran it first are in ``runs/release_2_0.rst``
+       runs that overran it first are in the run record "Release 2.0 layouts"
    * - 36
      - A tie cell beside its loads contradicts the shared macro ties: at
        the 11.24 um pin pitch a group of eight spans about 79 um, so a
@@ -695,7 +695,7 @@ sources, scripts and records. Figures marked estimate are arithmetic.
        (863, 1,087 and 879 tie cells, no repeater on a tie net); the check
        seen failing on release 1.4.1's grade layout with 52 failing nets,
        an inverter on the tie-high net among them, and on its ``bbc`` and
-       ``bbc8`` with 52 and 65 (``runs/release_2_0.rst``)
+       ``bbc8`` with 52 and 65 (run record "Release 2.0 layouts")
 
 One timing basis for flow, views and sign-off
 ---------------------------------------------
@@ -728,7 +728,7 @@ timing tool was run for the review.
        failing on release 2.0's views, which have no shift models. Release
        2.0's func models did carry the scan inputs' arcs, because the views
        took the flow's freed scan enable; the views now read their mode's
-       constraints alone (``runs/release_2_1.rst``)
+       constraints alone (run record "Release 2.1: one timing basis")
    * - 38
      - The views and the clock figures mixed a change of basis with a
        change of layout: the hand-off SPEF was the unscaled typical
@@ -740,7 +740,7 @@ timing tool was run for the review.
        the skew attempts count from the figure on the new basis
      - runs cor-sig-bbc, cor-sig-bbc8 and sig-g160-kit (sign-off timing
        with 0.1.4), clk-basis and views-basis on release 2.0's layouts: skew
-       0.433, 0.386 and 0.397 ns at slow; ``runs/correlation.rst`` with
+       0.433, 0.386 and 0.397 ns at slow; the run record "Correlation of the flow's timing with sign-off's" with
        clock and signal nets apart
    * - 39
      - A margin set from the worst endpoint alone leaves other classes
@@ -749,7 +749,7 @@ timing tool was run for the review.
      - Each routed margin is at least the largest optimistic residual of
        any endpoint class at its corner and mode, measured with the chosen
        library
-     - runs cor-bbc, cor-bbc8 and cor-g160 (``runs/correlation.rst``):
+     - runs cor-bbc, cor-bbc8 and cor-g160 (run record "Correlation of the flow's timing with sign-off's"):
        setup at slow 0.246,
        0.219 and 0.105 ns (0.251, 0.219, 0.136 in shift), hold 0.007 to
        0.013 ns at fast and 0.021 to 0.027 at slow; margins 0.25, 0.22 and
@@ -764,7 +764,7 @@ timing tool was run for the review.
        a layout predicted over its goal stops before detailed routing
      - the flow's area lines in every level's logs, the stop seen on
        ``tests/cases/area/over_goal.tcl``; sign-off's area goal at every
-       level (``runs/release_2_1.rst``)
+       level (run record "Release 2.1: one timing basis")
    * - 41
      - A layout meant to be kept was re-laid by any shared change, since
        ``bbc`` had no level file and one digest file served all levels
@@ -806,7 +806,7 @@ positions were worked in core coordinates with the row centred.
        to ``bbc``'s), coverage and mutants at ``bbc_tall`` (99.4% lines,
        28 of 30 and 17 of 20 mutants, as at ``bbc``); without the patch the
        tall bench does not build; the bench items and gate-level runs of
-       run sig-tall-1 (``runs/bbc_tall.rst``)
+       run sig-tall-1 (run record "The tall level bbc_tall, release 2.2")
    * - 43
      - Two turned SRAMs get TopMetal1 straps of one net only: a turned
        macro is 64.36 um wide and the straps of each net repeat every
@@ -850,7 +850,7 @@ positions were worked in core coordinates with the row centred.
        edges inside the channels
      - the floorplan check (no cell in a keep-out, no spare in a band) on
        every placed design of the level; the spare record in
-       ``runs/bbc_tall.rst``; global route of tall-1 with no overflow, its
+       run record "The tall level bbc_tall, release 2.2"; global route of tall-1 with no overflow, its
        tightest area 107% in the middle channel
 
 Surviving mutants

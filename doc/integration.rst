@@ -15,12 +15,13 @@ refer to it for every figure that differs by level. Its timing, power and
 drop figures come from the sign-off runs sig4-bbc, sig4-bbc8, sig4-g160 and
 sig-tall-1, and its clock, scan and power-split figures from run own-23,
 which rebuilt the four layouts byte for byte and ran the own checks and
-sign-off's power, drop and clock checks on them (``runs/release_2_2.rst``).
+sign-off's power, drop and clock checks on them (run record "Release 2.2: figures for the integration notes").
 The reset slack is ``make reset-slack`` on the same layouts
-(``runs/release_2_1.rst``, ``runs/bbc_tall.rst``).
+(run records "Release 2.1: one timing basis" and "The tall level
+bbc_tall, release 2.2").
 ``bbc_tall`` is signed off on a scratch clone whose testbench carries the
 branch for its top, which the locked bench does not yet have
-(``runs/bbc_tall.rst``).
+(run record "The tall level bbc_tall, release 2.2").
 
 .. list-table::
    :header-rows: 1
@@ -447,7 +448,7 @@ Latency
 
 Every channel leaves 526 clk_core cycles after its sample's word is
 presented at ``smp_data``, after every core reset, at every level
-(runs/latency.rst): 3.76 us at 140 MHz and 3.29 us at 160 MHz. The
+(run record "Latency record"): 3.76 us at 140 MHz and 3.29 us at 160 MHz. The
 formatter and the delay model can take this as a constant. One output word
 leaves every 32 cycles.
 
@@ -546,7 +547,7 @@ Open for the chip
 
 - The kit's extra DRC decks are not part of the release run. Separate runs
   of all six on the release layouts found no marker outside the SRAMs
-  (runs/drc_extra.rst; release 2.1's three layouts and ``bbc_tall`` in
+  (run record "The kit's extra DRC decks on the release layout"; release 2.1's three layouts and ``bbc_tall`` in
   run drc-extra-tall).
 - The kit's well rules, run on the merged GDS with the SRAMs' own layout
   in (``make drc-wells``), write no marker at any level (run wells-1). The

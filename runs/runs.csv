@@ -176,5 +176,5 @@ equiv-guard,c68b325,equivalence,,,,,,,,the equivalence checker's pulse guard on 
 ci-16b4f5b,16b4f5b,CI,,,,,,,,.ci/run on a clean clone with an empty HOME: pass in 955 s
 ci-03d1444,03d1444,CI,,,,,,,,.ci/run on a clean clone with an empty HOME on a new machine: pass in 558 s with the unit and ring and engine benches on the simulator
 wells-1,ea260dc,DRC,,,,,0,,,the kit's well rules on the merged GDS with the SRAMs' layout in (make drc-wells): 0 markers at bbc and bbc8 and bbc_160mhz and bbc_tall (220 to 303 s on one core each); flat mode at bbc 0; layouts rebuilt byte for byte on a new machine
-ci-23c62dd,23c62dd,CI,,,,,,,,.ci/run on a clean clone with an empty HOME: fail in the model check's case-folder guard; which took the well check's new case folder for a stray model case; fixed in 020db28
+ci-23c62dd,23c62dd,CI,,,,,,,,.ci/run on a clean clone with an empty HOME: fail in the model check's case-folder guard (it took the well check's new case folder for a stray model case); fixed in 020db28
 ci-020db28,020db28,CI,,,,,,,,.ci/run on a clean clone with an empty HOME: pass in 543 s

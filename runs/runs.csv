@@ -178,3 +178,4 @@ ci-03d1444,03d1444,CI,,,,,,,,.ci/run on a clean clone with an empty HOME on a ne
 wells-1,ea260dc,DRC,,,,,0,,,the kit's well rules on the merged GDS with the SRAMs' layout in (make drc-wells): 0 markers at bbc and bbc8 and bbc_160mhz and bbc_tall (220 to 303 s on one core each); flat mode at bbc 0; layouts rebuilt byte for byte on a new machine
 ci-23c62dd,23c62dd,CI,,,,,,,,.ci/run on a clean clone with an empty HOME: fail in the model check's case-folder guard (it took the well check's new case folder for a stray model case); fixed in 020db28
 ci-020db28,020db28,CI,,,,,,,,.ci/run on a clean clone with an empty HOME: pass in 543 s
+ci-f500997,f500997,CI,,,,,,,,.ci/run on a clean clone with an empty HOME: pass in 514 s; the commits after it change the run table only
